@@ -1,0 +1,30 @@
+include = "signoff/mbd_part.limits.toml"
+design = "designs/mbd_part.json"
+
+[files]
+synth = "build/mbd_part/synth/mbd_part.v"
+odb = "build/mbd_part/final/mbd_part.odb"
+gds = "build/mbd_part/final/mbd_part.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/mbd_part.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/mbd_part.sdc"]
+vars = { MODE = "shift" }
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/mbd_part.sdc"]
+vars = { MODE = "capture" }
