@@ -1,0 +1,31 @@
+source flow/lib/common.tcl
+source $flow_dir/setup.tcl
+source $flow_dir/clock.tcl
+
+open_stage place
+set_dont_use_cells
+
+# CLOCK TREE
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
+  -sink_clustering_max_diameter $sink_cluster_diameter -balance_levels -repair_clock_nets
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# The port budgets count from the mean clock arrival, which exists only now: the SDC is read again.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+global_connect
+estimate_parasitics -placement
+report_clock_skew
+report_stage cts
+save_stage cts

@@ -1,0 +1,112 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.27
+
+proc snap {value step} {
+  expr {ceil($value / $step - 1e-6) * $step}
+}
+
+# CORE SIZE
+# Standard-cell area from the scan netlist, taps added at the kit's pitch, over the target utilization,
+# plus the macros with their halos.
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    continue
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set sketch_rows [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [lmap inst $macros {expr {[[$inst getMaster] getName] eq "fakeregfile_128x64" ? $inst : [continue]}}]]
+set ring [lmap inst $macros {expr {[[$inst getMaster] getName] eq "fakeram_256x128" ? $inst : [continue]}}]
+if {[llength $sketch_rows] != 4 || [llength $ring] != 1} {
+  error "floorplan: expected four fakeregfile_128x64 and one fakeram_256x128, found [llength $sketch_rows] and [llength $ring]"
+}
+set macro_area 0.0
+foreach inst $macros {
+  set master [$inst getMaster]
+  set width [expr {[$master getWidth] / double($dbu) + 2 * $macro_halo}]
+  set height [expr {[$master getHeight] / double($dbu) + 2 * $macro_halo}]
+  set macro_area [expr {$macro_area + $width * $height}]
+}
+set tap_share 0.015
+set core_area [expr {$cell_area * (1 + $tap_share) / $target_utilization + $macro_area}]
+set core_height [snap [expr {sqrt($core_area / $core_aspect)}] [expr {2 * $row_height}]]
+set core_width [snap [expr {$core_area / $core_height}] $site_width]
+puts [format "floorplan: cells %.1f um2, macros with halos %.1f um2, core %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# MACROS
+# place_macro checks the core bounds with the unrotated outline, so the macros are placed in odb.
+proc place_block {inst x y orient} {
+  global dbu
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+# Sketch rows along the south edge from the west end, pins turned north to the channel.
+set x $core_margin
+foreach inst $sketch_rows {
+  place_block $inst $x $core_margin R270
+  set x [expr {$x + [[$inst getMaster] getHeight] / double($dbu) + $sketch_gap}]
+}
+
+# Ring along the north edge in the eastern half, pins turned south, with a column for the
+# configuration, time and test logic left at the east end.
+set ring [lindex $ring 0]
+set ring_length [expr {[[$ring getMaster] getHeight] / double($dbu)}]
+set ring_depth [expr {[[$ring getMaster] getWidth] / double($dbu)}]
+set ring_x [snap [expr {$core_margin + $core_width - $east_column - $ring_length}] $site_width]
+set ring_y [expr {$core_margin + $core_height - $ring_depth}]
+place_block $ring $ring_x $ring_y R90
+
+# ROWS, TAPS AND HALOS
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# POWER GRID
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name core -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The rotated macros' M4 supply bars run north-south, parallel to M5, so they are joined from the M6 straps.
+define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeregfile_128x64} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M6}
+pdngen
+
+# PINS
+# The descriptor enters at the west end. The east end carries time at the north, beside the ring,
+# then configuration, clocks and scan, and records at the south, beside the tables.
+set die_height [expr {$core_height + 2 * $core_margin}]
+proc east_band {low high} {
+  global die_height
+  format "right:%.3f-%.3f" [expr {$low * $die_height}] [expr {$high * $die_height}]
+}
+set_io_pin_constraint -region left:* -pin_names [get_ports {desc_tdata[*] desc_tvalid desc_tready}]
+set_io_pin_constraint -region [east_band 0.70 1.00] -pin_names [get_ports {tod[*]}]
+set_io_pin_constraint -region [east_band 0.38 0.70] -pin_names [get_ports {cfg_*}]
+set_io_pin_constraint -region [east_band 0.28 0.38] -pin_names \
+  [get_ports {clk rst_n scan_clk_a scan_clk_b test_mode scan_en scan_in[*] scan_out[*]}]
+set_io_pin_constraint -region [east_band 0.00 0.28] -pin_names [get_ports {rec_*}]
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -exclude top:* -exclude bottom:* -min_distance 2 -min_distance_in_tracks

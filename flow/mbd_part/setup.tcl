@@ -1,0 +1,20 @@
+set top_module mbd_part
+
+# scan
+set scan_enable_port scan_en
+set group_clock_ports {scan_clk_a scan_clk_b}
+set chains_per_group 6
+set group_tolerance 0.02
+
+# floorplan
+set target_utilization 0.53
+set core_aspect 4.0
+set core_margin 1.08
+set macro_halo 1.08
+set sketch_gap 2.16
+set east_column 10.8
+
+# placement and routing
+set place_density 0.62
+set signal_layers M2-M6
+set clock_layers M4-M6

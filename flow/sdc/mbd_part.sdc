@@ -1,0 +1,109 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift capture}} {
+  error "mbd_part.sdc: unknown mode $mode"
+}
+
+set west_inputs  [get_ports {desc_tdata[*] desc_tvalid}]
+set west_outputs [get_ports desc_tready]
+set east_inputs  [get_ports {rec_tready cfg_req cfg_we cfg_addr[*] cfg_wdata[*] tod[*] rst_n}]
+set east_outputs [get_ports {rec_tdata[*] rec_tvalid rec_tlast cfg_ack cfg_rdata[*]}]
+set scan_a_in    [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set scan_b_in    [get_ports {scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set scan_a_out   [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set scan_b_out   [get_ports {scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+
+# CLOCKS AND MODE
+switch $mode {
+  func {
+    create_clock -name core_clk -period 941 [get_ports clk]
+    # Functional mode: both clock muxes pass clk and every clock gate follows its enable.
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    # The tester holds the shift clocks low outside test mode.
+    set_case_analysis 0 [get_ports {scan_clk_a scan_clk_b}]
+  }
+  shift {
+    create_clock -name scan_clk_a -period 5000 -waveform {0 2500} [get_ports scan_clk_a]
+    create_clock -name scan_clk_b -period 5000 -waveform {2500 5000} [get_ports scan_clk_b]
+    # Shift: the muxes select the phase clocks, the scan flops select SI and the clock gates are open.
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+    # The functional clock is held low while the tester drives the phase clocks.
+    set_case_analysis 0 [get_ports clk]
+  }
+  capture {
+    create_clock -name capture_clk -period 5000 -waveform {0 2500} [get_ports {scan_clk_a scan_clk_b}]
+    # Capture: the muxes still select the scan clock ports and the flops take D.
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    # The functional clock is held low while the tester drives the capture pulse.
+    set_case_analysis 0 [get_ports clk]
+  }
+}
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM views exist at the typical corner only, so they carry 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+switch $mode {
+  func {
+    set core [at_mean_arrival core_clk]
+
+    # descriptor, west
+    set_input_delay {*}$core -max 440 $west_inputs
+    set_input_delay {*}$core -min 0 $west_inputs
+    set_output_delay {*}$core -max 440 $west_outputs
+    set_output_delay {*}$core -min 0 $west_outputs
+
+    # spine, east
+    set_input_delay {*}$core -max 330 [concat $east_inputs $scan_a_in $scan_b_in]
+    set_input_delay {*}$core -min 0 [concat $east_inputs $scan_a_in $scan_b_in]
+    set_output_delay {*}$core -max 330 [concat $east_outputs $scan_a_out $scan_b_out]
+    set_output_delay {*}$core -min 0 [concat $east_outputs $scan_a_out $scan_b_out]
+  }
+  shift {
+    set phase_a [at_mean_arrival scan_clk_a]
+    set phase_b [at_mean_arrival scan_clk_b]
+
+    # chains
+    set_input_delay {*}$phase_a -max 2000 $scan_a_in
+    set_input_delay {*}$phase_a -min 0 $scan_a_in
+    set_output_delay {*}$phase_a -max 2000 $scan_a_out
+    set_output_delay {*}$phase_a -min 0 $scan_a_out
+    set_input_delay {*}$phase_b -max 2000 $scan_b_in
+    set_input_delay {*}$phase_b -min 0 $scan_b_in
+    set_output_delay {*}$phase_b -max 2000 $scan_b_out
+    set_output_delay {*}$phase_b -min 0 $scan_b_out
+
+    # functional ports
+    set_input_delay {*}$phase_a -max 2000 [concat $west_inputs $east_inputs]
+    set_input_delay {*}$phase_a -min 0 [concat $west_inputs $east_inputs]
+    set_output_delay {*}$phase_a -max 2000 [concat $west_outputs $east_outputs]
+    set_output_delay {*}$phase_a -min 0 [concat $west_outputs $east_outputs]
+  }
+  capture {
+    set capture [at_mean_arrival capture_clk]
+    set inputs  [concat $west_inputs $east_inputs $scan_a_in $scan_b_in]
+    set outputs [concat $west_outputs $east_outputs $scan_a_out $scan_b_out]
+    set_input_delay {*}$capture -max 2000 $inputs
+    set_input_delay {*}$capture -min 0 $inputs
+    set_output_delay {*}$capture -max 2000 $outputs
+    set_output_delay {*}$capture -min 0 $outputs
+  }
+}

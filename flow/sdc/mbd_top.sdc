@@ -1,0 +1,162 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift capture}} {
+  error "mbd_top.sdc: unknown mode $mode"
+}
+
+set descriptor_inputs  [get_ports {desc*_tdata[*] desc*_tvalid}]
+set descriptor_outputs [get_ports {desc*_tready}]
+set time_inputs        [get_ports {tod[*]}]
+set telemetry_inputs   [get_ports tlm_tready]
+set telemetry_outputs  [get_ports {tlm_tdata[*] tlm_tvalid tlm_tlast}]
+set apb_inputs         [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs        [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set resets             [get_ports {rst_n presetn}]
+
+# Scan ports by phase. Chain c of partition k is scan_in[12k + c]: chains 0 to 5 shift on the strip's
+# group A clock, 6 to 11 on group B. Even strips take p0 and p2, odd strips p1 and p3. The top's own
+# chains, from bit 96 up, shift on p0.
+proc scan_phase {port} {
+  regexp {\[([0-9]+)\]} [get_full_name $port] -> bit
+  if {$bit >= 96} {
+    return 0
+  }
+  set strip [expr {$bit / 12}]
+  set chain [expr {$bit % 12}]
+  expr {($chain < 6 ? 0 : 2) + $strip % 2}
+}
+foreach phase {0 1 2 3} {
+  set scan_inputs($phase) {}
+  set scan_outputs($phase) {}
+}
+foreach port [get_ports {scan_in[*]}] {
+  lappend scan_inputs([scan_phase $port]) $port
+}
+foreach port [get_ports {scan_out[*]}] {
+  lappend scan_outputs([scan_phase $port]) $port
+}
+
+# CLOCKS AND MODE
+switch $mode {
+  func {
+    create_clock -name core_clk -period 941 [get_ports clk]
+    create_clock -name apb_clk -period 10000 [get_ports pclk]
+    # Functional mode: the clock muxes in the test control pass clk and pclk, and the clock gates follow
+    # their enables.
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    # The tester holds the phase clocks low outside test mode.
+    set_case_analysis 0 [get_ports {scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3}]
+  }
+  shift {
+    create_clock -name scan_clk_p0 -period 5000 -waveform {0 2500} [get_ports scan_clk_p0]
+    create_clock -name scan_clk_p1 -period 5000 -waveform {1250 3750} [get_ports scan_clk_p1]
+    create_clock -name scan_clk_p2 -period 5000 -waveform {2500 5000} [get_ports scan_clk_p2]
+    create_clock -name scan_clk_p3 -period 5000 -waveform {3750 6250} [get_ports scan_clk_p3]
+    # Shift: every phase tree runs on its own phase, the top's trees on p0, and the scan flops take SI.
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+    # The functional clocks are held low while the tester drives the phases.
+    set_case_analysis 0 [get_ports {clk pclk}]
+  }
+  capture {
+    create_clock -name capture_clk -period 5000 -waveform {0 2500} [get_ports scan_clk_p0]
+    # Capture: with scan_en low every phase tree takes scan_clk_p0, so capture has one root.
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    # The functional clocks and the other phases are held low while the tester drives the capture pulse.
+    set_case_analysis 0 [get_ports {clk pclk scan_clk_p1 scan_clk_p2 scan_clk_p3}]
+  }
+}
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 8 [concat $telemetry_outputs $apb_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+switch $mode {
+  func {
+    set core [at_mean_arrival core_clk]
+    set apb [at_mean_arrival apb_clk]
+
+    # descriptors, west
+    set_input_delay {*}$core -max 420 $descriptor_inputs
+    set_input_delay {*}$core -min 0 $descriptor_inputs
+    set_output_delay {*}$core -max 420 $descriptor_outputs
+    set_output_delay {*}$core -min 0 $descriptor_outputs
+
+    # time and telemetry, north
+    set_input_delay {*}$core -max 470 $time_inputs
+    set_input_delay {*}$core -min 0 $time_inputs
+    set_input_delay {*}$core -max 510 $telemetry_inputs
+    set_input_delay {*}$core -min 0 $telemetry_inputs
+    set_output_delay {*}$core -max 510 $telemetry_outputs
+    set_output_delay {*}$core -min 0 $telemetry_outputs
+
+    # APB, north
+    set_input_delay {*}$apb -max 4000 $apb_inputs
+    set_input_delay {*}$apb -min 0 $apb_inputs
+    set_output_delay {*}$apb -max 4000 $apb_outputs
+    set_output_delay {*}$apb -min 0 $apb_outputs
+
+    # scan ports, idle in functional mode
+    set_input_delay {*}$core -max 330 [get_ports {scan_in[*]}]
+    set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+    set_output_delay {*}$core -max 330 [get_ports {scan_out[*]}]
+    set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+    # The resets assert asynchronously into their synchronizers. Their arrival is bounded by one core
+    # cycle, and hold does not apply to an asynchronous assertion.
+    set_input_delay {*}$core 0 [get_ports rst_n]
+    set_input_delay {*}$apb 0 [get_ports presetn]
+    set_max_delay 941 -ignore_clock_latency -from $resets
+    set_false_path -hold -from $resets
+
+    # The APB and core domains are asynchronous. Every crossing passes a request and acknowledge
+    # handshake with two-register synchronizers and data held while the request is up, so the data
+    # needs only a bound of one core cycle against the request and no hold check.
+    set_max_delay 941 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+    set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+    set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+  }
+  shift {
+    foreach phase {0 1 2 3} {
+      set clock [at_mean_arrival scan_clk_p$phase]
+      set_input_delay {*}$clock -max 2000 $scan_inputs($phase)
+      set_input_delay {*}$clock -min 0 $scan_inputs($phase)
+      set_output_delay {*}$clock -max 2000 $scan_outputs($phase)
+      set_output_delay {*}$clock -min 0 $scan_outputs($phase)
+    }
+
+    # functional ports, on the top's phase
+    set clock [at_mean_arrival scan_clk_p0]
+    set inputs [concat $descriptor_inputs $time_inputs $telemetry_inputs $apb_inputs $resets]
+    set outputs [concat $descriptor_outputs $telemetry_outputs $apb_outputs]
+    set_input_delay {*}$clock -max 2000 $inputs
+    set_input_delay {*}$clock -min 0 $inputs
+    set_output_delay {*}$clock -max 2000 $outputs
+    set_output_delay {*}$clock -min 0 $outputs
+  }
+  capture {
+    set clock [at_mean_arrival capture_clk]
+    set inputs [concat $descriptor_inputs $time_inputs $telemetry_inputs $apb_inputs $resets [get_ports {scan_in[*]}]]
+    set outputs [concat $descriptor_outputs $telemetry_outputs $apb_outputs [get_ports {scan_out[*]}]]
+    set_input_delay {*}$clock -max 2000 $inputs
+    set_input_delay {*}$clock -min 0 $inputs
+    set_output_delay {*}$clock -max 2000 $outputs
+    set_output_delay {*}$clock -min 0 $outputs
+  }
+}

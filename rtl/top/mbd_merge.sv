@@ -1,0 +1,198 @@
+// Merge of the eight partition record streams into the 128-bit telemetry stream.
+module mbd_merge (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // PARTITION RECORDS
+  input  logic [7:0][63:0] part_rec_tdata,
+  input  logic [7:0]       part_rec_tvalid,
+  output logic [7:0]       part_rec_tready,
+  input  logic [7:0]       part_rec_tlast,
+
+  // TELEMETRY
+  output logic [127:0]     tlm_tdata,
+  output logic             tlm_tvalid,
+  input  logic             tlm_tready,
+  output logic             tlm_tlast
+);
+
+  logic [7:0]       head_valid;
+  logic [7:0][63:0] head_data;
+  logic [7:0]       head_last;
+  logic [7:0]       take;
+
+  logic             locked;              // a record is being moved
+  logic [2:0]       grant;
+  logic             first;               // next beat is beat 0
+  logic [2:0]       winner;
+  logic             found;
+  logic             beat_valid;
+  logic [63:0]      beat_data;
+  logic             beat_last;
+  logic             beat_taken;
+  logic             low_valid;
+  logic [63:0]      low_data;
+  logic             word_push;
+  logic [127:0]     word_data;
+  logic             space;               // output buffer can take a word
+  logic             spare_valid;
+  logic [127:0]     spare_data;
+  logic             spare_last;
+  logic             tlm_pop;
+
+  // SKID BUFFERS
+  // Two entries per partition, so rec_tready comes from a register and a full stream still moves one beat
+  // a cycle. Each buffer sits beside its strip, and its pop depends only on its own head and on the
+  // arbiter's registers, so no path crosses the 430 um spine twice in one cycle.
+  for (genvar k = 0; k < 8; k++) begin : g_skid
+    logic        push;
+    logic        pop;
+    logic        valid;
+    logic [63:0] data;
+    logic        last;
+    logic        extra_valid;
+    logic [63:0] extra_data;
+    logic        extra_last;
+    logic        valid_next;
+    logic        extra_valid_next;
+    logic        ready;
+
+    assign push = part_rec_tvalid[k] && ready;
+    assign pop = take[k] && valid;
+    assign valid_next = push || (valid && (!pop || extra_valid));
+    assign extra_valid_next = (extra_valid && !pop) || (push && valid && !pop);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+        extra_valid <= 1'b0;
+        ready <= 1'b0;
+      end else begin
+        valid <= valid_next;
+        extra_valid <= extra_valid_next;
+        ready <= !extra_valid_next;
+      end
+    end
+
+    // A free entry loads whatever is on its input, so the data enables need neither rec_tvalid nor the
+    // arbiter's decision. The valid flags say which contents count.
+    always_ff @(posedge clk) begin
+      if (!valid || pop) begin
+        data <= extra_valid ? extra_data : part_rec_tdata[k];
+        last <= extra_valid ? extra_last : part_rec_tlast[k];
+      end
+
+      if (!extra_valid) begin
+        extra_data <= part_rec_tdata[k];
+        extra_last <= part_rec_tlast[k];
+      end
+    end
+
+    assign part_rec_tready[k] = ready;
+    assign head_valid[k] = valid;
+    assign head_data[k] = data;
+    assign head_last[k] = last;
+    assign take[k] = locked && space && grant == 3'(k);
+  end
+
+  // ARBITER
+  // Round robin from the partition after the last grant. A grant is made only in a cycle with no record
+  // locked. That costs one cycle per record but keeps take decoded from registers alone.
+  always_comb begin
+    winner = grant;
+    found = 1'b0;
+    for (int i = 1; i <= 8; i++) begin
+      if (!found && head_valid[3'(int'(grant) + i)]) begin
+        winner = 3'(int'(grant) + i);
+        found = 1'b1;
+      end
+    end
+  end
+
+  assign beat_valid = head_valid[grant];
+  assign beat_last = head_last[grant];
+  assign beat_taken = locked && space && beat_valid;
+
+  // partition number into beat 0
+  always_comb begin
+    beat_data = head_data[grant];
+    if (first) begin
+      beat_data[4:2] = grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      locked <= 1'b0;
+      grant <= 3'd7;
+      first <= 1'b0;
+    end else if (!locked) begin
+      locked <= found;
+      grant <= winner;
+      first <= 1'b1;
+    end else if (beat_taken) begin
+      locked <= !beat_last;
+      first <= 1'b0;
+    end
+  end
+
+  // PACKING
+  // The earlier beat goes in [63:0]. A record with an odd number of beats ends with [127:64] zero.
+  assign word_push = beat_taken && (low_valid || beat_last);
+  assign word_data = low_valid ? {beat_data, low_data} : {64'd0, beat_data};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      low_valid <= 1'b0;
+    end else if (beat_taken) begin
+      low_valid <= !low_valid && !beat_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!low_valid) begin
+      low_data <= beat_data;
+    end
+  end
+
+  // OUTPUT BUFFER
+  // Two entries with tlm_ driven straight from the head, so tlm_tready only loads local enables.
+  assign tlm_pop = tlm_tvalid && tlm_tready;
+  assign space = !spare_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tlm_tvalid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      tlm_tvalid <= word_push || (tlm_tvalid && (!tlm_pop || spare_valid));
+      spare_valid <= (spare_valid && !tlm_pop) || (word_push && tlm_tvalid && !tlm_pop);
+    end
+  end
+
+  // tlm_tlast is reset with tlm_tvalid so that no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tlm_tlast <= 1'b0;
+    end else if (tlm_pop && spare_valid) begin
+      tlm_tlast <= spare_last;
+    end else if (word_push && (!tlm_tvalid || tlm_pop)) begin
+      tlm_tlast <= beat_last;
+    end
+  end
+
+  // As in the skid buffers, free entries load without waiting for word_push.
+  always_ff @(posedge clk) begin
+    if (tlm_pop && spare_valid) begin
+      tlm_tdata <= spare_data;
+    end else if (!tlm_tvalid || tlm_pop) begin
+      tlm_tdata <= word_data;
+    end
+
+    if (!spare_valid) begin
+      spare_data <= word_data;
+      spare_last <= beat_last;
+    end
+  end
+
+endmodule
