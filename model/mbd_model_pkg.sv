@@ -7,8 +7,10 @@ package mbd_model_pkg;
   //   rec_beat(beat, last)    when rec_tvalid and rec_tready are both high at this edge; it returns
   //                           the expected beat, or 0 when no beat is expected yet
   //   step(valid, tdata, tod) with the descriptor handshake and tod sampled at this edge
-  // Finished records also collect in the records queue for a bench that checks whole records.
-  // reg_value(addr) gives the value a cfg read returns after the last step().
+  // A bench that sees whole records and not the rec_ handshake calls take_record() at the edge that
+  // it takes as the last beat's, since that edge frees the table. Every record also stays in the
+  // records queue until the next reset. reg_value(addr) is what a cfg read returns after the last
+  // step().
 
   localparam int PORTS            = 4;
   localparam int WINDOWS          = 4;
@@ -85,6 +87,7 @@ package mbd_model_pkg;
     longint    end_edge = NEVER; // edge of the end decision
     longint    finished = NEVER; // edge at which its last beat was accepted
     bit        froze_table;
+    bit        ended_over;       // the port was over at the end decision
 
     function int beats();
       return 4 + entries;
@@ -167,6 +170,7 @@ package mbd_model_pkg;
     bit [31:0] entry_baseline [PORTS][16];
     longint    entry_time [PORTS][16];
     longint    update_sequence;
+    longint    evictions;        // misses on a full table
 
     // records
     mbd_record waiting [$];       // decided and not yet finished
@@ -216,6 +220,7 @@ package mbd_model_pkg;
       foreach (sketch[r, i])
         sketch[r][i] = '0;
       update_sequence = 0;
+      evictions = 0;
       waiting.delete();
       output_queue.delete();
       records.delete();
@@ -286,6 +291,19 @@ package mbd_model_pkg;
           free_edge[r.port] = clock_edge + FREE_DELAY;
       end
       return 1;
+    endfunction
+
+    function mbd_record take_record();
+      bit [63:0] data;
+      bit        last;
+      mbd_record r;
+      if (output_queue.size() == 0)
+        return null;
+      r = output_queue[0];
+      do
+        void'(rec_beat(data, last));
+      while (!last);
+      return r;
     endfunction
 
     function int beats_pending();
@@ -368,6 +386,7 @@ package mbd_model_pkg;
         entry_time[port][slot] = update_sequence;
       end
       else begin
+        evictions++;
         for (int i = 0; i < entries_per_table; i++)
           if (victim < 0
               || entry_count[port][i] < entry_count[port][victim]
@@ -407,6 +426,7 @@ package mbd_model_pkg;
           r.flags[reason] = 1;
         r.end_tod = {previous_bucket, 7'd0};
         r.end_edge = clock_edge;
+        r.ended_over = over[port];
         open_decided[port] = 0;
         end_pending[port] = 0;
         waiting.push_back(r);

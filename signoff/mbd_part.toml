@@ -17,14 +17,11 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/mbd_part.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/mbd_part.sdc"]
-vars = { MODE = "shift" }
 
 [[mode]]
 name = "capture"
 sdc = ["flow/sdc/mbd_part.sdc"]
-vars = { MODE = "capture" }

@@ -36,10 +36,17 @@ module mbd_part_tb;
   wire  [31:0]  cfg_rdata;
   logic [63:0]  tod = '0;
   logic         scan_clk = 1'b0;
+  logic         test_mode = 1'b0;
+  wire          dut_clk;
+  wire          dut_scan_clk;
   wire  [11:0]  scan_out;
 
+  // In test mode the bench clock reaches the design through the scan clock ports, and clk runs apart.
+  assign dut_clk = test_mode ? scan_clk : clk;
+  assign dut_scan_clk = test_mode ? clk : scan_clk;
+
   mbd_part dut (
-    .clk         (clk),
+    .clk         (dut_clk),
     .rst_n       (rst_n),
     .desc_tdata  (desc_tdata),
     .desc_tvalid (desc_tvalid),
@@ -55,9 +62,9 @@ module mbd_part_tb;
     .cfg_ack     (cfg_ack),
     .cfg_rdata   (cfg_rdata),
     .tod         (tod),
-    .scan_clk_a  (scan_clk),
-    .scan_clk_b  (scan_clk),
-    .test_mode   (1'b0),
+    .scan_clk_a  (dut_scan_clk),
+    .scan_clk_b  (dut_scan_clk),
+    .test_mode   (test_mode),
     .scan_en     (1'b0),
     .scan_in     (12'd0),
     .scan_out    (scan_out)
@@ -79,6 +86,7 @@ module mbd_part_tb;
 
   // The scan clocks run in functional mode too, where test_mode low must keep them out.
   always #2.5 scan_clk = ~scan_clk;
+
 
   // RUN STATE
 
@@ -159,7 +167,6 @@ module mbd_part_tb;
   int            cfg_done = 0;
   bit [31:0]     cfg_result = '0;
   int            cfg_latency = 0;
-  longint        cfg_ack_cycle = 0;
   bit            cfg_in_reset = 0;     // a write request sampled during the next reset
 
   // ERRORS
@@ -286,8 +293,7 @@ module mbd_part_tb;
   // CHECKS AT ONE EDGE
 
   function void check_configuration();
-    bit [31:0] value;
-    bit        match;
+    bit match;
     if (o_cfg_ack) begin
       if (!cfg_busy) begin
         fail("cfg_ack without a request");
@@ -311,7 +317,6 @@ module mbd_part_tb;
       cfg_result = o_cfg_rdata;
       cfg_busy = 0;
       cfg_done++;
-      cfg_ack_cycle = cycle;
     end
     else if (cfg_busy && edge_number - cfg_request_edge > ACK_LIMIT)
       fail($sformatf("no cfg_ack for register %h", cfg_current.address));
@@ -770,7 +775,7 @@ module mbd_part_tb;
     for (int a = 0; a < 256; a++)
       check_register(8'(a));
 
-    // mid-traffic resets at minimum length
+    // mid-traffic resets, at the specified minimum and at one edge
     for (int round = 0; round < 4; round++) begin
       for (int p = 0; p < 4; p++) begin
         traffic(p, 60 + 30 * p, 30 + round, 24, 64, 1500);
@@ -787,10 +792,15 @@ module mbd_part_tb;
           release_over(p);
       wait_rollovers(1);
       cycles(20 + 30 * round);
-      // every threshold away from its reset value
+      // every threshold away from its reset value, each write to its own register alone
       for (int a = 8'h10; a < 8'h30; a++)
         if (a != 8'h20 + 4 * round)
           cfg_write(8'(a), random32() | 32'h0000_1000);
+      for (int a = 8'h10; a < 8'h30; a++)
+        check_register(8'(a));
+      // the later resets last one edge, with the bursting port's descriptor in most cycles
+      if (round >= 2)
+        port_rate[round] = 800;
       if (round == 1)
         for (int i = 0; i < 2000 && model.output_beat == 0; i++)
           @(posedge clk);
@@ -802,7 +812,7 @@ module mbd_part_tb;
       cfg_queue.push_back('{0, 8'h03, 32'h0, 1});
       cycles(1 + round);
       cfg_in_reset = 1;
-      reset_left = round == 3 ? 1 : RESET_CYCLES;
+      reset_left = round >= 2 ? 1 : RESET_CYCLES;
       while (state != S_RESET)
         @(posedge clk);
 
@@ -894,8 +904,9 @@ module mbd_part_tb;
     end
     scenario(signature_rank(0, a, 0) >= 0 && signature_rank(0, b, 0) >= 0, "A and B in the first record");
 
-    // Each light flow shares one counter in every row with a heavy flow of another port, so its
-    // estimate shows a change of any index bit of any port.
+    // Each probe flow shares one counter in every row with a flow of another port, so its estimate
+    // shows a change of any index bit of any port. The probe is the largest flow of its port, so it
+    // stays in the table at any table size.
     quiet();
     traffic_on = 1;
     for (int p = 0; p < 4; p++) begin
@@ -903,28 +914,30 @@ module mbd_part_tb;
       force_over(p);
     end
     for (int set = 0; set < 3; set++) begin
-      bit [63:0] light [4];
-      bit [63:0] heavy [4][4];
+      bit [63:0] probe [4];
+      bit [63:0] other [4][4];
       for (int p = 0; p < 4; p++) begin
-        light[p] = flow_key(200 + set, p);
+        probe[p] = flow_key(200 + set, p);
         for (int r = 0; r < 4; r++)
-          heavy[p][r] = colliding_key(light[p], p, r, (p + 1 + (r + set) % 3) % 4, 210 + 16 * set + 4 * p + r);
+          other[p][r] = colliding_key(probe[p], p, r, (p + 1 + (r + set) % 3) % 4, 210 + 16 * set + 4 * p + r);
       end
       wait_rollovers(2);
       wait_until_edge(next_bucket_edge() + 24);
       for (int i = 0; i < 30; i++)
         for (int p = 0; p < 4; p++) begin
-          send(light[p], 64 + below(64), p);
+          send(probe[p], 1500 + below(500), p);
           for (int r = 0; r < 4; r++)
-            send(heavy[p][r], 1000 + below(500), (p + 1 + (r + set) % 3) % 4);
+            send(other[p][r], 1000 + below(500), (p + 1 + (r + set) % 3) % 4);
         end
       wait_script();
       wait_rollovers(1);
       for (int p = 0; p < 4; p++)
         release_over(p);
       wait_rollovers(2);
-      for (int p = 0; p < 4; p++)
+      for (int p = 0; p < 4; p++) begin
+        scenario(signature_rank(p, probe[p], record_count(p) - 1) == 0, "probe flow ranked first");
         force_over(p);
+      end
     end
   endtask
 
@@ -1000,7 +1013,8 @@ module mbd_part_tb;
     traffic(0, 400, 82, 32, 1500, 1500);
     heavy_key[0] = shared;
     heavy_share[0] = 600;
-    traffic(1, 200, 83, 32, 64, 200);
+    // port 1's other flows leave both named flows a table slot, so neither is ever evicted
+    traffic(1, 200, 83, model.entries_per_table - 2, 64, 200);
     force_over(0);
     force_over(1);
     traffic_on = 1;
@@ -1024,11 +1038,17 @@ module mbd_part_tb;
 
   task automatic test_evict();
     bit [63:0] heavy;
-    bit [63:0] fill_flow [8];
+    bit [63:0] fill_flow [16];
+    int entries;
     int evicted;
     int final_index;
+    longint evictions;
+    int saturated;
+    int target [16];
+    entries = model.entries_per_table;
     // back-to-back misses on a full table
     for (int round = 0; round < 3; round++) begin
+      evictions = model.evictions;
       traffic(0, 8, 90 + round, 2, 64, 64);
       traffic(1, 8, 93 + round, 2, 64, 64);
       force_over(0);
@@ -1036,12 +1056,12 @@ module mbd_part_tb;
       traffic_on = 1;
       wait_rollovers(2);
       wait_until_edge(next_bucket_edge() + 24);
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < entries; i++) begin
         fill_flow[i] = flow_key(96 + round, i);
         send(fill_flow[i], 100 * (i + 1), 0);
       end
-      for (int i = 0; i < 8; i++)
-        send(flow_key(97 + round, i), 50 * (8 - i), 1);
+      for (int i = 0; i < entries; i++)
+        send(flow_key(97 + round, i), 50 * (entries - i), 1);
       gap(8);
       // X Y, then X hit at once, then three misses in a row, then a hit between misses
       send(flow_key(110 + round, 0), 40, 0);
@@ -1050,7 +1070,7 @@ module mbd_part_tb;
       send(flow_key(110 + round, 2), 20, 0);
       send(flow_key(110 + round, 3), 20, 0);
       send(flow_key(110 + round, 4), 20, 0);
-      send(fill_flow[7], 64, 0);
+      send(fill_flow[entries - 1], 64, 0);
       send(flow_key(110 + round, 5), 64, 0);
       send(flow_key(110 + round, 2), 64, 0);
       send(flow_key(110 + round, 6), 64, 0);
@@ -1061,15 +1081,17 @@ module mbd_part_tb;
       end
       // churn at one descriptor per cycle
       for (int i = 0; i < 300; i++)
-        send(flow_key(130 + round, below(24)), 64 + below(1400), below(3) == 0 ? 1 : 0);
+        send(flow_key(130 + round, below(3 * entries + 12)), 64 + below(1400), below(3) == 0 ? 1 : 0);
       wait_script();
+      scenario(model.evictions >= evictions + 20, "misses on a full table");
       wait_rollovers(1);
       release_over(0);
       release_over(1);
       wait_rollovers(2);
     end
 
-    // an evicted heavy flow returns and ranks first on its inherited count
+    // An evicted heavy flow returns and ranks first on its inherited count. Every other entry must
+    // pass the heavy count first, about seven misses each.
     heavy = flow_key(140, 0);
     traffic(0, 8, 141, 2, 64, 64);
     force_over(0);
@@ -1078,7 +1100,7 @@ module mbd_part_tb;
     for (int i = 0; i < 20; i++)
       send(heavy, 500, 0);
     evicted = 0;
-    for (int i = 0; i < 80; i++) begin
+    for (int i = 0; i < 20 * entries; i++) begin
       send(flow_key(142, i), 1500, 0);
       gap(1);
     end
@@ -1096,10 +1118,60 @@ module mbd_part_tb;
     final_index = record_count(0) - 1;
     scenario(evicted == 1, "heavy flow evicted");
     scenario(signature_rank(0, heavy, final_index) == 0, "returning heavy flow ranked first");
+
+    // Every entry but two climbs to the count limit. Flow X is left the lowest and flow Y next,
+    // each within one full-length descriptor of the limit. The misses after them take as victim the
+    // entry that the descriptor just ahead wrote (a hit on X, then a miss that replaced Y), so the
+    // inherited count saturates on the forward path as well. Back-to-back misses on the full table
+    // of saturated counts follow.
+    quiet();
+    for (int i = 0; i < 4; i++)
+      send(flow_key(143, 0), 64, 0);
+    force_over(0);
+    wait_rollovers(2);
+    wait_until_edge(next_bucket_edge() + 24);
+    target[0] = 24'hFE_8000;
+    target[1] = 24'hFF_8000;
+    for (int i = 2; i < entries; i++)
+      target[i] = 257 * 65535;
+    for (int k = 0; k < 257; k++)
+      for (int i = 0; i < entries; i++)
+        if (k < target[i] / 65535)
+          send(flow_key(143, i), 65535, 0);
+        else if (k == target[i] / 65535 && target[i] % 65535 != 0)
+          send(flow_key(143, i), target[i] % 65535, 0);
+    send(flow_key(143, 0), 24'hFF_0100 - 24'hFE_8000, 0);
+    send(flow_key(144, 0), 65535, 0);
+    send(flow_key(144, 1), 24'hFF_F000 - 24'hFF_8000, 0);
+    send(flow_key(144, 2), 65535, 0);
+    wait_script();
+    cycles(2);
+    scenario(table_slot(0, flow_key(143, 0)) < 0 && table_slot(0, flow_key(143, 1)) < 0
+             && table_slot(0, flow_key(144, 0)) >= 0 && table_slot(0, flow_key(144, 2)) >= 0
+             && model.entry_count[0][table_slot(0, flow_key(144, 0))] == 24'hFF_FFFF
+             && model.entry_count[0][table_slot(0, flow_key(144, 2))] == 24'hFF_FFFF,
+             "victims X and Y saturate");
+    for (int i = 3; i < 9; i++)
+      send(flow_key(144, i), 65535, 0);
+    send(flow_key(143, 2), 65535, 0);
+    send(flow_key(144, 9), 1000, 0);
+    send(flow_key(144, 10), 64, 0);
+    wait_script();
+    wait_rollovers(1);
+    release_over(0);
+    wait_rollovers(2);
+    final_index = model.records.size() - 1;
+    saturated = 0;
+    foreach (model.records[final_index].count[i])
+      if (model.records[final_index].count[i] == 24'hFF_FFFF)
+        saturated++;
+    scenario(model.records[final_index].port == 0 && saturated == entries
+             && signature_rank(0, flow_key(144, 10), record_count(0) - 1) >= 0, "misses on a saturated table");
   endtask
 
   task automatic test_held();
     int first;
+    int main_records;
     int main;
     int side;
     int offset;
@@ -1112,6 +1184,7 @@ module mbd_part_tb;
       traffic(side, 30, 155 + round, 6, 64, 800);
       traffic_on = 1;
       first = record_count(-1);
+      main_records = record_count(main);
       ready_mode = READY_NEVER;
       // burst 1 ends and freezes the table
       force_over(main);
@@ -1140,6 +1213,11 @@ module mbd_part_tb;
       check_register(8'h05);
       wait_rollovers(1);
 
+      // In the even rounds the port is over again before its held end is taken, which must not
+      // keep the burst open once a record slot frees.
+      if (round % 2 == 0)
+        force_over(main);
+
       // The first record's last beat is accepted at edge t, a few edges from the next retry at n.
       // It counts as waiting at n when t >= n, and the port's burst takes the table at t + 8 with
       // a descriptor of the port in most cycles around it.
@@ -1163,10 +1241,21 @@ module mbd_part_tb;
       scenario(model.records[first + 3].flags == 4'b0011 && model.records[first + 3].entries > 0,
                "held record partial with entries");
       check_register(8'h05);
+
+      // the port, still over, starts its next burst, which ends before the next round
+      if (round % 2 == 0) begin
+        scenario(model.records[first + 3].ended_over, "held end taken while the port is over");
+        release_over(main);
+        for (int i = 0; i < 3000 && (any_burst() || model.beats_pending() > 0); i++)
+          @(posedge clk);
+        scenario(record_count(main) == main_records + 4, "burst after the held end");
+        check_counters();
+      end
     end
   endtask
 
-  // One bucket of port 1 to 3 traffic for test_long, planned whole so that the next sums are known.
+  // Sets the live threshold of each chosen port at or one below its sum at the next rollover, which
+  // is known because test_long plans each bucket's traffic whole.
   task automatic exact_thresholds(int bucket_bytes [4], int bucket_packets [4], bit [3:0] ports);
     int        slot;
     int        w;
@@ -1228,7 +1317,13 @@ module mbd_part_tb;
     int        freed;
     for (int c = 0; c < 4; c++)
       saturated[c] = 0;
-    base = flow_key(160, 0);
+    // the crossing counter is in the upper half of rows 0 and 2 and the lower half of rows 1 and 3
+    for (int i = 0; i < 256; i++) begin
+      base = flow_key(160, i);
+      if (mbd_model_hash::index(base, 0, 0) % 2 == 1 && mbd_model_hash::index(base, 0, 1) % 2 == 0
+          && mbd_model_hash::index(base, 0, 2) % 2 == 1 && mbd_model_hash::index(base, 0, 3) % 2 == 0)
+        break;
+    end
     for (int r = 0; r < 4; r++) begin
       target[r] = mbd_model_hash::index(base, 0, r);
       for (int p = 0; p < 4; p++)
@@ -1332,10 +1427,14 @@ module mbd_part_tb;
         scenario(model.half_edge == edge_of(crossing_edge) + HALF_DELAY, "crossing at the planned edge");
       end
       else begin
-        // ports 1 to 3 change every 16 buckets, port 0 takes the other cycles at full length
-        if (k % 16 == 0)
+        // ports 1 to 3 change every 16 buckets, now and then one of them near its limit, and port 0
+        // takes the other cycles at full length
+        if (k % 16 == 0) begin
           for (int p = 1; p < 4; p++)
             port_rate[p] = below(4) * 40;
+          if (k % 64 == 48)
+            port_rate[1 + (k / 64) % 3] = 480;
+        end
         if (held_step >= 0 && held_step < 7)
           port_rate[1] = 300;
         planned = 0;
@@ -1396,33 +1495,47 @@ module mbd_part_tb;
   task automatic test_todstep();
     longint at;
     longint step;
-    traffic(0, 100, 170, 8, 64, 1500);
-    traffic(1, 100, 171, 8, 64, 1500);
+    int distance;
+    int starting;
+    int ending;
+    for (int p = 0; p < 4; p++)
+      traffic(p, 100, 170 + p, 8, 64, 1500);
     traffic_on = 1;
-    for (int round = 0; round < 6; round++) begin
-      ready_mode = round % 2 == 1 ? READY_NEVER : READY_RANDOM;
+    for (int round = 0; round < 8; round++) begin
+      // Records pile up over two rounds in four, so that ports meet the step with one record
+      // waiting. At the rollover before the step one port starts and one ends, and the step comes
+      // 16, 17 or 20 edges later, at 16 on the effective edge of those two changes.
+      ready_mode = round % 4 == 1 || round % 4 == 2 ? READY_NEVER : READY_RANDOM;
       ready_percent = 50;
-      force_over(0);
-      force_over(1);
+      starting = round % 4;
+      ending = (round + 1) % 4;
+      distance = round % 4 == 3 ? 20 : round % 4 == 1 ? 17 : 16;
+      for (int p = 0; p < 4; p++)
+        if (p != starting)
+          force_over(p);
       wait_rollovers(3);
       scenario(any_burst(), "burst open before the step");
-      // step decided five cycles ahead
+      force_over(starting);
+      release_over(ending);
       at = next_bucket_edge();
       case (round)
         0: step = 5 * 128;                                          // forward five buckets, mid-bucket
-        1: step = -longint'(tod_at(at + 20) % 128) - 40;            // back across the bucket edge
-        2: step = 128;                                              // forward exactly one bucket
-        3: step = 11;                                               // within one bucket
-        4: step = -1000 * 128;                                      // far back
-        default: step = 64'sh10_0000_0000;                          // far forward
+        1: step = -longint'(tod_at(at + distance) % 128) - 40;      // back across the bucket edge
+        2: step = -1000 * 128;                                      // far back
+        3: step = 128;                                              // forward exactly one bucket
+        4: step = 11;                                               // within one bucket
+        5: step = 64'sh10_0000_0000;                                // far forward
+        6: step = -longint'(tod_at(at + distance) % 128) - 40;
+        default: step = 5 * 128;
       endcase
-      wait_until_edge(at + 14);
+      // the step is set six cycles ahead, so that the ready policy sees the event coming
+      wait_until_edge(at + distance - 5);
       tod_offset_next = tod_offset + step;
       tod_switch_cycle = cycle + 6;
       cycles(30);
       wait_rollovers(2);
-      release_over(0);
-      release_over(1);
+      for (int p = 0; p < 4; p++)
+        release_over(p);
       wait_rollovers(2);
     end
     // a step with no burst open
@@ -1518,6 +1631,7 @@ module mbd_part_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    test_mode = test_name == "ports";
     rng = rng ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
     if (rng == 0)
       rng = 64'h1;

@@ -4,7 +4,7 @@ package mbd_pkg;
   // SIZES
   localparam int PORTS = 4;
   localparam int ROWS = 4;
-  localparam int TABLE_ENTRIES = 8;                // entries per port table, 4 to 16
+  localparam int TABLE_ENTRIES = 4;                // entries per port table, 4 to 16
   localparam int TABLE_ENTRIES_MAX = 16;
   localparam int SKETCH_WORDS = 128;               // words per sketch row macro
   localparam int RING_WORDS = 256;
