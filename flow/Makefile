@@ -23,8 +23,8 @@ OUT := $(ROOT)/$(BUILD)
 RTL := $(shell cd $(ROOT) && $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))" 2>/dev/null)
 TOP := $(shell cd $(ROOT) && $(PYTHON) -c "import json; print(json.load(open('$(DESIGN)'))['top'])" 2>/dev/null)
 
-LIB := $(wildcard $(ROOT)/flow/lib/*.tcl)
-BLOCK_FILES := $(wildcard $(ROOT)/flow/$(BLOCK)/*.tcl) $(ROOT)/flow/sdc/$(BLOCK).sdc
+# Each stage depends on the library files that it runs and on the block's files for that stage.
+COMMON := $(ROOT)/flow/lib/common.tcl $(ROOT)/flow/$(BLOCK)/setup.tcl $(ROOT)/flow/sdc/$(BLOCK).sdc
 
 # run STAGE SCRIPT: one OpenROAD session, its log and run time in the stage's folder
 define run
@@ -33,7 +33,7 @@ define run
 	  > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(2).log; exit 1)
 endef
 
-.PHONY: synth floorplan pin-access global-place place cts route final check ci clean
+.PHONY: synth floorplan pin-access global-place place cts route final check check-fault ci clean
 synth: $(OUT)/synth/$(BLOCK).v
 floorplan: $(OUT)/floorplan/$(BLOCK).odb
 global-place: $(OUT)/global_place/$(BLOCK).odb
@@ -50,25 +50,26 @@ $(OUT)/synth/$(BLOCK).v: $(addprefix $(ROOT)/,$(RTL)) $(ROOT)/$(DESIGN) $(ROOT)/
 	  /usr/bin/time -f "%e s" -o $(BUILD)/synth/synth.time $(YOSYS) -c flow/lib/synth.tcl \
 	  > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
 
-$(OUT)/floorplan/$(BLOCK).odb: $(OUT)/synth/$(BLOCK).v $(LIB) $(BLOCK_FILES)
+$(OUT)/floorplan/$(BLOCK).odb: $(OUT)/synth/$(BLOCK).v $(COMMON) $(ROOT)/flow/lib/floorplan.tcl $(ROOT)/flow/lib/scan.tcl \
+  $(ROOT)/flow/$(BLOCK)/floorplan.tcl
 	$(call run,floorplan,floorplan)
 
 pin-access: $(OUT)/floorplan/$(BLOCK).odb
 	$(call run,floorplan,pin_access)
 
-$(OUT)/global_place/$(BLOCK).odb: $(OUT)/floorplan/$(BLOCK).odb
+$(OUT)/global_place/$(BLOCK).odb: $(OUT)/floorplan/$(BLOCK).odb $(ROOT)/flow/lib/global_place.tcl $(ROOT)/flow/lib/scan.tcl
 	$(call run,global_place,global_place)
 
-$(OUT)/place/$(BLOCK).odb: $(OUT)/global_place/$(BLOCK).odb
+$(OUT)/place/$(BLOCK).odb: $(OUT)/global_place/$(BLOCK).odb $(ROOT)/flow/lib/place.tcl
 	$(call run,place,place)
 
-$(OUT)/cts/$(BLOCK).odb: $(OUT)/place/$(BLOCK).odb
+$(OUT)/cts/$(BLOCK).odb: $(OUT)/place/$(BLOCK).odb $(ROOT)/flow/lib/cts.tcl $(ROOT)/flow/$(BLOCK)/clock.tcl
 	$(call run,cts,cts)
 
-$(OUT)/route/$(BLOCK).odb: $(OUT)/cts/$(BLOCK).odb
+$(OUT)/route/$(BLOCK).odb: $(OUT)/cts/$(BLOCK).odb $(ROOT)/flow/lib/route.tcl $(ROOT)/flow/$(BLOCK)/eco.tcl
 	$(call run,route,route)
 
-$(OUT)/final/$(BLOCK).odb: $(OUT)/route/$(BLOCK).odb
+$(OUT)/final/$(BLOCK).odb: $(OUT)/route/$(BLOCK).odb $(ROOT)/flow/lib/final.tcl
 	$(call run,final,final)
 
 # check STAGE: the floorplan and scan targets on that stage's database, and the constraints of every mode
@@ -84,10 +85,66 @@ check: $(OUT)/$(CHECK_STAGE)/$(BLOCK).odb
 	done
 	grep -h "^ok\|^FAIL\|^check_floorplan" $(OUT)/check/func.log $(OUT)/check/shift.log $(OUT)/check/capture.log
 
+# The check must fail on a damaged copy of the same database: turned ring macro, a descriptor pin on the
+# east edge and a cut chain.
+check-fault: $(OUT)/$(CHECK_STAGE)/$(BLOCK).odb
+	mkdir -p $(OUT)/check
+	cd $(ROOT) && CHECK_DB=$(BUILD)/$(CHECK_STAGE)/$(BLOCK).odb $(OPENROAD) tests/faults/check_floorplan_fault.tcl \
+	  > $(BUILD)/check/fault_build.log 2>&1 || (tail -20 $(BUILD)/check/fault_build.log; exit 1)
+	cd $(ROOT) && ! CHECK_DB=$(BUILD)/faults/check_floorplan_fault.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(BUILD)/check/fault.log 2>&1
+	grep "^FAIL" $(OUT)/check/fault.log
+	grep -q "^FAIL ring macro" $(OUT)/check/fault.log
+	grep -q "^FAIL 1 pins off their edge" $(OUT)/check/fault.log
+	grep -q "^FAIL chain 3 " $(OUT)/check/fault.log
+	cd $(ROOT) && ! FLOW_SDC=tests/faults/unmatched_port.sdc CHECK_PART=constraints CHECK_DB=$(BUILD)/$(CHECK_STAGE)/$(BLOCK).odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check/fault_sdc.log 2>&1
+	grep "^FAIL" $(OUT)/check/fault_sdc.log
+	grep -q "^FAIL 1 constraint queries match nothing" $(OUT)/check/fault_sdc.log
+
 # Continuous integration: synthesis, floorplan and a quick global placement in a folder of their own,
 # then the checks on that placement.
 ci:
-	$(MAKE) -f $(FLOW_MAKEFILE) BUILD=$(BUILD)/ci FLOW_QUICK=1 CHECK_STAGE=global_place check
+	$(MAKE) -f $(FLOW_MAKEFILE) BUILD=$(BUILD)/ci FLOW_QUICK=1 CHECK_STAGE=global_place check check-fault
 
 clean:
 	rm -rf $(OUT)
+
+# ---------------------------------------------------------------------------------------------------------------
+# HARDENED PARTITION AND TOP LEVEL
+
+# The partition's abstract: its LEF and one Liberty view a corner, each written in an OpenROAD session with only
+# that corner loaded (make BLOCK=mbd_part abstract).
+ABSTRACT_STAGE ?= place
+.PHONY: abstract ir early
+abstract: $(OUT)/abstract/$(BLOCK).lef $(OUT)/abstract/$(BLOCK)_slow.lib $(OUT)/abstract/$(BLOCK)_typical.lib $(OUT)/abstract/$(BLOCK)_fast.lib
+
+$(OUT)/abstract/$(BLOCK)_%.lib: $(OUT)/$(ABSTRACT_STAGE)/$(BLOCK).odb $(ROOT)/flow/lib/abstract.tcl $(ROOT)/flow/sdc/$(BLOCK).sdc
+	mkdir -p $(OUT)/abstract
+	cd $(ROOT) && FLOW_CORNER=$* FLOW_ABSTRACT_STAGE=$(ABSTRACT_STAGE) /usr/bin/time -f "%e s" -o $(BUILD)/abstract/$*.time \
+	  $(OPENROAD) flow/lib/abstract.tcl > $(BUILD)/abstract/$*.log 2>&1 || (tail -20 $(BUILD)/abstract/$*.log; exit 1)
+
+$(OUT)/abstract/$(BLOCK).lef: $(OUT)/abstract/$(BLOCK)_slow.lib
+
+# The top reads the partition's views from its floorplan on.
+PARTITION_VIEWS := $(ROOT)/build/mbd_part/abstract
+ifeq ($(BLOCK),mbd_top)
+$(OUT)/floorplan/$(BLOCK).odb: $(PARTITION_VIEWS)/mbd_part.lef $(PARTITION_VIEWS)/mbd_part_slow.lib $(PARTITION_VIEWS)/mbd_part_fast.lib
+$(PARTITION_VIEWS)/mbd_part.lef $(PARTITION_VIEWS)/mbd_part_slow.lib $(PARTITION_VIEWS)/mbd_part_fast.lib:
+	$(MAKE) -f $(FLOW_MAKEFILE) BLOCK=mbd_part BUILD=build/mbd_part abstract
+endif
+
+# Static IR drop of the placed top from its bumps, in each mode, with maps and a picture of the placement
+# (make BLOCK=mbd_top ir).
+IR_STAGE ?= place
+IR_MODES ?= func shift
+ir: $(foreach mode,$(IR_MODES),$(OUT)/ir/$(mode).txt)
+
+$(OUT)/ir/%.txt: $(OUT)/$(IR_STAGE)/$(BLOCK).odb $(ROOT)/flow/lib/ir.tcl $(ROOT)/flow/$(BLOCK)/setup.tcl
+	mkdir -p $(OUT)/ir
+	cd $(ROOT) && SIGNOFF_MODE=$* FLOW_IR_STAGE=$(IR_STAGE) /usr/bin/time -f "%e s" -o $(BUILD)/ir/$*.time \
+	  $(OPENROAD) flow/lib/ir.tcl > $(BUILD)/ir/$*.log 2>&1 || (tail -20 $(BUILD)/ir/$*.log; exit 1)
+
+# The sign-off command's early checks on the placed database (constraints in every mode, taps).
+early: $(OUT)/$(CHECK_STAGE)/$(BLOCK).odb
+	cd $(ROOT) && signoff run signoff/$(BLOCK).toml --early $(BUILD)/$(CHECK_STAGE)/$(BLOCK).odb

@@ -52,8 +52,9 @@ Macros and pins
   straps at 5.4 um and supply pins on M6; the rotated macros' M4 supply bars are joined from M6 by via
   stacks.
 
-Placed with repair, the utilization is 57.2% (cells and taps over the core less macros and halos), against
-53% before repair. The floorplan check passes on it (``make -f flow/Makefile check``).
+Placed with repair, the utilization is 54.1% (cells and taps over the core less macros and halos), against
+52.6% after a quick global placement without repair. The floorplan check passes on both
+(``make -f flow/Makefile check`` and ``make -f flow/Makefile ci``).
 
 Open: the router cannot reach the pins of the rotated macros (see the pin access record), so this
 floorplan is not routable as it stands.

@@ -1,5 +1,14 @@
 run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
-mbd_part_first_place,mbd_part,place,-262,-297320,-11.8,1.049,,8875,ripple carries from the default adder map
-mbd_part_prefix_adders,mbd_part,place,-145,-61138,-11.8,1.025,,9033,prefix carry map; ABC returned ripple chains
+mbd_part_first_place,mbd_part,place,-262,-297320,-11.8,,,8875,ripple carries from the default adder map
+mbd_part_prefix_adders,mbd_part,place,-145,-61138,-11.8,,,9033,prefix carry map; ABC returned ripple chains
 mbd_part_pin_access,mbd_part,floorplan,,,,,,,DRT-0073 on both rotated macro types
-mbd_part_abc_delay,mbd_part,place,-146,-296,-11.8,0.998,,9390,delay-driven ABC script; three port paths through rst_n fail
+mbd_part_abc_delay,mbd_part,place,-146,-296,-11.8,,,9390,delay-driven ABC script; three port paths through rst_n fail
+mbd_part_reset_outputs_trial,mbd_part,place,-5.6,-79,-11.8,,,9340,private RTL copy with the three outputs straight from registers; TABLE_ENTRIES 8
+mbd_part_entries4_place,mbd_part,place,-102,-282,-11.8,,,8120,TABLE_ENTRIES 4; only the three rst_n port paths fail
+mbd_part_first_cts,mbd_part,cts,-81,-1527,9.6,,,10375,9544 hold buffers; TABLE_ENTRIES 8; chains in plain snake order
+mbd_part_cts_branch_order,mbd_part,cts,-66,-177,9.9,,,8502,2363 hold buffers; TABLE_ENTRIES 4; chains kept together per clock gate
+mbd_part_first_global_route,mbd_part,global_route,-85,-19760,-21.3,0,,,global route of the branch-ordered clock tree database before repair; no overflow
+mbd_top_partition_views,mbd_top,place,-2338,-2989157,-2431,1.119,,133674,partition views at 8 entries with the clock tree paths of an unbuffered clock net
+mbd_top_floorplan,mbd_top,place,-66.6,-279.7,-18.2,1.119,,133674,partition at 8 entries; only descK_tready through the partition's rst_n gating fails; ideal clocks
+mbd_top_floorplan_entries4,mbd_top,place,1.27,0,-18.2,1.085,,115476,partition at 4 entries; scan enable buffered; setup met with ideal clocks; early sign-off fails on missing port entries
+mbd_top_ir,mbd_top,place,,,,,,115476,static IR at the bumps: func 3.82% VDD 4.48% VSS; shift 1.91% and 2.25%; top share 1.9%

@@ -1,4 +1,4 @@
-include = "signoff/mbd_top.limits.toml"
+include = ["signoff/mbd_top.limits.toml", "signoff/mbd_top.bumps.toml"]
 design = "designs/mbd_top.json"
 
 [files]
@@ -31,3 +31,32 @@ sdc = ["flow/sdc/mbd_top.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["flow/sdc/mbd_top.sdc"]
+
+# Budgets of the ports that the specification's limits leave open: the east-edge test and clock ports
+# in functional mode, and every port in the test modes, where the tester's 200 MHz cycle applies.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[power]
+workload = "test=workload"
+from_ns = "bursting_from_ns"
+to_ns = "bursting_to_ns"

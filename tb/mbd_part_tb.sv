@@ -395,11 +395,14 @@ module mbd_part_tb;
     end
   endfunction
 
-  // No descriptor is taken at an edge that samples rst_n low, the first one of a reset included.
+  // No transfer is taken at an edge that samples rst_n low, the first one of a reset included. With the
+  // check in the driver below (all three low in the cycle that rst_n rises), this is what the constraints'
+  // bound on the rst_n paths to these ports rests on.
   always @(negedge clk) begin
     #0.1;
-    if (!rst_n && desc_tready && mid_reset)
-      fail("desc_tready high while rst_n is low");
+    if (!rst_n && mid_reset && (desc_tready || rec_tvalid || cfg_ack))
+      fail($sformatf("output active while rst_n is low: desc_tready %b rec_tvalid %b cfg_ack %b", desc_tready,
+                     rec_tvalid, cfg_ack));
   end
 
   // DRIVER

@@ -2,7 +2,7 @@ module mbd_top_tb;
   import mbd_pkg::*;
 
   localparam int PARTS = 8;
-  localparam int FLOWS = 16;
+  localparam int FLOWS = 64;                      // flow keys per port, the first flow_count in use
   localparam int APB_TIMEOUT = 200;               // pclk cycles
   localparam real APB_PERIOD = 10.0;
   localparam real RESET_SETTLE_NS = 50.0;         // rst_n is seen by the APB domain within this time
@@ -227,10 +227,12 @@ module mbd_top_tb;
   endtask
 
   // REFERENCE MODEL
-  // One partition model per strip, stepped at the partition's own edges. The top adds the
-  // tod latency, the partition number in beat 0 and the telemetry packing. The model's record
-  // port is always ready: the bench never lets a port end a burst again, or start one, while
-  // its last record may still be waiting at the top.
+  // One partition model per strip, stepped at the partition's own edges. The bench adds the
+  // top's part: the tod latency, the partition number in beat 0 and the telemetry packing.
+  // The model's record port is always ready. At the top the bench cannot see when a record
+  // leaves its partition's rec_ port, so no test lets a port end or start a burst while its
+  // previous record may still be waiting. The HELD and FREE_DELAY cases that hang on that
+  // timing are left to the partition's own bench.
   mbd_model_pkg::mbd_part_model part_model [PARTS];
 
   function automatic void reference_init();
@@ -797,8 +799,9 @@ module mbd_top_tb;
       apb_error_count++;
   endtask
 
+  // paddr[14:13] and [1:0] are ignored, so they carry random values
   function automatic logic [15:0] part_address(int k, logic [7:0] register);
-    return {1'b1, 2'b00, 3'(k), register, 2'b00};
+    return {1'b1, 2'(rnd()), 3'(k), register, 2'(rnd())};
   endfunction
 
   function automatic bit is_threshold(logic [7:0] register);
@@ -841,6 +844,7 @@ module mbd_top_tb;
     int level;
     realtime start;
     start = $realtime;
+    addr[1:0] = 2'(rnd());
     apb_raw(write, addr, data, rdata, error, aborted, cycles);
     if (aborted)
       return;
@@ -850,14 +854,14 @@ module mbd_top_tb;
     if (cycles != 1 && !(start - presetn_rise_time < 3 * APB_PERIOD && cycles <= 4))
       fail($sformatf("top address %h answered after %0d wait states", addr, cycles - 1));
     if (write) begin
-      if (addr == 16'h0004)
+      if (addr[15:2] == 14'h0001)
         scratch = data;
       return;
     end
     level = core_reset_level(start);
     if (level != core_reset_level($realtime))
       level = 2;
-    case (addr)
+    case ({addr[15:2], 2'b00})
       16'h0000: if (rdata !== TOP_ID) fail($sformatf("top ID read %h", rdata));
       16'h0004: if (rdata !== scratch) fail($sformatf("SCRATCH read %h, holds %h", rdata, scratch));
       16'h0008: begin
@@ -1022,8 +1026,7 @@ module mbd_top_tb;
           byte_threshold[k][p][w] = BYTE_THRESHOLD_RESET;
           packet_threshold[k][p][w] = PACKET_THRESHOLD_RESET;
         end
-    if (doubt_valid)
-      doubt_valid = 1'b0;
+    doubt_valid = 1'b0;
   endtask
 
   task automatic traffic(bit on, int rate);
@@ -1224,8 +1227,9 @@ module mbd_top_tb;
   endtask
 
   // MERGE
-  // All partitions end their bursts at one edge while tlm is held back, then a half of the ports
-  // end at one rollover while the rest go on.
+  // Every partition ends its bursts at one edge, first with slow telemetry and then with it
+  // stopped. Then half the ports end at one rollover as their thresholds go back up, and the
+  // rest as their traffic stops. Bursts start on packet or byte thresholds.
   task automatic test_merge();
     logic [7:0] lowered [PARTS][PORTS];    // threshold that starts the port's bursts
     logic [31:0] level [PARTS][PORTS];
@@ -1237,7 +1241,7 @@ module mbd_top_tb;
         port_weight[k][p] = rnd_range(1, 4);
         flow_count[k][p] = rnd_range(1, FLOWS);
         half[k][p] = (k + p) % 2 == 0;
-        case (rnd() % 3)
+        case (half[k][p] ? rnd() % 3 : p / 2)
           0: begin
             lowered[k][p] = packet_threshold_addr(p, 0);
             level[k][p] = 32'd10;
@@ -1297,6 +1301,26 @@ module mbd_top_tb;
     wait_core(10 * bucket_cycles);
     wait_drained(3000);
     end_bursts_and_drain(4000);
+
+    // one partition alone, then two neighbours, end four bursts each, so the merge grants a
+    // partition again and again, and the one before the last grant
+    for (int round = 0; round < 2; round++) begin
+      int k;
+      k = rnd_range(0, 7);
+      for (int i = 0; i < PARTS; i++) begin
+        gen_on[i] = i == k || (round == 1 && i == (k + 1) % PARTS);
+        for (int p = 0; p < PORTS; p++)
+          port_weight[i][p] = 1;
+      end
+      freeze_tod();
+      for (int i = 0; i < PARTS; i++)
+        if (gen_on[i])
+          for (int p = 0; p < PORTS; p++)
+            part_write(i, packet_threshold_addr(p, 0), 32'd10);
+      thaw_tod();
+      wait_core(600);
+      end_bursts_and_drain(4000);
+    end
   endtask
 
   // CAPTURE
@@ -1319,6 +1343,34 @@ module mbd_top_tb;
     end_bursts_and_drain(3000);
     for (int k = 0; k < PARTS; k++)
       part_read(k, ADDR_BURSTS + 8'(k % PORTS));
+
+    // With one clock the request can fall at any point of the crossing, even while the
+    // partition is still to answer.
+    for (int step = 0; step < 40; step++) begin
+      logic [31:0] rdata;
+      bit error;
+      bit aborted;
+      int k;
+      logic [7:0] register;
+      k = step < 20 ? 0 : 7;
+      register = byte_threshold_addr(rnd_range(0, 3), 3);
+      fork
+        apb_part(1'b1, k, register, harmless_value(), rdata, error, aborted);
+        begin
+          wait_pclk(step % 20);
+          #(DRIVE_DELAY);
+          presetn = 1'b0;
+          apb_error_count = 0;
+          scratch = 32'd0;
+          wait_pclk(3);
+          #(DRIVE_DELAY);
+          presetn = 1'b1;
+          presetn_rise_time = $realtime;
+        end
+      join
+      part_read((k + 5) % PARTS, ADDR_ID);
+      part_read(k, register);
+    end
   endtask
 
   // RESETS
@@ -1407,14 +1459,14 @@ module mbd_top_tb;
     top_read(16'h000C);
 
     // presetn asserted at each point of a partition write, then an access in the first cycle after
-    for (int step = 0; step < 24; step++) begin
-      k = rnd_range(0, 7);
+    for (int step = 0; step < 32; step++) begin
+      k = step % 2 == 0 ? 0 : 7;
       register = byte_threshold_addr(rnd_range(0, 3), 3);
       wait_pclk(1);
       fork
         apb_part(1'b1, k, register, harmless_value(), rdata, error, aborted);
         begin
-          #(2.9 * step + real'(rnd() % 2900) / 1000.0);
+          #(2.5 * (step / 2) + real'(rnd() % 2500) / 1000.0);
           presetn = 1'b0;
           apb_error_count = 0;
           scratch = 32'd0;
@@ -1453,11 +1505,18 @@ module mbd_top_tb;
       if (!write && register != ADDR_ID)
         part_write(k, register, harmless_value());
       wait_pclk(1);
+      // tod also steps while the core is in reset, which edge 0 must not take for a restart
       fork
         apb_part(write, k, register, harmless_value(), rdata, error, aborted);
         begin
           #(APB_PERIOD * step / 2 + real'(rnd() % 9000) / 1000.0);
-          pulse_rst_n(40.0);
+          fork
+            pulse_rst_n(40.0);
+            begin
+              #(10.0);
+              jump_tod();
+            end
+          join
         end
       join
       if (rst_n !== 1'b1)
@@ -1470,6 +1529,8 @@ module mbd_top_tb;
       part_read((k + 1) % PARTS, byte_threshold_addr(0, 3));
     end
     top_read(16'h000C);
+    for (int i = 0; i < PARTS; i++)
+      part_read(i, ADDR_RESTARTS);
 
     // records still come right after all this
     set_packet_thresholds({PARTS * PORTS{1'b1}}, 16'd12);
@@ -1578,7 +1639,12 @@ module mbd_top_tb;
       end
     join_none
 
-    watchdog_ns = test == "workload" ? 20000.0 : 60000.0;
+    case (test)
+      "config": watchdog_ns = 150000.0;
+      "resets": watchdog_ns = 80000.0;
+      "merge": watchdog_ns = 60000.0;
+      default: watchdog_ns = 40000.0;
+    endcase
     fork
       begin
         #(watchdog_ns);

@@ -47,7 +47,11 @@ proc set_wires {} {
 
 proc read_constraints {} {
   global block_name
-  read_sdc flow/sdc/$block_name.sdc
+  if {[info exists ::env(FLOW_SDC)]} {
+    read_sdc $::env(FLOW_SDC)
+  } else {
+    read_sdc flow/sdc/$block_name.sdc
+  }
 }
 
 proc stage_db {stage} {
@@ -55,11 +59,17 @@ proc stage_db {stage} {
   return $build_dir/$stage/$block_name.odb
 }
 
-proc open_stage {stage} {
+# After the clock tree, port budgets count from the tree's mean arrival, so the SDC is read with
+# clock_tree_built set and the clocks propagated.
+proc open_stage {stage {tree_built 0}} {
+  set ::clock_tree_built $tree_built
   read_kit
   read_db [stage_db $stage]
   set_wires
   read_constraints
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 proc save_stage {stage} {

@@ -9,12 +9,12 @@ set_dont_use_cells
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
   -sink_clustering_max_diameter $sink_cluster_diameter -balance_levels -repair_clock_nets
-set_propagated_clock [all_clocks]
 detailed_placement
 
 # The port budgets count from the mean clock arrival, which exists only now: the SDC is read again.
 set ::clock_tree_built 1
 read_constraints
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TIMING REPAIR
@@ -24,8 +24,10 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
+# Clock and repair buffers came after the grid: join their supply pins.
 global_connect
+
 estimate_parasitics -placement
-report_clock_skew
+report_clock_skew > $build_dir/cts/skew.txt
 report_stage cts
 save_stage cts

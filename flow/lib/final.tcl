@@ -1,12 +1,11 @@
 source flow/lib/common.tcl
 source $flow_dir/setup.tcl
 
-open_stage route
-set ::clock_tree_built 1
-read_constraints
+open_stage route 1
 
 # VIEWS
 file mkdir $build_dir/final
 write_verilog $build_dir/final/$block_name.v
 write_def $build_dir/final/$block_name.def
+write_abstract_lef -bloat_occupied_layers $build_dir/final/$block_name.lef
 save_stage final

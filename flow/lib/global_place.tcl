@@ -16,6 +16,9 @@ if {[info exists ::env(FLOW_QUICK)] && $::env(FLOW_QUICK)} {
 # SCAN CHAINS BY LOCATION
 stitch_scan_chains $group_clock_ports $chains_per_group $group_tolerance $build_dir/global_place/scan_chains.tsv
 
+# Legal sites, so that keep-outs and the later repair start from a legal placement.
+detailed_placement
+
 # The placer's timing-driven buffers came after the grid: join their supply pins.
 global_connect
 save_stage global_place

@@ -1,9 +1,7 @@
 source flow/lib/common.tcl
 source $flow_dir/setup.tcl
 
-open_stage cts
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
+open_stage cts 1
 set_dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -11,11 +9,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2-M6 0.3
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/route/congestion.rpt
 estimate_parasitics -global_routing
+
+# Repair on global-route parasitics; the router follows the changed nets incrementally.
+global_route -start_incremental
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement
-global_route -start_incremental
 global_route -end_incremental
+estimate_parasitics -global_routing
+global_connect
+report_stage global_route
+save_stage global_route
 
 # DETAILED ROUTE
 set_thread_count $::env(FLOW_THREADS)

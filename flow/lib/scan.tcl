@@ -100,6 +100,21 @@ proc snake_order {items band} {
   return $ordered
 }
 
+# Orders a slice's registers so that those under one clock gate follow each other, which keeps the
+# clock skew between neighbours on a chain, and so the hold buffers on it, small. Gated groups go in
+# the snake order of their first register, then each group in its own snake order.
+proc branch_order {items band roots} {
+  set branches [dict create]
+  foreach item [snake_order $items $band] {
+    dict lappend branches [[lindex [clock_unit [lindex $item 0] $roots] 0] getName] $item
+  }
+  set ordered {}
+  dict for {unit members} $branches {
+    lappend ordered {*}$members
+  }
+  return $ordered
+}
+
 # Splits the registers into two phase groups by region, west and east, with equal counts within
 # the tolerance, reconnects each clock unit to its group's clock, and stitches chains_per_group
 # chains in each group by location. Consecutive registers on different clocks get a DLLx1 lockup
@@ -187,7 +202,7 @@ proc stitch_scan_chains {group_ports chains_per_group tolerance map_file} {
     for {set slice 0} {$slice < $chains_per_group} {incr slice} {
       set first [expr {$slice * $size / $chains_per_group}]
       set last [expr {($slice + 1) * $size / $chains_per_group - 1}]
-      set elements [snake_order [lrange $members $first $last] $band]
+      set elements [branch_order [lrange $members $first $last] $band $roots]
       set input [[$block findBTerm "scan_in\[$chain\]"] getNet]
       set previous_clock ""
       set position 0

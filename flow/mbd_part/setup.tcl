@@ -2,6 +2,7 @@ set top_module mbd_part
 
 # scan
 set scan_enable_port scan_en
+set functional_test_ports {scan_en 0 test_mode 0}
 set group_clock_ports {scan_clk_a scan_clk_b}
 set chains_per_group 6
 set group_tolerance 0.02

@@ -8,7 +8,8 @@ proc snap {value step} {
 }
 
 # OUTLINE
-# Eight strips stacked north to south with plain channels, the spine along the east edge.
+# Eight strips stacked north to south with plain channels, the descriptor band on the west, the spine
+# on the east and the band for the north pins above strip 0. The outline follows the partition's size.
 set strips [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
   [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $partition ? $inst : [continue]}}]]
 if {[llength $strips] != $partition_count} {
@@ -17,20 +18,26 @@ if {[llength $strips] != $partition_count} {
 set master [[lindex $strips 0] getMaster]
 set strip_width [expr {[$master getWidth] / double($dbu)}]
 set strip_height [expr {[$master getHeight] / double($dbu)}]
-set core_width [snap [expr {$strip_width + $spine_width}] $site_width]
-set core_height [snap [expr {$partition_count * $strip_height + ($partition_count - 1) * $strip_channel}] [expr {2 * $row_height}]]
+set stack_height [expr {$partition_count * $strip_height + ($partition_count - 1) * $strip_channel}]
+set core_width [snap [expr {$west_band + $strip_width + $spine_width}] $site_width]
+set core_height [snap [expr {$stack_height + $north_band}] [expr {2 * $row_height}]]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
+puts [format "floorplan: strip %.3f x %.3f um, stack %.3f um, die %.3f x %.3f um" \
+  $strip_width $strip_height $stack_height $die_width $die_height]
 
 # STRIPS
-# Partition 0 is the northern strip. Each strip's west edge meets the die's west edge region, so the
-# descriptor wires from the west pins are short.
-set y [expr {$core_margin + $core_height - $strip_height}]
+# Partition 0 is the northern strip. Every copy stands in R0: the partition has pins on M4 and on M6,
+# whose tracks start 12 and 16 nm from the origin, so no mirrored copy can have both on track
+# (MPL-0005). place_macro puts each copy on track.
+set strip_x [expr {$core_margin + $west_band}]
+set y [expr {$core_margin + $stack_height - $strip_height}]
 foreach inst $strips {
-  $inst setOrient R0
-  $inst setLocation [expr {round($core_margin * $dbu)}] [expr {round([snap $y $row_height] * $dbu)}]
+  place_macro -macro_name [$inst getName] -location [list $strip_x $y] -orientation R0
   $inst setPlacementStatus FIRM
   set y [expr {$y - $strip_height - $strip_channel}]
 }
@@ -42,20 +49,29 @@ tapcell -distance 25 \
   -halo_width_x $strip_halo -halo_width_y $strip_halo
 
 # POWER GRID
-# Rails on M1 and M2, M5 and M6 in the spine and channels, M7 straps over the strips to reach the
-# partitions' M6 supply pins, and the M8 and M9 mesh that the bumps feed.
+# Rails on M1 and M2 and straps on M5 and M6 serve the top's own rows, and M7 straps at 5.4 um leave the
+# spine's M7 tracks to its north-south wires. Over the strips no top signal runs, so each strip's own grid
+# puts M7 straps at 2.16 um onto the partition's M6 supply pins. The M8 and M9 mesh is set by the bumps:
+# its pitch divides the bump pitch, and each net's straps stand a quarter pitch either side of every bump
+# centre, so every pad covers three straps of its own net.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
+set bumps [bump_sites $die_width $die_height]
+lassign [lindex $bumps 0] bump_x0 bump_y0
+# pdngen centres the ground strap of each pair on the offset.
+set mesh_x_offset [expr {fmod($bump_x0 - $core_margin + $mesh_pitch / 4, $mesh_pitch)}]
+set mesh_y_offset [expr {fmod($bump_y0 - $core_margin + $mesh_pitch / 4, $mesh_pitch)}]
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 12.5 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 12.5 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_y_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_x_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -64,18 +80,48 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name strips -macro -cells $partition -halo [list $strip_halo $strip_halo $strip_halo $strip_halo]
+add_pdn_stripe -grid strips -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid strips -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid strips -layers {M7 M8}
 pdngen
+puts [format "bumps: %d from %.3f %.3f at %.1f um pitch" [llength $bumps] $bump_x0 $bump_y0 $bump_pitch]
 
 # PINS
-# Each strip's descriptor enters at the west edge beside it. APB, time and telemetry are on the north
-# edge, clocks, reset and test on the east edge by the spine.
-set die_height [expr {$core_height + 2 * $core_margin}]
-for {set k 0} {$k < $partition_count} {incr k} {
-  set box [[lindex $strips $k] getBBox]
-  set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] \
-    -pin_names [get_ports "desc${k}_*"]
+# Each descriptor pin stands on the west edge level with the partition pin that it feeds, on the same
+# layer, so every descriptor wire is straight. Each strip's scan chains leave the east edge level with
+# the strip. Clocks, reset, test and the top's chains sit at the middle of the east edge, and APB, time
+# and telemetry on the north edge above the spine and the east end of strip 0.
+proc pin_beside {port iterm edge_x} {
+  set box [$iterm getBBox]
+  set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+  set layer_name [[$shape getTechLayer] getName]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / 1000}]
+  set height [expr {([$box yMax] - [$box yMin]) / 1000.0}]
+  place_pin -pin_name $port -layer $layer_name -location [list $edge_x $y] -pin_size [list 0.084 $height]
 }
-set_io_pin_constraint -region top:* -pin_names [get_ports {pclk presetn apb_* tod[*] tlm_*}]
-set_io_pin_constraint -region right:* -pin_names [get_ports {clk rst_n scan_clk_p* test_mode scan_en scan_in[*] scan_out[*]}]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -exclude bottom:* -min_distance 2 -min_distance_in_tracks
+foreach inst $strips {
+  regexp {([0-9]+)$} [$inst getName] -> k
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] {
+      if {[string match "desc${k}_*" [$bterm getName]]} {
+        pin_beside [$bterm getName] $iterm 0.042
+      }
+    }
+  }
+  set scan_ports {}
+  for {set bit [expr {12 * $k}]} {$bit < 12 * ($k + 1)} {incr bit} {
+    lappend scan_ports "scan_in\[$bit\]" "scan_out\[$bit\]"
+  }
+  set box [$inst getBBox]
+  set_io_pin_constraint -region [format "right:%.3f-%.3f" [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] \
+    -pin_names [get_ports $scan_ports]
+}
+set middle [expr {$die_height / 2}]
+set_io_pin_constraint -region [format "right:%.3f-%.3f" [expr {$middle - 8}] [expr {$middle + 8}]] \
+  -pin_names [get_ports {clk rst_n scan_clk_p* test_mode scan_en scan_in[96] scan_in[97] scan_in[98] scan_in[99]
+    scan_out[96] scan_out[97] scan_out[98] scan_out[99]}]
+set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$die_width - 140}] $die_width] \
+  -pin_names [get_ports {pclk presetn apb_* tod[*] tlm_*}]
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -exclude bottom:* -exclude left:* -min_distance 2 -min_distance_in_tracks

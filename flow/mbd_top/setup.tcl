@@ -3,17 +3,73 @@ set partition mbd_part
 set partition_count 8
 set hardened {mbd_part}
 set hardened_parameters {TABLE_ENTRIES}
+set partition_views build/mbd_part/abstract
 
 # scan
 set scan_enable_port scan_en
+set functional_test_ports {scan_en 0 test_mode 0}
+set group_clock_ports {scan_clk_p0}
+set chains_per_group 4
+set first_chain 96
+set group_tolerance 0.05
+source flow/mbd_top/scan.tcl
 
 # floorplan
-set strip_channel 5.4
+set core_margin 1.08
+set west_band 5.4
+set north_band 10.8
 set spine_width 25.92
-set core_margin 2.16
+set strip_channel 2.16
 set strip_halo 1.08
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_feed_step 4.0
+set mesh_width 1.6
+set mesh_pitch [expr {$bump_pitch / 9}]   ;# a VDD and VSS pair, 1.18 um apart
+
+# IR drop (estimate)
+# A partition's power at SS in mW: its placement at 8 table entries with vectorless activity (inputs at
+# 0.1 a cycle and descriptors at 0.5 in func, 0.5 everywhere in shift with every clock gate open) and
+# the macro powers of the specification (11 mW at full rate, 1 mW in shift) in place of the macro views'
+# own. The func figure is the architecture's first estimate as well.
+set partition_power_mw {func 35.3 shift 22.1}
+set ir_power_scale {func 1.25 shift 1.0}
 
 # placement and routing
 set place_density 0.55
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# BUMPS
+# VDD and VSS alternate at the bump pitch in both directions, centred on the outline, VDD at the
+# south-west corner.
+proc bump_sites {die_width die_height} {
+  global bump_pitch bump_pad
+  set columns [expr {int(($die_width - $bump_pad) / $bump_pitch) + 1}]
+  set rows [expr {int(($die_height - $bump_pad) / $bump_pitch) + 1}]
+  set x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+  set y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
+  set sites {}
+  for {set i 0} {$i < $columns} {incr i} {
+    for {set j 0} {$j < $rows} {incr j} {
+      lappend sites [list [expr {$x0 + $i * $bump_pitch}] [expr {$y0 + $j * $bump_pitch}] \
+        [expr {($i + $j) % 2 ? "VSS" : "VDD"}]]
+    }
+  }
+  return $sites
+}
+
+# PARTITION VIEWS
+# Every stage reads the kit through read_kit. At the top it also reads the partition's abstract, with
+# the Liberty view of each corner written in a session of its own.
+if {[info procs read_kit] ne "" && [info procs read_kit_cells] eq ""} {
+  rename read_kit read_kit_cells
+  proc read_kit {} {
+    global partition partition_views
+    read_kit_cells
+    read_lef $partition_views/$partition.lef
+    foreach corner {slow fast} {
+      read_liberty -corner $corner $partition_views/${partition}_$corner.lib
+    }
+  }
+}

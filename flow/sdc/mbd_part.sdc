@@ -66,18 +66,23 @@ switch $mode {
     set core [at_mean_arrival core_clk]
 
     # descriptor, west
+    # Of the 521 ps that the top leaves after its 420 ps outside, 20 ps go to the top's port buffer and
+    # the short wire to the strip, so 440 ps are outside here and 501 ps remain inside.
     set_input_delay {*}$core -max 440 $west_inputs
     set_input_delay {*}$core -min 0 $west_inputs
     set_output_delay {*}$core -max 440 $west_outputs
     set_output_delay {*}$core -min 0 $west_outputs
 
     # spine, east
+    # The spine registers each interface once every two strips: 330 ps cover the spine register's
+    # clock-to-output and up to 110 um of spine wire, and 611 ps remain inside.
     set_input_delay {*}$core -max 330 [concat $east_inputs $scan_a_in $scan_b_in]
     set_input_delay {*}$core -min 0 [concat $east_inputs $scan_a_in $scan_b_in]
     set_output_delay {*}$core -max 330 [concat $east_outputs $scan_a_out $scan_b_out]
     set_output_delay {*}$core -min 0 [concat $east_outputs $scan_a_out $scan_b_out]
   }
   shift {
+    # Test ports get 40% of the 5 ns test period outside.
     set phase_a [at_mean_arrival scan_clk_a]
     set phase_b [at_mean_arrival scan_clk_b]
 

@@ -2,7 +2,7 @@
 # The ring macro is turned to R0, a descriptor pin moves to the east edge and one chain link is cut.
 source flow/lib/common.tcl
 read_kit
-read_db [stage_db place]
+read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 
 foreach inst [$block getInsts] {
