@@ -71,6 +71,7 @@
   "spec": "doc/interface.rst",
   "model": "model/mbd_model_pkg.sv",
   "macros": [
+    "mbd_part",
     "fakeram_256x128",
     "fakeregfile_128x64"
   ],

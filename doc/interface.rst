@@ -532,7 +532,8 @@ APB accesses share nothing with the descriptor and record paths, and never stall
        later access.
    * - released, access in the first cycle after ``presetn`` rises
      - An access already on the bus waits with ``apb_pready`` low until the APB domain leaves reset,
-       two ``pclk`` edges after the pin, and is then performed normally.
+       two ``pclk`` edges after the pin. A partition access then also waits for the abandoned access
+       to finish its handshake in the core, and is performed normally.
 
 Merge
 -----

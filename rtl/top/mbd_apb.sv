@@ -61,7 +61,7 @@ module mbd_apb (
   // PARTITION ACCESS CONTROL
   assign pending = partition_setup || state == WAIT_READY;
   assign cdc_start = pending && cdc_ready && !core_reset;
-  assign cdc_cancel = state == WAIT_DONE && core_reset;
+  assign cdc_cancel = core_reset;
   assign fail = (partition_setup || state != IDLE) && core_reset;
   assign finish = state == WAIT_DONE && cdc_done && !core_reset;
 

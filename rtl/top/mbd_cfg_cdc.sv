@@ -33,8 +33,8 @@ module mbd_cfg_cdc (
   logic        acknowledge;
   logic        acknowledge_apb;
   logic [31:0] response;             // core domain, stable while acknowledge is high
+  logic        raise;
   logic        busy;
-  logic        abandoned;
   logic        start;
   logic        finish;
 
@@ -65,13 +65,17 @@ module mbd_cfg_cdc (
   assign apb_ready = !request && !acknowledge_apb;
   assign apb_done = request && acknowledge_apb;
   assign apb_rdata = response;
+  assign raise = apb_start && presetn;
 
+  // presetn leaves a raised request up until its acknowledge, because the core can finish the access
+  // until it sees the request fall, and that late acknowledge would otherwise complete the next access.
+  // Only the core reset withdraws the request, which also clears it at power-up.
   always_ff @(posedge pclk) begin
-    if (!presetn) begin
+    if (apb_cancel) begin
       request <= 1'b0;
-    end else if (apb_start) begin
+    end else if (raise) begin
       request <= 1'b1;
-    end else if (apb_done || apb_cancel) begin
+    end else if (apb_done) begin
       request <= 1'b0;
     end
   end
@@ -79,7 +83,7 @@ module mbd_cfg_cdc (
   // The core samples these only after it sees request high, and they change only while request and
   // acknowledge are both low, so they need no reset.
   always_ff @(posedge pclk) begin
-    if (apb_start) begin
+    if (raise) begin
       request_write <= apb_write;
       request_address <= apb_address;
       request_wdata <= apb_wdata;
@@ -90,15 +94,10 @@ module mbd_cfg_cdc (
   assign start = request_core && !busy && !acknowledge;
   assign finish = busy && cfg_ack;
 
-  // A request that falls while the partition access is under way was dropped by an APB reset. The access
-  // finishes on the partition bus but is not acknowledged, because a new request raised after that reset
-  // would otherwise take this acknowledge and the old read data. A presetn pulse of three pclk cycles
-  // holds the request low for at least two of them, which the core cannot miss.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_req <= 1'b0;
       busy <= 1'b0;
-      abandoned <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       cfg_req <= start;
@@ -109,13 +108,7 @@ module mbd_cfg_cdc (
         busy <= 1'b0;
       end
 
-      if (finish) begin
-        abandoned <= 1'b0;
-      end else if (busy && !request_core) begin
-        abandoned <= 1'b1;
-      end
-
-      if (finish && request_core && !abandoned) begin
+      if (finish && request_core) begin
         acknowledge <= 1'b1;
       end else if (!request_core) begin
         acknowledge <= 1'b0;

@@ -124,8 +124,8 @@ module mbd_top (
   );
 
   // RESETS
-  // The minimum pulses, 40 ns on rst_n and three pclk cycles on presetn, are set by the configuration
-  // crossing (see mbd_cfg_cdc).
+  // The 40 ns minimum on rst_n lets the APB side see the core reset and withdraw its request before the
+  // core leaves reset (see mbd_cfg_cdc).
   mbd_reset_sync u_core_reset_sync (
     .clk       (core_clk),
     .rst_n_in  (rst_n),
