@@ -32,3 +32,30 @@ sdc = ["flow/sdc/mbd_part.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["flow/sdc/mbd_part.sdc"]
+
+# Port budgets as the top leaves them: of the 521 ps inside the top for the descriptor, 20 ps go to the
+# top's port buffer and the short wire to the strip; the east ports meet a spine register every two
+# strips. The test modes give 40% of the 5 ns tester cycle outside.
+[[timing.port]]
+name = "desc*"
+modes = ["func"]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.440]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

@@ -112,3 +112,15 @@ switch $mode {
     set_output_delay {*}$capture -min 0 $outputs
   }
 }
+
+# RESET TO THE HANDSHAKE OUTPUTS
+# desc_tready, rec_tvalid and cfg_ack are their registers anded with rst_n, so that no transfer is taken
+# at an edge that samples the reset. The rising edge of rst_n never reaches these ports, because their
+# registers are still held at zero by the reset in that cycle (the bench checks all three low while rst_n
+# is low and in the cycle it rises). The falling edge comes from the top's reset synchronizer, which
+# asserts asynchronously, so these paths get a bound of their own in place of the cycle.
+if {$mode eq "func"} {
+  set reset_gated [get_ports {desc_tready rec_tvalid cfg_ack}]
+  set_max_delay 1500 -ignore_clock_latency -from [get_ports rst_n] -to $reset_gated
+  set_false_path -hold -from [get_ports rst_n] -to $reset_gated
+}
