@@ -5,8 +5,8 @@ Serin-MBD design review
 Each row is a fault shown by working a concrete case through the plan, with the change made to the
 plan and the test or run that covers it. Rows R1 to R11 come from the review of the first plan, and
 rows N1 to N5 from a second reading of the fixed plan. The fixes are part of the Serin-MBD
-specification. Bench runs are named as ``mbd_part +test=NAME`` or ``mbd_top +test=NAME``. Flow runs
-marked "not yet run" have no result yet.
+specification. Bench runs are named as ``mbd_part +test=NAME`` or ``mbd_top +test=NAME``. Runs marked "not
+yet run" have no result yet.
 
 .. list-table::
    :header-rows: 1
@@ -22,101 +22,105 @@ marked "not yet run" have no result yet.
        A's sum, and the only bypass held B's word, so A counts 64 bytes where 128 is right.
      - high
      - A second bypass source, the last written word held one cycle with its address, newest first
-     - ``mbd_part +test=bypass``
+     - ``mbd_part +test=interleave`` (passes)
    * - R2
      - All four ports of a partition end at one rollover. One snapshot and one queue slot dropped two
        records with ready high.
      - high
      - No snapshot. An ended port's table is frozen and holds the record's entries until it leaves.
-     - ``mbd_part +test=records``
+     - ``mbd_part +test=rollover`` (passes)
    * - R3
      - A steady 20 Gb/s flow on port 1 had 32.6 KB in the sketch from port 0's long burst, against
        3.2 KB for the incast flow that caused port 1's burst, and ranked first.
      - high
      - Tables updated only in their port's burst, starting empty. A count is the growth of the
        estimate since the flow entered.
-     - ``mbd_part +test=attribution``
+     - ``mbd_part +test=incast`` (passes)
    * - R4
      - Misses X then Y back to back on a full table. Y picked before X's write and overwrote X. An
        8-way minimum in one cycle is about 950 ps against 941.
      - high
      - Pairwise order matrix per port, updated in parallel, with a forward path to the next pick
-     - ``mbd_part +test=eviction``, table-stage setup at SS in ``make signoff`` (not yet run)
+     - ``mbd_part +test=evict`` (passes); table paths met at placement at SS within 6 ps (run
+       ``mbd_part_entries4_place``); routed timing not yet run
    * - R5
      - Four rotated sketch macros are 134.4 um long against a 102 um western half, and R90 turned
        their pins into the die edge.
      - high
      - One sketch row along the south edge in R270, pins north. The ring in R90 on the north edge,
-       eastern half.
-     - pin-access run in ``make -C flow BLOCK=mbd_part floorplan`` and floorplan check in
-       ``make -C flow check`` (neither run yet)
+       eastern half. This fix does not hold: both macros have their pins as small M4 squares on one
+       edge under M1 to M4 obstructions, so turned by 90 degrees no pin can be reached without a
+       wrong-way M4 stub. Still open: the ring stands 84 um tall upright, more than the strip.
+     - ``make -f flow/Makefile BLOCK=mbd_part pin-access``: fails, no access point on either rotated
+       macro type (run record on pin access). The floorplan check ``make -f flow/Makefile check`` passes
    * - R6
      - After power-up, scan or a core reset in mid-burst, the first burst's estimates came from
        arbitrary memory words.
      - high
      - Sketch clear after every core reset. No burst starts while a clear runs.
-     - ``mbd_part +test=reset``
+     - ``mbd_part +test=reset`` (passes)
    * - R7
      - The 256-bucket window leaves from the slot being written. Writing first made the 32 us sum
        constant from rollover 257 on.
      - high
      - Four reads of the leaving buckets before the write
-     - ``mbd_part +test=rollover``
+     - ``mbd_part +test=long`` (passes, about 1,380 rollovers)
    * - R8
      - ``tod`` steps forward five buckets in a burst. Only one bucket leaves the 8-bucket sum, a later
        idle period wraps the sum, and the port never leaves its burst.
      - high
      - Rollover only on a step of exactly one bucket. Any other change restarts the window engine
        and ends bursts with RESTART.
-     - ``mbd_part +test=timestep``
+     - ``mbd_part +test=todstep`` (passes)
    * - R9
      - APB write to a threshold with ``rst_n`` low and ``presetn`` high. No acknowledge comes and the
        bus hangs, and a request across the reset could be performed twice.
      - high
      - Core reset synchronized into the APB domain, ``apb_pslverr`` during it, ``rst_n`` at least
        40 ns
-     - ``mbd_top +test=resets``
+     - ``mbd_top +test=resets`` (passes)
    * - R10
      - At 16 entries about 7,000 registers on eight chains is 876 a chain. Groups split at the
        strip's middle were unbalanced.
      - medium
      - Twelve chains per partition, six per group, group boundary set by register count
-     - chain report of the partition (not yet run)
+     - chain report of the placed partition: 12 chains of 745 or 746 registers (run record on scan order)
    * - R11
      - The macros draw 88 mW over 0.1 mm2, and alternating bumps halve each rail's density. One source
        point a bump leaves the top's 1.9% little room.
      - medium
      - Wide M8 and M9 straps and several source points under each pad. The split stays 0.5% and
        1.9%.
-     - IR run on the first top floorplan, both modes (not yet run)
+     - IR run on the first top floorplan, both modes: the top's share is missed, func 3.8% and 4.5%, shift
+       1.9% and 2.3% (run record on the top's IR). Still open
    * - N1
      - A flow evicted from a full table loses its count. Returning, it starts again from its packet
        length and can be evicted again, so the largest contributor can be missing.
      - medium
      - A new flow inherits the victim's count. Every flow with more bytes than the final minimum
        count is in the table.
-     - ``mbd_part +test=attribution``
+     - ``mbd_part +test=evict`` (passes)
    * - N2
      - Capture ran the partitions from four separate tester clock inputs as one waveform, which is
        only correct if they arrive without skew.
      - high
      - Phase muxes in ``mbd_test`` selected by ``scan_en``. Capture runs from ``scan_clk_p0`` alone.
-     - top capture-mode timing in ``make signoff`` (not yet run)
+     - ``mbd_top +test=capture`` (passes) for the function. Capture-mode timing at the top is not yet run
    * - N3
      - Port 0 ends a second burst while its first record still waits behind ``rec_tready`` low. The
        second header had no storage.
      - high
      - Header queue of 8, two per port. A third end is held with flag HELD.
-     - ``mbd_part +test=records``
+     - ``mbd_part +test=held`` (passes)
    * - N4
      - The same flow key on ports 0 and 1 hits the same counters, so port 0's bytes are credited to
        the flow in port 1's burst.
      - high
      - Port salt XORed into every row index
-     - ``mbd_part +test=attribution``
+     - ``mbd_part +test=ports`` (passes)
    * - N5
      - One port stays in a burst until a sketch counter passes 2^32 bytes, at least 86 ms at the
        partition's 400 Gb/s. The counter saturates, estimates stop growing and counts freeze.
      - medium
      - Sketch cleared at the rollover after a counter passes 2^31. Open bursts end with SATURATED.
-     - ``mbd_part +test=saturate``
+     - ``mbd_part +test=long`` (passes, half range reached in each row)

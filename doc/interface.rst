@@ -3,10 +3,10 @@ Serin-MBD interface
 ===================
 
 This is what is seen at the ports and registers of ``mbd_part`` and ``mbd_top``. The behaviour
-behind it, with the constants ``EFFECT_DELAY`` (16), ``FREE_DELAY`` (8), ``CLEAR_WINDOW`` (136) and
-``TOD_LATENCY`` (3), is given in the Serin-MBD specification. Edge *n* is a rising edge of ``clk``,
-and a transfer happens at the edge that samples valid and ready both high. Edge 0 is the first edge
-at which ``desc_tready`` is high after a core reset.
+behind it, with the constants ``TABLE_ENTRIES`` (4), ``EFFECT_DELAY`` (16), ``FREE_DELAY`` (8),
+``CLEAR_WINDOW`` (136) and ``TOD_LATENCY`` (3), is given in the Serin-MBD specification. Edge *n* is
+a rising edge of ``clk``, and a transfer happens at the edge that samples valid and ready both high.
+Edge 0 is the first edge at which ``desc_tready`` is high after a core reset.
 
 
 Partition ports
@@ -31,8 +31,9 @@ Partition ports
    * - ``desc_tready``
      - out
      - west
-     - Registered. Low in reset. It rises at the first edge that samples ``rst_n`` high and stays
-       high until the next reset, so edge 0 is the edge after that one.
+     - Registered and anded with ``rst_n``, so it is low whenever ``rst_n`` is low. It rises at the
+       first edge that samples ``rst_n`` high and stays high until the next reset, so edge 0 is the
+       edge after that one.
    * - ``rec_tdata[63:0]``
      - out
      - east
@@ -328,8 +329,8 @@ Partition registers
    * - 0x01
      - ``PARAMS``
      - RO
-     - see contents
-     - [4:0] ``TABLE_ENTRIES``, [15:8] 4 (ports)
+     - 0x00000404
+     - [4:0] ``TABLE_ENTRIES`` (4), [15:8] 4 (ports)
    * - 0x02
      - ``STATUS``
      - RO
@@ -509,13 +510,17 @@ APB accesses share nothing with the descriptor and record paths, and never stall
      - The access ends with ``apb_pslverr`` and ``apb_prdata`` 0 in the cycle after its setup phase.
        ``ERRORS`` counts it, as it counts every error response.
    * - asserted later, while the request crosses or before the partition answers
-     - The request is withdrawn and the access ends with ``apb_pslverr``. A write performed before
-       the reset is undone by the reset, so the register holds its reset value.
+     - The request is withdrawn, whatever state the handshake is in, and the access ends with
+       ``apb_pslverr``. A write performed before the reset is undone by the reset, so the register
+       holds its reset value.
    * - asserted after the acknowledge has risen, before the APB side sees it
      - Either the access completes without error, a read returning the value from before the reset,
        or it ends with ``apb_pslverr``. It never returns a value that the reset produced.
    * - asserted during a top-register access
      - no effect
+   * - asserted while an access abandoned by ``presetn`` still holds its request up
+     - The request is withdrawn. Whether the abandoned write was performed before the reset makes
+       no difference, because the reset returns the register to its reset value.
    * - released, access in the first cycle after ``rst_n`` rises
      - Partition accesses end with ``apb_pslverr`` until ``STATUS[0]`` falls, two or three ``pclk``
        edges after the synchronized core reset is released. Later accesses are performed normally.
@@ -528,8 +533,9 @@ APB accesses share nothing with the descriptor and record paths, and never stall
      - outcome
    * - asserted during any access
      - The access is abandoned. A partition access whose request was raised is performed exactly
-       once in the core, and one not yet raised is not performed. No acknowledge from it reaches a
-       later access.
+       once in the core, because the request stays up until its own acknowledge. No request is
+       raised while ``presetn`` is low, so an access not yet raised is not performed. No acknowledge
+       from it reaches a later access.
    * - released, access in the first cycle after ``presetn`` rises
      - An access already on the bus waits with ``apb_pready`` low until the APB domain leaves reset,
        two ``pclk`` edges after the pin. A partition access then also waits for the abandoned access
