@@ -84,7 +84,8 @@ yet run" have no result yet.
        strip's middle were unbalanced.
      - medium
      - Twelve chains per partition, six per group, group boundary set by register count
-     - chain report of the placed partition: 12 chains of 745 or 746 registers (run record on scan order)
+     - floorplan check of the placed partition: 12 chains of 617 to 620 registers, groups of 3,716 and
+       3,706 (run ``mbd_part_reset_bound_place``)
    * - R11
      - The macros draw 88 mW over 0.1 mm2, and alternating bumps halve each rail's density. One source
        point a bump leaves the top's 1.9% little room.
