@@ -13,5 +13,6 @@ mbd_top_floorplan,mbd_top,place,-66.6,-279.7,-18.2,1.119,,133674,partition at 8 
 mbd_top_floorplan_entries4,mbd_top,place,1.27,0,-18.2,1.085,,115476,partition at 4 entries; scan enable buffered; setup met with ideal clocks; early sign-off fails on missing port entries
 mbd_top_ir,mbd_top,place,,,,,,115476,static IR at the bumps: func 3.82% VDD 4.48% VSS; shift 1.91% and 2.25%; top share 1.9%
 mbd_part_route,mbd_part,global_route,-27,-187,4.8,0,,,flow's route stage: repair on global-route parasitics; detailed route stops at DRT-0073 (rotated macros); TABLE_ENTRIES 4
-mbd_part_cts_current,mbd_part,cts,-68,-201,10.0,,,8613,2386 hold buffers; TABLE_ENTRIES 4; capture mode: 278 hold endpoints fail (not repaired by the flow)
 mbd_part_reset_bound_place,mbd_part,place,6.5,0,-11.8,,,8229,rst_n paths to the three handshake outputs bounded at 1.5 ns; TABLE_ENTRIES 4; every check of check_floorplan passes
+mbd_part_cts_moved_muxes,mbd_part,cts,-68,-201,10.0,,,8613,2386 hold buffers; the tree builder moved the group clock muxes; capture hold -95 ps on 278 endpoints; TABLE_ENTRIES 4
+mbd_part_cts_fixed_muxes,mbd_part,cts,-34,-82,10.0,,,8588,1782 hold buffers; group clock muxes fixed by their pins; shift and capture hold clean; TABLE_ENTRIES 4

@@ -35,7 +35,8 @@ sdc = ["flow/sdc/mbd_part.sdc"]
 
 # Port budgets as the top leaves them: of the 521 ps inside the top for the descriptor, 20 ps go to the
 # top's port buffer and the short wire to the strip; the east ports meet a spine register every two
-# strips. The test modes give 40% of the 5 ns tester cycle outside.
+# strips. The test modes give 40% of the 5 ns tester cycle outside, except the functional ports in
+# shift, which reach group B half a cycle after group A and get 1 ns.
 [[timing.port]]
 name = "desc*"
 modes = ["func"]
@@ -53,8 +54,24 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
 name = "*"
-modes = ["shift", "capture"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"

@@ -6,9 +6,17 @@ open_stage place
 set_dont_use_cells
 
 # CLOCK TREE
+# The tree builder moves a clock mux to the middle of its tree, which leaves the scan clock port a long
+# unbuffered wire that the functional mode never sees. The group muxes stay by their pins.
+foreach port $group_clock_ports {
+  set scan_net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$scan_net getITerms] {
+    [$iterm getInst] setPlacementStatus FIRM
+  }
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
-  -sink_clustering_max_diameter $sink_cluster_diameter -balance_levels -repair_clock_nets
+  -sink_clustering_max_diameter $sink_cluster_diameter -repair_clock_nets
 detailed_placement
 
 # The port budgets count from the mean clock arrival, which exists only now: the SDC is read again.

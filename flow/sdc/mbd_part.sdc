@@ -97,9 +97,10 @@ switch $mode {
     set_output_delay {*}$phase_b -min 0 $scan_b_out
 
     # functional ports
-    set_input_delay {*}$phase_a -max 2000 [concat $west_inputs $east_inputs]
+    # Timed from the group A edge, they reach group B registers 2.5 ns later, so they get 1 ns outside.
+    set_input_delay {*}$phase_a -max 1000 [concat $west_inputs $east_inputs]
     set_input_delay {*}$phase_a -min 0 [concat $west_inputs $east_inputs]
-    set_output_delay {*}$phase_a -max 2000 [concat $west_outputs $east_outputs]
+    set_output_delay {*}$phase_a -max 1000 [concat $west_outputs $east_outputs]
     set_output_delay {*}$phase_a -min 0 [concat $west_outputs $east_outputs]
   }
   capture {
