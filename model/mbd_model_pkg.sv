@@ -62,6 +62,63 @@ package mbd_model_pkg;
       return h ^ value[64 + row][8 * port +: 8];
     endfunction
 
+    // A key that shares all four row counters with `key` of `port` when it is sent on `other_port`
+    // (the same port too), with another signature. The hash is linear over GF(2), so the difference d
+    // of the two keys solves h_r(d) = salt[r][port] ^ salt[r][other_port] in every row. Gaussian
+    // elimination gives the solutions, and `variant` picks the free bits of one of them.
+    static function bit [63:0] twin_key(bit [63:0] key, int port, int other_port, int variant);
+      bit [64:0] equation [32];  // [64] right-hand side, [63:0] key mask
+      int        pivot [32];
+      int        rank;
+      bit [63:0] pivots;
+      bit [63:0] difference;
+      bit [63:0] spread;
+      init();
+      for (int r = 0; r < 4; r++)
+        for (int i = 0; i < 8; i++)
+          equation[8 * r + i] = {value[64 + r][8 * port + i] ^ value[64 + r][8 * other_port + i], value[8 * r + i]};
+
+      // reduced row echelon form
+      rank = 0;
+      pivots = '0;
+      for (int c = 0; c < 64 && rank < 32; c++) begin
+        int found;
+        bit [64:0] swap;
+        found = -1;
+        for (int k = rank; k < 32; k++)
+          if (found < 0 && equation[k][c])
+            found = k;
+        if (found < 0)
+          continue;
+        swap = equation[rank];
+        equation[rank] = equation[found];
+        equation[found] = swap;
+        for (int k = 0; k < 32; k++)
+          if (k != rank && equation[k][c])
+            equation[k] ^= equation[rank];
+        pivot[rank] = c;
+        pivots[c] = 1;
+        rank++;
+      end
+      for (int k = rank; k < 32; k++)
+        if (equation[k][64])
+          return key;
+
+      // free bits from the variant, then each pivot bit from its row
+      spread = 64'h9E37_79B9_7F4A_7C15 * (64'(variant) + 1);
+      for (int attempt = 0; attempt < 64; attempt++) begin
+        spread = spread ^ (spread << 13);
+        spread = spread ^ (spread >> 7);
+        spread = spread ^ (spread << 17);
+        difference = spread & ~pivots;
+        for (int k = 0; k < rank; k++)
+          difference[pivot[k]] = equation[k][64] ^ (^(equation[k][63:0] & difference));
+        if (difference != '0 && signature(difference) != '0)
+          return key ^ difference;
+      end
+      return key;
+    endfunction
+
     static function bit [31:0] signature(bit [63:0] key);
       bit [31:0] s;
       init();

@@ -844,6 +844,33 @@ module mbd_part_tb;
       scenario(record_count(-1) >= 4, "records after the reset");
       check_counters();
     end
+
+    // One-edge resets at each edge from a rollover to its effect, with an end and a start of
+    // different ports decided at that rollover
+    ready_mode = READY_ALWAYS;
+    for (int k = 1; k <= EFFECT_DELAY; k++) begin
+      int     ending;
+      int     starting;
+      longint at;
+      ending = k % 4;
+      starting = (k + 1) % 4;
+      for (int p = 0; p < 4; p++)
+        traffic(p, 100, 70 + p, 8, 64, 1500);
+      traffic_on = 1;
+      force_over(ending);
+      wait_rollovers(3);
+      release_over(ending);
+      force_over(starting);
+      at = next_bucket_edge();
+      wait_until_edge(at + k);
+      scenario(model.open_decided[starting] && !model.open_decided[ending] && model.effects.size() > 0,
+               $sformatf("start and end decided before the reset at %0d", k));
+      reset_left = 1;
+      while (state != S_RUN)
+        @(posedge clk);
+      cycles(20);
+      check_counters();
+    end
   endtask
 
   task automatic test_interleave();
@@ -942,6 +969,47 @@ module mbd_part_tb;
         force_over(p);
       end
     end
+
+    // Twin flows share their counter in all four rows, so each estimate is the pair's sum in every
+    // row, and a change of any index bit for one of the two ports, or for one of two keys of a port,
+    // lowers it. Set 0 pairs every two ports, sets 1 and 2 two keys of each port.
+    traffic_on = 1;
+    for (int p = 0; p < 4; p++) begin
+      traffic(p, 4, 64 + p, 1, 64, 64);
+      force_over(p);
+    end
+    for (int set = 0; set < 3; set++) begin
+      bit [63:0] twin [6][2];
+      int        twin_port [6][2];
+      int        pairs;
+      pairs = set == 0 ? 6 : 4;
+      for (int k = 0; k < pairs; k++) begin
+        twin_port[k][0] = set == 0 ? (k < 3 ? 0 : k == 3 ? 1 : k == 4 ? 1 : 2) : k;
+        twin_port[k][1] = set == 0 ? (k < 3 ? k + 1 : k == 3 ? 2 : k == 4 ? 3 : 3) : k;
+        twin[k][0] = flow_key(230 + set, k);
+        twin[k][1] = mbd_model_hash::twin_key(twin[k][0], twin_port[k][0], twin_port[k][1], 8 * set + k);
+        for (int r = 0; r < 4; r++)
+          if (mbd_model_hash::index(twin[k][0], twin_port[k][0], r) != mbd_model_hash::index(twin[k][1], twin_port[k][1], r))
+            fail($sformatf("twin key of pair %0d does not share row %0d", k, r));
+      end
+      wait_rollovers(2);
+      wait_until_edge(next_bucket_edge() + 24);
+      for (int i = 0; i < 16; i++)
+        for (int k = 0; k < pairs; k++)
+          for (int j = 0; j < 2; j++)
+            send(twin[k][j], 64 + below(1437), twin_port[k][j]);
+      wait_script();
+      wait_rollovers(1);
+      for (int p = 0; p < 4; p++)
+        release_over(p);
+      wait_rollovers(2);
+      for (int k = 0; k < pairs; k++)
+        for (int j = 0; j < 2; j++)
+          scenario(signature_rank(twin_port[k][j], twin[k][j], record_count(twin_port[k][j]) - 1) >= 0,
+                   "twin flow in the record");
+      for (int p = 0; p < 4; p++)
+        force_over(p);
+    end
   endtask
 
   task automatic test_rollover();
@@ -978,6 +1046,57 @@ module mbd_part_tb;
                && model.records[first].port == 0 && model.records[first + 3].port == 3,
                "four records of one rollover in port order");
     end
+
+    // Totals past 2^29 bytes on every port, in one burst of 8,400 full-length descriptors each
+    for (int p = 0; p < 4; p++)
+      force_over(p);
+    for (int i = 0; i < 4 * 8400; i++)
+      send(flow_key(250 + i % 4, below(16)), 65535, i % 4);
+    wait_script();
+    wait_rollovers(1);
+    for (int p = 0; p < 4; p++)
+      release_over(p);
+    wait_rollovers(2);
+    for (int p = 0; p < 4; p++) begin
+      int last;
+      last = -1;
+      foreach (model.records[i])
+        if (model.records[i].port == p)
+          last = i;
+      scenario(last >= 0 && model.records[last].bytes >= 48'h2000_0000, "burst totals past 2^29 bytes");
+    end
+
+    // Window sums at full scale. Each bucket is planned whole, so every port's live threshold sits at
+    // or one below its next sum. One port in turn takes most cycles, and every port gets full-length
+    // descriptors, so the sums of every window reach their top bits.
+    cycles(200);
+    for (int b = 0; b < 320; b++) begin
+      int     bucket_bytes [4];
+      int     bucket_packets [4];
+      int     lead;
+      longint n;
+      longint at;
+      lead = (b / 40) % 4;
+      for (int p = 0; p < 4; p++) begin
+        bucket_bytes[p] = 0;
+        bucket_packets[p] = 0;
+      end
+      n = cycle;
+      at = next_bucket_edge();
+      for (longint e = n + 1; e < at; e++) begin
+        int port;
+        int length;
+        port = below(16) < 13 ? lead : below(4);
+        length = below(8) == 0 ? 65535 : port == lead ? 64 : 64 + below(1437);
+        send(flow_key(245 + port, below(6)), length, port);
+        bucket_bytes[port] += length;
+        bucket_packets[port]++;
+      end
+      exact_thresholds(bucket_bytes, bucket_packets, 4'b1111, 4);
+      wait_rollovers(1);
+    end
+    exact_thresholds('{0, 0, 0, 0}, '{0, 0, 0, 0}, 4'b0000);
+    scenario(model.bursts[0] + model.bursts[1] + model.bursts[2] + model.bursts[3] >= 100, "bursts on exact sums");
   endtask
 
   task automatic test_incast();
@@ -1258,15 +1377,16 @@ module mbd_part_tb;
   endtask
 
   // Sets the live threshold of each chosen port at or one below its sum at the next rollover, which
-  // is known because test_long plans each bucket's traffic whole.
-  task automatic exact_thresholds(int bucket_bytes [4], int bucket_packets [4], bit [3:0] ports);
+  // is known because the caller plans each bucket's traffic whole. The live threshold moves on every
+  // `period` rollovers.
+  task automatic exact_thresholds(int bucket_bytes [4], int bucket_packets [4], bit [3:0] ports, int period = 16);
     int        slot;
     int        w;
     bit [7:0]  leaving;
     longint    next_sum;
     longint    value;
-    for (int p = 1; p < 4; p++) begin
-      slot = ports[p] ? (rollovers / 16 + 3 * p) % 8 : -1;
+    for (int p = 0; p < 4; p++) begin
+      slot = ports[p] ? (rollovers / period + 3 * p) % 8 : -1;
       if (adapt_slot[p] >= 0 && adapt_slot[p] != slot) begin
         if (adapt_slot[p] < 4)
           byte_threshold(p, adapt_slot[p], 24'hFF_FFFF);
@@ -1642,6 +1762,7 @@ module mbd_part_tb;
     model = new(mbd_pkg::TABLE_ENTRIES);
     case (test_name)
       "long":    watchdog_cycles = 260000;
+      "rollover": watchdog_cycles = 140000;
       default:   watchdog_cycles = 40000;
     endcase
 

@@ -65,6 +65,8 @@ module mbd_top_tb;
 
   // descriptor sources
   bit gen_on [PARTS];
+  logic [128:0] planned [PARTS][$];         // descriptors for the next edges, ahead of the sources
+  bit thaw_request;                        // the edge process releases tod and starts the plans
   int gen_rate [PARTS];                    // percent of cycles with a descriptor
   int port_weight [PARTS][PORTS];
   int flow_count [PARTS][PORTS];
@@ -104,6 +106,7 @@ module mbd_top_tb;
 
   top_record expected [PARTS][$];
   top_record received [PARTS][$];
+  bit whole_records;                       // the models free each record as it leaves on tlm
 
   // APB
   int apb_error_count;                     // pslverr responses since presetn
@@ -229,10 +232,12 @@ module mbd_top_tb;
   // REFERENCE MODEL
   // One partition model per strip, stepped at the partition's own edges. The bench adds the
   // top's part: the tod latency, the partition number in beat 0 and the telemetry packing.
-  // The model's record port is always ready. At the top the bench cannot see when a record
-  // leaves its partition's rec_ port, so no test lets a port end or start a burst while its
-  // previous record may still be waiting. The HELD and FREE_DELAY cases that hang on that
-  // timing are left to the partition's own bench.
+  // The model's record port is always ready, except while whole_records is set, when the model
+  // frees each record as its last beat leaves on tlm. At the top the bench cannot see when a
+  // record leaves its partition's rec_ port, so no test lets a port end or start a burst while
+  // its previous record may still be waiting, unless no event and no descriptor falls between
+  // the two times. The FREE_DELAY cases that hang on that timing are left to the partition's
+  // own bench.
   mbd_model_pkg::mbd_part_model part_model [PARTS];
 
   function automatic void reference_init();
@@ -252,7 +257,8 @@ module mbd_top_tb;
   function automatic void reference_edge(int k, logic valid, logic [127:0] data, logic [63:0] part_tod);
     bit [63:0] beat;
     bit last;
-    void'(part_model[k].rec_beat(beat, last));
+    if (!whole_records)
+      void'(part_model[k].rec_beat(beat, last));
     part_model[k].step(valid, data, part_tod);
   endfunction
 
@@ -362,13 +368,24 @@ module mbd_top_tb;
       if (rst_n !== 1'b1) begin
         next_valid[k] = 1'b0;
       end else if (!(desc_tvalid[k] && desc_tready[k] !== 1'b1)) begin
-        next_valid[k] = gen_on[k] && (gen_rate[k] >= 100 || int'(rnd_core() % 100) < gen_rate[k]);
-        if (next_valid[k])
-          next_data[k] = new_descriptor(k);
+        if (planned[k].size() != 0 && !tod_frozen) begin
+          logic [128:0] entry;
+          entry = planned[k].pop_front();
+          next_valid[k] = entry[128];
+          next_data[k] = entry[127:0];
+        end else begin
+          next_valid[k] = gen_on[k] && (gen_rate[k] >= 100 || int'(rnd_core() % 100) < gen_rate[k]);
+          if (next_valid[k])
+            next_data[k] = new_descriptor(k);
+        end
       end
     end
 
     // next time of day
+    if (thaw_request) begin
+      tod_frozen = 1'b0;
+      thaw_request = 1'b0;
+    end
     if (tod_jump_request) begin
       tod_bucket = tod_bucket + tod_jump;
       tod_phase = 0;
@@ -514,6 +531,8 @@ module mbd_top_tb;
       record.cycle = cycle;
       record.start = assembly_start;
       received[assembly_part].push_back(record);
+      if (whole_records)
+        void'(part_model[assembly_part].take_record());
       quiet_since[assembly_part] = cycle;
       assembly.delete();
       compare_records(assembly_part);
@@ -1068,6 +1087,192 @@ module mbd_top_tb;
     $finish;
   endtask
 
+
+  // Restarts away from the rollovers, so that two events are never closer than 16 edges.
+  task automatic safe_jump();
+    while (tod_phase < 24 || tod_phase > bucket_cycles - 36)
+      @(posedge clk);
+    jump_tod();
+  endtask
+
+  function automatic bit ports_open(logic [PARTS*PORTS-1:0] ports);
+    for (int k = 0; k < PARTS; k++)
+      for (int p = 0; p < PORTS; p++)
+        if (ports[PORTS * k + p] && !part_model[k].open_decided[p])
+          return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // EXACT ROLLOVERS
+  // tod is held just after a rollover while each partition gets one live threshold at or one below
+  // the sum that the next rollover will give, so that decision turns on every bit of the sum. The
+  // rest of the bucket is planned whole and sent as tod runs again, the last descriptor at the final
+  // edge of the bucket. The live threshold moves to another port every round, so a burst that it
+  // starts ends at the next round, long before that port is live again.
+  task automatic exact_rollovers(int rounds);
+    logic [7:0] live [PARTS];
+    int port [PARTS];
+    bit intended [PARTS];
+    int matched;
+    int remaining;
+    for (int k = 0; k < PARTS; k++) begin
+      live[k] = 8'd0;
+      gen_on[k] = 1'b0;
+    end
+    matched = 0;
+    while (tod_phase != 6)
+      @(posedge clk);
+    tod_frozen = 1'b1;
+    for (int round = 0; round <= rounds; round++) begin
+      wait_core(4);
+      for (int k = 0; k < PARTS; k++)
+        if (live[k] != 8'd0) begin
+          part_write(k, live[k], live[k] < ADDR_PACKET_THRESHOLD ? {8'd0, BYTE_THRESHOLD_RESET}
+                                                                 : {16'd0, PACKET_THRESHOLD_RESET});
+          live[k] = 8'd0;
+        end
+      if (round == rounds)
+        break;
+
+      // the bucket's remaining descriptors, the last one sampled at the edge before the rollover
+      remaining = bucket_cycles - tod_phase + 1;
+      for (int k = 0; k < PARTS; k++) begin
+        longint bytes [PORTS];
+        longint packets [PORTS];
+        int slot;
+        int w;
+        logic [7:0] leaving;
+        longint next_sum;
+        longint value;
+        for (int p = 0; p < PORTS; p++) begin
+          bytes[p] = part_model[k].acc_bytes[p];
+          packets[p] = part_model[k].acc_packets[p];
+        end
+        for (int i = 0; i < remaining; i++) begin
+          logic [128:0] entry;
+          int p;
+          entry = '0;
+          if (rnd_core() % 10 != 0) begin
+            p = int'(rnd_core() % PORTS);
+            entry[128] = 1'b1;
+            entry[63:0] = flow_key[k][p][pick_flow(k, p)];
+            entry[79:64] = rnd_core() % 8 == 0 ? 16'hFFFF : 16'(64 + rnd_core() % 1455);
+            entry[81:80] = 2'(p);
+            bytes[p] += longint'(entry[79:64]);
+            packets[p]++;
+          end
+          planned[k].push_back(entry);
+        end
+        port[k] = (round + k) % PORTS;
+        slot = (3 * round + k) % 8;
+        w = slot % 4;
+        leaving = part_model[k].previous_bucket[7:0] - 8'(mbd_model_pkg::WINDOW_BUCKETS[w]);
+        if (slot < 4) begin
+          next_sum = longint'(part_model[k].sum_bytes[port[k]][w]) + (bytes[port[k]] > 65535 ? 65535 : bytes[port[k]]);
+          if (part_model[k].fill >= mbd_model_pkg::WINDOW_BUCKETS[w])
+            next_sum -= longint'(part_model[k].ring_bytes[leaving][port[k]]);
+        end else begin
+          next_sum = longint'(part_model[k].sum_packets[port[k]][w]) + packets[port[k]];
+          if (part_model[k].fill >= mbd_model_pkg::WINDOW_BUCKETS[w])
+            next_sum -= longint'(part_model[k].ring_packets[leaving][port[k]]);
+        end
+        value = next_sum - longint'(rnd() % 2);
+        if (value < 0)
+          value = 0;
+        if (slot >= 4 && value > 65535)
+          value = 65535;
+        intended[k] = value < next_sum;
+        live[k] = slot < 4 ? byte_threshold_addr(port[k], w) : packet_threshold_addr(port[k], w);
+        part_write(k, live[k], 32'(value));
+      end
+
+      // tod runs to the rollover, and is held again once the partitions have passed it
+      thaw_request = 1'b1;
+      wait_core(remaining + 6);
+      tod_frozen = 1'b1;
+      for (int k = 0; k < PARTS; k++)
+        if (part_model[k].over[port[k]] == intended[k])
+          matched++;
+    end
+    tod_frozen = 1'b0;
+    if (matched != rounds * PARTS)
+      fail($sformatf("exact rollovers: %0d of %0d decisions as planned", matched, rounds * PARTS));
+  endtask
+
+  // HELD RECORDS
+  // With tlm stopped no record can leave, so two ports of every partition end two bursts each and
+  // then have their third end held. Restarts end the bursts and rollovers start them. tlm then runs
+  // with tod held and no descriptors, so the edge at which each record leaves changes nothing, and
+  // the held bursts end at the next rollover with tables taken after their records left.
+  task automatic held_records();
+    logic [PARTS*PORTS-1:0] ports;
+    int waited;
+    ports = '0;
+    for (int k = 0; k < PARTS; k++) begin
+      ports[PORTS * k + k % PORTS] = 1'b1;
+      ports[PORTS * k + (k + 2) % PORTS] = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        port_weight[k][p] = 1;
+        flow_count[k][p] = FLOWS;
+      end
+    end
+    traffic(1'b1, 70);
+    whole_records = 1'b1;
+    tlm_ready_pct = 0;
+    set_packet_thresholds(ports, 16'd10);
+    for (int burst = 0; burst < 3; burst++) begin
+      waited = 0;
+      while (!ports_open(ports) && waited < 2000) begin
+        wait_core(8);
+        waited += 8;
+      end
+      if (!ports_open(ports))
+        fail($sformatf("held records: burst %0d did not start on every chosen port", burst));
+      wait_core(150);
+      safe_jump();
+      wait_core(40);
+    end
+    wait_core(bucket_cycles + 40);
+    for (int k = 0; k < PARTS; k++)
+      for (int p = 0; p < PORTS; p++)
+        if (ports[PORTS * k + p] && !(part_model[k].open_decided[p] && part_model[k].end_pending[p]))
+          fail($sformatf("held records: partition %0d port %0d not held", k, p));
+
+    // records leave with tod held and no descriptors
+    freeze_tod();
+    traffic(1'b0, 70);
+    wait_core(8);
+    tlm_ready_pct = 100;
+    waited = 0;
+    while (waited < 4000) begin
+      bit done;
+      done = 1'b1;
+      for (int k = 0; k < PARTS; k++)
+        done &= part_model[k].output_queue.size() == 0 && expected[k].size() == 0 && received[k].size() == 0;
+      if (done)
+        break;
+      wait_core(8);
+      waited += 8;
+    end
+    // the held ends come at the next rollover, and no burst starts after them
+    for (int k = 0; k < PARTS; k++)
+      for (int p = 0; p < PORTS; p++)
+        if (ports[PORTS * k + p])
+          part_write(k, packet_threshold_addr(p, 0), {16'd0, PACKET_THRESHOLD_RESET});
+    traffic(1'b1, 70);
+    thaw_tod();
+    wait_core(2 * bucket_cycles);
+    wait_drained(4000);
+    whole_records = 1'b0;
+    freeze_tod();
+    for (int k = 0; k < PARTS; k++) begin
+      part_read(k, ADDR_HELD);
+      part_read(k, ADDR_STATUS);
+    end
+    thaw_tod();
+    end_bursts_and_drain(4000);
+  endtask
+
   // WORKLOAD
   // Every port of every partition bursts at one minimum-size descriptor per cycle on each input.
   // The thresholds are written with tod held, so the first bucket is long; the run then bursts
@@ -1224,6 +1429,11 @@ module mbd_top_tb;
     part_read(2, byte_threshold_addr(1, 2));
     traffic(1'b1, 60);
     wait_core(300);
+
+    // decisions on exact sums, with every threshold at its reset value before
+    wait_drained(4000);
+    exact_rollovers(12);
+    end_bursts_and_drain(4000);
   endtask
 
   // MERGE
@@ -1321,6 +1531,12 @@ module mbd_top_tb;
       wait_core(600);
       end_bursts_and_drain(4000);
     end
+
+    // held ends, from the reset state of every threshold
+    traffic(1'b0, 0);
+    pulse_rst_n(40.0);
+    wait_live();
+    held_records();
   endtask
 
   // CAPTURE
@@ -1596,6 +1812,8 @@ module mbd_top_tb;
     tod_frozen = 1'b0;
     tod_jump_request = 1'b0;
     tod_jump = '0;
+    thaw_request = 1'b0;
+    whole_records = 1'b0;
     tod = {tod_bucket, 7'd0};
     for (int i = 0; i < TOD_LATENCY; i++)
       tod_history[i] = tod;
@@ -1620,6 +1838,17 @@ module mbd_top_tb;
       // one key on every port of the partition, counted apart by the port salt
       for (int p = 1; p < PORTS; p++)
         flow_key[k][p][0] = flow_key[k][0][0];
+      // Twin flows share their counter in all four rows, across every two ports and on each port,
+      // so an estimate shows a change of any index bit for one of the two. They are among the
+      // heavy flows, which stay in the tables.
+      flow_key[k][1][1] = mbd_model_pkg::mbd_model_hash::twin_key(flow_key[k][0][1], 0, 1, 6 * k);
+      flow_key[k][2][2] = mbd_model_pkg::mbd_model_hash::twin_key(flow_key[k][0][2], 0, 2, 6 * k + 1);
+      flow_key[k][3][3] = mbd_model_pkg::mbd_model_hash::twin_key(flow_key[k][0][3], 0, 3, 6 * k + 2);
+      flow_key[k][2][1] = mbd_model_pkg::mbd_model_hash::twin_key(flow_key[k][1][2], 1, 2, 6 * k + 3);
+      flow_key[k][3][2] = mbd_model_pkg::mbd_model_hash::twin_key(flow_key[k][1][3], 1, 3, 6 * k + 4);
+      flow_key[k][3][1] = mbd_model_pkg::mbd_model_hash::twin_key(flow_key[k][2][3], 2, 3, 6 * k + 5);
+      for (int p = 0; p < PORTS; p++)
+        flow_key[k][p][5] = mbd_model_pkg::mbd_model_hash::twin_key(flow_key[k][p][4], p, p, 6 * k + 8 + p);
     end
     desc_tvalid = '0;
     reset_thresholds();

@@ -26,7 +26,10 @@ four sketch macros along the south edge, the ring macro on the north edge in the
 | `TABLE_ENTRIES` | 4 to 16, nearest 25,000 cells | 4 | first synthesis at 4, 6 and 8 entries |
 | top's own cells | about 14,000 | 8,375 | top synthesis, `runs/mbd_top_floorplan.rst` |
 | placed setup WNS of `mbd_part` at SS | no worse than -47 ps | +6.5 ps, TNS 0 | `mbd_part_reset_bound_place` |
-| placed setup WNS of `mbd_top` at SS | 0 | +1.3 ps (ideal clocks, partition views) | `mbd_top_floorplan` |
+| setup WNS of `mbd_part` after the clock tree at SS | 0 | -34 ps, TNS -82 ps (`rst_n` into the pipeline's first stages); hold clean in all three modes | `mbd_part_cts_fixed_muxes` |
+| hold buffers | under 8% of cell area | 1,782 buffers, 1.8% of area (before routing) | `mbd_part_cts_fixed_muxes` |
+| SLVT share of instances | at most 35% | 7.3% after the clock tree | `mbd_part_cts_fixed_muxes` |
+| placed setup WNS of `mbd_top` at SS | 0 | +1.3 ps (ideal clocks, partition views) | `mbd_top_floorplan_entries4` |
 | partition utilization | 53% | 54.5% placed | `mbd_part_reset_bound_place` |
 | scan chains | 12 per partition, at most 800, within 5% | 12 of 617 to 620 registers, groups of 3,716 and 3,706 | `mbd_part_reset_bound_place` |
 | router pin access on the rotated macros (review R5) | every pin reachable | no access point on either rotated macro type | `runs/mbd_part_pin_access.rst` |
