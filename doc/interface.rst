@@ -233,6 +233,9 @@ Record stream
 record is four header beats followed by one beat for each valid entry of its table, in rank order,
 with ``rec_tlast`` on the last beat. Records never interleave. Bits not listed are zero.
 
+A record is offered (``rec_tvalid`` high) no later than 12 edges after its end takes effect, or, if
+another record is ahead of it, 12 edges after that record's last beat is accepted.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 18 70

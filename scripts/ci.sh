@@ -4,57 +4,66 @@ set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 export LC_ALL=C.UTF-8
-THREADS=${THREADS:-8}
 LOGS=build/ci
+rm -rf $LOGS
 mkdir -p $LOGS
-passed=0
-failed=0
-failures=()
 
+# step NAME COMMAND...: runs one step and leaves PASS or FAIL in NAME.status
 step() {
   local name=$1
   shift
   local start=$SECONDS
-  echo "=== $name"
   if "$@" > "$LOGS/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($((SECONDS - start)) s)" > "$LOGS/$name.status"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s)"
-    tail -30 "$LOGS/$name.log"
+    echo "FAIL $name ($((SECONDS - start)) s)" > "$LOGS/$name.status"
   fi
 }
 
 # A partial sign-off run passes only when it ends on SIGNOFF PARTIAL.
-signoff_partial() {
-  local log=$1
+partial() {
+  local out=$1
   shift
-  signoff run "$@" -j "$THREADS" > "$log" 2>&1
+  signoff run "$@" --out build/signoff/$out > $LOGS/$out.out 2>&1
   local status=$?
-  cat "$log"
-  [ $status -eq 0 ] && tail -1 "$log" | grep -q "^SIGNOFF PARTIAL"
+  cat $LOGS/$out.out
+  [ $status -eq 0 ] && tail -1 $LOGS/$out.out | grep -q "^SIGNOFF PARTIAL"
 }
 
-# FUNCTION
-step part_bench signoff_partial $LOGS/part_bench.out signoff/mbd_part.toml --only lock,design,bench,mutants --out build/signoff/ci_part_bench
-step top_bench signoff_partial $LOGS/top_bench.out signoff/mbd_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_bench
+# The three groups share the machine's 15 cores: the two benches with their mutants, and the flow.
 
-# GENERATED FILES
-step hash_package make hash-check
+# FUNCTION OF THE PARTITION
+step part_bench partial ci_part_bench signoff/mbd_part.toml --only lock,design,bench,mutants -j 4 &
 
-# PARTITION FLOW THROUGH GLOBAL PLACEMENT
-step part_flow make -f flow/Makefile BLOCK=mbd_part THREADS=$THREADS ci
+# FUNCTION OF THE TOP
+step top_bench partial ci_top_bench signoff/mbd_top.toml --only lock,design,bench,mutants -j 6 &
 
-# CONSTRAINTS BEFORE ROUTING
-step part_early signoff_partial $LOGS/part_early.out signoff/mbd_part.toml --early build/mbd_part/ci/global_place/mbd_part.odb --out build/signoff/ci_part_early
-step top_synth make -f flow/Makefile BLOCK=mbd_top THREADS=$THREADS BUILD=build/mbd_top/ci synth
-step top_early signoff_partial $LOGS/top_early.out signoff/mbd_top.toml --early build/mbd_top/ci/synth/mbd_top.v --out build/signoff/ci_top_early
+# GENERATED FILES, PARTITION FLOW THROUGH GLOBAL PLACEMENT, CONSTRAINTS BEFORE ROUTING
+(
+  step hash_package make hash-check
+  step part_flow make -f flow/Makefile BLOCK=mbd_part THREADS=4 ci
+  step part_early partial ci_part_early signoff/mbd_part.toml --early build/mbd_part/ci/global_place/mbd_part.odb -j 4
+  step top_synth make -f flow/Makefile BLOCK=mbd_top THREADS=4 BUILD=build/mbd_top/ci synth
+  step top_early partial ci_top_early signoff/mbd_top.toml --early build/mbd_top/ci/synth/mbd_top.v -j 4
+) &
 
-echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
+wait
+
+passed=0
+failed=0
+for name in part_bench top_bench hash_package part_flow part_early top_synth top_early; do
+  if [ -f $LOGS/$name.status ]; then
+    cat $LOGS/$name.status
+  else
+    echo "FAIL $name (did not run)" > $LOGS/$name.status
+    cat $LOGS/$name.status
+  fi
+  if grep -q "^PASS" $LOGS/$name.status; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    tail -30 $LOGS/$name.log
+  fi
 done
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -121,6 +121,9 @@ module mbd_part_tb;
   longint        ready_to = 0;         // with its last beat at this edge
   longint        beats_checked = 0;
   longint        records_checked = 0;
+  localparam int RECORD_LATENCY = 12;  // edges from a record's end taking effect to rec_tvalid
+  mbd_record     latency_head = null;
+  longint        latency_since = 0;
   int            record_beat = 0;
 
   // time
@@ -366,6 +369,27 @@ module mbd_part_tb;
     end
   endfunction
 
+  // A record at the head of the queue is offered within RECORD_LATENCY edges of its end taking effect, or
+  // of the previous record's last beat.
+  function void check_record_latency();
+    mbd_record head;
+    longint    due;
+
+    head = model.output_queue.size() > 0 ? model.output_queue[0] : null;
+    if (head != latency_head) begin
+      latency_head = head;
+      latency_since = model.clock_edge;
+    end
+    if (head == null || model.output_beat != 0 || o_rec_tvalid)
+      return;
+    due = head.end_edge + mbd_pkg::EFFECT_DELAY;
+    if (latency_since > due)
+      due = latency_since;
+    if (model.clock_edge > due + RECORD_LATENCY)
+      fail($sformatf("record of port %0d not offered %0d edges after its end took effect", head.port,
+                     model.clock_edge - due));
+  endfunction
+
   function void check_record(bit handshake);
     bit [63:0] expected;
     bit        last;
@@ -482,6 +506,7 @@ module mbd_part_tb;
       if (desc_tvalid && o_desc_tready)
         accepted++;
       handshake = o_rec_tvalid && rec_tready;
+      check_record_latency();
       check_record(handshake);
       if (edge_number > 0 && tod[63:7] != last_bucket) begin
         events++;
