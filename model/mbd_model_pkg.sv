@@ -65,8 +65,11 @@ package mbd_model_pkg;
     // A key that shares all four row counters with `key` of `port` when it is sent on `other_port`
     // (the same port too), with another signature. The hash is linear over GF(2), so the difference d
     // of the two keys solves h_r(d) = salt[r][port] ^ salt[r][other_port] in every row. Gaussian
-    // elimination gives the solutions, and `variant` picks the free bits of one of them.
-    static function bit [63:0] twin_key(bit [63:0] key, int port, int other_port, int variant);
+    // elimination gives the solutions, and `variant` picks the free bits of one of them. A nonzero
+    // `offset` gives a key at index ^ offset in every row instead, 1 for the other counter of the
+    // same word.
+    static function bit [63:0] twin_key(bit [63:0] key, int port, int other_port, int variant,
+                                        bit [7:0] offset = 8'd0);
       bit [64:0] equation [32];  // [64] right-hand side, [63:0] key mask
       int        pivot [32];
       int        rank;
@@ -76,7 +79,8 @@ package mbd_model_pkg;
       init();
       for (int r = 0; r < 4; r++)
         for (int i = 0; i < 8; i++)
-          equation[8 * r + i] = {value[64 + r][8 * port + i] ^ value[64 + r][8 * other_port + i], value[8 * r + i]};
+          equation[8 * r + i] = {value[64 + r][8 * port + i] ^ value[64 + r][8 * other_port + i] ^ offset[i],
+                                 value[8 * r + i]};
 
       // reduced row echelon form
       rank = 0;

@@ -890,9 +890,16 @@ module mbd_part_tb;
       wait_until_edge(at + k);
       scenario(model.open_decided[starting] && !model.open_decided[ending] && model.effects.size() > 0,
                $sformatf("start and end decided before the reset at %0d", k));
+
+      // One port is quiet through the reset and the bucket after it, which must end with no bytes
+      // in the port's accumulator, so a low byte threshold does not start a burst.
+      port_rate[k % 4] = 0;
       reset_left = 1;
       while (state != S_RUN)
         @(posedge clk);
+      byte_threshold(k % 4, 0, 1000);
+      wait_rollovers(1);
+      byte_threshold(k % 4, 0, 24'hFF_FFFF);
       cycles(20);
       check_counters();
     end
@@ -997,24 +1004,33 @@ module mbd_part_tb;
 
     // Twin flows share their counter in all four rows, so each estimate is the pair's sum in every
     // row, and a change of any index bit for one of the two ports, or for one of two keys of a port,
-    // lowers it. Set 0 pairs every two ports, sets 1 and 2 two keys of each port.
+    // lowers it. Set 0 pairs every two ports, sets 1 and 2 two keys of each port. In set 3 a light
+    // flow holds the other counter of the word of a heavy flow in every row, on either half, so a
+    // write of the wrong half lowers the heavy flow's estimate.
     traffic_on = 1;
     for (int p = 0; p < 4; p++) begin
       traffic(p, 4, 64 + p, 1, 64, 64);
       force_over(p);
     end
-    for (int set = 0; set < 3; set++) begin
-      bit [63:0] twin [6][2];
-      int        twin_port [6][2];
+    for (int set = 0; set < 4; set++) begin
+      bit [63:0] twin [8][2];
+      int        twin_port [8][2];
+      int        first_port [6] = '{0, 0, 0, 1, 1, 2};
+      int        second_port [6] = '{1, 2, 3, 2, 3, 3};
       int        pairs;
-      pairs = set == 0 ? 6 : 4;
+      pairs = set == 0 ? 6 : set == 3 ? 8 : 4;
       for (int k = 0; k < pairs; k++) begin
-        twin_port[k][0] = set == 0 ? (k < 3 ? 0 : k == 3 ? 1 : k == 4 ? 1 : 2) : k;
-        twin_port[k][1] = set == 0 ? (k < 3 ? k + 1 : k == 3 ? 2 : k == 4 ? 3 : 3) : k;
+        twin_port[k][0] = set == 0 ? first_port[k] : k % 4;
+        twin_port[k][1] = set == 0 ? second_port[k] : k % 4;
         twin[k][0] = flow_key(230 + set, k);
-        twin[k][1] = mbd_model_hash::twin_key(twin[k][0], twin_port[k][0], twin_port[k][1], 8 * set + k);
+        // the second heavy flow of a port sits on the other half of the next word
+        if (set == 3 && k >= 4)
+          twin[k][0] = mbd_model_hash::twin_key(twin[k - 4][0], k % 4, k % 4, 8 * set + k, 8'd3);
+        twin[k][1] = mbd_model_hash::twin_key(twin[k][0], twin_port[k][0], twin_port[k][1], 8 * set + k,
+                                              set == 3 ? 8'd1 : 8'd0);
         for (int r = 0; r < 4; r++)
-          if (mbd_model_hash::index(twin[k][0], twin_port[k][0], r) != mbd_model_hash::index(twin[k][1], twin_port[k][1], r))
+          if (mbd_model_hash::index(twin[k][0], twin_port[k][0], r)
+              != (mbd_model_hash::index(twin[k][1], twin_port[k][1], r) ^ (set == 3 ? 8'd1 : 8'd0)))
             fail($sformatf("twin key of pair %0d does not share row %0d", k, r));
       end
       wait_rollovers(2);
@@ -1022,14 +1038,17 @@ module mbd_part_tb;
       for (int i = 0; i < 16; i++)
         for (int k = 0; k < pairs; k++)
           for (int j = 0; j < 2; j++)
-            send(twin[k][j], 64 + below(1437), twin_port[k][j]);
+            if (set < 3 || j == 0)
+              send(twin[k][j], 64 + below(1437), twin_port[k][j]);
+            else if (i % 4 == 1)
+              send(twin[k][j], 64 + below(100), twin_port[k][j]);
       wait_script();
       wait_rollovers(1);
       for (int p = 0; p < 4; p++)
         release_over(p);
       wait_rollovers(2);
       for (int k = 0; k < pairs; k++)
-        for (int j = 0; j < 2; j++)
+        for (int j = 0; j < (set < 3 ? 2 : 1); j++)
           scenario(signature_rank(twin_port[k][j], twin[k][j], record_count(twin_port[k][j]) - 1) >= 0,
                    "twin flow in the record");
       for (int p = 0; p < 4; p++)
@@ -1445,6 +1464,7 @@ module mbd_part_tb;
     bit [7:0]  target [4];
     bit [63:0] keys [4][4][10];           // [row][port][i] share the row's target counter
     bit [63:0] filler [4][8];             // [port][i] share none of them
+    bit [63:0] neighbour [4];             // [port] the other counter of the target's word in every row
     longint    remaining;
     longint    planned;
     longint    at;
@@ -1478,6 +1498,8 @@ module mbd_part_tb;
         for (int i = 0; i < 10; i++)
           keys[r][p][i] = colliding_key(base, 0, r, p, 161 + 40 * r + 10 * p + i);
     end
+    for (int p = 0; p < 4; p++)
+      neighbour[p] = mbd_model_hash::twin_key(base, 0, p, 300 + p, 8'd1);
     for (int p = 0; p < 4; p++) begin
       found = 0;
       for (int i = 0; found < 8; i++) begin
@@ -1604,7 +1626,11 @@ module mbd_part_tb;
           avoid = held_step >= 0 && held_step < 7;
           if (!avoid && remaining - planned - length < 60 * 65535)
             avoid = 1;
-          if (avoid)
+          // Now and then a write to the other half of the target's word, which must leave the
+          // climbing counter alone
+          if (port != 0 && !(held_step >= 0 && held_step < 7) && below(8) == 0)
+            send(neighbour[port], length, port);
+          else if (avoid)
             send(filler[port][port == 1 ? below(2) : below(8)], length, port);
           else begin
             send(keys[row][port][below(10)], length, port);

@@ -71,6 +71,7 @@ module mbd_top_tb;
   int port_weight [PARTS][PORTS];
   int flow_count [PARTS][PORTS];
   bit gen_min_length;
+  bit twin_flows;                          // sources send the twins and their neighbours alone
   logic [63:0] flow_key [PARTS][PORTS][FLOWS];
 
   // throughput
@@ -442,6 +443,12 @@ module mbd_top_tb;
   // misses and evictions together.
   function automatic int pick_flow(int k, int p);
     int count;
+    int heavy [6] = '{1, 2, 3, 4, 5, 7};
+    int draw;
+    if (twin_flows) begin
+      draw = int'(rnd_core() % 16);
+      return draw < 14 ? heavy[draw % 6] : draw == 14 ? 6 : 8;
+    end
     count = flow_count[k][p];
     if (count >= 4 && rnd_core() % 2 == 0)
       return int'(rnd_core() % 32'(count / 4));
@@ -1087,7 +1094,6 @@ module mbd_top_tb;
     $finish;
   endtask
 
-
   // Restarts away from the rollovers, so that two events are never closer than 16 edges.
   task automatic safe_jump();
     while (tod_phase < 24 || tod_phase > bucket_cycles - 36)
@@ -1108,7 +1114,8 @@ module mbd_top_tb;
   // the sum that the next rollover will give, so that decision turns on every bit of the sum. The
   // rest of the bucket is planned whole and sent as tod runs again, the last descriptor at the final
   // edge of the bucket. The live threshold moves to another port every round, so a burst that it
-  // starts ends at the next round, long before that port is live again.
+  // starts ends at the next round, long before that port is live again. The twin flows and their
+  // neighbours are sent, so that every estimate turns on every index bit.
   task automatic exact_rollovers(int rounds);
     logic [7:0] live [PARTS];
     int port [PARTS];
@@ -1119,6 +1126,7 @@ module mbd_top_tb;
       live[k] = 8'd0;
       gen_on[k] = 1'b0;
     end
+    twin_flows = 1'b1;
     matched = 0;
     while (tod_phase != 6)
       @(posedge clk);
@@ -1195,6 +1203,7 @@ module mbd_top_tb;
           matched++;
     end
     tod_frozen = 1'b0;
+    twin_flows = 1'b0;
     if (matched != rounds * PARTS)
       fail($sformatf("exact rollovers: %0d of %0d decisions as planned", matched, rounds * PARTS));
   endtask
@@ -1203,7 +1212,8 @@ module mbd_top_tb;
   // With tlm stopped no record can leave, so two ports of every partition end two bursts each and
   // then have their third end held. Restarts end the bursts and rollovers start them. tlm then runs
   // with tod held and no descriptors, so the edge at which each record leaves changes nothing, and
-  // the held bursts end at the next rollover with tables taken after their records left.
+  // the held bursts end at the next rollover with tables taken after their records left. The
+  // tables see the twin flows and their neighbours.
   task automatic held_records();
     logic [PARTS*PORTS-1:0] ports;
     int waited;
@@ -1216,6 +1226,7 @@ module mbd_top_tb;
         flow_count[k][p] = FLOWS;
       end
     end
+    twin_flows = 1'b1;
     traffic(1'b1, 70);
     whole_records = 1'b1;
     tlm_ready_pct = 0;
@@ -1270,6 +1281,7 @@ module mbd_top_tb;
       part_read(k, ADDR_STATUS);
     end
     thaw_tod();
+    twin_flows = 1'b0;
     end_bursts_and_drain(4000);
   endtask
 
@@ -1806,6 +1818,7 @@ module mbd_top_tb;
     record_beats = 0;
     count_on = 1'b0;
     gen_min_length = 1'b0;
+    twin_flows = 1'b0;
     tod_bucket = {25'd0, rnd()};
     tod_phase = 0;
     bucket_cycles = 136;
@@ -1849,6 +1862,14 @@ module mbd_top_tb;
       flow_key[k][3][1] = mbd_model_pkg::mbd_model_hash::twin_key(flow_key[k][2][3], 2, 3, 6 * k + 5);
       for (int p = 0; p < PORTS; p++)
         flow_key[k][p][5] = mbd_model_pkg::mbd_model_hash::twin_key(flow_key[k][p][4], p, p, 6 * k + 8 + p);
+      // Flow 6 holds the other counter of flow 4's word in every row, flow 7 the other half of the
+      // next word and flow 8 the other counter of flow 7's word. With 6 and 8 light, a write of the
+      // wrong half of a word lowers a heavy flow's estimate.
+      for (int p = 0; p < PORTS; p++) begin
+        flow_key[k][p][6] = mbd_model_pkg::mbd_model_hash::twin_key(flow_key[k][p][4], p, p, 6 * k + 12 + p, 8'd1);
+        flow_key[k][p][7] = mbd_model_pkg::mbd_model_hash::twin_key(flow_key[k][p][4], p, p, 6 * k + 16 + p, 8'd3);
+        flow_key[k][p][8] = mbd_model_pkg::mbd_model_hash::twin_key(flow_key[k][p][7], p, p, 6 * k + 20 + p, 8'd1);
+      end
     end
     desc_tvalid = '0;
     reset_thresholds();
