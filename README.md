@@ -34,11 +34,16 @@ four sketch macros along the south edge, the ring macro on the north edge in the
 | scan chains | 12 per partition, at most 800, within 5% | 12 of 617 to 620 registers, groups of 3,716 and 3,706 | `mbd_part_reset_bound_place` |
 | router pin access on the rotated macros (review R5) | every pin reachable | no access point on either rotated macro type | `runs/mbd_part_pin_access.rst` |
 | static IR, top's share (review R11) | 1.9% | func 3.8% VDD, 4.5% VSS; shift 1.9% VDD, 2.3% VSS (estimated power) | `runs/mbd_top_ir.rst` |
-| coverage, lines and branches | 90% | partition 100% and 99.2%; top 97.9% and 95.3% | `signoff run --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 | partition 26 and 19; top 26 and 17 | `signoff run --only mutants` |
+| coverage, lines and branches | 90% | partition 100% and 99.2%; top 98.2% and 95.8% | `signoff run --only coverage` |
+| mutants caught | 26 of 30, 14 of 20 | partition 25 or 26 of 30 and 19 of 20 (see below); top 28 of 30 and 17 of 20 | `signoff run --only mutants` in `make test` |
 | sign-off | SIGNOFF PASS at both levels | not run (no routed database) | |
 
 Figures that rest on the typical-only SRAM views or on vectorless power are estimates.
+
+The partition's mutant figure is open under a `tool:` row in `signoff/pending`: the same RTL and bench
+give 26 of 30 in some runs and 25 in others, because the proof that mutant 16 (a down-counter bit in
+`mbd_record`) is equivalent sometimes times out. The row gives the counting argument that stands in for
+that proof, and the reasons the other four survivors cannot be caught within the specification.
 
 ## Tools
 
