@@ -34,7 +34,7 @@ four sketch macros along the south edge, the ring macro on the north edge in the
 | scan chains | 12 per partition, at most 800, within 5% | 12 of 617 to 620 registers, groups of 3,716 and 3,706 | `mbd_part_reset_bound_place` |
 | router pin access on the rotated macros (review R5) | every pin reachable | no access point on either rotated macro type | `runs/mbd_part_pin_access.rst` |
 | static IR, top's share (review R11) | 1.9% | func 3.8% VDD, 4.5% VSS; shift 1.9% VDD, 2.3% VSS (estimated power) | `runs/mbd_top_ir.rst` |
-| coverage, lines and branches | 90% | partition 100% and 99.2%; top 98.2% and 95.8% | `signoff run --only coverage` |
+| coverage, lines and branches | 90% | partition 100% and 99.2%; top 98.8% and 97.2% | `signoff run --only coverage` (top: final bench, run mutverif/final_top) |
 | mutants caught | 26 of 30, 14 of 20 | partition 25 or 26 of 30 and 19 of 20 (see below); top 28 of 30 and 17 of 20 | `signoff run --only mutants` in `make test` |
 | sign-off | SIGNOFF PASS at both levels | not run (no routed database) | |
 
