@@ -569,9 +569,11 @@ phase pair and partition boundary.
 Floorplan
 =========
 
-The partition is a 4:1 east-west strip with sibling strips above and below, so its long edges carry
+The partition is an east-west strip with sibling strips above and below, so its long edges carry
 no pins. The descriptor enters at the west end from the port group's parser. Records,
-configuration, time, clock, reset and scan leave at the east end to the spine.
+configuration, time, clock, reset and scan leave at the east end to the spine. The strip is 1.8:1
+and not the 4:1 of the requirements, because the ring macro must stand upright (see Macro pin
+access below). This is listed as open in the sign-off pending list.
 
 Partition size
 --------------
@@ -581,7 +583,7 @@ after the scan swap, adds 1.5% for the taps at the kit's 25 um pitch, and divide
 target. The macros are added with a 1.08 um halo on every side. Utilization is standard-cell area,
 taps included and fill excluded, over the core area left after the macros and their halos. It is
 measured by the project's own check on the placed partition. The figures are for 4 entries (run
-``mbd_part_entries4_place``).
+``mbd_part_upright_place``).
 
 ====================================  ====================================  ==========
 item                                  derivation                            area (um2)
@@ -589,53 +591,46 @@ item                                  derivation                            area
 standard cells after the scan swap    7,422 registers as ``SDFHx1``         5,458.9
 cells and taps                        x 1.015                               5,540.8
 at 53% utilization                    / 0.53                                10,454.3
-ring, R90                             (84.00 + 2.16) x (16.72 + 2.16)       1,626.7
-sketch, four in R270                  4 x (33.60 + 2.16) x (8.36 + 2.16)    1,504.8
+ring, upright                         (16.72 + 2.16) x (84.00 + 2.16)       1,626.7
+sketch, four upright                  4 x (8.36 + 2.16) x (33.60 + 2.16)    1,504.8
 core                                  sum                                   13,585.8
 ====================================  ====================================  ==========
 
-A 4:1 core of 13,585.8 um2 is 58.28 um tall, which rounds up to 58.32 um (216 rows of 0.27 um,
-taken in pairs), and 13,585.8 / 58.32 = 232.95 um long, which rounds up to 232.956 um (4,314 sites
-of 0.054 um). A margin of 1.08 um (four rows) around the core keeps each strip's boundary rails
-clear of its neighbours', so the partition outline is 235.116 x 60.48 um.
-
-Placed with repair, cells and taps take 5,592 um2 (the run's design area of 8,120 um2 less the
-macros' 2,528 um2), which is 53.5% of the 10,454.5 um2 left beside the macros. At 8 entries the
-same arithmetic gave a core of 250.236 x 63.18 um and 54.1% at placement (run
-``mbd_part_abc_delay``).
+The core is as tall as the upright ring with its halos, 84.00 + 2.16 = 86.16 um, which rounds up
+to 86.40 um (320 rows of 0.27 um, taken in pairs). Its length is 13,585.8 / 86.40 = 157.24 um,
+which rounds up to 157.248 um (2,912 sites of 0.054 um). A margin of 1.08 um (four rows) around the
+core keeps each strip's boundary rails clear of its neighbours', so the partition outline is
+159.408 x 88.56 um.
 
 Macro placement
 ---------------
 
 Every signal pin of both macros is a 24 x 24 nm square on M4 along one long edge, the west edge in
-R0, under obstructions on M1 to M4 over the whole macro. The ring macro is 84.00 um long, which
-cannot stand upright in a 58.32 um core, so the floorplan turns every macro by 90 degrees, as the
-LEF's symmetry allows, with the pins facing the channel between two macro rows.
+R0, under obstructions on M1 to M4 over the whole macro. The router reaches such a pin only with an
+M4 stub from the side (see Macro pin access), so every macro stands upright, in R0 or MY, with its
+pin edge vertical.
 
-* The four sketch macros form one row along the south core edge from the west end, in R270 so that
-  their pins face north. Their bodies (33.60 x 8.36 um as placed) start at x = 1.08, 36.84, 72.60
-  and 108.36 um on the core edge at y = 1.08 um. They stand 2.16 um apart, so neighbouring halos
-  touch, and the row ends at x = 141.96 um.
-* The ring lies flush with the north core edge in the eastern half, in R90 so that its pins face
-  south. Its body (84.00 x 16.72 um) runs from x = 139.266 to 223.266 um and from y = 42.68 to
-  59.40 um.
-* The ring ends 10.77 um from the east core edge (10.8 um, rounded to the site). That column, at
-  full strip height, holds the time register, the configuration interface and the test logic
-  beside their pins.
+* The four sketch macros stand on the south core edge east of the hash, in two pairs whose pin
+  edges face each other across a channel of 10.8 um: row 0 in MY at x = 14.58 um and row 1 in R0
+  at x = 33.75 um, then row 2 in MY at x = 44.28 um and row 3 in R0 at x = 63.45 um. Each row's
+  read register, bypass and add sit in the channel beside its pins and spread north over the
+  macros. The pairs stand 2.16 um apart, so the halos touch, and the row ends at x = 71.81 um.
+* The ring stands at the east end in R0, from x = 130.842 to 147.562 um and from y = 2.16 to
+  86.16 um, with its pins facing west to the window engine. It spans the core's height, so every
+  net between the east pins and the rest of the strip crosses it on M5 and M6, which the macro
+  leaves free.
+* The column of 10.77 um east of the ring holds the time register, the configuration interface
+  and the test logic beside their pins.
 * Rows are cut from every halo.
-* The hash sits just east of the descriptor pins and above the first sketch macro. Each sketch
-  row's add and bypass sit above its own macro. The tables, the order matrices and the record logic
-  sit east of the sketch row and below the ring, and spread west along the channel as placement
-  needs.
-
-The datapath runs east along the channel between the two macro rows. The rows overlap for 2.7 um
-(x = 139.266 to 141.96 um), and there the channel is 31.08 um between halos (y = 10.52 to 41.60 um)
-and 33.24 um between macro bodies. Elsewhere it is at least 40.5 um.
+* The hash sits just east of the descriptor pins, west of the sketch row and above it. The tables,
+  the order matrices and the record logic take the middle of the strip, above and east of the
+  sketch row, and the window engine sits beside the ring's pins.
 
 Macro pin access
 ----------------
 
-The router cannot reach the pins of either macro type in this floorplan (run
+The first floorplan turned every macro by 90 degrees so that the ring fit a 4:1 strip of 60.48 um.
+The router could not reach the pins of either macro type that way (run
 ``mbd_part_pin_access``)::
 
     [ERROR DRT-0073] No access point for u_sketch.gen_row\[0\].u_ram.u_macro/rdata_out[0] (fakeregfile_128x64).
@@ -643,17 +638,11 @@ The router cannot reach the pins of either macro type in this floorplan (run
 
 M4 runs east-west. In R0 the router enters each pin with an M4 stub in the preferred direction.
 Turned by 90 degrees the pins face north or south, and the router neither leaves a macro pin in the
-non-preferred direction nor takes a via up from it. The same sketch macros in R0 at the same place
-are reached. Removing the power grid, moving the macros onto the M4 and M5 tracks and the
-router's via-access options changed nothing. Orientations that keep the pin edge vertical (R0,
-R180, MX and MY) keep the stub in the preferred direction.
+non-preferred direction nor takes a via up from it. Removing the power grid, moving the macros
+onto the M4 and M5 tracks and the router's via-access options changed nothing. Orientations that
+keep the pin edge vertical (R0, R180, MX and MY) are reached.
 
-This is open and it blocks routing (Serin-MBD design review, R5). The flow keeps the planned
-orientations for now, so that timing and scan can go on, and ``make pin-access`` fails until one of
-the options below is taken. The sketch macros fit upright (35.76 um tall with halos in a 58.32 um
-core), so the first four options turn them upright and differ in the ring. An upright ring needs a
-core of 84.00 + 2 x 1.08 = 86.16 um, which rounds up to 86.40 um. The outlines follow the
-arithmetic of the partition size and of the top outline at 4 entries.
+An upright ring needs a taller strip, and the options were costed on the partition at 4 entries:
 
 .. list-table::
    :header-rows: 1
@@ -667,44 +656,42 @@ arithmetic of the partition size and of the top outline at 4 entries.
      - 347.76 x 88.56
      - 20.7%
      - 381.24 x 736.56, 2.0 times the area
-     - none beyond the area
+     - utilization far below the 53% target
    * - taller strip, length kept
      - 235.116 x 88.56
      - 32.6%
      - 268.596 x 736.56, 1.44 times the area
-     - strip 2.7:1
-   * - taller strip, 53% kept
+     - strip 2.7:1, utilization below the target
+   * - taller strip, 53% kept (chosen)
      - 159.408 x 88.56
      - 53%
      - 192.888 x 736.56, 1.03 times the area
-     - strip 1.8:1, not the 4:1 strip with pins only at its ends
-   * - different ring organisation, for example two ``fakeram_256x64`` (16.72 x 42.00 um) upright,
-       two ports each
+     - strip 1.8:1, not 4:1
+   * - different ring organisation, for example two ``fakeram_256x64`` upright, two ports each
      - 233.712 x 61.02
      - 53%
      - 267.192 x 516.24, 1.003 times the area
-     - Six macros a partition (48 in all, against 40), and the ring is no longer one 256 x 128
-       macro. The channel narrows to 14.70 um beside a ring macro and 23.10 um beside a sketch
-       macro. Pin access of that macro has not been tried.
+     - 48 macros in all against the 40 of the requirements, and the ring is no longer one
+       256 x 128 macro
    * - the project's own abstract of the rotated macros
      - 235.116 x 60.48
      - 53.5%
      - 268.596 x 511.92, unchanged
-     - a view of a kit macro written by the project, whose pin access must still pass the kit's
-       rules in the routed layout
+     - a view of a kit macro written by the project
 
-The utilization of a taller strip is that of the same cells over the larger core less the same
-macros and halos (5,540.8 um2 over the core area less 3,131.5 um2). Every taller strip also
-stretches the spine from 499 um to 724 um, which lengthens the ``tod`` delivery and the merge's
-grant select, already the top's worst path.
+We chose the taller strip at 53%. It keeps the 53% utilization target, the pins at the two ends
+only, the 40 macros of the kit's own shapes and about the planned top area. It gives up the 4:1
+shape and stretches the spine from 499 um to 724 um, which lengthens the ``tod`` delivery and the
+merge's grant select. The router's pin access on the chosen floorplan reaches every macro pin (run
+``mbd_part_upright_place``).
 
 Partition pins
 --------------
 
-The west edge carries ``desc_tdata``, ``desc_tvalid`` and ``desc_tready`` (130 pins over 60.48 um,
-0.47 um apart on average). The east edge carries 236 pins in bands from north to south: ``tod`` over
-the top 30% beside the ring, the ``cfg_`` bus over the next 32%, then clock, reset, test and scan
-over 10%, and ``rec_`` over the bottom 28% beside the tables. Pins use M4 and M6, at least two
+The west edge carries ``desc_tdata``, ``desc_tvalid`` and ``desc_tready`` (130 pins over 88.56 um,
+0.68 um apart on average). The east edge carries 236 pins in bands from north to south: ``tod`` over
+the top 30%, the ``cfg_`` bus over the next 32%, then clock, reset, test and scan over 10%, and
+``rec_`` over the bottom 28%. Pins use M4 and M6, at least two
 tracks apart. No pins sit on the north or south edges.
 
 Top outline
@@ -780,8 +767,8 @@ Clock nets use M4 to M6 in the partition and M4 to M7 in the top.
 * Partition grid. M1 and M2 follow the rows. M5 straps are 0.12 um wide and M6 straps 0.288 um,
   each a VDD and VSS pair every 5.4 um. The M6 straps run the length of the strip and are its
   supply pins.
-* Macros. The rotated macros present their M4 supply bars running north-south, parallel to M5, so
-  a macro grid joins them from the M6 straps by stacked vias where the straps cross them.
+* Macros. The upright macros present their M4 supply bars running east-west, so a macro grid joins
+  them to the M5 straps that cross them.
 * Top rows. M1 and M2 rails and M5 and M6 straps at 5.4 um serve the top's own rows. M7 straps of
   0.544 um at 5.4 um run north-south across the die and leave M7 tracks in the spine.
 * Over the strips. No top signal runs over a strip, and the partition obstructs M1 to M6 there.

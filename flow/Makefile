@@ -33,13 +33,14 @@ define run
 	  > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(2).log; exit 1)
 endef
 
-.PHONY: synth floorplan pin-access global-place place cts route final check check-fault ci clean
+.PHONY: synth floorplan pin-access global-place place cts route eco final check check-fault ci clean
 synth: $(OUT)/synth/$(BLOCK).v
 floorplan: $(OUT)/floorplan/$(BLOCK).odb
 global-place: $(OUT)/global_place/$(BLOCK).odb
 place: $(OUT)/place/$(BLOCK).odb
 cts: $(OUT)/cts/$(BLOCK).odb
 route: $(OUT)/route/$(BLOCK).odb
+eco: $(OUT)/eco/$(BLOCK).odb
 final: $(OUT)/final/$(BLOCK).odb
 
 $(OUT)/synth/$(BLOCK).v: $(addprefix $(ROOT)/,$(RTL)) $(ROOT)/$(DESIGN) $(ROOT)/flow/lib/synth.tcl $(ROOT)/flow/lib/lcu_prefix.v $(ROOT)/$(ABC_SCRIPT)
@@ -54,8 +55,8 @@ $(OUT)/floorplan/$(BLOCK).odb: $(OUT)/synth/$(BLOCK).v $(COMMON) $(ROOT)/flow/li
   $(ROOT)/flow/$(BLOCK)/floorplan.tcl
 	$(call run,floorplan,floorplan)
 
-pin-access: $(OUT)/floorplan/$(BLOCK).odb
-	$(call run,floorplan,pin_access)
+pin-access: $(OUT)/place/$(BLOCK).odb
+	$(call run,place,pin_access)
 
 $(OUT)/global_place/$(BLOCK).odb: $(OUT)/floorplan/$(BLOCK).odb $(ROOT)/flow/lib/global_place.tcl $(ROOT)/flow/lib/scan.tcl
 	$(call run,global_place,global_place)
@@ -66,10 +67,14 @@ $(OUT)/place/$(BLOCK).odb: $(OUT)/global_place/$(BLOCK).odb $(ROOT)/flow/lib/pla
 $(OUT)/cts/$(BLOCK).odb: $(OUT)/place/$(BLOCK).odb $(ROOT)/flow/lib/cts.tcl $(ROOT)/flow/$(BLOCK)/clock.tcl
 	$(call run,cts,cts)
 
-$(OUT)/route/$(BLOCK).odb: $(OUT)/cts/$(BLOCK).odb $(ROOT)/flow/lib/route.tcl $(ROOT)/flow/$(BLOCK)/eco.tcl
+$(OUT)/route/$(BLOCK).odb: $(OUT)/cts/$(BLOCK).odb $(ROOT)/flow/lib/route.tcl
 	$(call run,route,route)
 
-$(OUT)/final/$(BLOCK).odb: $(OUT)/route/$(BLOCK).odb $(ROOT)/flow/lib/final.tcl
+# The ECO stage repairs the routed database on extracted parasitics and routes the changes.
+$(OUT)/eco/$(BLOCK).odb: $(OUT)/route/$(BLOCK).odb $(ROOT)/flow/lib/eco.tcl $(ROOT)/flow/$(BLOCK)/eco.tcl
+	$(call run,eco,eco)
+
+$(OUT)/final/$(BLOCK).odb: $(OUT)/eco/$(BLOCK).odb $(ROOT)/flow/lib/final.tcl
 	$(call run,final,final)
 
 # check STAGE: the floorplan and scan targets on that stage's database, and the constraints of every mode

@@ -30,7 +30,7 @@ proc um {value} {
 set part [expr {[info exists ::env(CHECK_PART)] ? $::env(CHECK_PART) : "all"}]
 if {$part eq "all"} {
   # FLOW SETTINGS
-  foreach {name expected} {target_utilization 0.53 core_aspect 4.0 chains_per_group 6 group_tolerance 0.02
+  foreach {name expected} {target_utilization 0.53 chains_per_group 6 group_tolerance 0.02
                            signal_layers M2-M6 clock_layers M4-M6} {
     if {[set $name] ne $expected} {
       fail "setting $name is [set $name], not $expected"
@@ -44,9 +44,10 @@ if {$part eq "all"} {
   set core [$block getCoreArea]
   set core_width [um [$core dx]]
   set core_height [um [$core dy]]
+  # The core is as tall as the upright ring and its halos, and no taller.
   set aspect [expr {$core_width / $core_height}]
-  if {abs($aspect - 4.0) > 0.4} {
-    fail [format "core aspect %.2f, not about 4:1" $aspect]
+  if {$core_height > 88.0 || $aspect < 1.6} {
+    fail [format "core %.2f x %.2f um, aspect %.2f: taller than the upright ring needs, or shorter than 1.6:1" $core_width $core_height $aspect]
   } else {
     pass [format "core %.2f x %.2f um, aspect %.2f" $core_width $core_height $aspect]
   }
@@ -97,25 +98,26 @@ if {$part eq "all"} {
     fail "expected four sketch macros and one ring macro, found [llength $sketch_rows] and [llength $ring]"
   } else {
     set sketch_rows [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $sketch_rows]
-    set west [$core xMin]
     set row_ok 1
+    set index 0
     foreach inst $sketch_rows {
       set box [$inst getBBox]
-      if {[$inst getOrient] ne "R270" || [$box yMin] != [$core yMin] || [$box xMin] - $west > 3 * $dbu} {
+      set expected [lindex {MY R0 MY R0} $index]
+      if {[$inst getOrient] ne $expected || [$box yMin] != [$core yMin] || [$box xMax] > ([$core xMin] + [$core xMax]) / 2} {
         set row_ok 0
-        fail [format "sketch macro %s is %s at %.3f %.3f, not R270 in the south row" [$inst getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]]]
+        fail [format "sketch macro %s is %s at %.3f %.3f, not %s in the south row of the western half" [$inst getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]] $expected]
       }
-      set west [$box xMax]
+      incr index
     }
     if {$row_ok} {
-      pass "sketch macros R270 in one row on the south edge from the west end"
+      pass "sketch macros upright in facing pairs (MY R0 MY R0) on the south edge of the western half"
     }
     set ring [lindex $ring 0]
     set box [$ring getBBox]
-    if {[$ring getOrient] ne "R90" || [$box yMax] != [$core yMax] || [$box xMin] < ([$core xMin] + [$core xMax]) / 2} {
-      fail [format "ring macro is %s at %.3f %.3f, not R90 on the north edge in the eastern half" [$ring getOrient] [um [$box xMin]] [um [$box yMin]]]
+    if {[$ring getOrient] ne "R0" || [$box xMin] < ([$core xMin] + [$core xMax]) / 2} {
+      fail [format "ring macro is %s at %.3f %.3f, not R0 in the eastern half" [$ring getOrient] [um [$box xMin]] [um [$box yMin]]]
     } else {
-      pass "ring macro R90 on the north edge in the eastern half"
+      pass "ring macro R0 in the eastern half, pins facing west"
     }
   }
 

@@ -77,6 +77,10 @@ proc save_stage {stage} {
   write_db [stage_db $stage]
 }
 
+# Fill and decap, widest first.
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
 # Cells kept out of mapping and repair.
 proc set_dont_use_cells {} {
   set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4* */DFFLQ* */DHL* */DLL*}]
@@ -95,4 +99,16 @@ proc report_stage {stage} {
     -fields {fanout capacitance slew} -digits 1 -corner slow >> $out
   report_checks -path_delay min -digits 1 -corner fast >> $out
   report_design_area >> $out
+}
+
+# Parasitics of a routed database from the kit's extraction rules, read back for each corner.
+proc extract_routed {} {
+  global platform build_dir block_name
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $build_dir/extract/$block_name.spef
+  file mkdir [file dirname $spef]
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }

@@ -1,19 +1,21 @@
 source flow/lib/common.tcl
 source $flow_dir/setup.tcl
+source $flow_dir/clock.tcl
 
 open_stage cts 1
 set_dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL ROUTE
-set_global_routing_layer_adjustment M2-M6 0.3
+set_global_routing_layer_adjustment $signal_layers 0.3
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/route/congestion.rpt
 estimate_parasitics -global_routing
 
 # Repair on global-route parasitics; the router follows the changed nets incrementally.
 global_route -start_incremental
+repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -21,11 +23,16 @@ global_connect
 report_stage global_route
 save_stage global_route
 
-# DETAILED ROUTE
-set_thread_count $::env(FLOW_THREADS)
-detailed_route -output_drc $build_dir/route/drc.rpt -droute_end_iter 64 -verbose 0
-source $flow_dir/eco.tcl
-
+# FILL
+# Fill and decap go in ahead of detailed routing, so that the router sees their metal.
+filler_placement $fill_cells
 global_connect
-report_stage route
+
+# DETAILED ROUTE
+detailed_route -output_drc $build_dir/route/drc.rpt -droute_end_iter 64 -verbose 0
+global_connect
+
+# The database is written before extraction, which drops the router's patches.
 save_stage route
+extract_routed
+report_stage route

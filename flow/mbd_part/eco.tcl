@@ -1,3 +1,3 @@
-# Fill after routing, then the supply of the new cells.
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
-global_connect
+# Setup first, then hold with the margin that flat timing costs a block (4 to 6 ps).
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 8

@@ -35,7 +35,13 @@ foreach inst $macros {
 }
 set tap_share 0.015
 set core_area [expr {$cell_area * (1 + $tap_share) / $target_utilization + $macro_area}]
-set core_height [snap [expr {sqrt($core_area / $core_aspect)}] [expr {2 * $row_height}]]
+
+# The ring macro stands upright, since its pins are reachable only from the west or east: the core is as
+# tall as the ring and its halos, and as long as the area needs.
+set ring [lindex $ring 0]
+set ring_width [expr {[[$ring getMaster] getWidth] / double($dbu)}]
+set ring_height [expr {[[$ring getMaster] getHeight] / double($dbu)}]
+set core_height [snap [expr {$ring_height + 2 * $macro_halo}] [expr {2 * $row_height}]]
 set core_width [snap [expr {$core_area / $core_height}] $site_width]
 puts [format "floorplan: cells %.1f um2, macros with halos %.1f um2, core %.3f x %.3f um" \
   $cell_area $macro_area $core_width $core_height]
@@ -46,7 +52,8 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # MACROS
-# place_macro checks the core bounds with the unrotated outline, so the macros are placed in odb.
+# Both macro types have every signal pin on one long edge, the west edge in R0, reachable only by M4 from
+# the side. Every macro therefore stands upright, in R0 or MY.
 proc place_block {inst x y orient} {
   global dbu
   $inst setOrient $orient
@@ -54,21 +61,19 @@ proc place_block {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# Sketch rows along the south edge from the west end, pins turned north to the channel.
-set x $core_margin
-foreach inst $sketch_rows {
-  place_block $inst $x $core_margin R270
-  set x [expr {$x + [[$inst getMaster] getHeight] / double($dbu) + $sketch_gap}]
+# Sketch rows on the south edge east of the hash, in two pairs whose pins face a shared channel.
+set x [snap [expr {$core_margin + $west_column}] $site_width]
+foreach inst $sketch_rows orient {MY R0 MY R0} {
+  place_block $inst $x $core_margin $orient
+  set x [expr {$x + [[$inst getMaster] getWidth] / double($dbu)}]
+  set x [snap [expr {$x + ($orient eq "MY" ? $sketch_channel : $sketch_gap)}] $site_width]
 }
 
-# Ring along the north edge in the eastern half, pins turned south, with a column for the
-# configuration, time and test logic left at the east end.
-set ring [lindex $ring 0]
-set ring_length [expr {[[$ring getMaster] getHeight] / double($dbu)}]
-set ring_depth [expr {[[$ring getMaster] getWidth] / double($dbu)}]
-set ring_x [snap [expr {$core_margin + $core_width - $east_column - $ring_length}] $site_width]
-set ring_y [expr {$core_margin + $core_height - $ring_depth}]
-place_block $ring $ring_x $ring_y R90
+# Ring at the east end with its pins facing west to the window engine. The column east of it holds the
+# configuration, time and test logic beside their pins.
+set ring_x [snap [expr {$core_margin + $core_width - $east_column - $ring_width}] $site_width]
+set ring_y [expr {$core_margin + $macro_halo}]
+place_block $ring $ring_x $ring_y R0
 
 # ROWS, TAPS AND HALOS
 tapcell -distance 25 \
@@ -90,14 +95,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The rotated macros' M4 supply bars run north-south, parallel to M5, so they are joined from the M6 straps.
+# The macros' M4 supply bars run east-west under the M5 straps.
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeregfile_128x64} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid sram -layers {M4 M6}
+add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
 # PINS
-# The descriptor enters at the west end. The east end carries time at the north, beside the ring,
-# then configuration, clocks and scan, and records at the south, beside the tables.
+# The descriptor enters at the west end. The east end carries time at the north, then configuration,
+# clocks and scan, and records at the south.
 set die_height [expr {$core_height + 2 * $core_margin}]
 proc east_band {low high} {
   global die_height

@@ -119,9 +119,11 @@ switch $mode {
 # at an edge that samples the reset. The rising edge of rst_n never reaches these ports, because their
 # registers are still held at zero by the reset in that cycle (the bench checks all three low while rst_n
 # is low and in the cycle it rises). The falling edge comes from the top's reset synchronizer, which
-# asserts asynchronously, so these paths get a bound of their own in place of the cycle.
+# asserts asynchronously, so these paths get a bound of their own in place of the cycle. The bound is
+# 2 ns because the input budget already carries the mean clock arrival (about 600 ps after the tree),
+# which an output budget does not; 2 ns is still far inside the 40 ns minimum reset.
 if {$mode eq "func"} {
   set reset_gated [get_ports {desc_tready rec_tvalid cfg_ack}]
-  set_max_delay 1500 -ignore_clock_latency -from [get_ports rst_n] -to $reset_gated
+  set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_n] -to $reset_gated
   set_false_path -hold -from [get_ports rst_n] -to $reset_gated
 }

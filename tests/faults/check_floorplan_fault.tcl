@@ -1,5 +1,5 @@
 # Deliberate test bug: damages a placed partition so that scripts/check_floorplan.tcl must fail on it.
-# The ring macro is turned to R0, a descriptor pin moves to the east edge and one chain link is cut.
+# The ring macro is turned to R90, a descriptor pin moves to the east edge and one chain link is cut.
 source flow/lib/common.tcl
 read_kit
 read_db $::env(CHECK_DB)
@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
     $inst setPlacementStatus PLACED
-    $inst setOrient R0
+    $inst setOrient R90
     $inst setPlacementStatus FIRM
   }
 }

@@ -1,0 +1,60 @@
+source flow/lib/common.tcl
+source $flow_dir/setup.tcl
+source $flow_dir/clock.tcl
+
+open_stage route 1
+set_dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+extract_routed
+report_stage eco_before
+
+# REPAIR ON EXTRACTED PARASITICS
+# Unchanged cells are locked, so that only new and resized cells move in legalization.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+remove_fillers
+global_route -start_incremental
+source $flow_dir/eco.tcl
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+
+# Every net on a new, resized or moved cell loses its wires, so that the router redoes it.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "eco: [dict size $touched] nets to reroute"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $build_dir/eco/drc.rpt -droute_end_iter 64 -verbose 0
+global_connect
+save_stage eco
+extract_routed
+report_stage eco
