@@ -33,12 +33,13 @@ define run
 	  > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(2).log; exit 1)
 endef
 
-.PHONY: synth floorplan pin-access global-place place cts route eco final check check-fault ci clean
+.PHONY: synth floorplan pin-access global-place place cts global-route route eco final check check-fault ci clean
 synth: $(OUT)/synth/$(BLOCK).v
 floorplan: $(OUT)/floorplan/$(BLOCK).odb
 global-place: $(OUT)/global_place/$(BLOCK).odb
 place: $(OUT)/place/$(BLOCK).odb
 cts: $(OUT)/cts/$(BLOCK).odb
+global-route: $(OUT)/global_route/$(BLOCK).odb
 route: $(OUT)/route/$(BLOCK).odb
 eco: $(OUT)/eco/$(BLOCK).odb
 final: $(OUT)/final/$(BLOCK).odb
@@ -64,10 +65,15 @@ $(OUT)/global_place/$(BLOCK).odb: $(OUT)/floorplan/$(BLOCK).odb $(ROOT)/flow/lib
 $(OUT)/place/$(BLOCK).odb: $(OUT)/global_place/$(BLOCK).odb $(ROOT)/flow/lib/place.tcl
 	$(call run,place,place)
 
+ifneq ($(BLOCK),mbd_top)
 $(OUT)/cts/$(BLOCK).odb: $(OUT)/place/$(BLOCK).odb $(ROOT)/flow/lib/cts.tcl $(ROOT)/flow/$(BLOCK)/clock.tcl
 	$(call run,cts,cts)
+endif
 
-$(OUT)/route/$(BLOCK).odb: $(OUT)/cts/$(BLOCK).odb $(ROOT)/flow/lib/route.tcl
+$(OUT)/global_route/$(BLOCK).odb: $(OUT)/cts/$(BLOCK).odb $(ROOT)/flow/lib/global_route.tcl
+	$(call run,global_route,global_route)
+
+$(OUT)/route/$(BLOCK).odb: $(OUT)/global_route/$(BLOCK).odb $(ROOT)/flow/lib/route.tcl
 	$(call run,route,route)
 
 # The ECO stage repairs the routed database on extracted parasitics and routes the changes.
@@ -137,6 +143,23 @@ ifeq ($(BLOCK),mbd_top)
 $(OUT)/floorplan/$(BLOCK).odb: $(PARTITION_VIEWS)/mbd_part.lef $(PARTITION_VIEWS)/mbd_part_slow.lib $(PARTITION_VIEWS)/mbd_part_fast.lib
 $(PARTITION_VIEWS)/mbd_part.lef $(PARTITION_VIEWS)/mbd_part_slow.lib $(PARTITION_VIEWS)/mbd_part_fast.lib:
 	$(MAKE) -f $(FLOW_MAKEFILE) BLOCK=mbd_part BUILD=build/mbd_part abstract
+endif
+
+# The top's trees take one session a mode: the functional trees, the phase trees under the capture
+# constraints, hold repair in shift and in capture, and last the functional repair, which writes the stage.
+define run_mode
+	cd $(ROOT) && SIGNOFF_MODE=$(3) /usr/bin/time -f "%e s" -o $(BUILD)/$(1)/$(2)_$(3).time $(OPENROAD) flow/lib/$(2).tcl \
+	  > $(BUILD)/$(1)/$(2)_$(3).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(2)_$(3).log; exit 1)
+endef
+
+ifeq ($(BLOCK),mbd_top)
+$(OUT)/cts/$(BLOCK).odb: $(OUT)/place/$(BLOCK).odb $(ROOT)/flow/lib/top_cts.tcl $(ROOT)/flow/lib/top_phase_trees.tcl \
+  $(ROOT)/flow/lib/top_repair.tcl $(ROOT)/flow/lib/top_clock.tcl $(ROOT)/flow/$(BLOCK)/clock.tcl
+	$(call run,cts,top_cts)
+	$(call run_mode,cts,top_phase_trees,capture)
+	$(call run_mode,cts,top_repair,shift)
+	$(call run_mode,cts,top_repair,capture)
+	$(call run_mode,cts,top_repair,func)
 endif
 
 # Static IR drop of the placed top from its bumps, in each mode, with maps and a picture of the placement

@@ -77,9 +77,13 @@ proc save_stage {stage} {
   write_db [stage_db $stage]
 }
 
-# Fill and decap, widest first.
-set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
-  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill and decap of every Vt, widest first: the placer fills each gap with cells of its neighbours' implant.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 
 # Cells kept out of mapping and repair.
 proc set_dont_use_cells {} {

@@ -1,3 +1,6 @@
 # Setup first, then hold with the margin that flat timing costs a block (4 to 6 ps).
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 8
+
+# Reset and time inputs meet registers that the tree clocks after the mean arrival.
+repair_port_hold BUFx2_ASAP7_75t_R 12 50
