@@ -607,14 +607,13 @@ Macro placement
 
 Every signal pin of both macros is a 24 x 24 nm square on M4 along one long edge, the west edge in
 R0, under obstructions on M1 to M4 over the whole macro. The router reaches such a pin only with an
-M4 stub from the side (see Macro pin access), so every macro stands upright, in R0 or MY, with its
-pin edge vertical.
+M4 stub from the side (see Macro pin access), so every macro stands upright with its pin edge
+vertical.
 
-* The four sketch macros stand on the south core edge east of the hash, in two pairs whose pin
-  edges face each other across a channel of 10.8 um: row 0 in MY at x = 14.58 um and row 1 in R0
-  at x = 33.75 um, then row 2 in MY at x = 44.28 um and row 3 in R0 at x = 63.45 um. Each row's
-  read register, bypass and add sit in the channel beside its pins and spread north over the
-  macros. The pairs stand 2.16 um apart, so the halos touch, and the row ends at x = 71.81 um.
+* The four sketch macros stand on the south core edge east of the hash, all in R0 with their pins
+  facing west, at x = 14.58, 33.75, 52.92 and 72.09 um. Each has a channel of 10.8 um of its own in
+  front of its pins (the first is the hash's column), where its read register, bypass and add sit
+  before they spread north over the macros. The row ends at x = 80.45 um.
 * The ring stands at the east end in R0, from x = 130.842 to 147.562 um and from y = 2.16 to
   86.16 um, with its pins facing west to the window engine. It spans the core's height, so every
   net between the east pins and the rest of the strip crosses it on M5 and M6, which the macro
@@ -683,7 +682,9 @@ We chose the taller strip at 53%. It keeps the 53% utilization target, the pins 
 only, the 40 macros of the kit's own shapes and about the planned top area. It gives up the 4:1
 shape and stretches the spine from 499 um to 724 um, which lengthens the ``tod`` delivery and the
 merge's grant select. The router's pin access on the chosen floorplan reaches every macro pin (run
-``mbd_part_upright_place``).
+``mbd_part_upright_place``). A first arrangement put the sketch macros in two pairs whose pin edges
+faced one shared channel, and detailed routing found no path out of it (``DRT-0255`` on 420 pins in
+10.8 um), so each macro now has a channel of its own.
 
 Partition pins
 --------------

@@ -70,14 +70,14 @@ $(OUT)/cts/$(BLOCK).odb: $(OUT)/place/$(BLOCK).odb $(ROOT)/flow/lib/cts.tcl $(RO
 	$(call run,cts,cts)
 endif
 
-$(OUT)/global_route/$(BLOCK).odb: $(OUT)/cts/$(BLOCK).odb $(ROOT)/flow/lib/global_route.tcl
+$(OUT)/global_route/$(BLOCK).odb: $(OUT)/cts/$(BLOCK).odb $(ROOT)/flow/lib/global_route.tcl $(ROOT)/flow/lib/eco_repair.tcl
 	$(call run,global_route,global_route)
 
 $(OUT)/route/$(BLOCK).odb: $(OUT)/global_route/$(BLOCK).odb $(ROOT)/flow/lib/route.tcl
 	$(call run,route,route)
 
 # The ECO stage repairs the routed database on extracted parasitics and routes the changes.
-$(OUT)/eco/$(BLOCK).odb: $(OUT)/route/$(BLOCK).odb $(ROOT)/flow/lib/eco.tcl $(ROOT)/flow/$(BLOCK)/eco.tcl
+$(OUT)/eco/$(BLOCK).odb: $(OUT)/route/$(BLOCK).odb $(ROOT)/flow/lib/eco.tcl $(ROOT)/flow/lib/eco_repair.tcl $(ROOT)/flow/$(BLOCK)/eco.tcl
 	$(call run,eco,eco)
 
 $(OUT)/final/$(BLOCK).odb: $(OUT)/eco/$(BLOCK).odb $(ROOT)/flow/lib/final.tcl

@@ -102,7 +102,7 @@ if {$part eq "all"} {
     set index 0
     foreach inst $sketch_rows {
       set box [$inst getBBox]
-      set expected [lindex {MY R0 MY R0} $index]
+      set expected R0
       if {[$inst getOrient] ne $expected || [$box yMin] != [$core yMin] || [$box xMax] > ([$core xMin] + [$core xMax]) / 2} {
         set row_ok 0
         fail [format "sketch macro %s is %s at %.3f %.3f, not %s in the south row of the western half" [$inst getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]] $expected]
@@ -110,7 +110,7 @@ if {$part eq "all"} {
       incr index
     }
     if {$row_ok} {
-      pass "sketch macros upright in facing pairs (MY R0 MY R0) on the south edge of the western half"
+      pass "sketch macros upright (R0) on the south edge of the western half, pins west"
     }
     set ring [lindex $ring 0]
     set box [$ring getBBox]

@@ -1,4 +1,5 @@
-# Setup first, then hold with the margin that flat timing costs a block (4 to 6 ps).
+# Clock gate enables first, then setup, then hold with the margin that flat timing costs a block (4 to 6 ps).
+repair_gate_enables 4
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 8
 

@@ -53,7 +53,7 @@ source $platform/openRoad/make_tracks.tcl
 
 # MACROS
 # Both macro types have every signal pin on one long edge, the west edge in R0, reachable only by M4 from
-# the side. Every macro therefore stands upright, in R0 or MY.
+# the side. Every macro therefore stands upright.
 proc place_block {inst x y orient} {
   global dbu
   $inst setOrient $orient
@@ -61,12 +61,12 @@ proc place_block {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# Sketch rows on the south edge east of the hash, in two pairs whose pins face a shared channel.
+# Sketch rows on the south edge east of the hash, pins west. Each macro has a channel of its own in
+# front of its pins: two pin edges facing one channel left the router no path out of it.
 set x [snap [expr {$core_margin + $west_column}] $site_width]
-foreach inst $sketch_rows orient {MY R0 MY R0} {
-  place_block $inst $x $core_margin $orient
-  set x [expr {$x + [[$inst getMaster] getWidth] / double($dbu)}]
-  set x [snap [expr {$x + ($orient eq "MY" ? $sketch_channel : $sketch_gap)}] $site_width]
+foreach inst $sketch_rows {
+  place_block $inst $x $core_margin R0
+  set x [snap [expr {$x + [[$inst getMaster] getWidth] / double($dbu) + $sketch_channel}] $site_width]
 }
 
 # Ring at the east end with its pins facing west to the window engine. The column east of it holds the

@@ -13,7 +13,6 @@ set core_margin 1.08
 set macro_halo 1.08
 set west_column 13.5
 set sketch_channel 10.8
-set sketch_gap 2.16
 set east_column 10.8
 
 # placement and routing
