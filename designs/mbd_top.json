@@ -65,7 +65,8 @@
       "+test=resets",
       "+test=config",
       "+test=merge",
-      "+test=capture"
+      "+test=capture",
+      "+test=shift"
     ]
   },
   "spec": "doc/interface.rst",

@@ -30,13 +30,14 @@ partial() {
   [ $status -eq 0 ] && tail -1 $LOGS/$out.out | grep -q "^SIGNOFF PARTIAL"
 }
 
-# The three groups share the machine's 15 cores: the two benches with their mutants, and the flow.
+# The three groups share the machine's 15 cores: the two benches with their mutants and coverage, and
+# the flow.
 
 # FUNCTION OF THE PARTITION
-step part_bench partial ci_part_bench signoff/mbd_part.toml --only lock,design,bench,mutants -j 4 &
+step part_bench partial ci_part_bench signoff/mbd_part.toml --only lock,design,bench,mutants,coverage -j 4 &
 
 # FUNCTION OF THE TOP
-step top_bench partial ci_top_bench signoff/mbd_top.toml --only lock,design,bench,mutants -j 6 &
+step top_bench partial ci_top_bench signoff/mbd_top.toml --only lock,design,bench,mutants,coverage -j 6 &
 
 # GENERATED FILES, PARTITION FLOW THROUGH GLOBAL PLACEMENT, CONSTRAINTS BEFORE ROUTING
 (

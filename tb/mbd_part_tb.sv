@@ -37,13 +37,20 @@ module mbd_part_tb;
   logic [63:0]  tod = '0;
   logic         scan_clk = 1'b0;
   logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [11:0]  scan_in = '0;
+  logic         shift_mode = 1'b0;     // the shift sequence drives the scan ports and holds clk low
+  logic         shift_clk_a = 1'b0;
+  logic         shift_clk_b = 1'b0;
   wire          dut_clk;
-  wire          dut_scan_clk;
+  wire          dut_scan_clk_a;
+  wire          dut_scan_clk_b;
   wire  [11:0]  scan_out;
 
   // In test mode the bench clock reaches the design through the scan clock ports, and clk runs apart.
-  assign dut_clk = test_mode ? scan_clk : clk;
-  assign dut_scan_clk = test_mode ? clk : scan_clk;
+  assign dut_clk = shift_mode ? 1'b0 : test_mode ? scan_clk : clk;
+  assign dut_scan_clk_a = shift_mode ? shift_clk_a : test_mode ? clk : scan_clk;
+  assign dut_scan_clk_b = shift_mode ? shift_clk_b : test_mode ? clk : scan_clk;
 
   mbd_part dut (
     .clk         (dut_clk),
@@ -62,11 +69,11 @@ module mbd_part_tb;
     .cfg_ack     (cfg_ack),
     .cfg_rdata   (cfg_rdata),
     .tod         (tod),
-    .scan_clk_a  (dut_scan_clk),
-    .scan_clk_b  (dut_scan_clk),
+    .scan_clk_a  (dut_scan_clk_a),
+    .scan_clk_b  (dut_scan_clk_b),
     .test_mode   (test_mode),
-    .scan_en     (1'b0),
-    .scan_in     (12'd0),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
     .scan_out    (scan_out)
   );
 
@@ -431,7 +438,8 @@ module mbd_part_tb;
 
   // DRIVER
 
-  always @(negedge clk) begin
+  // The driver and the model stand still while the shift sequence has the design.
+  always @(negedge clk) if (!shift_mode) begin
     bit [128:0] d;
     bit         handshake;
 
@@ -754,7 +762,98 @@ module mbd_part_tb;
     return -1;
   endfunction
 
+  // SHIFT
+
+  localparam int  SHIFT_CYCLES = 300;
+  localparam real SHIFT_PERIOD = 5.0;   // 200 MHz, scan_clk_b rising half a period after scan_clk_a
+
+  realtime       phase_rise [2] = '{0.0, 0.0};
+  int            phase_rises [2] = '{0, 0};
+  logic [11:0]   last_scan_out = '0;
+
+  always @(posedge dut_scan_clk_a) if (shift_mode) begin
+    if (scan_en && phase_rises[0] > 0 && ($realtime - phase_rise[0] < SHIFT_PERIOD - 0.001
+                                          || $realtime - phase_rise[0] > SHIFT_PERIOD + 0.001))
+      fail($sformatf("scan_clk_a period %0.3f ns in shift", $realtime - phase_rise[0]));
+    phase_rise[0] = $realtime;
+    phase_rises[0]++;
+  end
+
+  always @(posedge dut_scan_clk_b) if (shift_mode) begin
+    if (scan_en && ($realtime - phase_rise[0] < SHIFT_PERIOD / 2 - 0.001
+                    || $realtime - phase_rise[0] > SHIFT_PERIOD / 2 + 0.001))
+      fail($sformatf("scan_clk_b rises %0.3f ns after scan_clk_a in shift", $realtime - phase_rise[0]));
+    phase_rise[1] = $realtime;
+    phase_rises[1]++;
+  end
+
+  // Chains 0 to 5 shift on scan_clk_a and 6 to 11 on scan_clk_b, so each scan_out bit may change only
+  // at a rising edge of its own group's clock.
+  always @(scan_out) begin
+    if (shift_mode && scan_en)
+      for (int i = 0; i < 12; i++)
+        if (scan_out[i] != last_scan_out[i] && $realtime != phase_rise[i / 6])
+          fail($sformatf("scan_out[%0d] changed at %0.3f ns, away from its clock edge", i, $realtime));
+    last_scan_out = scan_out;
+  end
+
+  // Shift from test mode entry to the capture pulses. Every scan clock is low while test_mode or
+  // scan_en changes, and clk is held low throughout. The functional inputs stay as they were.
+  task automatic shift_sequence();
+    realtime from_ns;
+    shift_mode = 1'b1;
+    rst_n = 1'b1;
+    #1.0 test_mode = 1'b1;
+    #1.0 scan_en = 1'b1;
+    #3.0 from_ns = $realtime;
+    for (int i = 0; i < SHIFT_CYCLES; i++) begin
+      shift_clk_a = 1'b1;
+      if ($isunknown({desc_tready, rec_tvalid, rec_tdata, rec_tlast, cfg_ack, cfg_rdata, scan_out}))
+        fail("unknown value on an output in shift");
+      #(SHIFT_PERIOD / 4) scan_in[5:0] = 6'(random32());
+      #(SHIFT_PERIOD / 4) shift_clk_a = 1'b0;
+      shift_clk_b = 1'b1;
+      #(SHIFT_PERIOD / 4) scan_in[11:6] = 6'(random32());
+      #(SHIFT_PERIOD / 4) shift_clk_b = 1'b0;
+    end
+    $display("FIGURE shift_from_ns %0d", longint'(from_ns));
+    $display("FIGURE shift_to_ns %0d", longint'($realtime));
+    scenario(phase_rises[0] == SHIFT_CYCLES && phase_rises[1] == SHIFT_CYCLES, "every shift cycle on both phases");
+
+    // two capture pulses on both groups at once
+    #(SHIFT_PERIOD / 2) scan_en = 1'b0;
+    #(SHIFT_PERIOD / 2);
+    repeat (2) begin
+      shift_clk_a = 1'b1;
+      shift_clk_b = 1'b1;
+      #(SHIFT_PERIOD / 2) shift_clk_a = 1'b0;
+      shift_clk_b = 1'b0;
+      #(SHIFT_PERIOD / 2);
+    end
+    test_mode = 1'b0;
+
+    // back to clk, straight into the power-up reset
+    @(negedge clk);
+    shift_mode = 1'b0;
+    rst_n = 1'b0;
+  endtask
+
   // TESTS
+
+  // After the shift and the reset, every port bursts once from the state that the chains left.
+  task automatic test_shift();
+    for (int p = 0; p < 4; p++) begin
+      traffic(p, 200, 240 + p, 16, 64, 1500);
+      force_over(p);
+    end
+    traffic_on = 1;
+    ready_mode = READY_RANDOM;
+    wait_rollovers(3);
+    for (int p = 0; p < 4; p++)
+      release_over(p);
+    wait_rollovers(2);
+    scenario(record_count(-1) >= 4, "records after the shift");
+  endtask
 
   task automatic test_workload();
     longint start_cycle;
@@ -957,10 +1056,20 @@ module mbd_part_tb;
           gap(below(4));
       end
       wait_script();
+
+      // A and B are the last descriptors of port 0 before its burst ends, so both stand in the record
+      // at any table size, whichever flows the mix left in the table.
+      port_rate[0] = 0;
+      for (int i = 0; i < 2; i++) begin
+        send(a, 64 + below(1400), 0);
+        send(b, 64 + below(1400), 0);
+      end
+      wait_script();
       wait_rollovers(1);
       for (int p = 0; p < 2; p++)
         release_over(p);
       wait_rollovers(2);
+      port_rate[0] = 20;
       for (int p = 0; p < 2; p++)
         force_over(p);
     end
@@ -1817,6 +1926,9 @@ module mbd_part_tb;
       default:   watchdog_cycles = 40000;
     endcase
 
+    if (test_name == "shift")
+      shift_sequence();
+
     // the reset test has a descriptor and a write waiting for the first cycle after reset
     if (test_name == "reset") begin
       script.push_back(descriptor(flow_key(1, 1), 1500, 0));
@@ -1840,6 +1952,7 @@ module mbd_part_tb;
       "todstep":   test_todstep();
       "cfgtiming": test_cfgtiming();
       "random":    test_random();
+      "shift":     test_shift();
       default:     fail({"unknown test ", test_name});
     endcase
 

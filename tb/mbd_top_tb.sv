@@ -36,6 +36,13 @@ module mbd_top_tb;
   logic apb_pslverr;
   logic capture_mode;                      // test_mode high, scan_en low, everything on scan_clk_p0
   logic scan_clock;
+  logic shift_mode = 1'b0;                 // the shift sequence drives the scan ports, clk and pclk held low
+  logic shift_done = 1'b0;
+  logic [3:0] shift_phase = '0;
+  logic test_mode;
+  logic scan_en;
+  logic [99:0] scan_in;
+  logic [99:0] scan_out;
 
   assign scan_clock = capture_mode & clk;
 
@@ -167,20 +174,24 @@ module mbd_top_tb;
     .tlm_tlast(tlm_tlast),
     .clk(clk),
     .rst_n(rst_n),
-    .scan_clk_p0(scan_clock),
-    .scan_clk_p1(scan_clock),
-    .scan_clk_p2(scan_clock),
-    .scan_clk_p3(scan_clock),
-    .test_mode(capture_mode),
-    .scan_en(1'b0),
-    .scan_in('0),
-    .scan_out()
+    .scan_clk_p0(shift_mode ? shift_phase[0] : scan_clock),
+    .scan_clk_p1(shift_mode ? shift_phase[1] : scan_clock),
+    .scan_clk_p2(shift_mode ? shift_phase[2] : scan_clock),
+    .scan_clk_p3(shift_mode ? shift_phase[3] : scan_clock),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
   );
 
   initial begin
+    string name;
     clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.941;
+    // clk is held low until the shift sequence has ended
+    if ($value$plusargs("test=%s", name) && name == "shift")
+      wait (shift_done);
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -1601,6 +1612,109 @@ module mbd_top_tb;
     end
   endtask
 
+  // SHIFT
+  // Partition K shifts group A on phase K % 2 and group B on phase 2 + K % 2, the top's own chains on
+  // phase 0. Every scan clock is low while test_mode or scan_en changes.
+  localparam int SHIFT_CYCLES = 300;
+  localparam real SHIFT_PERIOD = 5.0;
+
+  realtime phase_rise [4] = '{0.0, 0.0, 0.0, 0.0};
+  int phase_rises [4] = '{0, 0, 0, 0};
+  logic [99:0] phase_bits [4];
+  logic [99:0] last_scan_out = '0;
+
+  function automatic int chain_phase(int i);
+    if (i >= 96)
+      return 0;
+    return ((i % 12) >= 6 ? 2 : 0) + (i / 12) % 2;
+  endfunction
+
+  for (genvar p = 0; p < 4; p++) begin : g_phase
+    always @(posedge shift_phase[p]) if (shift_mode) begin
+      if (scan_en && phase_rises[p] > 0 && ($realtime - phase_rise[p] < SHIFT_PERIOD - 0.001
+                                            || $realtime - phase_rise[p] > SHIFT_PERIOD + 0.001))
+        fail($sformatf("scan_clk_p%0d period %0.3f ns in shift", p, $realtime - phase_rise[p]));
+      if (scan_en && p > 0 && ($realtime - phase_rise[p - 1] < SHIFT_PERIOD / 4 - 0.001
+                               || $realtime - phase_rise[p - 1] > SHIFT_PERIOD / 4 + 0.001))
+        fail($sformatf("scan_clk_p%0d rises %0.3f ns after scan_clk_p%0d in shift", p, $realtime - phase_rise[p - 1],
+                       p - 1));
+      phase_rise[p] = $realtime;
+      phase_rises[p]++;
+    end
+  end
+
+  // Each scan_out bit changes only at a rising edge of its chain's phase.
+  always @(scan_out) begin
+    if (shift_mode && scan_en)
+      for (int i = 0; i < 100; i++)
+        if (scan_out[i] != last_scan_out[i] && $realtime != phase_rise[chain_phase(i)])
+          fail($sformatf("scan_out[%0d] changed at %0.3f ns, away from its clock edge", i, $realtime));
+    last_scan_out = scan_out;
+  end
+
+  task automatic shift_sequence();
+    realtime from_ns;
+    shift_mode = 1'b1;
+    shift_phase = '0;
+    scan_in = '0;
+    for (int p = 0; p < 4; p++) begin
+      phase_rises[p] = 0;
+      phase_bits[p] = '0;
+    end
+    for (int i = 0; i < 100; i++)
+      phase_bits[chain_phase(i)][i] = 1'b1;
+    #(1.0);
+    test_mode = 1'b1;
+    #(1.0);
+    scan_en = 1'b1;
+    #(3.0);
+    from_ns = $realtime;
+    for (int i = 0; i < SHIFT_CYCLES; i++)
+      for (int p = 0; p < 4; p++) begin
+        shift_phase[p] = 1'b1;
+        shift_phase[(p + 2) % 4] = 1'b0;
+        if (p == 0 && $isunknown({desc_tready, apb_prdata, apb_pready, apb_pslverr, tlm_tdata, tlm_tvalid, tlm_tlast,
+                                  scan_out}))
+          fail("unknown value on an output in shift");
+        #(SHIFT_PERIOD / 8);
+        scan_in = (scan_in & ~phase_bits[p]) | ({rnd(), rnd(), rnd(), rnd()} & phase_bits[p]);
+        #(SHIFT_PERIOD / 8);
+      end
+    shift_phase[2] = 1'b0;
+    #(SHIFT_PERIOD / 4);
+    shift_phase[3] = 1'b0;
+    $display("FIGURE shift_from_ns %0d", longint'(from_ns));
+    $display("FIGURE shift_to_ns %0d", longint'($realtime));
+    for (int p = 0; p < 4; p++)
+      if (phase_rises[p] != SHIFT_CYCLES)
+        fail($sformatf("scan_clk_p%0d rose %0d times in %0d shift cycles", p, phase_rises[p], SHIFT_CYCLES));
+
+    // two capture pulses on scan_clk_p0, which clocks every register with scan_en low
+    #(SHIFT_PERIOD / 4);
+    scan_en = 1'b0;
+    #(SHIFT_PERIOD / 2);
+    repeat (2) begin
+      shift_phase[0] = 1'b1;
+      #(SHIFT_PERIOD / 2);
+      shift_phase[0] = 1'b0;
+      #(SHIFT_PERIOD / 2);
+    end
+    test_mode = 1'b0;
+    #(1.0);
+    shift_mode = 1'b0;
+    shift_done = 1'b1;
+  endtask
+
+  // After the shift, both resets and a burst on every port from the state that the chains left.
+  task automatic test_shift();
+    tlm_ready_pct = 80;
+    power_up();
+    traffic(1'b1, 60);
+    set_packet_thresholds('1, 16'd16);
+    wait_core(700);
+    end_bursts_and_drain(3000);
+  endtask
+
   // RESETS
   task automatic test_resets();
     logic [31:0] rdata;
@@ -1877,6 +1991,11 @@ module mbd_top_tb;
 
     // in capture mode the bench's APB side follows the one clock as well
     capture_mode = test == "capture";
+    test_mode = capture_mode;
+    scan_en = 1'b0;
+    scan_in = '0;
+    if (test == "shift")
+      shift_sequence();
     fork
       if (capture_mode) begin
         forever begin
@@ -1910,6 +2029,7 @@ module mbd_top_tb;
       "config": test_config();
       "merge": test_merge();
       "capture": test_capture();
+      "shift": test_shift();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_test();
