@@ -4,7 +4,8 @@ Serin-MBD design review
 
 Each row is a fault shown by working a concrete case through the plan, with the change made to the
 plan and the test or run that covers it. Rows R1 to R11 come from the review of the first plan, and
-rows N1 to N5 from a second reading of the fixed plan. The fixes are part of the Serin-MBD
+rows N1 to N5 from a second reading of the fixed plan. Rows N6 to N9 come from a review of the
+revised floorplan, in which every partition macro stands upright. The fixes are part of the Serin-MBD
 specification. Bench runs are named as ``mbd_part +test=NAME`` or ``mbd_top +test=NAME``. Runs marked "not
 yet run" have no result yet.
 
@@ -47,12 +48,13 @@ yet run" have no result yet.
      - Four rotated sketch macros are 134.4 um long against a 102 um western half, and R90 turned
        their pins into the die edge.
      - high
-     - One sketch row along the south edge in R270, pins north. The ring in R90 on the north edge,
-       eastern half. This fix does not hold: both macros have their pins as small M4 squares on one
-       edge under M1 to M4 obstructions, so turned by 90 degrees no pin can be reached without a
-       wrong-way M4 stub. Still open: the ring stands 84 um tall upright, more than the strip.
-     - ``make -f flow/Makefile BLOCK=mbd_part pin-access``: fails, no access point on either rotated
-       macro type (run record on pin access). The floorplan check ``make -f flow/Makefile check`` passes
+     - One sketch row along the south edge in R270, pins north, and the ring in R90 on the north
+       edge. That fix did not hold: both macros have their pins as small M4 squares on one edge under
+       M1 to M4 obstructions, so turned by 90 degrees no pin can be reached. Revised: every macro
+       stands upright, pins west, with each pin edge midway between two M5 strap pairs, in a strip of
+       159.408 x 88.56 um at 53%. The strip is 1.8:1, not 4:1 (listed as open).
+     - ``make -f flow/Makefile BLOCK=mbd_part pin-access`` (no DRT-0073) and detailed routing of the
+       partition (run ``mbd_part_route``); the floorplan check ``make -f flow/Makefile check`` passes
    * - R6
      - After power-up, scan or a core reset in mid-burst, the first burst's estimates came from
        arbitrary memory words.
@@ -125,3 +127,34 @@ yet run" have no result yet.
      - medium
      - Sketch cleared at the rollover after a counter passes 2^31. Open bursts end with SATURATED.
      - ``mbd_part +test=long`` (passes, half range reached in each row)
+   * - N6
+     - The upright strip stretches the spine from 499 to 724 um. The skid buffer beside ``u_part7``
+       sits about 220 um further from the packing registers at the north end, which adds about 80 to
+       130 ps to the merge's worst path (+1.27 ps at placement on the old outline).
+     - high
+     - Register the record path along the spine (the grant and the selected beat) so that no wire
+       crosses more than half the spine in one cycle. Records are valid/ready, so only latency grows.
+     - top placement and routing on the new outline (run ``mbd_top_route``)
+   * - N7
+     - The bump array was the old die's, 6 columns by 10 rows from (9.298, 30.96) um: two columns fall
+       off a 192.888 um die and the top 256 um have no bump.
+     - medium
+     - Bumps redone for the new outline from its own dimensions (``flow/mbd_top/setup.tcl``), with the
+       source points regenerated in ``signoff/mbd_top.bumps.toml``.
+     - IR of the top on the new outline, both modes (run ``mbd_top_route``)
+   * - N8
+     - Figures quoted from the rotated floorplan (chain lengths, group split at x = 129 um, hold
+       buffers, hold and capture results) cannot hold on the new outline, where everything east of
+       x = 129 um is the ring and the east column.
+     - low
+     - The chains, groups and trees are rebuilt on the upright floorplan and the figures restated from
+       its runs.
+     - floorplan check and chain maps on the routed partition
+   * - N9
+     - The top's M6 straps over the west band repeat every 5.4 um while the strips repeat every
+       90.72 um (4.32 um mod 5.4), so an M6 descriptor pin that clears one strip's straps can sit
+       under a top strap in another, and the straight 6.5 um descriptor wire must detour.
+     - low
+     - Descriptor pins on M4, or no M6 straps over the west band.
+     - top detailed routing (run ``mbd_top_route``)
+

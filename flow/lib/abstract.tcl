@@ -45,7 +45,12 @@ read_sdc $out_dir/${block_name}_${corner}.sdc
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+set spef $build_dir/$stage/$block_name.spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # VIEWS
 set view $out_dir/${block_name}_$corner.lib

@@ -21,6 +21,8 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+set ::eco_nets {}
+remove_dead_scan_ties
 source $flow_dir/eco.tcl
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -42,6 +44,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $::eco_nets {
+  dict set touched [$net getName] $net
 }
 puts "eco: [dict size $touched] nets to reroute"
 dict for {name net} $touched {

@@ -78,3 +78,76 @@ proc repair_gate_enables {passes} {
   }
   return $count
 }
+
+# A register that launches into a clock gate's enable and sits far down the tree, while the gate sits
+# near its root, loses the difference from the enable's cycle. Such a register is moved onto the gate's
+# own clock net, so that it launches with the gate. Its nets are returned for rerouting.
+proc advance_enable_launch {lateness} {
+  set block [ord::get_db_block]
+  set nets {}
+  set moved [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -slack_max 0 -corner slow] {
+    set end [get_full_name [get_property $path endpoint]]
+    if {![string match */ENA $end]} continue
+    set start [get_full_name [get_property $path startpoint]]
+    if {![string match */CLK $start]} continue
+    set register [string range $start 0 end-4]
+    if {[dict exists $moved $register]} continue
+    set gate [string range $end 0 end-4]
+    set launch [get_property [get_pins $start] arrival_max_rise]
+    set gate_clock [get_property [get_pins $gate/CLK] arrival_max_rise]
+    if {$launch - $gate_clock < $lateness} continue
+    set register_pin [[$block findInst $register] findITerm CLK]
+    set gate_net [[[$block findInst $gate] findITerm CLK] getNet]
+    set old_net [$register_pin getNet]
+    $register_pin disconnect
+    $register_pin connect $gate_net
+    lappend nets $old_net $gate_net
+    dict set moved $register $gate
+    puts [format "eco: %s launches from %s (%.0f ps earlier)" $register [$gate_net getName] [expr {$launch - $gate_clock}]]
+  }
+  return $nets
+}
+
+# Scan stitching moves each scan_out port to its chain's last register and leaves the RTL's tie-off
+# behind on a net of the port's name, which a written netlist then shows as a second driver of the
+# port. That dead tie and its buffers are removed.
+proc remove_dead_scan_ties {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match scan_out* $name]} continue
+    set dead [$block findNet $name]
+    if {$dead eq "NULL" || $dead eq [$bterm getNet]} continue
+    set nets [list $dead]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      set loads 0
+      set drivers {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend drivers [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads || [llength [$net getBTerms]]} continue
+      foreach inst $drivers {
+        foreach iterm [$inst getITerms] {
+          set input_net [$iterm getNet]
+          if {[$iterm isInputSignal] && $input_net ne "NULL"} {
+            $iterm disconnect
+            lappend nets $input_net
+          }
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "eco: $removed cells of dead scan tie-offs removed"
+  return $removed
+}

@@ -1,0 +1,223 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+export LC_ALL=C.UTF-8
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+THREADS=${THREADS:-8}
+STA_THREADS=${STA_THREADS:-2}
+OUT=${CHECKS_OUT:-build/checks}
+mkdir -p "$OUT"
+
+# Groups named on the command line, or all of them
+groups=("$@")
+if [ ${#groups[@]} -eq 0 ]; then
+  groups=(levels variants flat_timing targets simulation)
+fi
+wanted() {
+  [[ " ${groups[*]} " == *" $1 "* ]]
+}
+
+passed=0
+failed=0
+result() {
+  local verdict=$1
+  shift
+  echo "$verdict $*"
+  echo "$verdict $*" >> "$OUT/summary.txt"
+  if [ "$verdict" = PASS ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+}
+rm -f "$OUT/summary.txt"
+
+# run_signoff NAME ARGUMENTS...: one sign-off run, judged by its last line alone
+run_signoff() {
+  local name=$1
+  shift
+  signoff run "$@" > "$OUT/signoff_$name.log" 2>&1
+  local status=$?
+  local verdict
+  verdict=$(tail -1 "$OUT/signoff_$name.log")
+  if [ $status -eq 0 ] && [ "$verdict" = "SIGNOFF PASS" ]; then
+    result PASS "signoff $name: $verdict"
+  else
+    result FAIL "signoff $name: ${verdict:-no verdict} (exit $status, $OUT/signoff_$name.log)"
+  fi
+}
+
+# SIGN-OFF OF EACH LEVEL, PARTITION FIRST
+# The top's run reads the partition's run, so the order matters.
+if wanted levels; then
+  for level in mbd_part mbd_top; do
+    run_signoff $level signoff/$level.toml --out build/signoff/$level -j "$THREADS"
+  done
+fi
+
+# SHIFT VARIANTS
+# One entry per variant run: its name, then the arguments of signoff run. The top's shift run reads the
+# partition's, so the partition comes first.
+variants=(
+  "mbd_part_shift signoff/mbd_part_shift.toml --out build/signoff/mbd_part_shift -j $THREADS"
+  "mbd_top_shift signoff/mbd_top_shift.toml --out build/signoff/mbd_top_shift -j $THREADS"
+)
+if wanted variants; then
+  for entry in "${variants[@]}"; do
+    read -r -a words <<< "$entry"
+    run_signoff "${words[@]}"
+  done
+fi
+
+# FLAT TIMING
+# One sta session per mode and corner. The netlists and parasitics come from the sign-off runs unless
+# named otherwise; {CORNER} in a SPEF path stands for SS or FF, {corner} for slow or fast.
+TOP_NETLIST=${FLAT_TOP_NETLIST:-build/signoff/mbd_top/layout/final.v}
+PART_NETLIST=${FLAT_PART_NETLIST:-build/signoff/mbd_part/layout/final.v}
+TOP_SPEF=${FLAT_TOP_SPEF:-build/signoff/mbd_top/parasitics/{CORNER}.spef}
+PART_SPEF=${FLAT_PART_SPEF:-build/signoff/mbd_part/parasitics/{CORNER}.spef}
+if wanted flat_timing; then
+  for mode in func shift capture; do
+    for corner in slow fast; do
+      tag=$([ $corner = slow ] && echo SS || echo FF)
+      folder=$OUT/flat/${mode}_$tag
+      mkdir -p "$folder"
+      SIGNOFF_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$folder \
+        FLAT_TOP_NETLIST=$TOP_NETLIST FLAT_PART_NETLIST=$PART_NETLIST \
+        FLAT_TOP_SPEF=$(echo "$TOP_SPEF" | sed "s/{CORNER}/$tag/g; s/{corner}/$corner/g") \
+        FLAT_PART_SPEF=$(echo "$PART_SPEF" | sed "s/{CORNER}/$tag/g; s/{corner}/$corner/g") \
+        timeout 3h sta -no_init -no_splash -exit -threads "$STA_THREADS" scripts/flat_timing.tcl > "$folder/flat.log" 2>&1
+      status=$?
+      misses=$(grep -c "^FAIL flat_timing:" "$folder/flat.log")
+      summary=$(grep -E "^(ok  |FAIL) flat_timing: $mode $tag (setup|hold):" "$folder/flat.log" | sed 's/^.*flat_timing: [a-z]* [A-Z]* //' | paste -sd';' - | sed 's/;/; /g')
+      if [ $status -eq 0 ] && [ "$misses" -eq 0 ] && grep -q "^flat_timing $mode $tag: all checks passed" "$folder/flat.log"; then
+        result PASS "flat_timing $mode $tag: $summary"
+      elif ! grep -q "^flat_timing $mode $tag:" "$folder/flat.log"; then
+        result FAIL "flat_timing $mode $tag: did not finish (exit $status, $folder/flat.log)"
+      else
+        first=$(grep -m1 "^FAIL flat_timing:" "$folder/flat.log" | cut -d: -f2-)
+        result FAIL "flat_timing $mode $tag: ${summary:-$first}; $misses FAIL lines in $folder/flat.log"
+      fi
+
+      # Skew within each shift phase is measured in the same session.
+      if [ $mode = shift ]; then
+        spreads=$(grep "shift_skew:" "$folder/flat.log" | sed -E 's/^.*(scan_clk_p[0-3]) .* spread ([-0-9.]+) ps.*$/\1 \2 ps/' | paste -sd, - | sed 's/,/, /g')
+        if [ "$(grep -c "^ok   shift_skew:" "$folder/flat.log")" -eq 4 ]; then
+          result PASS "shift_skew $tag: spread $spreads"
+        elif grep -q "^FAIL shift_skew:" "$folder/flat.log"; then
+          result FAIL "shift_skew $tag: spread $spreads, over 100 ps or not measured"
+        else
+          result FAIL "shift_skew $tag: not measured ($folder/flat.log)"
+        fi
+      fi
+    done
+  done
+fi
+
+# TARGETS ON EACH LEVEL'S FINAL DATABASE
+if wanted targets; then
+  for level in mbd_part mbd_top; do
+    database_variable=TARGET_DB_$level
+    database=${!database_variable:-build/$level/final/$level.odb}
+    log=$OUT/targets_$level.log
+    FLOW_BLOCK=$level FLOW_BUILD=build/$level FLOW_THREADS=1 TARGET_DB=$database \
+      timeout 1h openroad -no_init -no_splash -exit -threads 1 scripts/check_targets.tcl > "$log" 2>&1
+    status=$?
+    checks="slvt_share hold_buffer_share clock_path_slew"
+    if [ $level = mbd_part ]; then
+      checks="utilization $checks"
+    fi
+    for check in $checks; do
+      line=$(grep -m1 "^FAIL $check:" "$log" || grep -m1 "^ok   $check:" "$log")
+      if [[ $line == "ok   "* ]] && [ $status -eq 0 ]; then
+        result PASS "$check $level:${line#ok   $check:}"
+      elif [[ $line == FAIL* ]]; then
+        result FAIL "$check $level:${line#FAIL $check:}"
+      else
+        result FAIL "$check $level: no result (exit $status, $log)"
+      fi
+    done
+  done
+fi
+
+# SCAN MAPS, CHAINS AND SIMULATIONS
+# One entry per check and level: the check, the level, then a command that exits 0 on a pass. The maps
+# are written from the final databases first, since the chain check reads them.
+PART_DB=${TARGET_DB_mbd_part:-build/mbd_part/final/mbd_part.odb}
+TOP_DB=${TARGET_DB_mbd_top:-build/mbd_top/final/mbd_top.odb}
+simulations=(
+  "scan_maps mbd_part env SCAN_DB=$PART_DB openroad -no_init -no_splash -exit scripts/scan_maps.tcl"
+  "scan_maps mbd_top env SCAN_DB=$TOP_DB openroad -no_init -no_splash -exit scripts/scan_maps.tcl"
+  "chain_check mbd_part tclsh scripts/check_chains.tcl scan/mbd_part.chains.txt"
+  "chain_check mbd_top tclsh scripts/check_chains.tcl scan/mbd_top.chains.txt"
+  "scan_shift_simulation mbd_part bash scripts/scan_shift.sh mbd_part $PART_DB"
+  "scan_shift_simulation mbd_top env SHIFT_SIMULATOR=verilator bash scripts/scan_shift.sh mbd_top $TOP_DB $PART_DB"
+  "four_state_reset mbd_part bash scripts/four_state.sh mbd_part $PART_DB"
+  "four_state_reset mbd_top bash scripts/four_state.sh mbd_top $TOP_DB $PART_DB"
+)
+if wanted simulation; then
+  for entry in "${simulations[@]}"; do
+    read -r -a words <<< "$entry"
+    check=${words[0]}
+    level=${words[1]}
+    command=("${words[@]:2}")
+    script=
+    for word in "${command[@]}"; do
+      if [[ $word == scripts/* ]]; then
+        script=$word
+        break
+      fi
+    done
+    log=$OUT/${check}_$level.log
+    if [ ! -f "$script" ]; then
+      result FAIL "$check $level: no script ${script:-in '${command[*]}'}"
+      continue
+    fi
+    timeout 3h "${command[@]}" > "$log" 2>&1
+    status=$?
+    if [ $status -eq 0 ]; then
+      result PASS "$check $level: $script ($log)"
+    else
+      result FAIL "$check $level: $script exit $status, $(grep -m1 "FAIL\|rror" "$log" | cut -c1-160)"
+    fi
+  done
+fi
+
+# FAULT INPUTS
+# Not part of a sign-off run: each own check must fail on its damaged input under tests/faults.
+if wanted faults; then
+  log=$OUT/targets_fault.log
+  FLOW_BLOCK=mbd_part FLOW_BUILD=$OUT FLOW_THREADS=1 TARGET_DB=$PART_DB \
+    openroad -no_init -no_splash -exit -threads 1 tests/faults/check_targets_fault.tcl > "$OUT/targets_fault_build.log" 2>&1
+  FLOW_BLOCK=mbd_part FLOW_BUILD=build/mbd_part FLOW_THREADS=1 TARGET_DB=$OUT/faults/check_targets_fault.odb \
+    TARGET_SDC=tests/faults/clock_path_slew.sdc openroad -no_init -no_splash -exit -threads 1 scripts/check_targets.tcl > "$log" 2>&1
+  status=$?
+  missed=
+  for check in utilization slvt_share hold_buffer_share clock_path_slew; do
+    grep -q "^FAIL $check:" "$log" || missed="$missed $check"
+  done
+  if [ $status -ne 0 ] && [ -z "$missed" ]; then
+    result PASS "fault check_targets: $(grep -c "^FAIL" "$log") FAIL lines on tests/faults/check_targets_fault.tcl and tests/faults/clock_path_slew.sdc"
+  else
+    result FAIL "fault check_targets: exit $status, no FAIL line for:${missed:- (none)} ($log)"
+  fi
+
+  folder=$OUT/flat/fault_shift_FF
+  mkdir -p "$folder"
+  SIGNOFF_MODE=shift FLAT_CORNER=fast FLAT_OUT=$folder FLAT_SDC=tests/faults/flat_timing_fault.sdc \
+    FLAT_TOP_NETLIST=$TOP_NETLIST FLAT_PART_NETLIST=$PART_NETLIST \
+    FLAT_TOP_SPEF=$(echo "$TOP_SPEF" | sed "s/{CORNER}/FF/g; s/{corner}/fast/g") \
+    FLAT_PART_SPEF=$(echo "$PART_SPEF" | sed "s/{CORNER}/FF/g; s/{corner}/fast/g") \
+    timeout 3h sta -no_init -no_splash -exit -threads "$STA_THREADS" scripts/flat_timing.tcl > "$folder/flat.log" 2>&1
+  status=$?
+  if [ $status -ne 0 ] && grep -q "^FAIL flat_timing: shift FF hold:" "$folder/flat.log" && \
+     grep -q "^FAIL shift_skew: scan_clk_p1 FF:" "$folder/flat.log"; then
+    result PASS "fault flat_timing: hold and phase 1 skew fail on tests/faults/flat_timing_fault.sdc"
+  else
+    result FAIL "fault flat_timing: exit $status, hold or phase 1 skew did not fail ($folder/flat.log)"
+  fi
+fi
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -1,0 +1,10 @@
+# Deliberate test bug: the top's constraints with 2 ns of hold uncertainty on every clock and, in shift
+# mode, 300 ps more on the clock wire of one register of phase 1. scripts/flat_timing.tcl must report hold
+# misses in every mode and skew over the limit within phase 1.
+source flow/sdc/mbd_top.sdc
+set_clock_uncertainty -hold 2000 [all_clocks]
+if {$mode eq "shift"} {
+  set pin [lindex [all_registers -clock [get_clocks scan_clk_p1] -clock_pins] 0]
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set_assigned_delay -net -from $driver -to $pin 300
+}

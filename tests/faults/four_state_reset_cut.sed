@@ -1,0 +1,1 @@
+s/(rst_n)/(rst_n_cut)/g
