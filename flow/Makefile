@@ -176,3 +176,25 @@ $(OUT)/ir/%.txt: $(OUT)/$(IR_STAGE)/$(BLOCK).odb $(ROOT)/flow/lib/ir.tcl $(ROOT)
 # The sign-off command's early checks on the placed database (constraints in every mode, taps).
 early: $(OUT)/$(CHECK_STAGE)/$(BLOCK).odb
 	cd $(ROOT) && signoff run signoff/$(BLOCK).toml --early $(BUILD)/$(CHECK_STAGE)/$(BLOCK).odb
+
+# GDS of a block's final layout from its DEF: the kit's cell layouts and, at the top, the partition's own
+# GDS. The SRAM models have no layout, as in a stock ASAP7 block (make gds).
+.PHONY: gds
+PYTHON_EXE ?= $(PYTHON)
+KIT := $(FLOW_HOME)/platforms/asap7
+GDS_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeregfile_128x64.lef
+GDS_CELLS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ifeq ($(BLOCK),mbd_top)
+GDS_LEF += $(PARTITION_VIEWS)/mbd_part.lef
+GDS_CELLS += $(ROOT)/build/mbd_part/final/mbd_part.gds
+$(ROOT)/build/mbd_part/final/mbd_part.gds:
+	$(MAKE) -f $(FLOW_MAKEFILE) BLOCK=mbd_part BUILD=build/mbd_part gds
+endif
+gds: $(OUT)/final/$(BLOCK).gds
+
+$(OUT)/final/$(BLOCK).gds: $(OUT)/final/$(BLOCK).odb $(ROOT)/flow/lib/gds.py $(filter $(ROOT)/build/%,$(GDS_CELLS))
+	cd $(ROOT) && $(PYTHON_EXE) flow/lib/gds.py --def $(BUILD)/final/$(BLOCK).def --top $(TOP) \
+	  --tech $(KIT)/KLayout/asap7.lyt --lef $(GDS_LEF) --gds $(GDS_CELLS) --out $(BUILD)/final/$(BLOCK).gds \
+	  > $(BUILD)/final/gds.log 2>&1 || (tail -20 $(BUILD)/final/gds.log; exit 1)
+	grep "^gds:" $(OUT)/final/gds.log

@@ -1,3 +1,5 @@
-# Fill after routing, then the supply of the new cells.
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
-global_connect
+# Setup only, by sizing, Vt and pin swaps. On the top's extracted parasitics the setup repair's buffering
+# stopped the session (signal 11 in stitchTrees, then RSZ-0074 on a net's global route). Hold is left to
+# the earlier stages: the descriptor inputs' hold depends on the partition's view, and on the view from
+# placement it needed about 2,000 more buffers, which the 5.4 um west band could not take (DPL-0036).
+repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning

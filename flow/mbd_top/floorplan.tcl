@@ -125,3 +125,31 @@ set_io_pin_constraint -region [format "right:%.3f-%.3f" [expr {$middle - 8}] [ex
 set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$die_width - 140}] $die_width] \
   -pin_names [get_ports {pclk presetn apb_* tod[*] tlm_*}]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -exclude bottom:* -exclude left:* -min_distance 2 -min_distance_in_tracks
+
+# CLOCK MUXES
+# The six clock muxes of the test control stand in a column beside the clock ports, so that every tree
+# starts at the middle of the east edge. They are fixed before placement, since the tree builder would
+# otherwise leave the scan clocks, which the functional mode holds low, as long unbuffered wires.
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set mux_x [expr {[[$clock_pin getBBox] xMin] - int(6.0 * $dbu)}]
+set mux_y [[$clock_pin getBBox] yMin]
+set muxes [lmap inst [$block getInsts] {expr {[string match *clock_mux*u_and_or [$inst getName]] ? $inst : [continue]}}]
+set rows [lsort -integer -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] $row}]]
+set start [lsearch -integer -index 0 -bisect $rows $mux_y]
+proc boxes_overlap {a b} {
+  expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
+}
+foreach inst $muxes offset {-3 -2 -1 0 1 2} {
+  set row [lindex $rows [expr {$start + $offset}] 1]
+  lassign [$row getOrigin] row_x row_y
+  set site [[$row getSite] getWidth]
+  $inst setOrient [$row getOrient]
+  set x [expr {$row_x + (($mux_x - $row_x) / $site) * $site}]
+  $inst setLocation $x $row_y
+  while {[llength [lmap other [$block getInsts] {expr {$other ne $inst && [$other isPlaced] &&
+      [boxes_overlap [$other getBBox] [$inst getBBox]] ? $other : [continue]}}]]} {
+    set x [expr {$x - 10 * $site}]
+    $inst setLocation $x $row_y
+  }
+  $inst setPlacementStatus FIRM
+}

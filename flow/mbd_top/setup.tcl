@@ -4,6 +4,9 @@ set partition_count 8
 set hardened {mbd_part}
 set hardened_parameters {TABLE_ENTRIES}
 set partition_views build/mbd_part/abstract
+if {[info exists ::env(FLOW_PARTITION_VIEWS)]} {
+  set partition_views $::env(FLOW_PARTITION_VIEWS)
+}
 
 # scan
 set scan_enable_port scan_en
