@@ -99,18 +99,16 @@ if {$part eq "all"} {
   } else {
     set sketch_rows [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $sketch_rows]
     set row_ok 1
-    set index 0
+    set ring_west [[[lindex $ring 0] getBBox] xMin]
     foreach inst $sketch_rows {
       set box [$inst getBBox]
-      set expected R0
-      if {[$inst getOrient] ne $expected || [$box yMin] != [$core yMin] || [$box xMax] > ([$core xMin] + [$core xMax]) / 2} {
+      if {[$inst getOrient] ne "R0" || [$box yMin] != [$core yMin] || [$box xMax] > $ring_west} {
         set row_ok 0
-        fail [format "sketch macro %s is %s at %.3f %.3f, not %s in the south row of the western half" [$inst getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]] $expected]
+        fail [format "sketch macro %s is %s at %.3f %.3f, not R0 in the south row west of the ring" [$inst getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]]]
       }
-      incr index
     }
     if {$row_ok} {
-      pass "sketch macros upright (R0) on the south edge of the western half, pins west"
+      pass "sketch macros upright (R0) on the south edge west of the ring, pins west"
     }
     set ring [lindex $ring 0]
     set box [$ring getBBox]

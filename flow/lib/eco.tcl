@@ -9,58 +9,73 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 extract_routed
 report_stage eco_before
 
-# REPAIR ON EXTRACTED PARASITICS
-# Unchanged cells are locked, so that only new and resized cells move in legalization.
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-remove_fillers
-global_route -start_incremental
-set ::eco_nets {}
+# DEAD SCAN TIE-OFFS
+# They need no new wires, so they go in every run, and fill closes the gaps that they leave.
 remove_dead_scan_ties
-source $flow_dir/eco.tcl
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-detailed_placement
-
-# Every net on a new, resized or moved cell loses its wires, so that the router redoes it.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net $::eco_nets {
-  dict set touched [$net getName] $net
-}
-puts "eco: [dict size $touched] nets to reroute"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-
 filler_placement $fill_cells
 global_connect
-detailed_route -output_drc $build_dir/eco/drc.rpt -droute_end_iter 64 -verbose 0
-global_connect
+
+# Repairs reroute every touched net, which is only worth it on a database that routed clean:
+# FLOW_ECO_REPAIR=0 leaves them out.
+if {![info exists ::env(FLOW_ECO_REPAIR)] || $::env(FLOW_ECO_REPAIR)} {
+  # REPAIR ON EXTRACTED PARASITICS
+  # Unchanged cells are locked, so that only new and resized cells move in legalization.
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  # Decap counts as a core cell, so remove_fillers leaves it, and new buffers would find the rows full.
+  remove_fillers
+  foreach inst [$block getInsts] {
+    if {[string match DECAP* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  global_route -start_incremental
+  set ::eco_nets {}
+  source $flow_dir/eco.tcl
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+
+  # Every net on a new, resized or moved cell loses its wires, so that the router redoes it.
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net $::eco_nets {
+    dict set touched [$net getName] $net
+  }
+  puts "eco: [dict size $touched] nets to reroute"
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $build_dir/eco/drc.rpt -droute_end_iter 64 -verbose 1
+  global_connect
+}
 save_stage eco
 extract_routed
 report_stage eco

@@ -11,7 +11,8 @@ filler_placement $fill_cells
 global_connect
 
 # DETAILED ROUTE
-detailed_route -output_drc $build_dir/route/drc.rpt -droute_end_iter 64 -verbose 0
+# The router's count falls slowly after its first iterations on this strip, so it stops after 24.
+detailed_route -output_drc $build_dir/route/drc.rpt -droute_end_iter 24 -verbose 1
 global_connect
 
 # The database is written before extraction, which drops the router's patches.

@@ -61,17 +61,28 @@ proc place_block {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# Sketch rows on the south edge east of the hash, pins west. Each macro has a channel of its own in
-# front of its pins: two pin edges facing one channel left the router no path out of it.
-set x [snap [expr {$core_margin + $west_column}] $site_width]
+# A macro's pins need the M5 tracks just outside its pin edge for their vias up, so every pin edge
+# stands midway between two pairs of M5 straps. An edge under a strap pair left the router no path
+# out (DRT-0255).
+set strap_start [expr {$core_margin + $strap_offset}]
+proc between_straps {x} {
+  global strap_start strap_pitch site_width
+  set gap_middle [expr {$strap_start + $strap_pitch / 2}]
+  set steps [expr {ceil(($x - $gap_middle) / $strap_pitch)}]
+  snap [expr {$gap_middle + $steps * $strap_pitch}] $site_width
+}
+
+# Sketch rows on the south edge east of the hash, pins west, each with a channel of its own in front
+# of its pins, four strap pitches apart.
+set x [between_straps [expr {$core_margin + $west_column}]]
 foreach inst $sketch_rows {
   place_block $inst $x $core_margin R0
-  set x [snap [expr {$x + [[$inst getMaster] getWidth] / double($dbu) + $sketch_channel}] $site_width]
+  set x [expr {$x + 4 * $strap_pitch}]
 }
 
 # Ring at the east end with its pins facing west to the window engine. The column east of it holds the
 # configuration, time and test logic beside their pins.
-set ring_x [snap [expr {$core_margin + $core_width - $east_column - $ring_width}] $site_width]
+set ring_x [between_straps [expr {$core_margin + $core_width - $east_column - $ring_width - $strap_pitch}]]
 set ring_y [expr {$core_margin + $macro_halo}]
 place_block $ring $ring_x $ring_y R0
 
@@ -89,7 +100,7 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -12,7 +12,8 @@ set target_utilization 0.53
 set core_margin 1.08
 set macro_halo 1.08
 set west_column 13.5
-set sketch_channel 10.8
+set strap_pitch 5.4
+set strap_offset 0.3
 set east_column 10.8
 
 # placement and routing
