@@ -2,8 +2,8 @@
 Serin-MBD integration notes
 ===========================
 
-``mbd_top`` is placed in the chip as one hard block of 268.596 x 511.92 um (run
-``mbd_top_floorplan_entries4``). It contains the eight ``mbd_part`` strips, stacked north to south,
+``mbd_top`` is placed in the chip as one hard block of 192.888 x 736.56 um (run
+``mbd_top_route``). It contains the eight ``mbd_part`` strips, stacked north to south,
 and the spine along its east edge. The descriptor pins of each strip sit on the west edge level
 with the strip. APB, time and telemetry sit on the north edge within 140 um of the east end, and
 clocks, resets, test controls and the scan pins sit on the east edge. Signals use M2 to M7 and the

@@ -701,8 +701,8 @@ Top outline
 The eight strips are stacked from ``u_part0`` at the north to ``u_part7`` at the south, all in R0.
 A mirrored copy cannot have its pins on track, because the partition has pins on M4 (48 nm pitch,
 tracks from 12 nm) and on M6 (64 nm pitch, from 16 nm), and a copy in MX would need both offsets to
-agree modulo 16 nm (``MPL-0005``). The figures are for the partition at 4 entries (run
-``mbd_top_floorplan_entries4``).
+agree modulo 16 nm (``MPL-0005``). The figures are for the upright partition at 4 entries (run
+``mbd_top_route``).
 
 .. list-table::
    :header-rows: 1
@@ -715,7 +715,7 @@ agree modulo 16 nm (``MPL-0005``). The figures are for the partition at 4 entrie
      - room for a port buffer beside each of the 1,040 descriptor pins, each strip's pins in line
        with its own
    * - strips
-     - 235.116 wide, 8 x 60.48 tall
+     - 159.408 wide, 8 x 88.56 tall
      - partition outline
    * - channels
      - 7 of 2.11 to 2.30
@@ -734,17 +734,20 @@ agree modulo 16 nm (``MPL-0005``). The figures are for the partition at 4 entrie
      - 1.08 all round
      - end caps of the top's rows
    * - die
-     - 268.596 x 511.92, 0.1375 mm2
-     - 1.08 + 5.4 + 235.116 + 25.92 + 1.08 by 1.08 + 8 x 60.48 + 7 x 2.16 + 10.8 + 1.08
+     - 192.888 x 736.56, 0.1421 mm2
+     - 1.08 + 5.4 + 159.408 + 25.92 + 1.08 by 1.08 + 8 x 88.56 + 7 x 2.16 + 10.8 + 1.08
 
 The spine holds ``mbd_apb``, ``mbd_cfg_cdc``, ``mbd_merge``'s arbiter and packing and the first
 ``tod`` stage at its north end, the fabric stages and the skid buffers beside their strips, and
 ``mbd_test`` with the reset synchronizers beside the clock pins at the middle of the east edge. The
 top's cells take 1,717 um2 with taps and end caps, 13% of the spine's 13,213 um2, and they also fill
 the east part of the north band. The last ``tod`` stage
-drives the ``tod`` pins of all eight strips, about 500 um of spine, through buffers that placement
-inserts. The top met setup at placement with ideal clocks, the worst path being the telemetry
-packing registers at +1.27 ps.
+drives the ``tod`` pins of all eight strips, about 720 um of spine, through buffers that placement
+inserts. On the old outline the top met setup at placement with ideal clocks, the worst path being
+the telemetry packing registers at +1.27 ps. On the upright outline, which stretches the spine from
+499 to 724 um, that path misses by 171.8 ps after routing (run ``mbd_top_route``): the grant selects
+among skid buffers up to 700 um south of the packing registers. Registering the record path along
+the spine (review N6) is open.
 
 Each descriptor pin stands on the west edge level with the partition pin that it feeds, on the same
 layer, so every descriptor wire is a straight run of 6.5 um. Each strip's 24 scan pins leave the
@@ -814,7 +817,8 @@ partition's drop is measured from its own M6 pins, and the top's from the bumps 
    * - partition
      - 0.5%
      - The ASAP7 reference figure of 0.2% for a block's own drop at 1.6 W/mm2 scales to 0.31% at
-       the partition's 2.5 W/mm2 (35.3 mW over 235.116 x 60.48 um).
+       the partition's 2.5 W/mm2 (35.3 mW over the first outline of 235.116 x 60.48 um; the upright
+       outline of 159.408 x 88.56 um has the same area within 1%).
    * - top
      - 1.9%
      - wide M8 and M9 straps and several source points a bump
@@ -957,8 +961,8 @@ script. The ranking depth is therefore 4. At 4 entries the other conditions hold
 * The pick at *m* + 5 and the write at *m* + 6 met at placement at the slow corner with the 30 ps
   of setup uncertainty, within 6 ps (run ``mbd_part_entries4_place``).
 * The 7,422 registers fit twelve chains of at most 620, against 800.
-* The strip of 235.116 x 60.48 um fits the top outline, and the first clock tree's hold buffers
-  take 2.1% of the design's area.
+* The strip fits the top outline (159.408 x 88.56 um upright), and the clock tree's hold buffers
+  take well under 8% of the design's area (run ``mbd_part_upright_place``).
 
 A larger table ranks more flows and lowers the inherited-count error of the admission rule. A
 smaller one shortens the pick path.

@@ -16,3 +16,11 @@ mbd_part_route,mbd_part,global_route,-27,-187,4.8,0,,,flow's route stage: repair
 mbd_part_reset_bound_place,mbd_part,place,6.5,0,-11.8,,,8229,rst_n paths to the three handshake outputs bounded at 1.5 ns; TABLE_ENTRIES 4; every check of check_floorplan passes
 mbd_part_cts_moved_muxes,mbd_part,cts,-68,-201,10.0,,,8613,2386 hold buffers; the tree builder moved the group clock muxes; capture hold -95 ps on 278 endpoints; TABLE_ENTRIES 4
 mbd_part_cts_fixed_muxes,mbd_part,cts,-34,-82,10.0,,,8588,1782 hold buffers; group clock muxes fixed by their pins; shift and capture hold clean; TABLE_ENTRIES 4
+mbd_part_upright_place,mbd_part,place,2.9,0,-13.7,,,8253,all macros upright; 159.408 x 88.56 um; 53.0% by the floorplan check; pin access without DRT-0073
+mbd_part_upright_cts,mbd_part,cts,-1.4,-6.8,-59.7,,,8646,hold left on input ports into registers clocked after the mean arrival
+mbd_part_upright_global_route,mbd_part,global_route,-20.7,-129,-94.2,0,,8734,clock gate enables of the threshold registers; rst_n hold into rec_tdata left by repair_timing
+mbd_top_clock_tree,mbd_top,cts,-172.8,-4021,5.4,,,,spine tree and delay-cell balancing; partition views from placement; shift skew p0 65.7 ps SS before the partitions' own
+mbd_top_clock_tree_part_cts_views,mbd_top,cts,-199.5,-17982,7.6,,,,same placement on views written from the partition's clock tree; shift skew p0 28.6 ps SS; merge skid hold -86.5 ps before repair
+mbd_top_route,mbd_top,route,-171.8,-11480,-96.0,0,0,115417,extracted; merge grant to tlm_tdata and descriptor input hold fail; ECO stage skipped after RSZ-0074 and DPL-0036
+mbd_top_routed_ir,mbd_top,final,,,,,,115417,static IR at the bumps on the routed top: func 2.52% VDD 2.43% VSS; shift 1.26% and 1.22%; top share 1.9%
+mbd_part_route,mbd_part,route,-22.0,-380,-0.5,0,1734,8711,upright macros between strap pairs; 24 detailed-route iterations; violations at the sketch macros' pin edges on M5 and M4

@@ -13,6 +13,32 @@ to_ns = "workload_to_ns"
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeregfile_128x64 = 2.0
 
+# SCAN AND UNREAD INPUTS
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are inserted by the flow after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "desc_tdata[82]", "desc_tdata[83]", "desc_tdata[84]", "desc_tdata[85]", "desc_tdata[86]",
+  "desc_tdata[87]", "desc_tdata[88]", "desc_tdata[89]", "desc_tdata[90]", "desc_tdata[91]",
+  "desc_tdata[92]", "desc_tdata[93]", "desc_tdata[94]", "desc_tdata[95]", "desc_tdata[96]",
+  "desc_tdata[97]", "desc_tdata[98]", "desc_tdata[99]", "desc_tdata[100]", "desc_tdata[101]",
+  "desc_tdata[102]", "desc_tdata[103]", "desc_tdata[104]", "desc_tdata[105]", "desc_tdata[106]",
+  "desc_tdata[107]", "desc_tdata[108]", "desc_tdata[109]", "desc_tdata[110]", "desc_tdata[111]",
+  "desc_tdata[112]", "desc_tdata[113]", "desc_tdata[114]", "desc_tdata[115]", "desc_tdata[116]",
+  "desc_tdata[117]", "desc_tdata[118]", "desc_tdata[119]", "desc_tdata[120]", "desc_tdata[121]",
+  "desc_tdata[122]", "desc_tdata[123]", "desc_tdata[124]", "desc_tdata[125]", "desc_tdata[126]",
+  "desc_tdata[127]",
+  "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]",
+  "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]",
+  "tod[0]", "tod[1]", "tod[2]", "tod[3]", "tod[4]", "tod[5]", "tod[6]"
+]
+reason = "the descriptor's reserved bits and timestamp (time comes from tod), the configuration registers' unused top byte, and the time bits below the 128 ns bucket"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]

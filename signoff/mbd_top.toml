@@ -6,6 +6,18 @@ synth = "build/mbd_top/synth/mbd_top.v"
 odb = "build/mbd_top/final/mbd_top.odb"
 gds = "build/mbd_top/final/mbd_top.gds"
 
+# SCAN AND UNREAD INPUTS
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are inserted by the flow after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are word-addressed, and a transfer is taken in its first cycle with psel high, whatever penable says (mbd_apb, DECODE)"
+
 [[macro]]
 name = "mbd_part"
 lef = "build/mbd_part/abstract/mbd_part.lef"

@@ -12,6 +12,7 @@ report_stage eco_before
 # DEAD SCAN TIE-OFFS
 # They need no new wires, so they go in every run, and fill closes the gaps that they leave.
 remove_dead_scan_ties
+rename_clashing_nets
 filler_placement $fill_cells
 global_connect
 

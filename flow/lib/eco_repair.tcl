@@ -151,3 +151,19 @@ proc remove_dead_scan_ties {} {
   puts "eco: $removed cells of dead scan tie-offs removed"
   return $removed
 }
+
+# A written netlist declares nets and instances in one name space, and a net named like an instance
+# (the clock tree's delay cells and their nets) stops a netlist reader. Such nets are renamed.
+proc rename_clashing_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      $net rename ${name}_net
+      incr renamed
+    }
+  }
+  puts "eco: $renamed nets renamed that shared a name with an instance"
+  return $renamed
+}
