@@ -153,3 +153,43 @@ Not checked
 - The sign-off command's full run: the partition has no final views or GDS yet.
 - Flat timing, DRC and LVS of the merged GDS, antennas.
 - All power figures are estimates (vectorless top cells, the setup's partition powers).
+
+Rebuilt on the partition's clock-tree views
+-------------------------------------------
+
+The top was rebuilt from its clock tree on views written from the upright partition's clock-tree
+database (its insertion delay in the views), with the ECO stage run without repairs
+(``FLOW_ECO_REPAIR=0``): it removed 8 cells of dead scan tie-offs and renamed 285 nets that shared a
+name with an instance (the delay cells), which had stopped Yosys on the written netlist. Detailed
+routing took 1,399 s and ended with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS (ps)
+     - hold (ps)
+   * - global route, after repair
+     - -81.7 / -4,922
+     - +10.0
+   * - route, extracted, clock-tree views
+     - -160.0 / -14,328
+     - -130.4
+   * - final, views of the routed partition
+     - -250.8 / -29,811
+     - -11.1
+
+The sign-off run on this database, with the routed partition's views (``build/signoff/mbd_top``)::
+
+    FAIL  slack        42 of 60 items passed
+            fail setup/func/SS: -0.25077 ns (at least 0), u_tod.tod_delivery[22]$_DFF_P_/QN to u_part7/tod[22]; 553 of 5775 endpoints miss
+    FAIL  lvs          5 of 7 items passed
+            fail shorts: 1 shorts: net2537 to net2545 to net2547 to the inside of u_part0
+    FAIL  macros       6 of 7 items passed
+            fail lef/mbd_part: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+
+The time delivery and the merge cross 724 um of spine in one cycle (review N6), and the top's tree
+was balanced to views with a shorter insertion than the routed partition's, which moves hold and
+setup at the boundaries. Structure and crossings failed in that run for want of a latch entry and
+crossing entries; both pass with the entries now in ``signoff/mbd_top.toml``
+(``--only structure``, ``--only crossings``).

@@ -24,3 +24,4 @@ mbd_top_clock_tree_part_cts_views,mbd_top,cts,-199.5,-17982,7.6,,,,same placemen
 mbd_top_route,mbd_top,route,-171.8,-11480,-96.0,0,0,115417,extracted; merge grant to tlm_tdata and descriptor input hold fail; ECO stage skipped after RSZ-0074 and DPL-0036
 mbd_top_routed_ir,mbd_top,final,,,,,,115417,static IR at the bumps on the routed top: func 2.52% VDD 2.43% VSS; shift 1.26% and 1.22%; top share 1.9%
 mbd_part_route,mbd_part,route,-22.0,-380,-0.5,0,1734,8711,upright macros between strap pairs; 24 detailed-route iterations; violations at the sketch macros' pin edges on M5 and M4
+mbd_top_route_rebuilt,mbd_top,final,-250.8,-29811,-11.1,0,0,,rebuilt from cts on the partition's clock-tree views; timed on the routed partition's views; dead scan ties removed and clashing nets renamed

@@ -72,14 +72,16 @@ foreach inst [$block getInsts] {
     incr slvt
   }
 
-  # repair_timing -hold names its buffers hold<N>. Other flow-inserted buffers carry the prefixes below,
-  # and a buffer with a new prefix fails the check, since it could be a hold buffer under another name.
+  # repair_timing -hold names its buffers hold<N>, and the ECO's port hold repair port_hold_<N>. Other
+  # flow-inserted buffers carry the prefixes below (clock_delay and *_centre* are the top's spine tree
+  # and its balancing), and a buffer with a new prefix fails the check, since it could be a hold buffer
+  # under another name.
   set instance_name [$inst getName]
-  if {[regexp {^hold[0-9]+$} $instance_name]} {
+  if {[regexp {^(hold[0-9]+|port_hold_[0-9]+)$} $instance_name]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
     dict incr hold_masters $name
-  } elseif {[regexp {^(clkbuf|clkload|delaybuf)} $instance_name]} {
+  } elseif {[regexp {^(clkbuf|clkload|delaybuf|clock_delay)|_centre} $instance_name]} {
     set tree_area [expr {$tree_area + $area}]
   } elseif {[regexp {^(BUF|HB)} $name] && [regexp {^([a-z_]+?)_?[0-9]+$} $instance_name -> prefix] &&
             $prefix ni {place load_slew rebuffer wire clone split input output max_cap max_length fanout}} {

@@ -18,6 +18,56 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "registers are word-addressed, and a transfer is taken in its first cycle with psel high, whatever penable says (mbd_apb, DECODE)"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain crosses from the core clock tree to the APB tree"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["presetn", "rst_n"]
+modes = ["capture"]
+reason = "in test mode the reset synchronizers are bypassed and the tester drives both resets directly, in step with the capture clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.acknowledge", "u_cfg_cdc.request"]
+reason = "request and acknowledge of the configuration handshake, each into a two-register synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "core reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
+reason = "APB reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2"]
+reason = "the synchronized core reset, taken into the APB domain through a synchronizer so that APB accesses to core registers end with pslverr during it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.request_write", "u_cfg_cdc.request_wdata", "u_cfg_cdc.request_address"]
+reason = "held stable while the request is up, and taken in the core domain only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cdc_rdata"]
+reason = "read data held in the core domain until the acknowledge, and taken in the APB domain only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["apb_prdata[31]"]
+to = ["scan_out"]
+reason = "the last register of a top chain drives its scan_out port, which carries data only in shift mode"
+
 [[macro]]
 name = "mbd_part"
 lef = "build/mbd_part/abstract/mbd_part.lef"

@@ -8,14 +8,14 @@ ranked flows) leaves on a 128-bit telemetry stream. The design is one partition,
 four ports and placed eight times, and a top level, `mbd_top`, with the APB registers, time
 distribution, record merge and scan phase control. It is built in ASAP7 for 1.0625 GHz (941 ps).
 
-**Status: not signed off.** Both levels are synthesized and placed; the partition has a clock tree and
-a global route. Neither level is detail-routed yet, so no `signoff run` has given a verdict on layout,
-timing or decks. The open items are listed below and in `signoff/pending`.
+**Status: not signed off.** Both levels are placed, clocked and routed. No `signoff run` has given
+SIGNOFF PASS, and every miss is listed in `signoff/pending` and in the table below.
 
 ![mbd_part, placed](doc/images/mbd_part_placed.png)
 
-*mbd_part placed (run `mbd_part_reset_bound_place`): 235 x 60 um, descriptor pins on the west edge, the
-four sketch macros along the south edge, the ring macro on the north edge in the eastern half.*
+*mbd_part placed (run `mbd_part_upright_place`): 159.4 x 88.6 um, descriptor pins on the west edge, the
+four sketch macros upright on the south edge, each with a channel in front of its pins, and the ring
+macro upright at the east end.*
 
 ## Targets and results
 
@@ -25,25 +25,29 @@ four sketch macros along the south edge, the ring macro on the north edge in the
 | partition cells | about 25,000 | 35,603 at `TABLE_ENTRIES` = 4 (43,419 at 8) | first synthesis, `runs/mbd_part_adders.rst` |
 | `TABLE_ENTRIES` | 4 to 16, nearest 25,000 cells | 4 | first synthesis at 4, 6 and 8 entries |
 | top's own cells | about 14,000 | 8,375 | top synthesis, `runs/mbd_top_floorplan.rst` |
-| placed setup WNS of `mbd_part` at SS | no worse than -47 ps | +6.5 ps, TNS 0 | `mbd_part_reset_bound_place` |
-| setup WNS of `mbd_part` after the clock tree at SS | 0 | -34 ps, TNS -82 ps (`rst_n` into the pipeline's first stages); hold clean in all three modes | `mbd_part_cts_fixed_muxes` |
-| hold buffers | under 8% of cell area | 1,782 buffers, 1.8% of area (before routing) | `mbd_part_cts_fixed_muxes` |
-| SLVT share of instances | at most 35% | 7.3% after the clock tree | `mbd_part_cts_fixed_muxes` |
-| placed setup WNS of `mbd_top` at SS | 0 | +1.3 ps (ideal clocks, partition views) | `mbd_top_floorplan_entries4` |
-| partition utilization | 53% | 54.5% placed | `mbd_part_reset_bound_place` |
-| scan chains | 12 per partition, at most 800, within 5% | 12 of 617 to 620 registers, groups of 3,716 and 3,706 | `mbd_part_reset_bound_place` |
-| router pin access on the rotated macros (review R5) | every pin reachable | no access point on either rotated macro type | `runs/mbd_part_pin_access.rst` |
-| static IR, top's share (review R11) | 1.9% | func 3.8% VDD, 4.5% VSS; shift 1.9% VDD, 2.3% VSS (estimated power) | `runs/mbd_top_ir.rst` |
-| coverage, lines and branches | 90% | partition 100% and 99.2%; top 98.8% and 97.2% | `signoff run --only coverage` (top: final bench, run mutverif/final_top) |
-| mutants caught | 26 of 30, 14 of 20 | partition 25 or 26 of 30 and 19 of 20 (see below); top 28 of 30 and 17 of 20 | `signoff run --only mutants` in `make test` |
-| sign-off | SIGNOFF PASS at both levels | not run (no routed database) | |
+| partition strip | 4:1, pins at the ends only | 1.8:1 (159.408 x 88.56 um), pins at the ends only; missed, because the macros' pins are reachable only upright | `runs/mbd_part_pin_access.rst`, `runs/mbd_part_upright_place.rst` |
+| partition utilization | 53% | 53.0% placed; 58.9% routed (54.6% without hold and clock buffers) | `mbd_part_upright_place`, `scripts/check_targets.tcl` on `mbd_part_route` |
+| setup WNS of `mbd_part` at SS, routed | 0 | -18.7 ps on the threshold registers' clock gate enables (38 endpoints) | `signoff run` on `mbd_part_route` |
+| hold WNS of `mbd_part`, routed | 0 | -0.5 ps at FF in func; -34 ps at SS in capture | `signoff run` on `mbd_part_route` |
+| setup and hold of `mbd_top`, routed | 0 | setup -251 ps at SS (time delivery and merge across the 724 um spine), hold -11 ps at FF | `signoff run` on `mbd_top_route` |
+| scan chains | 12 per partition, at most 800, all within 5% | partition 12 of 618 to 619; top's own 4 of 533 to 534, 16% short of the partition's | `mbd_part_upright_place`, chain map of the top |
+| shift skew within a phase, through the hierarchy | 100 ps | top alone 65.7 ps on p0 at SS; each partition's own tree spreads a phase over 84 ps at SS on the clock-tree database; flat figure not yet measured on routed views | `mbd_top_clock_tree`, flat timing on the snapshots |
+| hold buffers | under 8% of cell area | partition 3.98% (3,374 buffers), top 7.91% | `scripts/check_targets.tcl` on `mbd_part_route`, `mbd_top_route` |
+| SLVT share of instances | at most 35% | partition 7.1%, top 12.3% | `scripts/check_targets.tcl` on `mbd_part_route`, `mbd_top_route` |
+| static IR, top's share | 1.9% | func 2.52% VDD, 2.43% VSS; shift 1.26%, 1.22% (routed top, estimated power) | `mbd_top_routed_ir` |
+| coverage, lines and branches | 90% | partition 100% and 99.2%; top 98.8% and 97.2% | `make test` (coverage in CI) |
+| mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 19 of 20 in three runs; top 28 of 30 and 17 of 20 | `make test` |
+| partition routing | no violation | 1,734 router violations at the sketch macros' pin edges after 24 iterations | `mbd_part_route` |
+| static IR, partition's share | 0.5% | 1.21% VDD, 0.91% VSS in func; shift run passes | `signoff run` on `mbd_part_route` |
+| scan shift simulation, four-state reset | pass | partition pass on the final netlist | `make own-checks` parts, `build/checks` |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels; every failing check is in `signoff/pending` | `signoff run` on `mbd_part_route` and `mbd_top_route` |
 
-Figures that rest on the typical-only SRAM views or on vectorless power are estimates.
+Figures that rest on the typical-only SRAM views or on estimated power are estimates.
 
-The partition's mutant figure is open under a `tool:` row in `signoff/pending`: the same RTL and bench
-give 26 of 30 in some runs and 25 in others, because the proof that mutant 16 (a down-counter bit in
-`mbd_record`) is equivalent sometimes times out. The row gives the counting argument that stands in for
-that proof, and the reasons the other four survivors cannot be caught within the specification.
+The partition strip is 1.8:1 and not 4:1. Both macro types carry every signal pin as a small M4
+square on one long edge under M1 to M4 obstructions, so the router reaches them only with the macro
+upright, and the 84 um ring then sets the strip's height. The plan costs the options, and the chosen
+one keeps the 53% utilization, the 40 macros and the pins at the ends.
 
 ## Tools
 
@@ -52,11 +56,26 @@ level off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Ver
 and GNU make, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. No kit file
 is copied into the repository.
 
+## Own checks
+
+`signoff` is the project's sign-off, and the project writes no copy or wrapper of its checks. The
+targets that it does not measure are covered by short scripts of our own, which `make signoff` runs
+after the sign-off runs of both levels and of their shift variants (`scripts/signoff.sh`). Each one
+fails on a bad input kept under `tests/faults` (`make own-faults`).
+
+| script | check |
+|---|---|
+| `scripts/flat_timing.tcl` | flat timing of the top with both netlists and every partition copy's parasitics in sta, every mode at SS and FF, shift hold per phase pair and per partition boundary, skew within each shift phase |
+| `scripts/check_targets.tcl` | partition utilization, SLVT share, hold-buffer area, and that no SDC limits clock-path slew (a clock-path slew check would then be needed) |
+| `scripts/scan_maps.tcl`, `scripts/check_chains.tcl` | chain and phase maps of both levels (`scan/`, generated), chain lengths, balance, phases and chain ends |
+| `scripts/scan_shift.sh` | a shift simulation through every chain of the final netlists |
+| `scripts/four_state.sh` | a short four-state simulation in Icarus in which no control output is unknown after reset |
+
 ## Test command
 
     make test
 
-It runs `scripts/ci.sh`: the lock, design, bench and mutant checks of both levels, the hash package
+It runs `scripts/ci.sh`: the lock, design, bench, mutant and coverage checks of both levels, the hash package
 against its generator, the partition flow through global placement with the floorplan and scan check
 and that check's fault test, and `signoff run --early` on the placed partition and on the synthesized
 top. It ends with a line `N passed, N failed`.
@@ -78,11 +97,12 @@ top. It ends with a line `N passed, N failed`.
 
 ## Flow
 
-    make synth BLOCK=mbd_part        # then floorplan, place, cts, route, final
+    make synth BLOCK=mbd_part        # then floorplan, place, cts, route, eco, final, gds
     make -f flow/Makefile BLOCK=mbd_part check
     make -f flow/Makefile BLOCK=mbd_part abstract
     make place BLOCK=mbd_top
     make -f flow/Makefile BLOCK=mbd_top ir
-    make signoff                     # both levels to GDS and the full sign-off runs; hours
+    make signoff                     # both levels to GDS, the sign-off runs and the own checks; hours
+    make own-faults                  # each own check on its bad input, which it must fail
 
 Each stage saves its database under `build/<block>/<stage>/`. `build` is not part of the repository.
