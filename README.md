@@ -9,7 +9,9 @@ four ports and placed eight times, and a top level, `mbd_top`, with the APB regi
 distribution, record merge and scan phase control. It is built in ASAP7 for 1.0625 GHz (941 ps).
 
 **Status: not signed off.** Both levels are placed, clocked and routed. No `signoff run` has given
-SIGNOFF PASS, and every miss is listed in `signoff/pending` and in the table below.
+SIGNOFF PASS, and every miss is listed in `signoff/pending` and in the table below. The RTL is not
+frozen yet: the top's time delivery and record merge cross the 724 um spine in one cycle and need
+registers along it (design review N6).
 
 ![mbd_part, placed](doc/images/mbd_part_placed.png)
 
@@ -31,15 +33,16 @@ macro upright at the east end.*
 | hold WNS of `mbd_part`, routed | 0 | -0.5 ps at FF in func; -34 ps at SS in capture | `signoff run` on `mbd_part_route` |
 | setup and hold of `mbd_top`, routed | 0 | setup -251 ps at SS (time delivery and merge across the 724 um spine), hold -11 ps at FF | `signoff run` on `mbd_top_route` |
 | scan chains | 12 per partition, at most 800, all within 5% | partition 12 of 618 to 619; top's own 4 of 533 to 534, 16% short of the partition's | `mbd_part_upright_place`, chain map of the top |
-| shift skew within a phase, through the hierarchy | 100 ps | top alone 65.7 ps on p0 at SS; each partition's own tree spreads a phase over 84 ps at SS on the clock-tree database; flat figure not yet measured on routed views | `mbd_top_clock_tree`, flat timing on the snapshots |
+| shift skew within a phase, through the hierarchy | 100 ps | flat at FF: p0 106.0 ps, p1 68.5 ps, p2 122.7 ps, p3 70.3 ps | `scripts/flat_timing.tcl` on `mbd_part_route` and `mbd_top_route_rebuilt` |
 | hold buffers | under 8% of cell area | partition 3.98% (3,374 buffers), top 7.91% | `scripts/check_targets.tcl` on `mbd_part_route`, `mbd_top_route` |
 | SLVT share of instances | at most 35% | partition 7.1%, top 12.3% | `scripts/check_targets.tcl` on `mbd_part_route`, `mbd_top_route` |
-| static IR, top's share | 1.9% | func 2.52% VDD, 2.43% VSS; shift 1.26%, 1.22% (routed top, estimated power) | `mbd_top_routed_ir` |
+| static IR, top's share | 1.9% | 0.43% VDD, 0.41% VSS at the workload's power (sign-off); the flow's own estimate at 1.25 times estimated power reads 2.52% and 2.43% | `signoff run` on `mbd_top_route_rebuilt`, `mbd_top_routed_ir` |
 | coverage, lines and branches | 90% | partition 100% and 99.2%; top 98.8% and 97.2% | `make test` (coverage in CI) |
 | mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 19 of 20 in three runs; top 28 of 30 and 17 of 20 | `make test` |
 | partition routing | no violation | 1,734 router violations at the sketch macros' pin edges after 24 iterations | `mbd_part_route` |
 | static IR, partition's share | 0.5% | 1.21% VDD, 0.91% VSS in func; shift run passes | `signoff run` on `mbd_part_route` |
-| scan shift simulation, four-state reset | pass | partition pass on the final netlist | `make own-checks` parts, `build/checks` |
+| scan shift simulation, four-state reset | pass | pass at both levels on the final netlists (top: all 100 chains, flat) | `scripts/scan_shift.sh`, `scripts/four_state.sh` on `mbd_part_route`, `mbd_top_route_rebuilt` |
+| flat timing across the hierarchy | 0 | func SS setup -354.6 ps, func FF hold -21.0 ps, shift FF hold -119.8 ps; capture not finished | `scripts/flat_timing.tcl` on `mbd_part_route` and `mbd_top_route_rebuilt` |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels; every failing check is in `signoff/pending` | `signoff run` on `mbd_part_route` and `mbd_top_route` |
 
 Figures that rest on the typical-only SRAM views or on estimated power are estimates.
