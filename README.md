@@ -42,7 +42,7 @@ macro upright at the east end.*
 | partition routing | no violation | 1,734 router violations at the sketch macros' pin edges after 24 iterations | `mbd_part_route` |
 | static IR, partition's share | 0.5% | 1.21% VDD, 0.91% VSS in func; shift run passes | `signoff run` on `mbd_part_route` |
 | scan shift simulation, four-state reset | pass | pass at both levels on the final netlists (top: all 100 chains, flat) | `scripts/scan_shift.sh`, `scripts/four_state.sh` on `mbd_part_route`, `mbd_top_route_rebuilt` |
-| flat timing across the hierarchy | 0 | func SS setup -354.6 ps, func FF hold -21.0 ps, shift FF hold -119.8 ps; capture not finished | `scripts/flat_timing.tcl` on `mbd_part_route` and `mbd_top_route_rebuilt` |
+| flat timing across the hierarchy | 0 | func SS setup -354.6 ps, func FF hold -21.0 ps, shift FF hold -119.8 ps, capture SS hold -212.4 ps | `scripts/flat_timing.tcl` on `mbd_part_route` and `mbd_top_route_rebuilt` |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels; every failing check is in `signoff/pending` | `signoff run` on `mbd_part_route` and `mbd_top_route` |
 
 Figures that rest on the typical-only SRAM views or on estimated power are estimates.
