@@ -132,9 +132,23 @@ yet run" have no result yet.
        sits about 220 um further from the packing registers at the north end, which adds about 80 to
        130 ps to the merge's worst path (+1.27 ps at placement on the old outline).
      - high
-     - Register the record path along the spine (the grant and the selected beat) so that no wire
-       crosses more than half the spine in one cycle. Records are valid/ready, so only latency grows.
-     - top placement and routing on the new outline (run ``mbd_top_route``)
+     - Registers along the spine, so that no register-to-register path crosses more than half of it
+       (362 um). ``tod`` keeps exactly 3 cycles at every strip, through the pin stage, one copy per
+       half (the southern one at the middle of the spine) and one copy per pair of strips, and the
+       copies carry
+       ``keep`` so that synthesis does not merge them. The records of ``u_part4`` to ``u_part7``,
+       whose skid buffers lie 427 to 724 um south of the arbiter, pass a two-entry spine buffer at
+       the middle, which adds one cycle. The northern skid buffers lie within 361 um and feed the
+       arbiter as before. 788 registers are added (256 ``tod``, 532 merge). The floorplan must
+       hold the new registers and the skid buffers in regions at those places. Left to itself, the
+       placer put the spine buffers beside the skid buffers, and once those were held it drew the
+       southern skid buffers away from their strips.
+     - ``mbd_top`` ``+test=merge`` and ``+test=workload``, and the other four top tests, at seeds 1
+       to 5 (pass). Coverage of the top 98.8% of lines and 97.3% of branches, mutants 28 of 30 and
+       16 of 20 (``signoff run`` on the top, bench, coverage and mutants). The synthesized top holds
+       all 448 ``tod`` registers. A trial placement with regions for the ``tod`` copies and the
+       spine buffers met setup with ideal clocks (+3.3 ps). The regions are not yet in the top's
+       floorplan script, and clock tree and routing with these registers are not yet run
    * - N7
      - The bump array was the old die's, 6 columns by 10 rows from (9.298, 30.96) um: two columns fall
        off a 192.888 um die and the top 256 um have no bump.

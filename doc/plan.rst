@@ -21,12 +21,12 @@ comes from a simulation of the netlist yet.
 level      module        instances                   cells                                  macros
 =========  ============  ==========================  =====================================  ==================================================
 partition  ``mbd_part``  ``u_part0`` to ``u_part7``  35,603 (estimate 25,000)               1 ``fakeram_256x128``, 4 ``fakeregfile_128x64``
-top        ``mbd_top``   1                           8,375 of its own (estimate 14,000)     the eight partitions
+top        ``mbd_top``   1                           10,785 of its own (estimate 14,000)    the eight partitions
 =========  ============  ==========================  =====================================  ==================================================
 
 Cell counts are from the flow's synthesis on the SS Liberty with the delay-driven ABC script,
-before scan insertion, with ``TABLE_ENTRIES`` at 4 (runs ``mbd_part_entries4_place`` and
-``mbd_top_floorplan_entries4``).
+before scan insertion, with ``TABLE_ENTRIES`` at 4 (run ``mbd_part_entries4_place`` and the top's
+synthesis with the spine registers of review N6).
 
 Both levels have the modes ``func``, ``shift`` and ``capture``. The ports, the record format and
 the registers are specified in the Serin-MBD interface.
@@ -286,11 +286,14 @@ Top
   it K/2 + 1 cycles after the crossing's ``cfg_req`` (K/2 rounded down), and the answer takes as
   many cycles back.
 * ``mbd_tod`` registers ``tod`` at the north pins and retimes it in three stages, so that every
-  partition sees the top's ``tod`` exactly 3 cycles late (``TOD_LATENCY``). Each stage is one
-  register per bit, and the last drives all eight strips.
+  partition sees the top's ``tod`` exactly 3 cycles late (``TOD_LATENCY``). The first stage is one
+  register per bit, the second has one copy for each half of the spine, and the third one copy for
+  each pair of strips.
 * ``mbd_merge`` takes the eight ``rec_`` streams through two-entry skid buffers, grants them round
   robin at record boundaries, writes the partition number into the header, packs two 64-bit beats
-  into each 128-bit beat and drives ``tlm_`` from registers.
+  into each 128-bit beat and drives ``tlm_`` from registers. The streams of ``u_part4`` to
+  ``u_part7`` pass a second two-entry buffer (spine buffer) between the skid buffer and the
+  arbiter, so their records arrive one cycle later.
 * ``mbd_test`` holds the top's clock muxes and the phase muxes, and distributes ``test_mode``,
   ``scan_en`` and the phase clocks to the strips.
 
@@ -300,9 +303,9 @@ clock-domain crossing is in the top, and a partition holds only the core domain.
 Top size
 --------
 
-The top synthesizes to 8,375 cells of its own, against the estimate of 14,000 (run
-``mbd_top_floorplan_entries4``). It holds every function listed above, and nothing was added to
-reach the estimate. Its 2,138 registers are spread as follows.
+The top synthesizes to 10,785 cells of its own, against the estimate of 14,000 (top synthesis with
+the spine registers of review N6). It holds every function listed above, and nothing was added to
+reach the estimate. Its 2,925 registers are spread as follows.
 
 .. list-table::
    :header-rows: 1
@@ -311,17 +314,19 @@ reach the estimate. Its 2,138 registers are spread as follows.
      - contents
      - registers
    * - ``mbd_merge``
-     - eight two-entry skid buffers of 66 bits, the packing register and the two-entry output buffer
-     - 1,394
+     - eight two-entry skid buffers of 66 bits, four two-entry spine buffers of 66 bits, the packing
+       register and the two-entry output buffer
+     - 1,926
    * - ``mbd_cfg_fabric``
      - four stages of request, address, write data, acknowledge and read data
      - 316
    * - ``mbd_tod``
-     - three stages of 64 bits
-     - 192
+     - seven registers of 64 bits: one at the pins, two copies of the second stage and four of the
+       third
+     - 448
    * - ``mbd_cfg_cdc``
      - the held request and access, the core-side access and response, three synchronizers
-     - 131
+     - 130
    * - ``mbd_apb``
      - ``SCRATCH``, ``ERRORS``, read data, response and state
      - 101
@@ -332,12 +337,16 @@ reach the estimate. Its 2,138 registers are spread as follows.
 The rest is mostly multiplexers in front of these registers: the skid buffers' load selects, the
 merge's 8:1 grant select of a 64-bit beat, the packing and output buffer, the fabric's AND-OR read
 merge and the top registers' read mux. Since the kit's flops have only ``QN``, most registers also
-drive an inverter (930 in all). The only arithmetic is the 32-bit ``ERRORS`` counter. Four things
+drive an inverter (1,451 in all). The only arithmetic is the 32-bit ``ERRORS`` counter. Five things
 keep the count low.
 
-* ``tod`` has one register per bit in each stage. Copies beside each pair of strips would be equal
-  registers, which synthesis merges, so the last stage drives all eight strips through buffers that
-  placement inserts.
+* ``tod`` is copied only as far as the spine needs: two copies in the second stage and four in the
+  third, not one per strip. The copies are equal registers, which synthesis would merge, so their
+  processes carry the ``keep`` attribute. The synthesized netlist holds all 448 registers.
+* Only the four southern record streams have a spine buffer, because the northern skid buffers are
+  within half the spine of the arbiter (see Top outline). With a spine buffer on every stream and a
+  third ``tod`` stage per strip, the top would hold 3,713 registers, 929 a chain on its four scan
+  chains against the limit of 800.
 * The fabric is registered once every two strips, four stages in all.
 * ``mbd_test`` is six clock muxes (an inverter and an AND-OR cell each) and wiring. The scan flops
   and the top's lockup latch come with scan insertion after synthesis.
@@ -550,11 +559,12 @@ Top chains
 ----------
 
 ``scan_in[12K+11:12K]`` and ``scan_out[12K+11:12K]`` belong to ``u_partK``. The top's own registers
-form ``[99:96]``, four chains on ``scan_clk_p0``. The top's 2,134 scan registers give chains of 533
-and 534, shorter than the partition's (run ``mbd_top_floorplan_entries4``). The core-domain and the
-APB-domain registers are both on ``scan_clk_p0`` in test mode, but through different muxes and
-trees. Each top chain crosses between them at most once, through a lockup latch (``DLLx1``) clocked
-by the launching side, and the placed top has one such latch.
+form ``[99:96]``, four chains on ``scan_clk_p0``. The top's 2,921 scan registers give chains of 730
+and 731, longer than the partition's (trial placement with the spine registers of review N6). The
+spine registers raised the count from 2,134, whose chains of 533 and 534 were shorter than the
+partition's. The core-domain and the APB-domain registers are both on ``scan_clk_p0`` in test mode,
+but through different muxes and trees. Each top chain crosses between them at most once, through a
+lockup latch (``DLLx1``) clocked by the launching side, and the placed top has one such latch.
 
 Timing of the phases
 --------------------
@@ -741,13 +751,52 @@ The spine holds ``mbd_apb``, ``mbd_cfg_cdc``, ``mbd_merge``'s arbiter and packin
 ``tod`` stage at its north end, the fabric stages and the skid buffers beside their strips, and
 ``mbd_test`` with the reset synchronizers beside the clock pins at the middle of the east edge. The
 top's cells take 1,717 um2 with taps and end caps, 13% of the spine's 13,213 um2, and they also fill
-the east part of the north band. The last ``tod`` stage
-drives the ``tod`` pins of all eight strips, about 720 um of spine, through buffers that placement
-inserts. On the old outline the top met setup at placement with ideal clocks, the worst path being
-the telemetry packing registers at +1.27 ps. On the upright outline, which stretches the spine from
-499 to 724 um, that path misses by 171.8 ps after routing (run ``mbd_top_route``): the grant selects
-among skid buffers up to 700 um south of the packing registers. Registering the record path along
-the spine (review N6) is open.
+the east part of the north band. That figure predates the spine registers below, which add 351 um2
+of cells at synthesis (1,166 to 1,517 um2).
+
+No register-to-register path of the top may cross more than half the spine (362 um) in one cycle.
+On the old outline the top met setup at placement with ideal clocks, the worst path being the
+telemetry packing registers at +1.27 ps. On the upright outline, which stretches the spine from 499
+to 724 um, that path missed by 171.8 ps after routing (run ``mbd_top_route``), because the grant
+selected among skid buffers up to 700 um south of the packing registers. The ``tod`` delivery
+missed for the same reason, with one register driving all eight strips. Distances below are
+measured south from the north end of the strips (y = 724.66 um), beside which the arbiter, the
+packing registers and the first ``tod`` stage sit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - registers on the way
+     - longest hop
+   * - ``tod`` to ``u_part0`` to ``u_part3``
+     - pin stage, northern copy of the second stage, copy of the third stage beside each pair of
+       strips
+     - under 362 um, since those ``tod`` pins lie 0 to 299 um south
+   * - ``tod`` to ``u_part4`` to ``u_part7``
+     - pin stage, southern copy of the second stage at the middle of the spine, copy of the third
+       stage between the two strips of each pair
+     - about 360 um to the middle, then at most 90 um from the pair copy to a strip's pins
+   * - records of ``u_part0`` to ``u_part3``
+     - skid buffer, arbiter
+     - 361 um (``u_part3``'s ``rec_`` pins lie 336 to 361 um south)
+   * - records of ``u_part4`` to ``u_part7``
+     - skid buffer, spine buffer at the middle of the spine, arbiter
+     - about 360 um each way (``u_part7``'s ``rec_`` pins lie 699 to 724 um south)
+
+The ``take`` decode runs the same hops north to south, from the arbiter's registers to the skid
+buffers of the northern strips and to the spine buffers. A register between two points of the spine
+costs the same wire wherever it sits between them, so the placer does not put these registers at
+the middle by itself. Left free in a trial placement of the top, the spine buffers landed beside
+their skid buffers, and the pair copy for ``u_part6`` and ``u_part7`` 130 to 230 um north of the pins
+it drives.
+The floorplan must therefore hold the southern second-stage copy and the four spine buffers in a
+region at the middle of the spine (y = 340 to 410 um), each pair copy of the third stage in a region
+between its two strips' ``tod`` pins, and each skid buffer beside its strip's ``rec_`` pins. With the
+first two kinds of region in place, a trial placement put every spine buffer and ``tod`` copy inside
+them and met setup with ideal clocks (+3.3 ps, on the grant to the packing registers), but it drew
+the skid buffers of ``u_part6`` and ``u_part7`` 250 um north of their pins, which the third kind of
+region is for. The top has not been taken through the clock tree and routing with these registers.
 
 Each descriptor pin stands on the west edge level with the partition pin that it feeds, on the same
 layer, so every descriptor wire is a straight run of 6.5 um. Each strip's 24 scan pins leave the
@@ -865,8 +914,7 @@ against ``core_clk`` unless stated, taken from the mean clock arrival at the por
 Every partition port except the descriptor inputs is registered inside the partition, and
 ``desc_tready``, ``rec_tvalid`` and ``cfg_ack`` are their registers anded with ``rst_n``. On the
 top side the ``cfg_`` bus is registered once every two strips and ``rec_`` enters a skid buffer
-beside its strip. ``tod`` comes from the last ``tod`` stage, which drives all eight strips, so its
-longer wire is timed at the top against the partition's view.
+beside its strip. ``tod`` comes from the copy of the last ``tod`` stage beside each pair of strips.
 
 .. list-table::
    :header-rows: 1

@@ -118,9 +118,11 @@ switch $mode {
     set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
     # The resets assert asynchronously into their synchronizers. Their arrival is bounded by one core
-    # cycle, and hold does not apply to an asynchronous assertion.
-    set_input_delay {*}$core 0 [get_ports rst_n]
-    set_input_delay {*}$apb 0 [get_ports presetn]
+    # cycle, and hold does not apply to an asynchronous assertion. They keep no phase to either clock,
+    # so their delay counts from the clock source: counted from the registers' mean arrival, the
+    # 965 ps of tree latency alone used up the bound, which ignores latency at the synchronizer.
+    set_input_delay -clock core_clk 0 [get_ports rst_n]
+    set_input_delay -clock apb_clk 0 [get_ports presetn]
     set_max_delay 941 -ignore_clock_latency -from $resets
     set_false_path -hold -from $resets
 

@@ -16,6 +16,10 @@ module mbd_merge (
   output logic             tlm_tlast
 );
 
+  logic [7:0]       skid_valid;
+  logic [7:0][63:0] skid_data;
+  logic [7:0]       skid_last;
+  logic [7:0]       skid_take;
   logic [7:0]       head_valid;
   logic [7:0][63:0] head_data;
   logic [7:0]       head_last;
@@ -42,8 +46,8 @@ module mbd_merge (
 
   // SKID BUFFERS
   // Two entries per partition, so rec_tready comes from a register and a full stream still moves one beat
-  // a cycle. Each buffer sits beside its strip, and its pop depends only on its own head and on the
-  // arbiter's registers, so no path crosses the 430 um spine twice in one cycle.
+  // a cycle. Each buffer sits beside its strip, and its pop depends only on its own head and on a register
+  // of the next stage, so no path crosses the spine twice in one cycle.
   for (genvar k = 0; k < 8; k++) begin : g_skid
     logic        push;
     logic        pop;
@@ -58,7 +62,7 @@ module mbd_merge (
     logic        ready;
 
     assign push = part_rec_tvalid[k] && ready;
-    assign pop = take[k] && valid;
+    assign pop = skid_take[k] && valid;
     assign valid_next = push || (valid && (!pop || extra_valid));
     assign extra_valid_next = (extra_valid && !pop) || (push && valid && !pop);
 
@@ -89,15 +93,78 @@ module mbd_merge (
     end
 
     assign part_rec_tready[k] = ready;
+    assign skid_valid[k] = valid;
+    assign skid_data[k] = data;
+    assign skid_last[k] = last;
+  end
+
+  // SPINE BUFFERS
+  // The skid buffers of u_part4 to u_part7 sit 427 to 724 um south of the arbiter, so their records
+  // pass a second two-entry buffer, placed at the middle of the spine, which makes each hop at most half
+  // the spine. It costs these partitions one cycle of latency. The northern buffers are within half the
+  // spine of the arbiter and feed it directly.
+  for (genvar k = 0; k < 4; k++) begin : g_direct
+    assign head_valid[k] = skid_valid[k];
+    assign head_data[k] = skid_data[k];
+    assign head_last[k] = skid_last[k];
+    assign skid_take[k] = take[k];
+  end
+
+  for (genvar k = 4; k < 8; k++) begin : g_slice
+    logic        push;
+    logic        pop;
+    logic        valid;
+    logic [63:0] data;
+    logic        last;
+    logic        extra_valid;
+    logic [63:0] extra_data;
+    logic        extra_last;
+    logic        valid_next;
+    logic        extra_valid_next;
+    logic        ready;
+
+    assign push = skid_valid[k] && ready;
+    assign pop = take[k] && valid;
+    assign valid_next = push || (valid && (!pop || extra_valid));
+    assign extra_valid_next = (extra_valid && !pop) || (push && valid && !pop);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+        extra_valid <= 1'b0;
+        ready <= 1'b0;
+      end else begin
+        valid <= valid_next;
+        extra_valid <= extra_valid_next;
+        ready <= !extra_valid_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!valid || pop) begin
+        data <= extra_valid ? extra_data : skid_data[k];
+        last <= extra_valid ? extra_last : skid_last[k];
+      end
+
+      if (!extra_valid) begin
+        extra_data <= skid_data[k];
+        extra_last <= skid_last[k];
+      end
+    end
+
+    assign skid_take[k] = ready;
     assign head_valid[k] = valid;
     assign head_data[k] = data;
     assign head_last[k] = last;
-    assign take[k] = locked && space && grant == 3'(k);
   end
 
   // ARBITER
   // Round robin from the partition after the last grant. A grant is made only in a cycle with no record
   // locked. That costs one cycle per record but keeps take decoded from registers alone.
+  for (genvar k = 0; k < 8; k++) begin : g_take
+    assign take[k] = locked && space && grant == 3'(k);
+  end
+
   always_comb begin
     winner = grant;
     found = 1'b0;
