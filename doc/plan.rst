@@ -621,11 +621,19 @@ M4 stub from the side (see Macro pin access), so every macro stands upright with
 vertical.
 
 * The four sketch macros stand on the south core edge east of the hash, all in R0 with their pins
-  facing west, at x = 14.58, 33.75, 52.92 and 72.09 um. Each has a channel of 10.8 um of its own in
-  front of its pins (the first is the hash's column), where its read register, bypass and add sit
-  before they spread north over the macros. The row ends at x = 80.45 um.
-* The ring stands at the east end in R0, from x = 130.842 to 147.562 um and from y = 2.16 to
-  86.16 um, with its pins facing west to the window engine. It spans the core's height, so every
+  facing west, at x = 14.88, 36.48, 58.08 and 79.68 um and y = 1.104 um. Each has a channel of
+  13.24 um of its own in front of its pins (the first is the hash's column), where its read
+  register, bypass and add sit before they spread north over the macros. The row ends at
+  x = 88.04 um.
+* The ring stands at the east end in R0, from x = 128.304 to 145.024 um and from y = 2.16 to
+  86.16 um, with its pins facing west to the window engine.
+* Every pin edge stands midway between two M5 strap pairs, and every macro origin is placed so
+  that the centre of its pins lies on an M4 track and an M5 track. The router enters a macro pin
+  only along an M4 track through its centre. With the sketch macros on the core's edge at
+  y = 1.08 um, every pin lay midway between two M4 tracks (DRT-0418 on all 840 pins), each wire
+  jogged through M5 at the pin edge, and at the pin pitch of 0.144 um those jogs left 1,734
+  violations after 24 iterations of detailed routing (run ``mbd_part_route``). On the tracks, a
+  trial route of the same database was clean at the pin edges after one iteration. It spans the core's height, so every
   net between the east pins and the rest of the strip crosses it on M5 and M6, which the macro
   leaves free.
 * The column of 10.77 um east of the ring holds the time register, the configuration interface
@@ -817,11 +825,17 @@ top        M2 to M7  M7 straps, M8 and M9 mesh, bumps on M9
 
 Clock nets use M4 to M6 in the partition and M4 to M7 in the top.
 
-* Partition grid. M1 and M2 follow the rows. M5 straps are 0.12 um wide and M6 straps 0.288 um,
-  each a VDD and VSS pair every 5.4 um. The M6 straps run the length of the strip and are its
-  supply pins.
-* Macros. The upright macros present their M4 supply bars running east-west, so a macro grid joins
-  them to the M5 straps that cross them.
+* Partition grid. M1 and M2 follow the rows. M5 straps are 0.12 um wide, a VDD and VSS pair every
+  2.7 um, and M6 straps 0.288 um, a pair every 5.4 um. The M6 straps run the length of the strip and
+  are its supply pins. With M5 pairs every 5.4 um, a clock buffer 2.7 um along the 18 nm rails from
+  its strap dropped 0.91% on VSS, against the partition's share of 0.5%.
+* Macros. The upright macros present their M4 supply bars running east-west, so a macro grid of M5
+  straps joins them to M6. A sketch row draws about 12 mA a net (its Liberty's internal power and
+  the 2 mW of the workload), so it has four pairs 0.216 um wide, 1.6 um apart. The ring has pairs
+  0.12 um wide every 5.4 um. The core's M5 straps give way over each macro and its halo, so every
+  pin edge keeps a gap of about 2.4 um on each side. Sign-off's IR on the routed database with this
+  grid laid in read 0.27% on VDD and 0.26% on VSS, against 1.21% and 0.91% with one pair every
+  5.4 um, where the VDD strap at a sketch row's east edge lost its vias to the bars.
 * Top rows. M1 and M2 rails and M5 and M6 straps at 5.4 um serve the top's own rows. M7 straps of
   0.544 um at 5.4 um run north-south across the die and leave M7 tracks in the spine.
 * Over the strips. No top signal runs over a strip, and the partition obstructs M1 to M6 there.

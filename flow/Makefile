@@ -65,9 +65,13 @@ $(OUT)/global_place/$(BLOCK).odb: $(OUT)/floorplan/$(BLOCK).odb $(ROOT)/flow/lib
 $(OUT)/place/$(BLOCK).odb: $(OUT)/global_place/$(BLOCK).odb $(ROOT)/flow/lib/place.tcl
 	$(call run,place,place)
 
+# The partition's tree and functional repair, then hold in capture and in shift, a session each.
 ifneq ($(BLOCK),mbd_top)
-$(OUT)/cts/$(BLOCK).odb: $(OUT)/place/$(BLOCK).odb $(ROOT)/flow/lib/cts.tcl $(ROOT)/flow/$(BLOCK)/clock.tcl
+$(OUT)/cts/$(BLOCK).odb: $(OUT)/place/$(BLOCK).odb $(ROOT)/flow/lib/cts.tcl $(ROOT)/flow/lib/hold_repair.tcl \
+  $(ROOT)/flow/lib/eco_repair.tcl $(ROOT)/flow/$(BLOCK)/clock.tcl
 	$(call run,cts,cts)
+	$(call run_mode,cts,hold_repair,capture)
+	$(call run_mode,cts,hold_repair,shift)
 endif
 
 $(OUT)/global_route/$(BLOCK).odb: $(OUT)/cts/$(BLOCK).odb $(ROOT)/flow/lib/global_route.tcl $(ROOT)/flow/lib/eco_repair.tcl
@@ -77,7 +81,9 @@ $(OUT)/route/$(BLOCK).odb: $(OUT)/global_route/$(BLOCK).odb $(ROOT)/flow/lib/rou
 	$(call run,route,route)
 
 # The ECO stage repairs the routed database on extracted parasitics and routes the changes.
-$(OUT)/eco/$(BLOCK).odb: $(OUT)/route/$(BLOCK).odb $(ROOT)/flow/lib/eco.tcl $(ROOT)/flow/lib/eco_repair.tcl $(ROOT)/flow/$(BLOCK)/eco.tcl
+$(OUT)/eco/$(BLOCK).odb: $(OUT)/route/$(BLOCK).odb $(ROOT)/flow/lib/eco_parasitics.tcl $(ROOT)/flow/lib/eco.tcl \
+  $(ROOT)/flow/lib/eco_repair.tcl $(ROOT)/flow/$(BLOCK)/eco.tcl
+	$(call run,eco,eco_parasitics)
 	$(call run,eco,eco)
 
 $(OUT)/final/$(BLOCK).odb: $(OUT)/eco/$(BLOCK).odb $(ROOT)/flow/lib/final.tcl

@@ -102,7 +102,9 @@ if {$part eq "all"} {
     set ring_west [[[lindex $ring 0] getBBox] xMin]
     foreach inst $sketch_rows {
       set box [$inst getBBox]
-      if {[$inst getOrient] ne "R0" || [$box yMin] != [$core yMin] || [$box xMax] > $ring_west} {
+      # The row may stand up to one M4 pitch above the core's edge, so that its pins lie on M4 tracks.
+      set lift [expr {[$box yMin] - [$core yMin]}]
+      if {[$inst getOrient] ne "R0" || $lift < 0 || $lift >= round(0.048 * $dbu) || [$box xMax] > $ring_west} {
         set row_ok 0
         fail [format "sketch macro %s is %s at %.3f %.3f, not R0 in the south row west of the ring" [$inst getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]]]
       }

@@ -85,8 +85,41 @@ if {!$::clock_tree_built} {
   puts -nonewline $file $kept
   close $file
 }
+
+# The bloated abstract also blocks the implant layers, which no router uses, and its boxes end where this
+# stage's wires end. The top's macro check compares the view with the one that the top was placed with, so
+# each routing and cut layer is blocked over the whole outline instead, the same from every stage.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/$block_name.lef
+  set lef $out_dir/$block_name.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set die [[ord::get_db_block] getDieArea]
+  set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+  set outline [format "RECT %g %g %g %g ;" [expr {double([$die xMin]) / $micron}] [expr {double([$die yMin]) / $micron}] \
+    [expr {double([$die xMax]) / $micron}] [expr {double([$die yMax]) / $micron}]]
+  set file [open $lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set kept {}
+  set in_obstruction 0
+  foreach line $lines {
+    set words [string trim $line]
+    if {$words eq "OBS"} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && $words eq "END"} {
+      set in_obstruction 0
+    } elseif {$in_obstruction && [regexp {^LAYER (\S+) ;} $words -> layer]} {
+      if {[[[ord::get_db_tech] findLayer $layer] getType] in {ROUTING CUT}} {
+        lappend kept $line "      $outline"
+      }
+      continue
+    }
+    if {!$in_obstruction || $words eq "OBS"} {
+      lappend kept $line
+    }
+  }
+  set file [open $lef w]
+  puts -nonewline $file [join $kept "\n"]
+  close $file
 }
 report_worst_slack -max
 report_worst_slack -min

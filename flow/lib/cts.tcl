@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 source $flow_dir/setup.tcl
 source $flow_dir/clock.tcl
+source flow/lib/eco_repair.tcl
 
 open_stage place
 set_dont_use_cells
@@ -17,6 +18,86 @@ foreach port $group_clock_ports {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
   -sink_clustering_max_diameter $sink_cluster_diameter -repair_clock_nets
+
+# SCAN CLOCK ENTRY
+# The tree builder balances the two group trees with buffers between clk and each group mux, which the
+# scan clocks never pass. In capture mode group B was then clocked about 90 ps earlier against group A
+# than in functional mode, and hold between the groups failed. Each scan clock port drives its mux
+# through copies of the buffers on the path from clk to that mux, so every mode sees the same balance.
+set block [ord::get_db_block]
+foreach port $group_clock_ports {
+  set scan_net [[$block findBTerm $port] getNet]
+  set scan_input [lindex [$scan_net getITerms] 0]
+  set mux [$scan_input getInst]
+  foreach mux_input [$mux getITerms] {
+    if {![$mux_input isInputSignal] || [$mux_input getNet] eq "NULL"} continue
+    set chain {}
+    set net [$mux_input getNet]
+    while {[llength [$net getBTerms]] == 0} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set chain [linsert $chain 0 [$driver getInst]]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {[llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getName] ne "clk"} continue
+    set previous $scan_net
+    set index 0
+    foreach buffer $chain {
+      set copy [odb::dbInst_create $block [$buffer getMaster] ${port}_buffer_$index]
+      $copy setLocation {*}[$buffer getLocation]
+      $copy setPlacementStatus PLACED
+      set next [odb::dbNet_create $block ${port}_buffered_$index]
+      $next setSigType CLOCK
+      [$copy findITerm A] connect $previous
+      [$copy findITerm Y] connect $next
+      set previous $next
+      incr index
+    }
+    $scan_input disconnect
+    $scan_input connect $previous
+    puts "cts: $port enters [$mux getName] through [llength $chain] buffers"
+  }
+}
+# LEAF BUFFERS BY THEIR SINKS
+# Where a branch point falls on a macro, the tree builder leaves the leaf buffer on the far side of it, and
+# its register clock pins (record slots east of the ring) saw 80 ps of slew. Such a buffer is moved to the
+# middle of its registers. Dummy loads, buffers with a free output, are not counted.
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    set master [$load getMaster]
+    set output [$load findITerm Y]
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend sinks $load
+    } elseif {$output eq "NULL" || [$output getNet] ne "NULL"} {
+      set sinks {}
+      break
+    }
+  }
+  if {![llength $sinks]} continue
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    lassign [$sink getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set center_x [expr {$sum_x / [llength $sinks]}]
+  set center_y [expr {$sum_y / [llength $sinks]}]
+  lassign [[$driver getInst] getLocation] x y
+  if {abs($x - $center_x) + abs($y - $center_y) > 15 * [[ord::get_db_tech] getDbUnitsPerMicron]} {
+    [$driver getInst] setLocation $center_x $center_y
+    incr moved
+  }
+}
+puts "cts: $moved leaf buffers moved to their sinks"
+split_gate_enable_inputs BUFx12f_ASAP7_75t_R
 detailed_placement
 
 # The port budgets count from the mean clock arrival, which exists only now: the SDC is read again.

@@ -6,7 +6,13 @@ source flow/lib/eco_repair.tcl
 open_stage route 1
 set_dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-extract_routed
+
+# PARASITICS
+# They come from a session of their own, since extracting here would drop the router's patches from
+# the stage that this one saves.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/eco/route.spef
+}
 report_stage eco_before
 
 # DEAD SCAN TIE-OFFS

@@ -1,11 +1,11 @@
 # Hold misses from an input port whose last gate also carries a setup-critical path are left by
 # repair_timing, which delays only the driver of the endpoint's net. Here a buffer goes in front of the
 # first gate after the port, one a pass, while that pin keeps setup slack.
-proc repair_port_hold {buffer_cell passes setup_reserve} {
+proc repair_port_hold {buffer_cell passes setup_reserve {hold_margin 0}} {
   set count 0
   for {set pass 0} {$pass < $passes} {incr pass} {
     set pins [dict create]
-    foreach path [find_timing_paths -path_delay min -group_path_count 2000 -slack_max 0 -corner fast] {
+    foreach path [find_timing_paths -path_delay min -group_path_count 2000 -slack_max $hold_margin -corner fast] {
       set start [get_full_name [get_property $path startpoint]]
       if {[string first / $start] >= 0 || [llength [get_ports -quiet $start]] == 0} continue
       set points [get_property $path points]
@@ -166,4 +166,95 @@ proc rename_clashing_nets {} {
   }
   puts "eco: $renamed nets renamed that shared a name with an instance"
   return $renamed
+}
+
+# A clock gate sits near the root of its tree, so an enable that comes from an input port has the port's
+# budget less the gate's early clock. Hold repair for the registers on the same port net puts delay on its
+# buffer tree, which repair_timing cannot weigh against the gating check. The gates' first cells are given
+# a buffer of their own on the port net, ahead of that tree.
+proc split_gate_enable_inputs {buffer_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set pins [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable_net [[$inst findITerm ENA] getNet]
+    if {$enable_net eq "NULL"} continue
+    set gate [[$enable_net getFirstOutput] getInst]
+    foreach input [$gate getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+      set net [$input getNet]
+      set depth 0
+      while {[llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set driver_inst [$driver getInst]
+        if {![string match BUF* [[$driver_inst getMaster] getName]]} break
+        if {[string match *_gate_enable_buffer [$driver_inst getName]]} break
+        set net [[$driver_inst findITerm A] getNet]
+        incr depth
+      }
+      set bterms [$net getBTerms]
+      if {$depth == 0 || [llength $bterms] == 0} continue
+      set port [[lindex $bterms 0] getName]
+      dict lappend pins $port $input
+    }
+  }
+  dict for {port inputs} $pins {
+    set sum_x 0
+    set sum_y 0
+    foreach input $inputs {
+      lassign [[$input getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block $master ${port}_gate_enable_buffer]
+    $buffer setLocation [expr {$sum_x / [llength $inputs]}] [expr {$sum_y / [llength $inputs]}]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block ${port}_gate_enable]
+    [$buffer findITerm A] connect [[$block findBTerm $port] getNet]
+    [$buffer findITerm Y] connect $branch
+    foreach input $inputs {
+      $input disconnect
+      $input connect $branch
+    }
+    puts "split: [llength $inputs] clock gate enable inputs on $port get a buffer of their own"
+  }
+}
+
+# Sign-off wants a buffer between every switching port and its logic. Loads other than buffers on an
+# input's net get one, and so does an output that is not the only load of a buffer.
+proc buffer_bare_ports {buffer_cell skip} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || $name in $skip} continue
+    set label [string map {[ _ ] {}} $name]
+    set sta_net [get_nets [$net getName]]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          lappend loads $iterm
+        }
+      }
+      if {![llength $loads]} continue
+      insert_buffer -buffer_cell $buffer_cell -net $sta_net -load_pins [lmap iterm $loads {get_pins [$iterm getName]}] \
+        -buffer_name ${label}_port_buffer -net_name ${label}_port
+    } else {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      if {[string match BUF* [[[$driver getInst] getMaster] getName]] && [llength [$net getITerms]] == 1} continue
+      if {[llength [$net getITerms]] == 1} {
+        insert_buffer -buffer_cell $buffer_cell -net $sta_net -buffer_name ${label}_port_buffer
+      } else {
+        insert_buffer -buffer_cell $buffer_cell -net $sta_net -load_pins [get_ports $name] -buffer_name ${label}_port_buffer
+      }
+    }
+    incr count
+  }
+  puts "ports: $count buffered"
+  return $count
 }

@@ -31,6 +31,65 @@ top = layout.cell(args.top)
 if top is None:
     sys.exit(f"gds: no cell {args.top} in {args.def_file}")
 
+# PINS
+# The reader puts the block's pin shapes on the pin datatype alone, but they are metal in the database,
+# and at the top a wire ends on the partition's pin beyond the end of the partition's own wire. They are
+# copied to the drawing layers.
+targets = {}
+for line in options.lefdef_config.layer_map.to_string().splitlines():
+    name, _, target = (part.strip() for part in line.partition(":"))
+    targets[name] = db.LayerInfo.from_string(target)
+copied = 0
+for name, target in targets.items():
+    if not name.endswith(".PIN") or name[:-4] not in targets:
+        continue
+    pins = layout.find_layer(target)
+    if pins is None:
+        continue
+    shapes = top.shapes(layout.layer(targets[name[:-4]]))
+    for shape in top.shapes(pins).each(db.Shapes.SBoxes | db.Shapes.SPolygons):
+        shapes.insert(shape)
+        copied += 1
+print(f"gds: {copied} pin shapes copied to their drawing layers")
+
+# WIRE ENDS
+# The database extends every wire segment by half its width at each point that has no extension of its
+# own. KLayout joins a DEF path whose first or last segment is short into one path and extends only its
+# two ends, so where such an end has an extension of its own (often zero) next to a straight vertex, the
+# end of the segment before is lost. Those ends are added back as boxes.
+def lost_end(vertex, before, last, extension, half_width):
+    along = vertex - before
+    length = along.length()
+    if length == 0:
+        return None
+    along = along * (1 / length)
+    step = last - vertex
+    if abs(step.x * along.y - step.y * along.x) > 1e-6:
+        return None
+    if step.x * along.x + step.y * along.y + extension >= half_width:
+        return None
+    across = db.DVector(-along.y, along.x) * half_width
+    return db.DBox(vertex + across, vertex + along * half_width - across)
+
+
+restored = 0
+for layer_index in layout.layer_indexes():
+    shapes = top.shapes(layer_index)
+    boxes = []
+    for shape in shapes.each(db.Shapes.SPaths):
+        path = shape.dpath
+        points = list(path.each_point())
+        if len(points) < 3:
+            continue
+        half_width = path.width / 2
+        boxes.append(lost_end(points[1], points[2], points[0], path.bgn_ext, half_width))
+        boxes.append(lost_end(points[-2], points[-3], points[-1], path.end_ext, half_width))
+    for box in boxes:
+        if box is not None:
+            shapes.insert(box)
+            restored += 1
+print(f"gds: {restored} wire ends restored")
+
 # CELL LAYOUTS
 # Every cell that the DEF placed came from its LEF abstract: it is emptied and filled from the first
 # GDS file that has it, the kit's cells first and the partition's layout last.

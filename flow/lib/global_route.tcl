@@ -7,21 +7,30 @@ open_stage cts 1
 set_dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# PORT BUFFERS
+# Only where the block names the ports that stay bare: its clock ports enter through the tree's root
+# buffers, and the test mode ports are constants.
+if {[info exists bare_ports]} {
+  buffer_bare_ports BUFx4_ASAP7_75t_R $bare_ports
+  detailed_placement
+}
+
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $signal_layers 0.3
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/global_route/congestion.rpt
 estimate_parasitics -global_routing
 
-# Repair on global-route parasitics; the router follows the changed nets incrementally.
-global_route -start_incremental
-repair_design
+# Repair on global-route parasitics, then route again from scratch. The incremental update stopped
+# the partition with GRT-0228 (an edge usage of 65534, a counter gone below zero).
+# Slews read up to 11% higher on extracted parasitics than here, at scan inputs and long nets.
+repair_design -slew_margin 20
 repair_gate_enables 4
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 repair_port_hold BUFx2_ASAP7_75t_R 12 50
 detailed_placement
-global_route -end_incremental
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/global_route/congestion.rpt
 estimate_parasitics -global_routing
 global_connect
 report_stage global_route

@@ -61,22 +61,51 @@ proc place_block {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
+# The router enters a macro pin only along an M4 track through its centre. The sketch macros at the
+# core's south edge had every pin midway between two M4 tracks (DRT-0418), so each wire jogged
+# through M5 at the pin edge, and at the 0.144 um pin pitch those jogs left about 1,700 spacing
+# violations. Every macro origin is therefore moved up and east until the centre of its first
+# signal pin lies on an M4 track and on an M5 track.
+proc pin_centre {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set box [[lindex [$mterm getMPins] 0] getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  error "floorplan: [$master getName] has no signal pin"
+}
+
+proc onto_track {value centre layer axis} {
+  global block dbu
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  lassign [$grid getGridPattern$axis 0] origin count step
+  set position [expr {round($value * $dbu) + $centre}]
+  set steps [expr {int(ceil(double($position - $origin) / $step))}]
+  expr {($origin + $steps * $step - $centre) / double($dbu)}
+}
+
+proc place_on_tracks {inst x y} {
+  lassign [pin_centre [$inst getMaster]] centre_x centre_y
+  place_block $inst [onto_track $x $centre_x M5 X] [onto_track $y $centre_y M4 Y] R0
+}
+
 # A macro's pins need the M5 tracks just outside its pin edge for their vias up, so every pin edge
 # stands midway between two pairs of M5 straps. An edge under a strap pair left the router no path
 # out (DRT-0255).
 set strap_start [expr {$core_margin + $strap_offset}]
 proc between_straps {x} {
-  global strap_start strap_pitch site_width
+  global strap_start strap_pitch
   set gap_middle [expr {$strap_start + $strap_pitch / 2}]
   set steps [expr {ceil(($x - $gap_middle) / $strap_pitch)}]
-  snap [expr {$gap_middle + $steps * $strap_pitch}] $site_width
+  expr {$gap_middle + $steps * $strap_pitch}
 }
 
 # Sketch rows on the south edge east of the hash, pins west, each with a channel of its own in front
 # of its pins, four strap pitches apart.
 set x [between_straps [expr {$core_margin + $west_column}]]
 foreach inst $sketch_rows {
-  place_block $inst $x $core_margin R0
+  place_on_tracks $inst $x $core_margin
   set x [expr {$x + 4 * $strap_pitch}]
 }
 
@@ -84,7 +113,7 @@ foreach inst $sketch_rows {
 # configuration, time and test logic beside their pins.
 set ring_x [between_straps [expr {$core_margin + $core_width - $east_column - $ring_width - $strap_pitch}]]
 set ring_y [expr {$core_margin + $macro_halo}]
-place_block $ring $ring_x $ring_y R0
+place_on_tracks $ring $ring_x $ring_y
 
 # ROWS, TAPS AND HALOS
 tapcell -distance 25 \
@@ -100,15 +129,33 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+# M5 strap pairs at half the strap pitch, since a clock buffer 2.7 um along the rails from its strap
+# dropped more than the partition's share. The second set runs through the macro pin edges, so every
+# macro grid carries M5 straps of its own: the core straps then give way over the macro and its halo,
+# and the pin edges keep their gaps.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+  -offset [expr {$strap_offset + $strap_pitch / 2}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The macros' M4 supply bars run east-west under the M5 straps.
-define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeregfile_128x64} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid sram -layers {M4 M5}
+# A sketch row draws about 12 mA through its M4 bars. Four wide pairs 1.6 um apart, centred on the
+# macro, leave the outer pair 2.3 um inside the pin edge.
+set sketch_width [expr {[[[lindex $sketch_rows 0] getMaster] getWidth] / double($dbu)}]
+define_pdn_grid -name sketch -macro -cells fakeregfile_128x64 -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid sketch -layer M5 -width 0.216 -spacing 0.072 -pitch 1.6 \
+  -offset [expr {$sketch_width / 2 - 0.144 - 1.6}]
+add_pdn_connect -grid sketch -layers {M4 M5}
+add_pdn_connect -grid sketch -layers {M5 M6}
+
+# The ring keeps pairs a strap pitch apart, the first 2.6 um inside its pin edge.
+define_pdn_grid -name ring -macro -cells fakeram_256x128 -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid ring -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 2.6
+add_pdn_connect -grid ring -layers {M4 M5}
+add_pdn_connect -grid ring -layers {M5 M6}
 pdngen
 
 # PINS

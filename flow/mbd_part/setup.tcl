@@ -19,4 +19,5 @@ set east_column 10.8
 # placement and routing
 set place_density 0.62
 set signal_layers M2-M6
+set bare_ports {clk test_mode scan_en}
 set clock_layers M4-M6

@@ -46,6 +46,16 @@ switch $mode {
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# SCAN FLOP CHECKS
+# Beside their checks conditioned on SE, the kit's scan flops and clock gates carry a default check with
+# no condition, which case analysis on scan_en cannot turn off. In shift, scan_en is high, so the flops
+# take SI and the gates pass the clock whatever ENA is, and the D and ENA checks are disabled. The
+# chains, macro pins and ports stay timed, and capture times D and ENA.
+if {$mode eq "shift"} {
+  set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]
+  set_disable_timing -from CLK -to ENA [get_lib_cells */ICG*]
+}
+
 # VARIATION
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -77,7 +87,11 @@ switch $mode {
     # The spine registers each interface once every two strips: 330 ps cover the spine register's
     # clock-to-output and up to 110 um of spine wire, and 611 ps remain inside.
     set_input_delay {*}$core -max 330 [concat $east_inputs $scan_a_in $scan_b_in]
-    set_input_delay {*}$core -min 0 [concat $east_inputs $scan_a_in $scan_b_in]
+    set_input_delay {*}$core -min 0 $east_inputs
+    # At the top, a chain head's clock and the mean arrival that its scan input counts from part at the
+    # phase muxes, so 5% OCV acts on about 1 ns of tree there, twice the tree here. The scan inputs
+    # therefore keep 60 ps of extra hold, in this mode too, since the flow repairs hold in this mode only.
+    set_input_delay {*}$core -min -60 [concat $scan_a_in $scan_b_in]
     set_output_delay {*}$core -max 330 [concat $east_outputs $scan_a_out $scan_b_out]
     set_output_delay {*}$core -min 0 [concat $east_outputs $scan_a_out $scan_b_out]
   }
@@ -88,11 +102,11 @@ switch $mode {
 
     # chains
     set_input_delay {*}$phase_a -max 2000 $scan_a_in
-    set_input_delay {*}$phase_a -min 0 $scan_a_in
+    set_input_delay {*}$phase_a -min -60 $scan_a_in
     set_output_delay {*}$phase_a -max 2000 $scan_a_out
     set_output_delay {*}$phase_a -min 0 $scan_a_out
     set_input_delay {*}$phase_b -max 2000 $scan_b_in
-    set_input_delay {*}$phase_b -min 0 $scan_b_in
+    set_input_delay {*}$phase_b -min -60 $scan_b_in
     set_output_delay {*}$phase_b -max 2000 $scan_b_out
     set_output_delay {*}$phase_b -min 0 $scan_b_out
 

@@ -60,6 +60,9 @@ switch $mode {
     set_case_analysis 1 [get_ports scan_en]
     # The functional clocks are held low while the tester drives the phases.
     set_case_analysis 0 [get_ports {clk pclk}]
+    # The tester holds both resets inactive while the chains shift, as the shift simulation does. No
+    # scan flop has a reset, so only the bypassed synchronizers and the unused D inputs read them here.
+    set_case_analysis 1 [get_ports {rst_n presetn}]
   }
   capture {
     create_clock -name capture_clk -period 5000 -waveform {0 2500} [get_ports scan_clk_p0]
@@ -72,6 +75,19 @@ switch $mode {
 }
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
+
+# SCAN FLOP CHECKS
+# Beside their checks conditioned on SE, the kit's scan flops and clock gates carry a default check with
+# no condition, which case analysis on scan_en cannot turn off. In shift, scan_en is high, so the flops
+# take SI and the gates pass the clock whatever ENA is, and the D and ENA checks are disabled. In the
+# other modes scan_en is low and the flops take D, so the SI check is disabled. The chains, lockup
+# latches, macro pins and ports stay timed in shift, and capture times D and ENA.
+if {$mode eq "shift"} {
+  set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]
+  set_disable_timing -from CLK -to ENA [get_lib_cells */ICG*]
+} else {
+  set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+}
 
 # VARIATION
 set_timing_derate -early 0.95 -cell_delay
