@@ -25,3 +25,8 @@ mbd_top_route,mbd_top,route,-171.8,-11480,-96.0,0,0,115417,extracted; merge gran
 mbd_top_routed_ir,mbd_top,final,,,,,,115417,static IR at the bumps on the routed top: func 2.52% VDD 2.43% VSS; shift 1.26% and 1.22%; top share 1.9%
 mbd_part_route,mbd_part,route,-22.0,-380,-0.5,0,1734,8711,upright macros between strap pairs; 24 detailed-route iterations; violations at the sketch macros' pin edges on M5 and M4
 mbd_top_route_rebuilt,mbd_top,final,-250.8,-29811,-11.1,0,0,,rebuilt from cts on the partition's clock-tree views; timed on the routed partition's views; dead scan ties removed and clashing nets renamed
+mbd_top_spine_regions_first,mbd_top,global_route,-106.6,-5622,9.2,0,,115591,spine registers held in regions; N6 paths met; synchronized reset to u_part7 rst_n and tlm_tready into tlm_tdata fail; routed partition views
+mbd_top_reset_advance,mbd_top,global_route,-53.1,-3730,9.0,0,,115599,last reset synchronizer stage clocked two levels up its leaf tree; rst_n -22.6 ps but shift p0 skew 111 ps at SS; dropped
+mbd_top_spine_regions,mbd_top,final,-49.9,-3107,-3.2,0,0,115523,partitions clocked 20 ps after the top at FF; arbiter grant to tlm_tdata -49.9 ps; tlm_tready -58.3 ps and rst_n -17 ps in sign-off; 100 slew pins at SS; ECO repairs stopped in detailed routing and were left out
+mbd_part_tracks_global_route,mbd_part,global_route,-17.1,-589,-2.9,0,,8761,macro pins on the tracks; M5 pairs every 2.7 um; scan clocks through the balance buffers; hold repaired in capture and shift; full reroute after repair
+mbd_part_tracks,mbd_part,final,-22.7,-234,-29.4,0,0,8759,detailed route clean after 7 iterations in 41 min on 8 threads; extracted; ECO repairs stopped (RSZ-0074 on a global route) and were left out; hold misses on input ports at FF

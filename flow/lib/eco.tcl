@@ -23,8 +23,13 @@ filler_placement $fill_cells
 global_connect
 
 # Repairs reroute every touched net, which is only worth it on a database that routed clean:
-# FLOW_ECO_REPAIR=0 leaves them out.
-if {![info exists ::env(FLOW_ECO_REPAIR)] || $::env(FLOW_ECO_REPAIR)} {
+# FLOW_ECO_REPAIR=0, or eco_repair 0 in the block's setup, leaves them out.
+if {[info exists ::env(FLOW_ECO_REPAIR)]} {
+  set eco_repair $::env(FLOW_ECO_REPAIR)
+} elseif {![info exists eco_repair]} {
+  set eco_repair 1
+}
+if {$eco_repair} {
   # REPAIR ON EXTRACTED PARASITICS
   # Unchanged cells are locked, so that only new and resized cells move in legalization.
   set block [ord::get_db_block]

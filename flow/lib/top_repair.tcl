@@ -13,7 +13,9 @@ estimate_parasitics -placement
 
 # REPAIR
 if {$mode eq "func"} {
-  repair_design
+  # Routed spine nets came out longer than their placement estimate, and 188 pins passed the slew
+  # limit at SS after routing (tod pair copies and record wires), so the estimate gets a margin.
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   repair_timing -setup -repair_tns 100
 }
 repair_timing -hold -hold_margin $hold_margin

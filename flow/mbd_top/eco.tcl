@@ -1,3 +1,6 @@
+# Slew and capacitance on extracted parasitics first: the spine's long nets pass the limit at SS only
+# once routed.
+repair_design -slew_margin 10 -cap_margin 10
 # Setup only, by sizing, Vt and pin swaps. On the top's extracted parasitics the setup repair's buffering
 # stopped the session (signal 11 in stitchTrees, then RSZ-0074 on a net's global route). Hold is left to
 # the earlier stages: the descriptor inputs' hold depends on the partition's view, and on the view from

@@ -153,3 +153,75 @@ foreach inst $muxes offset {-3 -2 -1 0 1 2} {
   }
   $inst setPlacementStatus FIRM
 }
+
+# SPINE REGIONS
+# A register between two points of the spine costs the same wire wherever it sits between them, so the
+# placer leaves the spine registers of the time delivery and the record merge where their neighbours
+# pull them. Each kind is held in a region of the spine's east half: each skid buffer beside its strip's
+# record pins, each pair copy of the time's third stage between the time pins of its two strips, and
+# the southern second-stage copy with the spine buffers of u_part4 to u_part7 at the middle, between
+# the skid buffers of u_part3 and u_part4. Cells outside the groups cannot be legalized into a region,
+# so the west half stays free for them (regions across the whole spine failed with DPL-0036).
+proc pin_span {inst pattern} {
+  global dbu
+  set low {}
+  set high {}
+  foreach iterm [$inst getITerms] {
+    if {![string match $pattern [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    lappend low [$box yMin]
+    lappend high [$box yMax]
+  }
+  list [expr {[tcl::mathfunc::min {*}$low] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$high] / double($dbu)}]
+}
+
+proc hold_in_region {name x0 y0 x1 y1 prefixes} {
+  global block dbu
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  # The global placer honours a group's region only: a region's own instance list is ignored.
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    set plain [string map {\\ ""} [$inst getName]]
+    foreach prefix $prefixes {
+      if {[string first $prefix $plain] == 0} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    error "floorplan: region $name holds no instance of $prefixes"
+  }
+  puts [format "region %s: %d instances in x %.3f to %.3f, y %.3f to %.3f" $name $count $x0 $x1 $y0 $y1]
+}
+
+set skid_margin 8.0
+set region_gap 1.0
+set region_x0 [snap [expr {$core_margin + $core_width - $spine_width / 2}] $site_width]
+set region_x1 [expr {$core_margin + $core_width}]
+foreach inst $strips {
+  regexp {([0-9]+)$} [$inst getName] -> k
+  lassign [pin_span $inst rec_*] low high
+  set skid_low($k) [expr {$low - $skid_margin}]
+  set skid_high($k) [expr {$high + $skid_margin}]
+  set tod_span($k) [pin_span $inst tod*]
+  hold_in_region skid$k $region_x0 $skid_low($k) $region_x1 $skid_high($k) [list "u_merge.g_skid\[$k\]."]
+}
+for {set pair 0} {$pair < $partition_count / 2} {incr pair} {
+  set north [expr {2 * $pair}]
+  set south [expr {2 * $pair + 1}]
+  hold_in_region tod_pair$pair $region_x0 [expr {[lindex $tod_span($south) 1] + $region_gap}] \
+    $region_x1 [expr {$skid_low($north) - $region_gap}] [list "u_tod.g_pair\[$pair\]."]
+}
+set middle_north [expr {$partition_count / 2 - 1}]
+set middle_south [expr {$partition_count / 2}]
+set spine_buffers [list "u_tod.g_half\[1\]."]
+for {set k $middle_south} {$k < $partition_count} {incr k} {
+  lappend spine_buffers "u_merge.g_slice\[$k\]."
+}
+hold_in_region spine_middle $region_x0 [expr {$skid_high($middle_south) + $region_gap}] \
+  $region_x1 [expr {$skid_low($middle_north) - $region_gap}] $spine_buffers

@@ -76,3 +76,8 @@ if {[info procs read_kit] ne "" && [info procs read_kit_cells] eq ""} {
     }
   }
 }
+
+# eco
+# The ECO's reroute stopped at the top with 1,885 nets of pins not visited (run mbd_top_spine_regions),
+# so the stage keeps only the dead scan tie-offs and the net names.
+set eco_repair 0
