@@ -57,16 +57,25 @@ if wanted levels; then
 fi
 
 # SHIFT VARIANTS
-# One entry per variant run: its name, then the arguments of signoff run. The top's shift run reads the
-# partition's, so the partition comes first.
+# One entry per variant run: its name, then the arguments of signoff run. A variant changes only the
+# workload and the macros' power, so it runs the power and ir checks, and passes on SIGNOFF PARTIAL
+# with no check failed.
 variants=(
-  "mbd_part_shift signoff/mbd_part_shift.toml --out build/signoff/mbd_part_shift -j $THREADS"
-  "mbd_top_shift signoff/mbd_top_shift.toml --out build/signoff/mbd_top_shift -j $THREADS"
+  "mbd_part_shift signoff/mbd_part_shift.toml --only power,ir --out build/signoff/mbd_part_shift -j $THREADS"
+  "mbd_top_shift signoff/mbd_top_shift.toml --only power,ir --out build/signoff/mbd_top_shift -j $THREADS"
 )
 if wanted variants; then
   for entry in "${variants[@]}"; do
     read -r -a words <<< "$entry"
-    run_signoff "${words[@]}"
+    name=${words[0]}
+    signoff run "${words[@]:1}" > "$OUT/signoff_$name.log" 2>&1
+    status=$?
+    verdict=$(tail -1 "$OUT/signoff_$name.log")
+    if [ $status -eq 0 ] && [[ "$verdict" == "SIGNOFF PARTIAL"* ]] && ! grep -q "^FAIL\|^OPEN\|^ERROR" "$OUT/signoff_$name.log"; then
+      result PASS "signoff $name: power and ir pass"
+    else
+      result FAIL "signoff $name: ${verdict:-no verdict} (exit $status, $OUT/signoff_$name.log)"
+    fi
   done
 fi
 
