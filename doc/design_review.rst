@@ -5,8 +5,9 @@ Serin-MBD design review
 Each row is a fault shown by working a concrete case through the plan, with the change made to the
 plan and the test or run that covers it. Rows R1 to R11 come from the review of the first plan, and
 rows N1 to N5 from a second reading of the fixed plan. Rows N6 to N9 come from a review of the
-revised floorplan, in which every partition macro stands upright. The fixes are part of the Serin-MBD
-specification. Bench runs are named as ``mbd_part +test=NAME`` or ``mbd_top +test=NAME``. Runs marked "not
+revised floorplan, in which every partition macro stands upright, and row N10 from the routed top
+with the spine registers. The fixes are part of the Serin-MBD specification, except N10's, which is
+not made yet. Bench runs are named as ``mbd_part +test=NAME`` or ``mbd_top +test=NAME``. Runs marked "not
 yet run" have no result yet.
 
 .. list-table::
@@ -146,9 +147,10 @@ yet run" have no result yet.
      - ``mbd_top`` ``+test=merge`` and ``+test=workload``, and the other four top tests, at seeds 1
        to 5 (pass). Coverage of the top 98.8% of lines and 97.3% of branches, mutants 28 of 30 and
        16 of 20 (``signoff run`` on the top, bench, coverage and mutants). The synthesized top holds
-       all 448 ``tod`` registers. A trial placement with regions for the ``tod`` copies and the
-       spine buffers met setup with ideal clocks (+3.3 ps). The regions are not yet in the top's
-       floorplan script, and clock tree and routing with these registers are not yet run
+       all 448 ``tod`` registers. The top's floorplan holds the skid buffers, the ``tod`` copies
+       and the spine buffers in regions of the spine (run ``mbd_top_spine_regions``). Routed on the
+       partition's final views (run ``mbd_top_tracks``), no ``tod`` or record path misses setup;
+       what misses is row N10 and ``tlm_tready``
    * - N7
      - The bump array was the old die's, 6 columns by 10 rows from (9.298, 30.96) um: two columns fall
        off a 192.888 um die and the top 256 um have no bump.
@@ -171,4 +173,15 @@ yet run" have no result yet.
      - low
      - Descriptor pins on M4, or no M6 straps over the west band.
      - top detailed routing (run ``mbd_top_route``)
+   * - N10
+     - The synchronized core reset leaves the synchronizer at the middle of the east edge and reaches
+       the ``rst_n`` pins of ``u_part0`` and ``u_part7``, about 360 um away, in one cycle. The
+       partition budgets ``rst_n`` like its other east inputs, as if a spine register stood within
+       110 um, and its clock gate enables, which are clocked early, read ``rst_n``. On the
+       partition's final views the path misses by 137 ps at SS at ``u_part7``.
+     - high
+     - Register the core reset along the spine like the configuration fabric, one copy per pair of
+       strips. Edge 0 then moves by the added stages, which changes the reset latency stated in the
+       Serin-MBD interface (``descK_tready`` at edge *a* + 2), the bench and the model.
+     - not yet made; top sign-off on run ``mbd_top_tracks`` (setup -137.4 ps)
 

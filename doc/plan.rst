@@ -804,7 +804,10 @@ between its two strips' ``tod`` pins, and each skid buffer beside its strip's ``
 first two kinds of region in place, a trial placement put every spine buffer and ``tod`` copy inside
 them and met setup with ideal clocks (+3.3 ps, on the grant to the packing registers), but it drew
 the skid buffers of ``u_part6`` and ``u_part7`` 250 um north of their pins, which the third kind of
-region is for. The top has not been taken through the clock tree and routing with these registers.
+region is for. The top's floorplan now holds all three kinds in regions of the spine's east half
+(run ``mbd_top_spine_regions``), and routed on the partition's final views (run ``mbd_top_tracks``)
+no ``tod`` or record hop misses setup. The synchronized core reset still crosses half the spine in one
+cycle to the end strips (design review N10).
 
 Each descriptor pin stands on the west edge level with the partition pin that it feeds, on the same
 layer, so every descriptor wire is a straight run of 6.5 um. Each strip's 24 scan pins leave the

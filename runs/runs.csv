@@ -30,3 +30,5 @@ mbd_top_reset_advance,mbd_top,global_route,-53.1,-3730,9.0,0,,115599,last reset 
 mbd_top_spine_regions,mbd_top,final,-49.9,-3107,-3.2,0,0,115523,partitions clocked 20 ps after the top at FF; arbiter grant to tlm_tdata -49.9 ps; tlm_tready -58.3 ps and rst_n -17 ps in sign-off; 100 slew pins at SS; ECO repairs stopped in detailed routing and were left out
 mbd_part_tracks_global_route,mbd_part,global_route,-17.1,-589,-2.9,0,,8761,macro pins on the tracks; M5 pairs every 2.7 um; scan clocks through the balance buffers; hold repaired in capture and shift; full reroute after repair
 mbd_part_tracks,mbd_part,final,-22.7,-234,-29.4,0,0,8759,detailed route clean after 7 iterations in 41 min on 8 threads; extracted; ECO repairs stopped (RSZ-0074 on a global route) and were left out; hold misses on input ports at FF
+mbd_top_tracks,mbd_top,final,-137.4,-4887,-0.2,0,0,,rebuilt on the views of run mbd_part_tracks; sign-off setup -137.4 ps on the synchronized reset to u_part7 (review N10); IR 2.75% with each partition at its run's 48.31 mW; 1236 ports without a buffer
+mbd_top_port_buffers,mbd_top,final,-112.3,-1950,-5.2,0,0,,as mbd_top_tracks with a buffer at each of 1308 ports from global routing; detailed route clean in 38 min on 4 threads

@@ -132,10 +132,11 @@ proc clock_source {net mode} {
 
 # The next element of a chain after a net: through buffers and inverters, exactly one scan input of a
 # register, lockup latch input, partition scan input or scan_out port. Returns {kind object inversions}.
+# Hold repair strings more than a dozen buffers on some scan inputs.
 proc next_element {net} {
   set found {}
   set frontier [list [list $net 0]]
-  for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $frontier]} {incr depth} {
     set further {}
     foreach entry $frontier {
       lassign $entry net invert

@@ -139,7 +139,8 @@ if wanted targets; then
     fi
     for check in $checks; do
       line=$(grep -m1 "^FAIL $check:" "$log" || grep -m1 "^ok   $check:" "$log")
-      if [[ $line == "ok   "* ]] && [ $status -eq 0 ]; then
+      # The script exits 1 when any of its checks fails, so a finished run is told by its summary line.
+      if [[ $line == "ok   "* ]] && grep -q "^check_targets $level: " "$log"; then
         result PASS "$check $level:${line#ok   $check:}"
       elif [[ $line == FAIL* ]]; then
         result FAIL "$check $level:${line#FAIL $check:}"

@@ -53,6 +53,12 @@ from = ["u_core_reset_sync.stage2"]
 reason = "the synchronized core reset, taken into the APB domain through a synchronizer so that APB accesses to core registers end with pslverr during it"
 
 [[crossing]]
+scheme = "other"
+from = ["u_cfg_cdc.request_wdata[23]"]
+to = ["scan_out"]
+reason = "the last register of a top chain, an APB-domain register, drives its scan_out port, which carries data only in shift mode"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cfg_cdc.request_write", "u_cfg_cdc.request_wdata", "u_cfg_cdc.request_address"]
 reason = "held stable while the request is up, and taken in the core domain only after the synchronized request"
@@ -62,11 +68,6 @@ scheme = "qualified"
 from = ["cdc_rdata"]
 reason = "read data held in the core domain until the acknowledge, and taken in the APB domain only after the synchronized acknowledge"
 
-[[crossing]]
-scheme = "other"
-from = ["apb_prdata[31]"]
-to = ["scan_out"]
-reason = "the last register of a top chain drives its scan_out port, which carries data only in shift mode"
 
 [[macro]]
 name = "mbd_part"

@@ -47,6 +47,23 @@ if {$eco_repair} {
       odb::dbInst_destroy $inst
     }
   }
+  # The resizer rebuilds each net that it touches from the net's detailed wires, and on some nets it
+  # finds no path from the driver to the loads (RSZ-0074), although they routed clean. Nets on failing
+  # paths therefore lose their wires first, so that repair works from their global-route guides.
+  set failing [dict create]
+  foreach path [concat [find_timing_paths -path_delay max -group_path_count 10000 -slack_max 5] \
+      [find_timing_paths -path_delay min -group_path_count 10000 -slack_max 10]] {
+    foreach point [lrange [get_property $path points] 1 end] {
+      set net [$block findNet [get_full_name [get_nets -of_objects [get_property $point pin]]]]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        dict set failing [$net getName] $net
+      }
+    }
+  }
+  puts "eco: [dict size $failing] nets on failing paths lose their wires"
+  dict for {name net} $failing {
+    odb::dbWire_destroy [$net getWire]
+  }
   global_route -start_incremental
   set ::eco_nets {}
   source $flow_dir/eco.tcl

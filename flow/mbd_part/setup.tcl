@@ -21,3 +21,9 @@ set place_density 0.62
 set signal_layers M2-M6
 set bare_ports {clk test_mode scan_en}
 set clock_layers M4-M6
+
+# eco
+# The ECO's repairs met setup and hold in the resizer's estimate, but its reroute needs about 16 GB and
+# had 1,570 violations after its first pass, so the stage keeps only the dead scan tie-offs and the net
+# names until that reroute converges.
+set eco_repair 0

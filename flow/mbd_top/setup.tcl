@@ -77,6 +77,11 @@ if {[info procs read_kit] ne "" && [info procs read_kit_cells] eq ""} {
   }
 }
 
+# global route
+# Every port gets a buffer ahead of its logic or partition pin, except the clock ports, which enter
+# through their muxes and trees, and the test mode ports, which are constants.
+set bare_ports {clk pclk scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3 test_mode scan_en}
+
 # eco
 # The ECO's reroute stopped at the top with 1,885 nets of pins not visited (run mbd_top_spine_regions),
 # so the stage keeps only the dead scan tie-offs and the net names.

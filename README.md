@@ -8,10 +8,12 @@ ranked flows) leaves on a 128-bit telemetry stream. The design is one partition,
 four ports and placed eight times, and a top level, `mbd_top`, with the APB registers, time
 distribution, record merge and scan phase control. It is built in ASAP7 for 1.0625 GHz (941 ps).
 
-**Status: not signed off.** Both levels are placed, clocked and routed. No `signoff run` has given
-SIGNOFF PASS, and every miss is listed in `signoff/pending` and in the table below. The RTL is not
-frozen yet: the top's time delivery and record merge cross the 724 um spine in one cycle and need
-registers along it (design review N6).
+**Status: not signed off.** Both levels are routed to GDS and have been through a full `signoff run`.
+Neither gives SIGNOFF PASS, and every miss is listed in `signoff/pending` and in the table below. The
+partition now routes with no violation and passes routing, drc, lvs, parasitics and IR drop. The RTL is
+not frozen: the top's synchronized core reset still reaches the end strips over half the spine in one
+cycle, and registering it along the spine (design review N10) changes the reset latency of the
+interface.
 
 ![mbd_part, placed](doc/images/mbd_part_placed.png)
 
@@ -26,24 +28,24 @@ macro upright at the east end.*
 | descriptors accepted per 1,000 offered cycles | 1000 | 1000 at both levels | `signoff run --only bench`, `+test=workload` of each level |
 | partition cells | about 25,000 | 35,603 at `TABLE_ENTRIES` = 4 (43,419 at 8) | first synthesis, `runs/mbd_part_adders.rst` |
 | `TABLE_ENTRIES` | 4 to 16, nearest 25,000 cells | 4 | first synthesis at 4, 6 and 8 entries |
-| top's own cells | about 14,000 | 8,375 | top synthesis, `runs/mbd_top_floorplan.rst` |
+| top's own cells | about 14,000 | 10,785, with the spine registers of review N6 | top synthesis, `doc/plan.rst` (Top size) |
 | partition strip | 4:1, pins at the ends only | 1.8:1 (159.408 x 88.56 um), pins at the ends only; missed, because the macros' pins are reachable only upright | `runs/mbd_part_pin_access.rst`, `runs/mbd_part_upright_place.rst` |
-| partition utilization | 53% | 53.0% placed; 58.9% routed (54.6% without hold and clock buffers) | `mbd_part_upright_place`, `scripts/check_targets.tcl` on `mbd_part_route` |
-| setup WNS of `mbd_part` at SS, routed | 0 | -18.7 ps on the threshold registers' clock gate enables (38 endpoints) | `signoff run` on `mbd_part_route` |
-| hold WNS of `mbd_part`, routed | 0 | -0.5 ps at FF in func; -34 ps at SS in capture | `signoff run` on `mbd_part_route` |
-| setup and hold of `mbd_top`, routed | 0 | setup -251 ps at SS (time delivery and merge across the 724 um spine), hold -11 ps at FF | `signoff run` on `mbd_top_route` |
-| scan chains | 12 per partition, at most 800, all within 5% | partition 12 of 618 to 619; top's own 4 of 533 to 534, 16% short of the partition's | `mbd_part_upright_place`, chain map of the top |
-| shift skew within a phase, through the hierarchy | 100 ps | flat at FF: p0 106.0 ps, p1 68.5 ps, p2 122.7 ps, p3 70.3 ps | `scripts/flat_timing.tcl` on `mbd_part_route` and `mbd_top_route_rebuilt` |
-| hold buffers | under 8% of cell area | partition 3.98% (3,374 buffers), top 7.91% | `scripts/check_targets.tcl` on `mbd_part_route`, `mbd_top_route` |
-| SLVT share of instances | at most 35% | partition 7.1%, top 12.3% | `scripts/check_targets.tcl` on `mbd_part_route`, `mbd_top_route` |
-| static IR, top's share | 1.9% | 0.43% VDD, 0.41% VSS at the workload's power (sign-off); the flow's own estimate at 1.25 times estimated power reads 2.52% and 2.43% | `signoff run` on `mbd_top_route_rebuilt`, `mbd_top_routed_ir` |
-| coverage, lines and branches | 90% | partition 100% and 99.2%; top 98.8% and 97.2% | `make test` (coverage in CI) |
-| mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 19 of 20 in three runs; top 28 of 30 and 17 of 20 | `make test` |
-| partition routing | no violation | 1,734 router violations at the sketch macros' pin edges after 24 iterations | `mbd_part_route` |
-| static IR, partition's share | 0.5% | 1.21% VDD, 0.91% VSS in func; shift run passes | `signoff run` on `mbd_part_route` |
-| scan shift simulation, four-state reset | pass | pass at both levels on the final netlists (top: all 100 chains, flat) | `scripts/scan_shift.sh`, `scripts/four_state.sh` on `mbd_part_route`, `mbd_top_route_rebuilt` |
-| flat timing across the hierarchy | 0 | func SS setup -354.6 ps, func FF hold -21.0 ps, shift FF hold -119.8 ps, capture SS hold -212.4 ps | `scripts/flat_timing.tcl` on `mbd_part_route` and `mbd_top_route_rebuilt` |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels; every failing check is in `signoff/pending` | `signoff run` on `mbd_part_route` and `mbd_top_route` |
+| partition utilization | 53% | 53.0% placed; 59.4% routed (54.6% without hold and clock buffers) | `mbd_part_upright_place`, `scripts/check_targets.tcl` on `mbd_part_tracks` |
+| partition routing | no violation | 0 router violations after 7 iterations; sign-off routing, drc, lvs and parasitics pass | `mbd_part_tracks`, `runs/mbd_part_pin_tracks.rst` |
+| setup WNS of `mbd_part` at SS, routed | 0 | -22.7 ps into the window engine's sums (58 endpoints) | `signoff run` on `mbd_part_tracks` |
+| hold WNS of `mbd_part`, routed | 0 | -16.8 ps at SS from `rst_n` (2 endpoints); capture -10.1 ps at FF | `signoff run` on `mbd_part_tracks` |
+| setup and hold of `mbd_top`, routed | 0 | setup -137.4 ps at SS on the synchronized reset to `u_part7` (review N10); hold -11.5 ps at FF in capture | `signoff run` on `mbd_top_tracks` |
+| scan chains | 12 per partition, at most 800, all within 5% | partition 12 of 611 to 626 (2.5%); top's own 4 of 730 and 731, 19.6% from the shortest partition chain | `scan/`, `scripts/check_chains.tcl` on `mbd_part_tracks`, `mbd_top_tracks` |
+| shift skew within a phase, through the hierarchy | 100 ps | flat at SS: p0 80.4 ps, p1 110.1 ps, p2 106.7 ps, p3 117.3 ps | `scripts/flat_timing.tcl` on `mbd_part_tracks` and `mbd_top_tracks` |
+| hold buffers | under 8% of cell area | partition 4.53% (3,876 buffers), top 4.85% (1,815) | `scripts/check_targets.tcl` on `mbd_part_tracks`, `mbd_top_port_buffers` |
+| SLVT share of instances | at most 35% | partition 7.4%, top 5.8% | `scripts/check_targets.tcl` on `mbd_part_tracks`, `mbd_top_port_buffers` |
+| static IR, top's share | 1.9% | 2.75% VDD, 2.72% VSS with each partition at its own run's 48.31 mW (the earlier 0.43% counted no partition power) | `signoff run` on `mbd_top_tracks` |
+| static IR, partition's share | 0.5% | 0.40% VDD, 0.37% VSS in func; 0.12% and 0.08% in shift | `signoff run` on `mbd_part_tracks`, `runs/mbd_part_grid.rst` |
+| coverage, lines and branches | 90% | partition 100% and 99.2%; top 98.8% and 97.3% | `make test` (coverage in CI) |
+| mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 20 of 20; top 28 of 30 and 16 of 20 | `make test` |
+| scan shift simulation, four-state reset | pass | pass at both levels on the final netlists (top: all 100 chains, flat) | `scripts/scan_shift.sh`, `scripts/four_state.sh` on `mbd_part_tracks`, `mbd_top_tracks` |
+| flat timing across the hierarchy | 0 | func SS setup -154.6 ps (reset to the end strips, review N10), hold -17.4 ps SS and -8.0 ps FF; shift setup met, hold met at SS and -16.7 ps at FF; capture setup met, hold -103.6 ps SS and -67.7 ps FF | `scripts/flat_timing.tcl` on `mbd_part_tracks` and `mbd_top_tracks` |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels; every failing check is in `signoff/pending` | `signoff run` on `mbd_part_tracks` and `mbd_top_port_buffers` |
 
 Figures that rest on the typical-only SRAM views or on estimated power are estimates.
 
