@@ -34,12 +34,12 @@ macro upright at the east end.*
 | partition routing | no violation | 0 router violations after 7 iterations; sign-off routing, drc, lvs and parasitics pass | `mbd_part_tracks`, `runs/mbd_part_pin_tracks.rst` |
 | setup WNS of `mbd_part` at SS, routed | 0 | -22.7 ps into the window engine's sums (58 endpoints) | `signoff run` on `mbd_part_tracks` |
 | hold WNS of `mbd_part`, routed | 0 | -16.8 ps at SS from `rst_n` (2 endpoints); capture -10.1 ps at FF | `signoff run` on `mbd_part_tracks` |
-| setup and hold of `mbd_top`, routed | 0 | setup -137.4 ps at SS on the synchronized reset to `u_part7` (review N10); hold -11.5 ps at FF in capture | `signoff run` on `mbd_top_tracks` |
+| setup and hold of `mbd_top`, routed | 0 | setup -112.3 ps at SS on the synchronized reset to `u_part7` (review N10); hold met except -10.3 ps at FF in capture on one endpoint | `signoff run` on `mbd_top_port_buffers` |
 | scan chains | 12 per partition, at most 800, all within 5% | partition 12 of 611 to 626 (2.5%); top's own 4 of 730 and 731, 19.6% from the shortest partition chain | `scan/`, `scripts/check_chains.tcl` on `mbd_part_tracks`, `mbd_top_tracks` |
 | shift skew within a phase, through the hierarchy | 100 ps | flat at SS: p0 80.4 ps, p1 110.1 ps, p2 106.7 ps, p3 117.3 ps; at FF 66.6, 94.8, 81.7 and 98.2 ps | `scripts/flat_timing.tcl` on `mbd_part_tracks` and `mbd_top_tracks` |
 | hold buffers | under 8% of cell area | partition 4.53% (3,876 buffers), top 4.85% (1,815) | `scripts/check_targets.tcl` on `mbd_part_tracks`, `mbd_top_port_buffers` |
 | SLVT share of instances | at most 35% | partition 7.4%, top 5.8% | `scripts/check_targets.tcl` on `mbd_part_tracks`, `mbd_top_port_buffers` |
-| static IR, top's share | 1.9% | 2.75% VDD, 2.72% VSS with each partition at its own run's 48.31 mW (the earlier 0.43% counted no partition power) | `signoff run` on `mbd_top_tracks` |
+| static IR, top's share | 1.9% | 2.75% VDD, 2.72% VSS with each partition at its own run's 48.31 mW (the earlier 0.43% counted no partition power); shift passes | `signoff run` on `mbd_top_tracks` and `mbd_top_port_buffers` |
 | static IR, partition's share | 0.5% | 0.40% VDD, 0.37% VSS in func; 0.12% and 0.08% in shift | `signoff run` on `mbd_part_tracks`, `runs/mbd_part_grid.rst` |
 | coverage, lines and branches | 90% | partition 100% and 99.2%; top 98.8% and 97.3% | `make test` (coverage in CI) |
 | mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 20 of 20; top 28 of 30 and 16 of 20 | `make test` |
