@@ -9,7 +9,8 @@ four ports and placed eight times, and a top level, `mbd_top`, with the APB regi
 distribution, record merge and scan phase control. It is built in ASAP7 for 1.0625 GHz (941 ps).
 
 **Status: not signed off.** Both levels are routed to GDS and have been through a full `signoff run`.
-Neither gives SIGNOFF PASS, and every miss is listed in `signoff/pending` and in the table below. The
+Neither gives SIGNOFF PASS (the top reads SIGNOFF OPEN), and every miss is listed in `signoff/pending`
+and in the table below. The
 partition now routes with no violation and passes routing, drc, lvs, parasitics and IR drop. The RTL is
 not frozen: the top's synchronized core reset still reaches the end strips over half the spine in one
 cycle, and registering it along the spine (design review N10) changes the reset latency of the
@@ -45,7 +46,7 @@ macro upright at the east end.*
 | mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 20 of 20; top 28 of 30 and 16 of 20 | `make test` |
 | scan shift simulation, four-state reset | pass | pass at both levels on the final netlists (top: all 100 chains, flat) | `scripts/scan_shift.sh`, `scripts/four_state.sh` on `mbd_part_tracks`, `mbd_top_tracks` |
 | flat timing across the hierarchy | 0 | func SS setup -154.6 ps (reset to the end strips, review N10), hold -17.4 ps SS and -8.0 ps FF; shift setup met, hold met at SS and -16.7 ps at FF; capture setup met, hold -103.6 ps SS and -67.7 ps FF | `scripts/flat_timing.tcl` on `mbd_part_tracks` and `mbd_top_tracks` |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels; every failing check is in `signoff/pending` | `signoff run` on `mbd_part_tracks` and `mbd_top_port_buffers` |
+| sign-off | SIGNOFF PASS at both levels | top SIGNOFF OPEN (24 checks pass; open ir, drc, slack, electrical, levels); partition 25 checks pass, open slack, clocks and electrical, and its run read FAIL only on the record's pending row, removed once the figures were recorded | `signoff run --record` on `mbd_part_tracks` and `mbd_top_port_buffers` |
 
 Figures that rest on the typical-only SRAM views or on estimated power are estimates.
 
