@@ -195,8 +195,9 @@ Top ports
      - east
      - ``[12K+11:12K]`` chains of ``u_partK``, ``[99:96]`` the top's own
 
-At the top, ``descK_tready`` rises at edge *a* + 2 and edge 0 is *a* + 3, where *a* is the first
-``clk`` edge at which the core reset synchronizer samples ``rst_n`` high. ``tod`` reaches every
+At the top, ``descK_tready`` rises at edge *a* + 3 and edge 0 is *a* + 4, where *a* is the first
+``clk`` edge at which the core reset synchronizer samples ``rst_n`` high: the synchronized reset
+passes one more register, one for each pair of strips, on its way to the partitions. ``tod`` reaches every
 partition ``TOD_LATENCY`` edges late, so partition K's ``b(n)`` is ``tod[63:7]`` as sampled at the
 top pins at edge *n* - 3.
 

@@ -38,8 +38,8 @@ reason = "request and acknowledge of the configuration handshake, each into a tw
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
-reason = "core reset pin, asserted asynchronously and released through its synchronizer"
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "g_reset_pair[0].copy", "g_reset_pair[1].copy", "g_reset_pair[2].copy", "g_reset_pair[3].copy"]
+reason = "core reset pin, asserted asynchronously and released through its synchronizer; the copy for each pair of strips asserts with the pin and releases one edge after the synchronizer"
 
 [[crossing]]
 scheme = "reset"

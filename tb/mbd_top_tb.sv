@@ -342,7 +342,7 @@ module mbd_top_tb;
           live[k] = 1'b1;
           if (rst_high_edges > tready_latency)
             tready_latency = rst_high_edges;
-          if (rst_high_edges != (capture_mode ? 2 : 4))
+          if (rst_high_edges != (capture_mode ? 2 : 5))
             fail($sformatf("partition %0d edge 0 at edge %0d with rst_n high", k, rst_high_edges));
           reference_reset(k);
         end

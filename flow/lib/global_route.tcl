@@ -26,6 +26,10 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 20
 repair_gate_enables 4
 repair_timing -setup -repair_tns 100
+# A block can ask for slew repair again after setup repair, whose buffer removal can undo the first.
+if {[info exists late_slew_margin]} {
+  repair_design -slew_margin $late_slew_margin -cap_margin $late_slew_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 repair_port_hold BUFx2_ASAP7_75t_R 12 50

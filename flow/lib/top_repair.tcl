@@ -18,6 +18,10 @@ if {$mode eq "func"} {
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   repair_timing -setup -repair_tns 100
 }
+# A block can give capture a hold margin of its own.
+if {$mode eq "capture" && [info exists capture_hold_margin]} {
+  set hold_margin $capture_hold_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

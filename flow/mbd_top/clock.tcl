@@ -5,6 +5,8 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 set sink_cluster_size 20
 set sink_cluster_diameter 20
 set hold_margin 10
+# tlm_tready missed hold in capture by 10.3 ps at FF after routing (run mbd_top_port_buffers).
+set capture_hold_margin 25
 set slew_margin 20
 set core_clock_mux u_test.u_core_clock_mux.u_and_or
 set apb_clock_mux u_test.u_apb_clock_mux.u_and_or

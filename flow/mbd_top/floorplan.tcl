@@ -158,10 +158,11 @@ foreach inst $muxes offset {-3 -2 -1 0 1 2} {
 # A register between two points of the spine costs the same wire wherever it sits between them, so the
 # placer leaves the spine registers of the time delivery and the record merge where their neighbours
 # pull them. Each kind is held in a region of the spine's east half: each skid buffer beside its strip's
-# record pins, each pair copy of the time's third stage between the time pins of its two strips, and
-# the southern second-stage copy with the spine buffers of u_part4 to u_part7 at the middle, between
-# the skid buffers of u_part3 and u_part4. Cells outside the groups cannot be legalized into a region,
-# so the west half stays free for them (regions across the whole spine failed with DPL-0036).
+# record pins, each pair copy of the time's third stage and of the core reset between the time and
+# reset pins of its two strips, and the southern second-stage copy with the spine buffers of u_part4 to
+# u_part7 at the middle, between the skid buffers of u_part3 and u_part4. Cells outside the groups
+# cannot be legalized into a region, so the west half stays free for them (regions across the whole
+# spine failed with DPL-0036).
 proc pin_span {inst pattern} {
   global dbu
   set low {}
@@ -215,7 +216,7 @@ for {set pair 0} {$pair < $partition_count / 2} {incr pair} {
   set north [expr {2 * $pair}]
   set south [expr {2 * $pair + 1}]
   hold_in_region tod_pair$pair $region_x0 [expr {[lindex $tod_span($south) 1] + $region_gap}] \
-    $region_x1 [expr {$skid_low($north) - $region_gap}] [list "u_tod.g_pair\[$pair\]."]
+    $region_x1 [expr {$skid_low($north) - $region_gap}] [list "u_tod.g_pair\[$pair\]." "g_reset_pair\[$pair\]."]
 }
 set middle_north [expr {$partition_count / 2 - 1}]
 set middle_south [expr {$partition_count / 2}]

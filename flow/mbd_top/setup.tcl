@@ -79,8 +79,12 @@ if {[info procs read_kit] ne "" && [info procs read_kit_cells] eq ""} {
 
 # global route
 # Every port gets a buffer ahead of its logic or partition pin, except the clock ports, which enter
-# through their muxes and trees, and the test mode ports, which are constants.
-set bare_ports {clk pclk scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3 test_mode scan_en}
+# through their trees' root buffers, and the test mode ports, which are constants. scan_clk_p0 also
+# feeds the four phase muxes as the capture clock, and gets a buffer ahead of them.
+set bare_ports {clk pclk scan_clk_p1 scan_clk_p2 scan_clk_p3 test_mode scan_en}
+# The tod pair copies' spine nets read up to 0.50 ns of slew at SS after routing (run
+# mbd_top_port_buffers), against 0.32: slew is repaired again after setup repair, with a wider margin.
+set late_slew_margin 30
 
 # eco
 # The ECO's reroute stopped at the top with 1,885 nets of pins not visited (run mbd_top_spine_regions),

@@ -183,8 +183,9 @@ switch $mode {
 # Each partition ands desc_tready, rec_tvalid and cfg_ack with its rst_n, and its own constraints bound
 # those arcs in place of the cycle. The rising edge of the core reset never reaches these outputs,
 # because their registers are still held at zero in that cycle, and the falling edge comes from the
-# reset synchronizer's asynchronous assertion. The paths from the synchronizer through a partition's
-# rst_n and one of these outputs therefore get the same 2 ns bound, far inside the 40 ns minimum reset.
+# asynchronous assertion of the reset copies for each pair of strips. The paths from those copies
+# through a partition's rst_n and one of these outputs therefore get the same 2 ns bound, far inside the
+# 40 ns minimum reset.
 if {$mode eq "func"} {
   set partition_resets [get_pins u_part*/rst_n]
   set reset_gated [get_pins {u_part*/desc_tready u_part*/rec_tvalid u_part*/cfg_ack}]

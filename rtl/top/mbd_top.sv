@@ -73,6 +73,7 @@ module mbd_top (
   logic             apb_clk;
   logic             core_rst_n;          // synchronized, core domain
   logic             apb_rst_n;           // synchronized, APB domain
+  logic [3:0]       pair_rst_n;          // core reset for each pair of strips, one stage later
   logic [7:0]       part_scan_clk_a;
   logic [7:0]       part_scan_clk_b;
   logic [7:0]       part_test_mode;
@@ -139,6 +140,24 @@ module mbd_top (
     .test_mode (test_mode),
     .rst_n_out (apb_rst_n)
   );
+
+  // The synchronized core reset reaches the partitions through one register for each pair of strips,
+  // held in the spine beside their rst_n pins, so that no path crosses the whole spine in one cycle
+  // (design review N10). Each copy asserts with the pin, like the synchronizer, and releases one edge
+  // after it. Test mode hands the partitions the pin, as the synchronizer does.
+  for (genvar p = 0; p < 4; p++) begin : g_reset_pair
+    logic copy;
+
+    (* keep *)
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n)
+        copy <= 1'b0;
+      else
+        copy <= core_rst_n;
+    end
+
+    assign pair_rst_n[p] = test_mode ? rst_n : copy;
+  end
 
   // CONFIGURATION
   mbd_apb u_apb (
@@ -246,7 +265,7 @@ module mbd_top (
     .cfg_rdata   (part_cfg_rdata[0]),
     .tod         (part_tod[0]),
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (pair_rst_n[0]),
     .scan_clk_a  (part_scan_clk_a[0]),
     .scan_clk_b  (part_scan_clk_b[0]),
     .test_mode   (part_test_mode[0]),
@@ -271,7 +290,7 @@ module mbd_top (
     .cfg_rdata   (part_cfg_rdata[1]),
     .tod         (part_tod[1]),
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (pair_rst_n[0]),
     .scan_clk_a  (part_scan_clk_a[1]),
     .scan_clk_b  (part_scan_clk_b[1]),
     .test_mode   (part_test_mode[1]),
@@ -296,7 +315,7 @@ module mbd_top (
     .cfg_rdata   (part_cfg_rdata[2]),
     .tod         (part_tod[2]),
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (pair_rst_n[1]),
     .scan_clk_a  (part_scan_clk_a[2]),
     .scan_clk_b  (part_scan_clk_b[2]),
     .test_mode   (part_test_mode[2]),
@@ -321,7 +340,7 @@ module mbd_top (
     .cfg_rdata   (part_cfg_rdata[3]),
     .tod         (part_tod[3]),
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (pair_rst_n[1]),
     .scan_clk_a  (part_scan_clk_a[3]),
     .scan_clk_b  (part_scan_clk_b[3]),
     .test_mode   (part_test_mode[3]),
@@ -346,7 +365,7 @@ module mbd_top (
     .cfg_rdata   (part_cfg_rdata[4]),
     .tod         (part_tod[4]),
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (pair_rst_n[2]),
     .scan_clk_a  (part_scan_clk_a[4]),
     .scan_clk_b  (part_scan_clk_b[4]),
     .test_mode   (part_test_mode[4]),
@@ -371,7 +390,7 @@ module mbd_top (
     .cfg_rdata   (part_cfg_rdata[5]),
     .tod         (part_tod[5]),
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (pair_rst_n[2]),
     .scan_clk_a  (part_scan_clk_a[5]),
     .scan_clk_b  (part_scan_clk_b[5]),
     .test_mode   (part_test_mode[5]),
@@ -396,7 +415,7 @@ module mbd_top (
     .cfg_rdata   (part_cfg_rdata[6]),
     .tod         (part_tod[6]),
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (pair_rst_n[3]),
     .scan_clk_a  (part_scan_clk_a[6]),
     .scan_clk_b  (part_scan_clk_b[6]),
     .test_mode   (part_test_mode[6]),
@@ -421,7 +440,7 @@ module mbd_top (
     .cfg_rdata   (part_cfg_rdata[7]),
     .tod         (part_tod[7]),
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (pair_rst_n[3]),
     .scan_clk_a  (part_scan_clk_a[7]),
     .scan_clk_b  (part_scan_clk_b[7]),
     .test_mode   (part_test_mode[7]),
