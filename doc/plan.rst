@@ -291,7 +291,9 @@ Top
   each pair of strips.
 * ``mbd_merge`` takes the eight ``rec_`` streams through two-entry skid buffers, grants them round
   robin at record boundaries, writes the partition number into the header, packs two 64-bit beats
-  into each 128-bit beat and drives ``tlm_`` from registers. The streams of ``u_part4`` to
+  into each 128-bit beat and drives ``tlm_`` from a two-entry output buffer through a multiplexer
+  on its head pointer. ``tlm_tready`` arrives late from the distant receiver (510 ps outside), so it
+  loads only the valid flags and the head pointer, never the 128 data registers. The streams of ``u_part4`` to
   ``u_part7`` pass a second two-entry buffer (spine buffer) between the skid buffer and the
   arbiter, so their records arrive one cycle later.
 * ``mbd_test`` holds the top's clock muxes and the phase muxes, and distributes ``test_mode``,
@@ -434,8 +436,10 @@ Resets
 asynchronously and released through two-register synchronizers (``mbd_reset_sync``) in ``mbd_top``.
 In test mode the synchronizers are bypassed by ``test_mode`` and the pins act directly. Every
 register behind a synchronizer takes a synchronous reset, since the kit's scan flops have no
-asynchronous reset. The partitions get the synchronized core reset on their ``rst_n`` port. The
-core reset is also synchronized into the APB domain, where it drives ``STATUS[0]`` and the
+asynchronous reset. The partitions get the synchronized core reset on their ``rst_n`` port through
+one more register for each pair of strips, which sits in the spine between the pair's ``rst_n``
+pins. Each copy asserts asynchronously with the pin and releases one edge after the synchronizer,
+so no reset path crosses the whole spine in one cycle. The core reset is also synchronized into the APB domain, where it drives ``STATUS[0]`` and the
 response to core-register accesses.
 
 .. list-table:: Reset of one domain alone
@@ -502,15 +506,16 @@ Minimum lengths
   pulse gives them that edge. The testbench applies the reset at the 30 ns minimum.
 * In test mode the pin drives the registers directly, and 30 ns covers six scan clock periods.
 
-The synchronized core reset fans out to every core register in one cycle and is timed in func mode
-like any data net. The exception is its path to the three handshake outputs that it gates inside
+The synchronized core reset and its pair copies fan out to every core register in one cycle and
+are timed in func mode like any data net. The exception is its path to the three handshake outputs that it gates inside
 the partition (Budgets, Ports).
 
 
 Scan
 ====
 
-Every register is a scan flop except the reset synchronizers, which need an asynchronous reset.
+Every register is a scan flop except the reset synchronizers and the core reset's pair copies,
+which need an asynchronous reset.
 The kit's ``SDFHx1`` has only ``QN``, so chains invert between registers, and the shift simulation
 allows for it. No chain ends on a synchronizer's first stage.
 

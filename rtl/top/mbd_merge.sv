@@ -39,9 +39,11 @@ module mbd_merge (
   logic             word_push;
   logic [127:0]     word_data;
   logic             space;               // output buffer can take a word
-  logic             spare_valid;
-  logic [127:0]     spare_data;
-  logic             spare_last;
+  logic             spare_valid;         // both entries hold a word
+  logic             head;                // entry shown on tlm_
+  logic             fill;                // entry that takes the next word
+  logic [1:0][127:0] entry_data;
+  logic [1:0]       entry_last;
   logic             tlm_pop;
 
   // SKID BUFFERS
@@ -223,43 +225,34 @@ module mbd_merge (
   end
 
   // OUTPUT BUFFER
-  // Two entries with tlm_ driven straight from the head, so tlm_tready only loads local enables.
+  // Two entries shown through a multiplexer, so tlm_tready, which arrives late from the distant
+  // receiver, loads only the valid flags and the head pointer and never the 128 data registers.
   assign tlm_pop = tlm_tvalid && tlm_tready;
   assign space = !spare_valid;
+  assign fill = head ^ tlm_tvalid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tlm_tvalid <= 1'b0;
       spare_valid <= 1'b0;
+      head <= 1'b0;
     end else begin
       tlm_tvalid <= word_push || (tlm_tvalid && (!tlm_pop || spare_valid));
       spare_valid <= (spare_valid && !tlm_pop) || (word_push && tlm_tvalid && !tlm_pop);
+      head <= head ^ tlm_pop;
     end
   end
 
-  // tlm_tlast is reset with tlm_tvalid so that no control output is unknown after reset
+  // As in the skid buffers, a free entry loads without waiting for word_push.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tlm_tlast <= 1'b0;
-    end else if (tlm_pop && spare_valid) begin
-      tlm_tlast <= spare_last;
-    end else if (word_push && (!tlm_tvalid || tlm_pop)) begin
-      tlm_tlast <= beat_last;
-    end
-  end
-
-  // As in the skid buffers, free entries load without waiting for word_push.
-  always_ff @(posedge clk) begin
-    if (tlm_pop && spare_valid) begin
-      tlm_tdata <= spare_data;
-    end else if (!tlm_tvalid || tlm_pop) begin
-      tlm_tdata <= word_data;
-    end
-
     if (!spare_valid) begin
-      spare_data <= word_data;
-      spare_last <= beat_last;
+      entry_data[fill] <= word_data;
+      entry_last[fill] <= beat_last;
     end
   end
+
+  assign tlm_tdata = entry_data[head];
+  // tlm_tlast is low while tlm_tvalid is, so that no control output is unknown after reset
+  assign tlm_tlast = tlm_tvalid && entry_last[head];
 
 endmodule
