@@ -62,6 +62,7 @@ own-faults:
 	  $(OPENROAD_SCRIPT) tests/faults/scan_shift_skip_register.tcl > build/faults/skip_register_build.log
 	! SHIFT_BUILD=build/faults/scan_shift bash scripts/scan_shift.sh mbd_part build/faults/skip_register.odb > build/faults/scan_shift.log
 	grep "^FAIL chain" build/faults/scan_shift.log
+	bash tests/faults/ir_spread_power.sh
 	CHECKS_OUT=build/faults bash scripts/signoff.sh faults
 
 # SIGN-OFF OF BOTH LEVELS, PARTITION FIRST

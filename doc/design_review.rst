@@ -6,8 +6,7 @@ Each row is a fault shown by working a concrete case through the plan, with the 
 plan and the test or run that covers it. Rows R1 to R11 come from the review of the first plan, and
 rows N1 to N5 from a second reading of the fixed plan. Rows N6 to N9 come from a review of the
 revised floorplan, in which every partition macro stands upright, and row N10 from the routed top
-with the spine registers. The fixes are part of the Serin-MBD specification, except N10's, which is
-not made yet. Bench runs are named as ``mbd_part +test=NAME`` or ``mbd_top +test=NAME``. Runs marked "not
+with the spine registers. The fixes are part of the Serin-MBD specification. Bench runs are named as ``mbd_part +test=NAME`` or ``mbd_top +test=NAME``. Runs marked "not
 yet run" have no result yet.
 
 .. list-table::
@@ -180,8 +179,9 @@ yet run" have no result yet.
        110 um, and its clock gate enables, which are clocked early, read ``rst_n``. On the
        partition's final views the path misses by 137 ps at SS at ``u_part7``.
      - high
-     - Register the core reset along the spine like the configuration fabric, one copy per pair of
-       strips. Edge 0 then moves by the added stages, which changes the reset latency stated in the
-       Serin-MBD interface (``descK_tready`` at edge *a* + 2), the bench and the model.
-     - not yet made; top sign-off on run ``mbd_top_tracks`` (setup -137.4 ps)
+     - A copy of the synchronized core reset for each pair of strips, held in the spine region
+       between the pair's ``rst_n`` pins, asserted with the pin and released one edge after the
+       synchronizer. ``descK_tready`` now rises at edge *a* + 3 (Serin-MBD interface, Top ports).
+     - ``mbd_top`` bench, edge 0 checked at *a* + 4 in every reset (passes); top sign-off on run
+       ``mbd_top_reset_pairs``
 

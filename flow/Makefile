@@ -81,9 +81,13 @@ $(OUT)/route/$(BLOCK).odb: $(OUT)/global_route/$(BLOCK).odb $(ROOT)/flow/lib/rou
 	$(call run,route,route)
 
 # The ECO stage repairs the routed database on extracted parasitics and routes the changes.
+# Each mode's repairs take a session of their own (eco_mode.tcl) before the reroute.
 $(OUT)/eco/$(BLOCK).odb: $(OUT)/route/$(BLOCK).odb $(ROOT)/flow/lib/eco_parasitics.tcl $(ROOT)/flow/lib/eco.tcl \
-  $(ROOT)/flow/lib/eco_repair.tcl $(ROOT)/flow/$(BLOCK)/eco.tcl
+  $(ROOT)/flow/lib/eco_mode.tcl $(ROOT)/flow/lib/eco_repair.tcl $(ROOT)/flow/$(BLOCK)/eco.tcl
 	$(call run,eco,eco_parasitics)
+	$(call run_mode,eco,eco_mode,func)
+	$(call run_mode,eco,eco_mode,capture)
+	$(call run_mode,eco,eco_mode,shift)
 	$(call run,eco,eco)
 
 $(OUT)/final/$(BLOCK).odb: $(OUT)/eco/$(BLOCK).odb $(ROOT)/flow/lib/final.tcl

@@ -97,8 +97,8 @@ proc advance_enable_launch {lateness} {
     set launch [get_property [get_pins $start] arrival_max_rise]
     set gate_clock [get_property [get_pins $gate/CLK] arrival_max_rise]
     if {$launch - $gate_clock < $lateness} continue
-    set register_pin [[$block findInst $register] findITerm CLK]
-    set gate_net [[[$block findInst $gate] findITerm CLK] getNet]
+    set register_pin [[sta::sta_to_db_inst [get_cells $register]] findITerm CLK]
+    set gate_net [[[sta::sta_to_db_inst [get_cells $gate]] findITerm CLK] getNet]
     set old_net [$register_pin getNet]
     $register_pin disconnect
     $register_pin connect $gate_net
@@ -257,4 +257,109 @@ proc buffer_bare_ports {buffer_cell skip} {
   }
   puts "ports: $count buffered"
   return $count
+}
+
+# The registers on port paths must be clocked within a window of their mean arrival (port skew), and
+# the late ones missed it. The first clock cell above a register's clock pin that is not a buffer (a
+# gate or a mux) sets what may clock it, so a register clocked later than the window moves to another
+# leaf net under that same cell, the one within reach whose registers are clocked nearest the mean.
+proc clock_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc port_registers {skip_ports} {
+  set registers [dict create]
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    set skipped 0
+    foreach pattern $skip_ports {
+      if {[string match $pattern $name]} {
+        set skipped 1
+      }
+    }
+    if {$skipped} continue
+    if {[get_property $port direction] eq "input"} {
+      set paths [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+      set side endpoint
+    } else {
+      set paths [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+      set side startpoint
+    }
+    foreach path $paths {
+      set pin [get_full_name [get_property $path $side]]
+      set slash [string last / $pin]
+      if {$slash < 0} continue
+      dict set registers [string range $pin 0 [expr {$slash - 1}]] 1
+    }
+  }
+  return [dict keys $registers]
+}
+
+proc balance_port_registers {skip_ports window reach corner} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set arrival [dict create]
+  set registers [port_registers $skip_ports]
+  set sum 0.0
+  foreach register $registers {
+    set master [[sta::sta_to_db_inst [get_cells $register]] getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+    set pin [get_pins -quiet $register/CLK]
+    if {$pin eq ""} continue
+    set value [get_property $pin arrival_max_rise]
+    dict set arrival $register $value
+    set sum [expr {$sum + $value}]
+  }
+  set mean [expr {$sum / [dict size $arrival]}]
+  puts [format "eco: %d port registers, mean clock arrival %.1f ps at %s" [dict size $arrival] $mean $corner]
+  # Candidate leaf nets: every register clock net, with the arrival of its first register.
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || ![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} continue
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    lappend leaves [list $net $x $y [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]]
+  }
+  set nets {}
+  dict for {register value} $arrival {
+    if {$value - $mean <= $window} continue
+    set inst [sta::sta_to_db_inst [get_cells $register]]
+    set pin [$inst findITerm CLK]
+    set old_net [$pin getNet]
+    set root [clock_root $old_net]
+    lassign [$inst getLocation] x0 y0
+    set best ""
+    set best_error $window
+    foreach leaf $leaves {
+      lassign $leaf net x y leaf_arrival
+      if {$net eq $old_net || abs($x - $x0) + abs($y - $y0) > $reach * $dbu} continue
+      set error [expr {abs($leaf_arrival - $mean)}]
+      if {$error < $best_error && [clock_root $net] eq $root} {
+        set best $net
+        set best_error $error
+        set best_arrival $leaf_arrival
+      }
+    }
+    if {$best eq ""} {
+      puts [format "eco: %s clocked at %.1f ps, no leaf within %.0f um" $register $value $reach]
+      continue
+    }
+    $pin disconnect
+    $pin connect $best
+    lappend nets $old_net $best
+    puts [format "eco: %s clocked at %.1f ps moves to %s (%.1f ps)" $register $value [$best getName] $best_arrival]
+  }
+  return $nets
 }

@@ -23,7 +23,8 @@ set bare_ports {clk test_mode scan_en}
 set clock_layers M4-M6
 
 # eco
-# The ECO's repairs met setup and hold in the resizer's estimate, but its reroute needs about 16 GB and
-# had 1,570 violations after its first pass, so the stage keeps only the dead scan tie-offs and the net
-# names until that reroute converges.
+# The ECO's repairs and full reroute ended further from closure than the routed stage (setup -44.6 ps
+# against -22.8 ps, run mbd_part_eco_reroute): new cells found room only far from their nets while
+# every other cell stayed locked. The stage keeps only the dead scan tie-offs and the net names.
 set eco_repair 0
+set eco_hold_margin 10

@@ -48,6 +48,34 @@ tapcell -distance 25 \
   -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $strip_halo -halo_width_y $strip_halo
 
+# NORTH ROW
+# The first row above the northern strip's halo starts 24 nm above it, and its VSS rail gets no via
+# stack from the core grid's M5 straps, which begin at the next VSS rail. Cells there drew their current
+# along 167 um of M1 and M2 (1.8% of drop at SS on run mbd_top_port_buffers), so the row ends east of
+# the strip's halo, and its taps there go with it.
+set north_box [[lindex $strips 0] getBBox]
+set halo_top [expr {round([$north_box yMax] + $strip_halo * $dbu)}]
+set row_end [expr {round([$north_box xMax] + ($strip_halo + 2.0) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $halo_top || [$box yMin] >= $halo_top + round($row_height * $dbu)} continue
+  set site [$row getSite]
+  set site_dbu [$site getWidth]
+  set start [expr {[$box xMin] + int(ceil(($row_end - [$box xMin]) / double($site_dbu))) * $site_dbu}]
+  set sites [expr {([$box xMax] - $start) / $site_dbu}]
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    if {$y == [$box yMin] && $x < $start && [[$inst getMaster] getType] ne "BLOCK"} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $start [$box yMin] $orient HORIZONTAL $sites $site_dbu
+  puts [format "north row: %s now starts at x %.3f" $name [expr {$start / double($dbu)}]]
+}
+
 # POWER GRID
 # Rails on M1 and M2 and straps on M5 and M6 serve the top's own rows, and M7 straps at 5.4 um leave the
 # spine's M7 tracks to its north-south wires. Over the strips no top signal runs, so each strip's own grid
@@ -84,6 +112,7 @@ add_pdn_stripe -grid strips -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -o
 add_pdn_connect -grid strips -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid strips -layers {M7 M8}
 pdngen
+
 puts [format "bumps: %d from %.3f %.3f at %.1f um pitch" [llength $bumps] $bump_x0 $bump_y0 $bump_pitch]
 
 # PINS
