@@ -21,12 +21,12 @@ comes from a simulation of the netlist yet.
 level      module        instances                   cells                                  macros
 =========  ============  ==========================  =====================================  ==================================================
 partition  ``mbd_part``  ``u_part0`` to ``u_part7``  35,603 (estimate 25,000)               1 ``fakeram_256x128``, 4 ``fakeregfile_128x64``
-top        ``mbd_top``   1                           10,785 of its own (estimate 14,000)    the eight partitions
+top        ``mbd_top``   1                           10,932 of its own (estimate 14,000)    the eight partitions
 =========  ============  ==========================  =====================================  ==================================================
 
 Cell counts are from the flow's synthesis on the SS Liberty with the delay-driven ABC script,
 before scan insertion, with ``TABLE_ENTRIES`` at 4 (run ``mbd_part_entries4_place`` and the top's
-synthesis with the spine registers of review N6).
+synthesis of run ``mbd_top_telemetry_buffer``).
 
 Both levels have the modes ``func``, ``shift`` and ``capture``. The ports, the record format and
 the registers are specified in the Serin-MBD interface.
@@ -305,9 +305,10 @@ clock-domain crossing is in the top, and a partition holds only the core domain.
 Top size
 --------
 
-The top synthesizes to 10,785 cells of its own, against the estimate of 14,000 (top synthesis with
-the spine registers of review N6). It holds every function listed above, and nothing was added to
-reach the estimate. Its 2,925 registers are spread as follows.
+The top synthesizes to 10,932 cells of its own, against the estimate of 14,000 (top synthesis of run
+``mbd_top_telemetry_buffer``, with the spine registers of review N6, the reset copies of review N10
+and the telemetry output multiplexer). It holds every function listed above, and nothing was added
+to reach the estimate. Its 2,930 registers are spread as follows.
 
 .. list-table::
    :header-rows: 1
@@ -317,8 +318,8 @@ reach the estimate. Its 2,925 registers are spread as follows.
      - registers
    * - ``mbd_merge``
      - eight two-entry skid buffers of 66 bits, four two-entry spine buffers of 66 bits, the packing
-       register and the two-entry output buffer
-     - 1,926
+       register and the two-entry output buffer with its head pointer
+     - 1,927
    * - ``mbd_cfg_fabric``
      - four stages of request, address, write data, acknowledge and read data
      - 316
@@ -332,14 +333,14 @@ reach the estimate. Its 2,925 registers are spread as follows.
    * - ``mbd_apb``
      - ``SCRATCH``, ``ERRORS``, read data, response and state
      - 101
-   * - ``mbd_reset_sync``
-     - two synchronizers
-     - 4
+   * - ``mbd_reset_sync`` and ``mbd_top``
+     - two synchronizers and the core reset's four pair copies
+     - 8
 
 The rest is mostly multiplexers in front of these registers: the skid buffers' load selects, the
 merge's 8:1 grant select of a 64-bit beat, the packing and output buffer, the fabric's AND-OR read
 merge and the top registers' read mux. Since the kit's flops have only ``QN``, most registers also
-drive an inverter (1,451 in all). The only arithmetic is the 32-bit ``ERRORS`` counter. Five things
+drive an inverter (1,459 in all). The only arithmetic is the 32-bit ``ERRORS`` counter. Five things
 keep the count low.
 
 * ``tod`` is copied only as far as the spine needs: two copies in the second stage and four in the
@@ -1036,3 +1037,12 @@ script. The ranking depth is therefore 4. At 4 entries the other conditions hold
 
 A larger table ranks more flows and lowers the inherited-count error of the admission rule. A
 smaller one shortens the pick path.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit b190118, the telemetry output buffer, which followed the core reset
+copies of design review N10 (commit d612adf). Both came from the routed top's sign-off runs. Any
+later change to the RTL needs a reason from a report, a review or a failing test, given in its
+commit.

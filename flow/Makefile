@@ -208,3 +208,11 @@ $(OUT)/final/$(BLOCK).gds: $(OUT)/final/$(BLOCK).odb $(ROOT)/flow/lib/gds.py $(f
 	  --tech $(KIT)/KLayout/asap7.lyt --lef $(GDS_LEF) --gds $(GDS_CELLS) --out $(BUILD)/final/$(BLOCK).gds \
 	  > $(BUILD)/final/gds.log 2>&1 || (tail -20 $(BUILD)/final/gds.log; exit 1)
 	grep "^gds:" $(OUT)/final/gds.log
+
+# Picture of the final GDS for the run records (make -f flow/Makefile BLOCK=mbd_top picture).
+.PHONY: picture
+PICTURE_SIZE ?= 1600 900
+picture: $(OUT)/final/$(BLOCK).png
+
+$(OUT)/final/$(BLOCK).png: $(OUT)/final/$(BLOCK).gds $(ROOT)/flow/lib/layout_picture.py
+	cd $(ROOT) && $(PYTHON_EXE) flow/lib/layout_picture.py $(BUILD)/final/$(BLOCK).gds $(BUILD)/final/$(BLOCK).png $(PICTURE_SIZE)

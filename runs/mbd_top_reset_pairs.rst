@@ -47,8 +47,7 @@ now keeps its two entries in place and shows the head through a multiplexer, and
 loads only the valid flags and the head pointer (run ``mbd_top_telemetry_buffer``).
 
 The slew misses are on the tod pair copies' long spine nets, 0.40 ns at SS after the second repair
-with a 30% margin. The ECO stage now repairs slew on the extracted parasitics and routes the top
-again.
+with a 30% margin.
 
 IR drop reads 2.75% on VDD and 2.72% on VSS, the same as before, at the partition instances. The
 sign-off solver sinks each partition's current through one node tied to the centre of each of its 16

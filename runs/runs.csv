@@ -32,3 +32,7 @@ mbd_part_tracks_global_route,mbd_part,global_route,-17.1,-589,-2.9,0,,8761,macro
 mbd_part_tracks,mbd_part,final,-22.7,-234,-29.4,0,0,8759,detailed route clean after 7 iterations in 41 min on 8 threads; extracted; ECO repairs stopped (RSZ-0074 on a global route) and were left out; hold misses on input ports at FF
 mbd_top_tracks,mbd_top,final,-137.4,-4887,-0.2,0,0,,rebuilt on the views of run mbd_part_tracks; sign-off setup -137.4 ps on the synchronized reset to u_part7 (review N10); IR 2.75% with each partition at its run's 48.31 mW; 1236 ports without a buffer
 mbd_top_port_buffers,mbd_top,final,-112.3,-1950,-5.2,0,0,,as mbd_top_tracks with a buffer at each of 1308 ports from global routing; detailed route clean in 38 min on 4 threads
+mbd_part_eco_reroute,mbd_part,eco,-44.6,-1690,-20.8,0,0,8788,repairs on extracted parasitics in every mode then every net routed again along its guides; 7 iterations in 46 min on 7 threads; a cloned buffer legalized 42 um from its driver; not kept
+mbd_top_reset_pairs,mbd_top,final,-75.6,,-6.6,0,0,,core reset copy for each pair of strips (review N10); sign-off figures; tlm_tready to tlm_tdata misses setup; IR 2.75% as the solver sinks each partition's current at its pin stripes' centres
+mbd_top_telemetry_buffer,mbd_top,final,-58.2,,-5.7,0,0,,telemetry output multiplexer; no tlm_tready miss; sign-off figures; spine buffer load selects of u_merge.g_slice[7] miss setup; 23 slew pins; ECO repairs stopped in OpenSTA's path expansion
+mbd_top_wire_limit,mbd_top,final,-85.3,,-153.5,0,0,,100 um wire limit on the late slew repair (931 buffers) and capture setup repair; 2 slew pins but worse setup and capture removal; not kept

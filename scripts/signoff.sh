@@ -84,8 +84,8 @@ fi
 # named otherwise; {CORNER} in a SPEF path stands for SS or FF, {corner} for slow or fast.
 TOP_NETLIST=${FLAT_TOP_NETLIST:-build/signoff/mbd_top/layout/final.v}
 PART_NETLIST=${FLAT_PART_NETLIST:-build/signoff/mbd_part/layout/final.v}
-TOP_SPEF=${FLAT_TOP_SPEF:-build/signoff/mbd_top/parasitics/{CORNER}.spef}
-PART_SPEF=${FLAT_PART_SPEF:-build/signoff/mbd_part/parasitics/{CORNER}.spef}
+TOP_SPEF=${FLAT_TOP_SPEF:-"build/signoff/mbd_top/parasitics/{CORNER}.spef"}
+PART_SPEF=${FLAT_PART_SPEF:-"build/signoff/mbd_part/parasitics/{CORNER}.spef"}
 if wanted flat_timing; then
   for mode in func shift capture; do
     for corner in slow fast; do

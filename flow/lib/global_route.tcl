@@ -28,11 +28,7 @@ repair_gate_enables 4
 repair_timing -setup -repair_tns 100
 # A block can ask for slew repair again after setup repair, whose buffer removal can undo the first.
 if {[info exists late_slew_margin]} {
-  set wire_limit {}
-  if {[info exists late_max_wire_length]} {
-    set wire_limit [list -max_wire_length $late_max_wire_length]
-  }
-  repair_design -slew_margin $late_slew_margin -cap_margin $late_slew_margin {*}$wire_limit
+  repair_design -slew_margin $late_slew_margin -cap_margin $late_slew_margin
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -17,11 +17,6 @@ if {$mode eq "func"} {
   # limit at SS after routing (tod pair copies and record wires), so the estimate gets a margin.
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   repair_timing -setup -repair_tns 100
-} elseif {$mode eq "capture"} {
-  # Capture times the reset from its pin through the pair copies' bypass and a partition to
-  # desc_tready, a path that no other mode times, and it missed by 98 ps at SS (run
-  # mbd_top_telemetry_buffer).
-  repair_timing -setup -repair_tns 100
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -4,11 +4,7 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set sink_cluster_size 20
 set sink_cluster_diameter 20
-# Hold missed by up to 5.7 ps at FF after routing with 10 ps here (run mbd_top_telemetry_buffer).
-set hold_margin 15
-# Spine nets of 160 to 180 um from one buffer read 0.42 ns of slew at SS after routing, against 0.32
-# (run mbd_top_telemetry_buffer), while their global-route estimate passed with a 30% margin.
-set late_max_wire_length 100
+set hold_margin 10
 set slew_margin 20
 set core_clock_mux u_test.u_core_clock_mux.u_and_or
 set apb_clock_mux u_test.u_apb_clock_mux.u_and_or

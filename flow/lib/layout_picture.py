@@ -1,0 +1,15 @@
+"""Picture of a block's GDS in KLayout's default layer colours, for the run records."""
+
+import sys
+
+import klayout.lay as lay
+
+gds, image, width, height = sys.argv[1:5]
+
+view = lay.LayoutView()
+view.set_config("grid-visible", "false")
+view.load_layout(gds, True)
+view.max_hier()
+view.zoom_fit()
+view.save_image(image, int(width), int(height))
+print(f"picture: wrote {image}")
