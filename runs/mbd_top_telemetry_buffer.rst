@@ -73,3 +73,27 @@ items:
   run ``mbd_top_port_buffers``) to ``u_part7``'s south-west pins.
 * 2,887 markers of M4.W.3 on the ``fakeregfile_128x64`` LEF's supply bars that sign-off draws for
   the black boxes, the same as with signoff 1.6d on run ``mbd_top_port_buffers``.
+
+Flat timing on this top and the partition of run ``mbd_part_tracks`` (both netlists and their flow
+extraction, ``scripts/flat_timing.tcl`` through ``scripts/signoff.sh flat_timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS setup / hold (ps)
+     - FF setup / hold (ps)
+   * - func
+     - -58.2 (488) / +8.1
+     - +161.8 / -7.2 (81)
+   * - shift
+     - +1,530.9 / +19.3
+     - +1,632.7 / -12.0 (17)
+   * - capture
+     - -93.7 (6) / -82.2 (5,646)
+     - +259.4 / -57.8 (8,399)
+
+Shift skew within a phase reads 116.9, 90.0, 80.3 and 112.9 ps at SS for p0 to p3 and at most
+88.2 ps at FF. The reset path into the end strips no longer appears, and the worst functional setup
+path is the merge's spine buffer; into ``u_part5`` the window sums read -39.0 ps flat against the
+partition's own -22.7 ps.

@@ -40,7 +40,7 @@ macro upright at the east end.*
 | hold WNS of `mbd_part`, routed | 0 | -16.8 ps at SS from `rst_n` (2 endpoints); capture -10.1 ps at FF | `signoff run` on `mbd_part_tracks` |
 | setup and hold of `mbd_top`, routed | 0 | setup -58.2 ps at SS into the spine buffers of `u_merge` (84 endpoints); hold -5.7 ps at FF in func and capture, -5.2 ps in shift; capture output setup -98.1 ps from `rst_n` to `desc4_tready` | `signoff run` on `mbd_top_telemetry_buffer` |
 | scan chains | 12 per partition, at most 800, all within 5% | partition 12 of 611 to 626 (2.5%); top's own 4 of 730 and 731 (2,922 registers), 19.6% from the shortest partition chain | `scan/`, `scripts/check_chains.tcl` on `mbd_part_tracks`, `mbd_top_telemetry_buffer` |
-| shift skew within a phase, through the hierarchy | 100 ps | flat at SS: p0 80.4 ps, p1 110.1 ps, p2 106.7 ps, p3 117.3 ps; at FF 66.6, 94.8, 81.7 and 98.2 ps | `scripts/flat_timing.tcl` on `mbd_part_tracks` and `mbd_top_tracks` |
+| shift skew within a phase, through the hierarchy | 100 ps | flat at SS: p0 116.9 ps, p1 90.0 ps, p2 80.3 ps, p3 112.9 ps; at FF 67.2, 74.4, 63.9 and 88.2 ps | `scripts/flat_timing.tcl` on `mbd_part_tracks` and `mbd_top_telemetry_buffer` |
 | hold buffers | under 8% of cell area | partition 4.53% (3,876 buffers), top 3.86% (1,444) | `scripts/check_targets.tcl` on `mbd_part_tracks`, `mbd_top_telemetry_buffer` |
 | SLVT share of instances | at most 35% | partition 7.4%, top 2.3% | `scripts/check_targets.tcl` on `mbd_part_tracks`, `mbd_top_telemetry_buffer` |
 | static IR, top's share | 1.9% | 0.80% VDD, 0.90% VSS with each partition's 48.31 mW spread along its supply pins; sign-off reads 2.75% and 2.72% (a tool item, below) | `scripts/ir_spread.tcl` and `signoff run` on `mbd_top_telemetry_buffer` |
@@ -48,7 +48,7 @@ macro upright at the east end.*
 | coverage, lines and branches | 90% | partition 100% and 99.2%; top 98.8% and 97.2% | `make test` (coverage in CI), `signoff run` on `mbd_top_telemetry_buffer` |
 | mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 20 of 20; top 28 of 30 and 16 of 20 | `make test` |
 | scan shift simulation, four-state reset | pass | pass at both levels on the final netlists (top: all 100 chains, flat) | `scripts/scan_shift.sh`, `scripts/four_state.sh` on `mbd_part_tracks`, `mbd_top_telemetry_buffer` |
-| flat timing across the hierarchy | 0 | func SS setup -154.6 ps (reset to the end strips, review N10), hold -17.4 ps SS and -8.0 ps FF; shift setup met, hold met at SS and -16.7 ps at FF; capture setup met, hold -103.6 ps SS and -67.7 ps FF | `scripts/flat_timing.tcl` on `mbd_part_tracks` and `mbd_top_tracks` |
+| flat timing across the hierarchy | 0 | func SS setup -58.2 ps, hold met at SS and -7.2 ps at FF; shift setup met, hold met at SS and -12.0 ps at FF; capture setup -93.7 ps at SS, hold -82.2 ps SS and -57.8 ps FF (between each partition's two group trees) | `scripts/flat_timing.tcl` on `mbd_part_tracks` and `mbd_top_telemetry_buffer` |
 | sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (25 checks pass; open slack, clocks, electrical); top SIGNOFF OPEN (24 checks pass; open ir, drc, slack, electrical, levels) | `signoff run --record` on `mbd_part_tracks` and `mbd_top_telemetry_buffer` |
 
 Figures that rest on the typical-only SRAM views or on estimated power are estimates.
