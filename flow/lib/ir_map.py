@@ -59,14 +59,18 @@ for name, (x0, y0, x1, y1) in strips.items():
 for x, y, drop in cells:
     top.shapes(layers[step_of(drop)]).insert(box(x - 0.9, y - 0.9, x + 0.9, y + 0.9))
 
-# scale beside the die
+# scale beside the die, as tall as the die
+die_width = die[2] - die[0]
+die_height = die[3] - die[1]
+pitch = die_height / (steps + 1)
+key_width = max(6.0, 0.06 * die_width)
 x = die[2] + 8
 for step in range(steps):
-    y = die[1] + step * 30
-    top.shapes(layers[step]).insert(box(x, y, x + 12, y + 28))
-    top.shapes(labels).insert(db.DText(f"{worst * step / steps:.1f}", db.DTrans(x + 16, y + 10)))
-top.shapes(labels).insert(db.DText(f"{worst:.1f} mV", db.DTrans(x + 16, die[1] + steps * 30)))
-top.shapes(labels).insert(db.DText(title, db.DTrans(die[0], die[3] + 8)))
+    y = die[1] + step * pitch
+    top.shapes(layers[step]).insert(box(x, y, x + key_width, y + 0.93 * pitch))
+    top.shapes(labels).insert(db.DText(f"{worst * step / steps:.1f}", db.DTrans(x + key_width + 4, y + 0.3 * pitch)))
+top.shapes(labels).insert(db.DText(f"{worst:.1f} mV", db.DTrans(x + key_width + 4, die[1] + steps * pitch)))
+top.shapes(labels).insert(db.DText(title, db.DTrans(die[0], die[3] + 0.02 * die_height + 2)))
 
 # PICTURE
 view = lay.LayoutView()
@@ -95,5 +99,9 @@ for number, colour in ((1, 0x000000), (2, 0x000000)):
     properties.dither_pattern = 1
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
-view.zoom_box(db.DBox(die[0] - 5, die[1] - 5, die[2] + 75, die[3] + 25))
-view.save_image(image, 420, 760)
+right = x + key_width + 40
+upper = die[3] + 0.06 * die_height + 6
+view.zoom_box(db.DBox(die[0] - 5, die[1] - 5, right, upper))
+width = 640
+height = max(240, min(1600, int(width * (upper - die[1] + 5) / (right - die[0] + 5))))
+view.save_image(image, width, height)

@@ -43,7 +43,7 @@ macro upright at the east end.*
 | shift skew within a phase, through the hierarchy | 100 ps | flat at SS: p0 116.9 ps, p1 90.0 ps, p2 80.3 ps, p3 112.9 ps; at FF 67.2, 74.4, 63.9 and 88.2 ps | `scripts/flat_timing.tcl` on `mbd_part_tracks` and `mbd_top_telemetry_buffer` |
 | hold buffers | under 8% of cell area | partition 4.53% (3,876 buffers), top 3.86% (1,444) | `scripts/check_targets.tcl` on `mbd_part_tracks`, `mbd_top_telemetry_buffer` |
 | SLVT share of instances | at most 35% | partition 7.4%, top 2.3% | `scripts/check_targets.tcl` on `mbd_part_tracks`, `mbd_top_telemetry_buffer` |
-| static IR, top's share | 1.9% | 0.80% VDD, 0.90% VSS with each partition's 48.31 mW spread along its supply pins; sign-off reads 2.75% and 2.72% (a tool item, below) | `scripts/ir_spread.tcl` and `signoff run` on `mbd_top_telemetry_buffer` |
+| static IR, top's share | 1.9% | 0.80% VDD, 0.90% VSS with each partition's 48.31 mW spread along its supply pins; sign-off reads 2.75% and 2.72% (a tool item, below); shift 0.89% and 0.88% with each partition at its shift run's 15.65 mW | `scripts/ir_spread.tcl` and `signoff run` on `mbd_top_telemetry_buffer` |
 | static IR, partition's share | 0.5% | 0.40% VDD, 0.37% VSS in func; 0.12% and 0.08% in shift | `signoff run` on `mbd_part_tracks`, `runs/mbd_part_grid.rst` |
 | coverage, lines and branches | 90% | partition 100% and 99.2%; top 98.8% and 97.2% | `make test` (coverage in CI), `signoff run` on `mbd_top_telemetry_buffer` |
 | mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 20 of 20; top 28 of 30 and 16 of 20 | `make test` |
@@ -51,7 +51,10 @@ macro upright at the east end.*
 | flat timing across the hierarchy | 0 | func SS setup -58.2 ps, hold met at SS and -7.2 ps at FF; shift setup met, hold met at SS and -12.0 ps at FF; capture setup -93.7 ps at SS, hold -82.2 ps SS and -57.8 ps FF (between each partition's two group trees) | `scripts/flat_timing.tcl` on `mbd_part_tracks` and `mbd_top_telemetry_buffer` |
 | sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (25 checks pass; open slack, clocks, electrical); top SIGNOFF OPEN (24 checks pass; open ir, drc, slack, electrical, levels) | `signoff run --record` on `mbd_part_tracks` and `mbd_top_telemetry_buffer` |
 
-Figures that rest on the typical-only SRAM views or on estimated power are estimates.
+Figures that rest on the typical-only SRAM views or on estimated power are estimates. The IR maps of
+both levels in both modes are `runs/images/ir_mbd_part_func.png`, `ir_mbd_part_shift.png`,
+`ir_mbd_top_func.png` (the spread model of `scripts/ir_spread.tcl`) and `ir_mbd_top_shift.png`, drawn
+by `scripts/ir_pictures.py` from the runs above.
 
 The partition strip is 1.8:1 and not 4:1. Both macro types carry every signal pin as a small M4
 square on one long edge under M1 to M4 obstructions, so the router reaches them only with the macro
