@@ -33,3 +33,7 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "bench_desc_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 14120

@@ -70,3 +70,7 @@ load_ff = 8
 [[goal]]
 figure = "bench_desc_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 142100
