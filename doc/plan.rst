@@ -416,7 +416,7 @@ skew.
 
 The core clock enters at the middle of the top's east edge and runs down the spine on a balanced
 trunk to the eight strips' ``clk`` pins. Each partition's tree starts at its own east-end pin and
-passes its two clock muxes. The top's own registers are balanced to the partitions' port
+passes its two clock muxes, which stand on the strip's middle (Partition clock tree below). The top's own registers are balanced to the partitions' port
 registers, whose latency the partition's timing views give. The phase clocks follow the same path
 through ``mbd_test``.
 
@@ -428,6 +428,32 @@ Clock gating uses the kit's ``ICGx1`` behind ``mbd_clock_gate``, with its test e
 register tree, up to 50 ps ahead of the register leaves. This covers part of the macros' 50 ps
 input hold and gives the read-to-add path of the sketch the same time. The clock tree script does
 not do this yet, so the macros are still clocked from the tree builder's own macro tree.
+
+Partition clock tree
+--------------------
+
+The two group muxes stand on the strip's middle, where group A (west) meets group B (east). The
+core clock runs one trunk from the east pin to them, and each group's tree starts there at about the
+same distance from its registers. A strong buffer beside each mux drives the group's root wire.
+The tree builder balances the groups on its own wire estimate, which moved them 40 ps apart at
+global route and 65 ps after routing when the muxes stood at the east pins (runs
+``mbd_part_tracks`` and ``mbd_part_clock_groups``). The flow therefore matches the groups' median
+clock arrivals after the tree and again on global-route parasitics, by delay buffers between the
+earlier group's mux and its driver, and the project's own check measures them on the routed
+database and its SPEF.
+
+The budget is 15 ps between the groups' medians, at SS and at FF, in func and capture. One matching
+buffer (``BUFx4`` LVT) adds about 20 ps at SS, so matching lands within 10 ps, and 5 ps are left for
+the change from global-route to extracted parasitics. A gap of *g* moves one group's port registers
+by about *g*/2 from the mean arrival that the port budgets count from, and the registers at each end
+already spread about 30 ps within their group, which leaves the sign-off port skew bar of 47 ps
+about 10 ps at 15 ps.
+
+Insertion at SS was about 550 ps for group A and 610 ps for group B with RVT clock buffers and
+the muxes at the pins. LVT clock buffers and the shorter trunk bring both near 465 ps on
+global-route parasitics. Every 100 ps of tree that a path's launch and capture do not share costs
+about 10 ps under 5% OCV, so a path between the groups gives up about 35 ps below the muxes, and a
+path from the top into a partition more, which the top's budget carries.
 
 
 Resets
@@ -597,9 +623,12 @@ Partition size
 The floorplan script sizes the strip from the synthesized netlist. It takes the standard-cell area
 after the scan swap, adds 1.5% for the taps at the kit's 25 um pitch, and divides by the 53%
 target. The macros are added with a 1.08 um halo on every side. Utilization is standard-cell area,
-taps included and fill excluded, over the core area left after the macros and their halos. It is
-measured by the project's own check on the placed partition. The figures are for 4 entries (run
-``mbd_part_upright_place``).
+taps included and fill excluded, over the core area left after the macros and their halos. The 53%
+holds at RTL freeze, and we measure it at that point: the frozen netlist with its scan flops,
+lockup latches and taps, globally placed in the outline, before timing repair and before clock and
+hold buffers. The project's own check judges that figure within half a point on the global-placement
+database, and reports the routed figure beside it, since the tree, hold buffers and repair add to
+the cells after freeze. The figures are for 4 entries (run ``mbd_part_upright_place``).
 
 ====================================  ====================================  ==========
 item                                  derivation                            area (um2)

@@ -96,12 +96,12 @@ if {!$instances} {
 
 # UTILIZATION
 # Standard-cell area over the core less the union of the macros and their halos, clipped to the core.
-# Only the partition has a figure in the specification, 53% at RTL freeze, for which the floorplan sizes
-# the strip. The clock tree and hold repair add to it afterwards (hold buffers alone may reach 8% of the
-# cell area, about 4.5 points), so the final figure may lie up to 5 points above the plan. A figure more
-# than 3 points below it means that the strip was not resized after the netlist shrank. The band is
-# therefore 50% to 58%.
+# The specification's 53% is measured at RTL freeze: the frozen netlist with its scan flops, lockup
+# latches and taps, globally placed in the outline, before timing repair and clock and hold buffers. So
+# the global-placement database is judged, within half a point, and the routed figure is reported
+# beside it without a bar.
 if {$block_name eq "mbd_part"} {
+  set stage [expr {[info exists ::env(TARGET_STAGE)] ? $::env(TARGET_STAGE) : "routed"}]
   set core [$block getCoreArea]
   set halo [expr {round($macro_halo * $dbu)}]
   set boxes {}
@@ -132,10 +132,12 @@ if {$block_name eq "mbd_part"} {
   set bare [expr {100 * ($cell_area - $hold_area - $tree_area) / $free_area}]
   set line [format "%.1f%%, %.1f%% without hold and clock buffers (cells and taps %.0f um2 over %.0f um2 of core outside %d macros and their %.2f um halos)" \
     $utilization $bare $cell_area $free_area [llength $macros] $macro_halo]
-  if {$utilization < 50.0 || $utilization > 58.0} {
-    fail utilization "$line, outside 50% to 58%"
+  if {$stage ne "placement"} {
+    pass utilization "$line, $stage, reported and not judged"
+  } elseif {$utilization < 52.5 || $utilization > 53.5} {
+    fail utilization "$line, placement, outside 52.5% to 53.5%"
   } else {
-    pass utilization $line
+    pass utilization "$line, placement"
   }
 }
 

@@ -135,7 +135,17 @@ if wanted targets; then
     status=$?
     checks="slvt_share hold_buffer_share clock_path_slew"
     if [ $level = mbd_part ]; then
-      checks="utilization $checks"
+      placed=${TARGET_PLACED_DB_mbd_part:-build/mbd_part/global_place/mbd_part.odb}
+      FLOW_BLOCK=$level FLOW_BUILD=build/$level FLOW_THREADS=1 TARGET_DB=$placed TARGET_STAGE=placement \
+        timeout 1h openroad -no_init -no_splash -exit -threads 1 scripts/check_targets.tcl > "$OUT/targets_${level}_placement.log" 2>&1
+      line=$(grep -m1 "^FAIL utilization:\|^ok   utilization:" "$OUT/targets_${level}_placement.log")
+      if [[ $line == "ok   "* ]]; then
+        result PASS "utilization $level:${line#ok   utilization:}"
+      else
+        result FAIL "utilization $level: ${line:-no result ($OUT/targets_${level}_placement.log)}"
+      fi
+      line=$(grep -m1 "^ok   utilization:" "$log")
+      echo "utilization $level routed:${line#ok   utilization:}" | tee -a "$OUT/summary.txt"
     fi
     for check in $checks; do
       line=$(grep -m1 "^FAIL $check:" "$log" || grep -m1 "^ok   $check:" "$log")
@@ -146,6 +156,29 @@ if wanted targets; then
         result FAIL "$check $level:${line#FAIL $check:}"
       else
         result FAIL "$check $level: no result (exit $status, $log)"
+      fi
+    done
+  done
+fi
+
+# CLOCK GROUP BALANCE
+# The partition's two group trees must reach their registers within the budget of the specification's
+# clock section, in the modes where both groups take one clock, on the routed database and its SPEF.
+GROUP_BUDGET_PS=15
+if wanted targets; then
+  database=${TARGET_DB_mbd_part:-build/mbd_part/final/mbd_part.odb}
+  spef=${TARGET_SPEF_mbd_part:-build/mbd_part/final/mbd_part.spef}
+  for mode in func capture; do
+    log=$OUT/clock_groups_$mode.log
+    SIGNOFF_MODE=$mode GROUP_BUDGET_PS=$GROUP_BUDGET_PS TARGET_DB=$database TARGET_SPEF=$spef FLOW_BLOCK=mbd_part \
+      timeout 1h openroad -no_init -no_splash -exit -threads 2 scripts/check_clock_groups.tcl > "$log" 2>&1
+    status=$?
+    for corner in SS FF; do
+      line=$(grep -m1 "^ok   clock_groups $mode $corner:\|^FAIL clock_groups $mode" "$log")
+      if [ $status -eq 0 ] && [[ $line == "ok   "* ]]; then
+        result PASS "${line#ok   }"
+      else
+        result FAIL "clock_groups $mode $corner: ${line:-no result (exit $status, $log)}"
       fi
     done
   done
@@ -201,7 +234,7 @@ if wanted faults; then
   log=$OUT/targets_fault.log
   FLOW_BLOCK=mbd_part FLOW_BUILD=$OUT FLOW_THREADS=1 TARGET_DB=$PART_DB \
     openroad -no_init -no_splash -exit -threads 1 tests/faults/check_targets_fault.tcl > "$OUT/targets_fault_build.log" 2>&1
-  FLOW_BLOCK=mbd_part FLOW_BUILD=build/mbd_part FLOW_THREADS=1 TARGET_DB=$OUT/faults/check_targets_fault.odb \
+  FLOW_BLOCK=mbd_part FLOW_BUILD=build/mbd_part FLOW_THREADS=1 TARGET_DB=$OUT/faults/check_targets_fault.odb TARGET_STAGE=placement \
     TARGET_SDC=tests/faults/clock_path_slew.sdc openroad -no_init -no_splash -exit -threads 1 scripts/check_targets.tcl > "$log" 2>&1
   status=$?
   missed=
@@ -212,6 +245,19 @@ if wanted faults; then
     result PASS "fault check_targets: $(grep -c "^FAIL" "$log") FAIL lines on tests/faults/check_targets_fault.tcl and tests/faults/clock_path_slew.sdc"
   else
     result FAIL "fault check_targets: exit $status, no FAIL line for:${missed:- (none)} ($log)"
+  fi
+
+  log=$OUT/clock_groups_fault.log
+  FLOW_BLOCK=mbd_part FLOW_BUILD=$OUT FLOW_THREADS=1 TARGET_DB=$PART_DB \
+    openroad -no_init -no_splash -exit -threads 1 tests/faults/clock_groups_fault.tcl > "$OUT/clock_groups_fault_build.log" 2>&1
+  SIGNOFF_MODE=func GROUP_BUDGET_PS=$GROUP_BUDGET_PS TARGET_DB=$OUT/faults/clock_groups_fault.odb FLOW_BLOCK=mbd_part \
+    TARGET_SPEF=${TARGET_SPEF_mbd_part:-build/mbd_part/final/mbd_part.spef} \
+    openroad -no_init -no_splash -exit -threads 1 scripts/check_clock_groups.tcl > "$log" 2>&1
+  status=$?
+  if [ $status -ne 0 ] && grep -q "^FAIL clock_groups func SS: group medians" "$log"; then
+    result PASS "fault clock_groups: $(grep -m1 "^FAIL clock_groups func SS" "$log" | cut -c6-) on tests/faults/clock_groups_fault.tcl"
+  else
+    result FAIL "fault clock_groups: exit $status, no FAIL line on tests/faults/clock_groups_fault.tcl ($log)"
   fi
 
   folder=$OUT/flat/fault_shift_FF

@@ -2,19 +2,13 @@ source flow/lib/common.tcl
 source $flow_dir/setup.tcl
 source $flow_dir/clock.tcl
 source flow/lib/eco_repair.tcl
+source flow/lib/clock_balance.tcl
 
 open_stage place
 set_dont_use_cells
 
 # CLOCK TREE
-# The tree builder moves a clock mux to the middle of its tree, which leaves the scan clock port a long
-# unbuffered wire that the functional mode never sees. The group muxes stay by their pins.
-foreach port $group_clock_ports {
-  set scan_net [[[ord::get_db_block] findBTerm $port] getNet]
-  foreach iterm [$scan_net getITerms] {
-    [$iterm getInst] setPlacementStatus FIRM
-  }
-}
+place_group_muxes
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
   -sink_clustering_max_diameter $sink_cluster_diameter -repair_clock_nets
@@ -105,6 +99,13 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# GROUP BALANCE
+drive_group_roots $group_driver
+estimate_parasitics -placement
+report_group_latencies tree
+match_group_latency $group_delay_buffer $group_tolerance_ps cts {estimate_parasitics -placement}
+report_group_latencies matched
 
 # TIMING REPAIR
 repair_design
