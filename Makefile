@@ -4,7 +4,7 @@ THREADS ?= 8
 FLOW := $(MAKE) -f flow/Makefile THREADS=$(THREADS)
 
 .PHONY: test bench hash hash-check synth floorplan place cts route eco final gds check signoff clean \
-  scan-maps check-chains scan-shift four-state own-checks own-faults handoff
+  scan-maps check-chains scan-shift four-state own-checks own-faults views
 
 # CONTINUOUS INTEGRATION
 test:
@@ -49,7 +49,7 @@ four-state:
 	bash scripts/four_state.sh mbd_top rtl
 	bash scripts/four_state.sh mbd_top $(TOP_DB) $(PART_DB)
 
-# Each own check must fail on its bad input.
+# Each own check must fail on its bad input. The constraint check reads the views of make views.
 own-faults:
 	mkdir -p build/faults
 	sed -f tests/faults/check_chains_fault.sed scan/mbd_top.chains.txt > build/faults/chains.txt
@@ -63,6 +63,11 @@ own-faults:
 	! SHIFT_BUILD=build/faults/scan_shift bash scripts/scan_shift.sh mbd_part build/faults/skip_register.odb > build/faults/scan_shift.log
 	grep "^FAIL chain" build/faults/scan_shift.log
 	bash tests/faults/ir_spread_power.sh
+	bash tests/faults/check_liberty_cts_view.sh
+	sed -f tests/faults/check_sdc_reference.sed build/views/mbd_part/mbd_part_func.sdc > build/faults/reference.sdc
+	! SDC_CORNER=SS SDC_DESIGN=mbd_part SDC_FILE=build/faults/reference.sdc SDC_VIEWS= \
+	  SDC_NETLIST=build/views/mbd_part/mbd_part.v sta -no_init -no_splash -exit scripts/check_sdc.tcl > build/faults/check_sdc.log
+	grep "^FAIL check_sdc: reference.sdc" build/faults/check_sdc.log
 	CHECKS_OUT=build/faults bash scripts/signoff.sh faults
 
 # SIGN-OFF OF BOTH LEVELS, PARTITION FIRST
@@ -77,15 +82,12 @@ signoff:
 own-checks:
 	THREADS=$(THREADS) bash scripts/signoff.sh flat_timing targets simulation
 
-# HAND-OFF VIEWS OF A LEVEL
-handoff:
-	$(FLOW) BLOCK=$(BLOCK) gds
-	$(FLOW) BLOCK=$(BLOCK) ABSTRACT_STAGE=final abstract
-	mkdir -p build/handoff/$(BLOCK)
-	cp build/$(BLOCK)/final/$(BLOCK).gds build/$(BLOCK)/final/$(BLOCK).v build/$(BLOCK)/final/$(BLOCK).spef \
-	  build/$(BLOCK)/final/$(BLOCK).sdc build/$(BLOCK)/final/$(BLOCK).def build/$(BLOCK)/abstract/$(BLOCK).lef \
-	  build/$(BLOCK)/abstract/$(BLOCK)_slow.lib build/$(BLOCK)/abstract/$(BLOCK)_typical.lib \
-	  build/$(BLOCK)/abstract/$(BLOCK)_fast.lib build/handoff/$(BLOCK)/
+# HAND-OFF VIEWS OF BOTH LEVELS
+# From the final databases as they stand, into build/views/<block>: GDS, LEF, Liberty by mode and corner,
+# netlist, SPEF by corner, SDC by mode, chain and phase maps, IR maps and data, and the partition's
+# Liberty checked against its routed netlist. make signoff builds every input first.
+views:
+	THREADS=$(THREADS) bash scripts/views.sh
 
 clean:
 	rm -rf build/*

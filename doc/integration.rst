@@ -2,68 +2,307 @@
 Serin-MBD integration notes
 ===========================
 
-``mbd_top`` is placed in the chip as one hard block of 192.888 x 736.56 um (run
-``mbd_top_route``). It contains the eight ``mbd_part`` strips, stacked north to south,
-and the spine along its east edge. The descriptor pins of each strip sit on the west edge level
-with the strip. APB, time and telemetry sit on the north edge within 140 um of the east end, and
-clocks, resets, test controls and the scan pins sit on the east edge. Signals use M2 to M7 and the
-supply mesh M8 and M9, so chip wiring does not cross the block. The ports, registers and the
-outcome of every collision are specified in the Serin-MBD interface, and the design behind them in
-the Serin-MBD specification. The block is not signed off yet.
+``mbd_top`` is placed in the chip as one hard block of 192.888 x 736.56 um. It holds the eight
+``mbd_part`` strips of 159.408 x 88.56 um, stacked from ``u_part0`` at the north to ``u_part7`` at the
+south, and the spine along its east edge with the APB registers, the time distribution, the record
+merge and the scan phase control. Signals use M2 to M7 and the supply mesh M8 and M9, and the
+block's abstract obstructs M1 to M9 over its whole outline, so no chip wiring crosses it. The
+ports, registers and the outcome of every collision are specified in the Serin-MBD interface, and
+the design behind them in the Serin-MBD specification.
+
+The block is not signed off. The views below are written from the databases of runs
+``mbd_part_tracks`` and ``mbd_top_telemetry_buffer``, whose sign-off runs read SIGNOFF OPEN, and
+every miss stands in the sign-off pending list. Figures resting on the typical-only SRAM views or on
+the specification's macro powers are estimates.
 
 
 Hand-off views
 ==============
 
-Each stage of the flow saves its database and views under ``build/<block>/<stage>/``. The top
-reads the partition through its abstract, which the top's floorplan builds first if it is missing.
+``make views`` writes the views of both levels from their final databases into
+``build/views/mbd_part`` and ``build/views/mbd_top``. It builds nothing else, so ``make signoff``
+(or the flow to GDS, the partition's abstract and the sign-off runs) comes first. Each Liberty view
+is written by ``write_timing_model`` in an OpenROAD session of its own with only its corner loaded,
+from the working constraints without ``set_driving_cell``. With both corners loaded the fast view
+gets the slow clock-to-output, and with the drivers a view counts them into its arcs (34.6 ps at the
+partition's ``rst_n``, run ``handoff_views``). At the top each partition is timed by its own view of
+the same mode and corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - command
-     - files
-   * - partition abstract, LEF and one Liberty view a corner
-     - ``make -f flow/Makefile BLOCK=mbd_part abstract``
-     - ``build/mbd_part/abstract/mbd_part.lef``, ``mbd_part_slow.lib``, ``mbd_part_typical.lib``,
-       ``mbd_part_fast.lib``, and the SDC that each view was written from
-       (``mbd_part_<corner>.sdc``)
-   * - synthesized netlist, before scan
-     - ``make synth BLOCK=mbd_part``, ``make synth BLOCK=mbd_top``
-     - ``build/<block>/synth/<block>.v``, with ``mbd_part`` a black box in the top's
-   * - scan chain map
-     - ``make -f flow/Makefile BLOCK=<block> global-place``
-     - ``build/<block>/global_place/scan_chains.tsv`` (chain, clock port, position, instance and
-       place of every register and lockup latch)
-   * - routed netlist, DEF and abstract LEF
-     - ``make final BLOCK=mbd_part``, ``make final BLOCK=mbd_top``
-     - ``build/<block>/final/<block>.v``, ``.def`` and ``.lef``
-   * - constraints, all modes
-     - none, kept in the repository
-     - ``flow/sdc/mbd_top.sdc`` and ``flow/sdc/mbd_part.sdc``
-   * - bump source points for static IR
-     - ``make -f flow/Makefile BLOCK=mbd_top ir``
-     - ``build/mbd_top/ir/bump_sources.toml``, kept as ``signoff/mbd_top.bumps.toml``
+   * - file in ``build/views/<block>``
+     - contents
+   * - ``<block>.gds``
+     - the layout, the kit's cells merged in and, at the top, the partition's GDS. The SRAM models
+       have no layout, as in a stock ASAP7 block.
+   * - ``<block>.lef``
+     - the abstract: signal pins, supply pins, and the routing layers obstructed over the whole
+       outline (M1 to M6 in the partition, M1 to M9 in the top)
+   * - ``<block>_<mode>_<corner>.lib``
+     - timing models for the modes ``func``, ``shift`` and ``capture`` at SS (0.63 V, 100 C) and FF
+       (0.77 V, 0 C)
+   * - ``<block>.v``
+     - the routed netlist without fill, decap and tap cells. The top instantiates ``mbd_part`` as a
+       cell.
+   * - ``<block>_SS.spef``, ``<block>_FF.spef``
+     - the routed parasitics. The kit has one set of extraction rules, so both are the same
+       extraction, as in sign-off.
+   * - ``<block>_<mode>.sdc``
+     - the constraints of each mode with every value resolved (written by ``write_sdc``), which
+       need no sign-off helper and name the kit's cells against any library, so one file serves both
+       corners
+   * - ``<block>.chains.txt``, ``<block>.phases.txt``
+     - chain and phase maps (Scan)
+   * - ``ir/<mode>_VDD.voltage.csv``, ``ir/<mode>_VSS.voltage.csv``, ``ir/ir_<block>_<mode>.png``
+     - static IR data and maps in ``func`` and ``shift`` (Supply)
 
-The abstract is written from the placement by default. Such a view has ideal clocks, and the
-script drops its clock tree arcs. With ``ABSTRACT_STAGE=cts`` the view is written from the clock
-tree database and keeps them. Each SDC serves every mode and reads the mode from ``SIGNOFF_MODE``
-(``func`` when it is not set). It takes the mean clock arrival at the port registers from the
-installed sign-off command's ``sdc.tcl``, so it must be read where that command is installed.
+``make views`` checks what it writes. Each SDC is read in a fresh sta session with the netlist and
+the views of one corner, at SS and at FF, and any warning or error fails the build
+(``scripts/check_sdc.tcl``). Each partition view is compared with the routed netlist and SPEF, port by
+port, at its mode and corner (``scripts/check_liberty.tcl``, described in the Serin-MBD flow and own
+checks). On run ``mbd_part_tracks`` every setup and hold value at the inputs and every late arc to an
+output agrees within 5.8 ps at SS and 6.5 ps at FF, against a tolerance of 10 ps.
 
-The final stage has not been reached at either level, so no routed netlist, DEF or final LEF exists
-yet. The Makefile does not yet write GDS, SPEF or a Liberty view of ``mbd_top``.
+Two properties of the timing models matter at the chip.
+
+* They carry nominal delays. ``write_timing_model`` leaves the session's 5% OCV out, and the top's
+  own derate then acts on the models' delay arcs but not on their setup and hold values. OCV inside a
+  block at its inputs is seen only by flat timing.
+* They carry one delay for each arc to an output, the late one. Hold from an output of the block,
+  timed with the model, is therefore optimistic by the spread between the earliest and the latest
+  arrival there, up to 63.6 ps at SS on ``rec_tvalid`` of the partition. Flat timing with the
+  netlists and SPEF is the reference for hold across a block boundary.
+
+
+Pins
+====
+
+The positions below are those of the final LEFs of runs ``mbd_part_tracks`` and
+``mbd_top_telemetry_buffer``. Every pin is a small rectangle on the outline, and no pin sits on
+another edge.
+
+.. list-table:: ``mbd_top``
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers
+     - position
+   * - west
+     - ``descK_tdata[127:0]``, ``descK_tvalid``, ``descK_tready`` for K = 0 to 7, 1,040 pins
+     - M4
+     - each strip's 130 pins level with the strip, y = 41.4 to 723.9 um
+   * - north
+     - ``tod[63:0]``, ``tlm_tdata[127:0]``, ``tlm_tvalid``, ``tlm_tlast``, ``tlm_tready``, ``pclk``,
+       ``presetn``, ``apb_*``, 282 pins
+     - M5, M7
+     - x = 89.6 to 192.2 um, within 104 um of the east end
+   * - east
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_clk_p0`` to ``scan_clk_p3``
+     - M4, M6
+     - y = 360.4 to 368.9 um, the middle of the edge
+   * - east
+     - ``scan_in``, ``scan_out``
+     - M4, M6
+     - each strip's chains level with the strip, y = 26.0 to 669.2 um
+   * - top face
+     - ``VDD``, ``VSS``
+     - M9
+     - 1.6 um straps over the whole height, a VDD and VSS pair every 5.556 um
+
+.. list-table:: ``mbd_part``
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers
+     - position
+   * - west
+     - ``desc_tdata[127:0]``, ``desc_tvalid``, ``desc_tready``, 130 pins
+     - M4
+     - y = 40.3 to 87.8 um
+   * - east
+     - ``tod[63:0]``
+     - M4
+     - y = 62.1 to 68.1 um
+   * - east
+     - ``cfg_req``, ``cfg_we``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``, ``cfg_ack``, ``cfg_rdata[31:0]``
+     - M4
+     - y = 33.7 to 47.5 um
+   * - east
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_clk_a``, ``scan_clk_b``, ``scan_out``
+     - M6
+     - y = 31.4 to 33.6 um
+   * - east
+     - ``scan_in``
+     - M4
+     - y = 24.8 to 25.9 um
+   * - east
+     - ``rec_tdata[63:0]``, ``rec_tvalid``, ``rec_tlast``, ``rec_tready``
+     - M4, M6
+     - y = 19.9 to 24.8 um
+   * - top face
+     - ``VDD``, ``VSS``
+     - M6
+     - 16 straps of 0.288 um each along the whole length, a VDD and VSS pair every 5.4 um
+
+The pending scan change adds one chain to each partition and one to the top (Scan), so the partition
+gains two scan pins and the top eighteen on the east edge, and the scan pin positions change with the
+next run.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC clock
+     - port
+     - period and edges
+     - mode
+   * - ``core_clk``
+     - ``clk``
+     - 941 ps
+     - func
+   * - ``apb_clk``
+     - ``pclk``
+     - 10 ns, asynchronous to ``core_clk``
+     - func
+   * - ``scan_clk_p0`` to ``scan_clk_p3``
+     - the ports of the same names
+     - 5 ns, high for 2.5 ns, rising at 0, 1.25, 2.5 and 3.75 ns
+     - shift
+   * - ``capture_clk``
+     - ``scan_clk_p0``
+     - 5 ns, rising at 0
+     - capture
+
+=======  =============  ===========  =========================================================
+mode     ``test_mode``  ``scan_en``  clocks driven by the tester
+=======  =============  ===========  =========================================================
+func     0              0            ``clk`` and ``pclk``, every scan clock held low
+shift    1              1            the four phases, ``clk`` and ``pclk`` held low
+capture  1              0            ``scan_clk_p0``, every other clock held low
+=======  =============  ===========  =========================================================
+
+The tester follows these rules.
+
+* In shift it drives all four phases, 1.25 ns apart. The even partitions shift group A on
+  ``scan_clk_p0`` and group B on ``scan_clk_p2``, the odd partitions on ``scan_clk_p1`` and
+  ``scan_clk_p3``, and the top's own registers on ``scan_clk_p0``. Neighbouring strips therefore never
+  switch on one edge, which keeps the shift IR drop inside its share.
+* In capture it pulses ``scan_clk_p0`` alone. With ``scan_en`` low the phase muxes of the top feed
+  both scan clock ports of every partition from ``scan_clk_p0``, and inside each partition both
+  register groups take ``scan_clk_a``, so every register of the design captures from one root.
+* ``scan_en`` and ``test_mode`` change only while every scan clock is stopped low, and ``test_mode``
+  only while ``clk`` and ``pclk`` are low as well, because the clock muxes are not glitch-free and
+  ``scan_en`` selects clocks at both levels. The intervals are given in the Serin-MBD interface, Test
+  modes.
+* ``clk`` and ``pclk`` are held low while ``test_mode`` is high, and ``rst_n`` and ``presetn`` are held
+  high while the chains shift.
+
+Shift skew within one phase, through the hierarchy, is 116.9 ps on ``scan_clk_p0`` and 112.9 ps on
+``scan_clk_p3`` at SS against 100 ps, and at most 88.2 ps at FF (flat timing on runs
+``mbd_part_tracks`` and ``mbd_top_telemetry_buffer``).
+
+
+Scan
+====
+
+Every register is a scan flop except the reset synchronizers and the core reset's pair copies. The
+kit's ``SDFHx1`` has only ``QN``, so each register inverts the data on its way along a chain. The
+chains of a level are listed in its chain map, and the phase map gives each group's clock and edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - map
+     - lines
+   * - ``<block>.chains.txt``
+     - a ``chain`` line for each chain (number, ports, registers, lockup latches, whether the chain
+       inverts overall, group, shift clock, last register) and a ``register`` or ``lockup`` line for
+       each position, with its clock root
+   * - ``<block>.phases.txt``
+     - a ``phase`` line for each group (shift clock, rising edge in ns, group, instance, registers and
+       chains)
+
+The maps are generated from the final databases by ``scripts/scan_maps.tcl``, kept in ``scan/`` and
+written again by ``make views`` and ``make scan-maps``. This section describes the chain structure
+that is pending (13 chains a partition and 5 of the top's own), for which the next run writes the
+maps. The figures of run ``mbd_top_telemetry_buffer`` are of the present structure, 12 chains a
+partition and 4 of the top's own, ``scan_in[99:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top chains
+     - registers
+     - shift clock
+   * - ``[13K+5:13K]``
+     - group A of ``u_partK`` (its ``scan_in[5:0]``), the western part of the strip
+     - ``scan_clk_p0`` for even K, ``scan_clk_p1`` for odd K
+   * - ``[13K+12:13K+6]``
+     - group B of ``u_partK`` (its ``scan_in[12:6]``), the eastern part of the strip
+     - ``scan_clk_p2`` for even K, ``scan_clk_p3`` for odd K
+   * - ``[108:104]``
+     - the top's own registers
+     - ``scan_clk_p0``
+
+``scan_in[108:0]`` and ``scan_out[108:0]`` use the same numbering. Every chain holds at most 800
+registers, and all 109 are balanced within 5%, since the tester shifts them together.
+
+Lockup latches
+--------------
+
+A chain never crosses a partition's register groups, so no partition chain changes phase and a
+partition holds no lockup latch. Group A and group B of a strip shift 2.5 ns apart on their own ports,
+and the top's phase muxes keep each group on its phase, so no chain crosses a phase anywhere in the
+design. The top's own registers all shift on ``scan_clk_p0`` but hang from two trees, behind the
+core-domain and the APB-domain clock muxes. A top chain crosses between the two at most once,
+through a ``DLLx1`` lockup latch clocked by the launching side. In run ``mbd_top_telemetry_buffer``
+one latch sits in chain 99 at position 581, on the core-domain tree.
+
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are active low, asserted
+asynchronously and released through two-register synchronizers in the top. In test mode the
+synchronizers are bypassed and the pins act directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - reason
+   * - ``rst_n``
+     - 40 ns (four ``pclk`` cycles)
+     - The APB side sees the core reset and withdraws a configuration request before the core leaves
+       reset, so no access is performed twice. In test mode, eight scan clock periods.
+   * - ``presetn``
+     - 30 ns (three ``pclk`` cycles)
+     - The APB registers need one ``pclk`` edge, which the synchronizer gives to every pulse of this
+       length. In test mode, six scan clock periods.
+
+At power-up both resets are applied with ``clk`` and ``pclk`` running, because only the core reset
+clears the configuration crossing's request. After ``rst_n`` rises, ``descK_tready`` comes up a few
+core edges later, the partitions clear their sketch, and partition accesses end with
+``apb_pslverr`` until ``STATUS[0]`` falls. The exact edges are given in the Serin-MBD interface (Top
+ports, Partition registers, and Collisions and ordering), and the lengths are derived in the
+Serin-MBD specification, Resets, Minimum lengths.
 
 
 Port budgets
 ============
 
-These are the budgets outside ``mbd_top`` that the chip must meet at its pins. They are taken from
-the mean clock arrival at the port registers, with 30 ps of setup and 10 ps of hold uncertainty and
-5% OCV. Every input is driven by a ``BUFx4_ASAP7_75t_R``, and every output drives 4 fF, or 8 fF on
-``tlm_`` and ``apb_``. The partition's own budgets follow from these in the Serin-MBD
-specification, Budgets.
+These are the budgets outside ``mbd_top`` that the chip must meet at its pins, in every mode at SS
+and FF with 5% OCV, 30 ps of setup and 10 ps of hold uncertainty. They count from the mean clock
+arrival at the port registers. Every input is driven by a ``BUFx4_ASAP7_75t_R``, and every output
+drives 4 fF, or 8 fF on ``tlm_`` and ``apb_``. The partition's own budgets follow from these in the
+Serin-MBD specification, Budgets.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +314,7 @@ specification, Budgets.
    * - ``descK_*``
      - 420 ps in and out
      - ``core_clk``
-     - parser adjacent. The pins feed the partition directly, with no top register.
+     - The parser is adjacent. The pins feed the partition directly, with no top register.
    * - ``tod``
      - 470 ps in
      - ``core_clk``
@@ -83,7 +322,7 @@ specification, Budgets.
    * - ``tlm_*``
      - 510 ps in and out
      - ``core_clk``
-     - telemetry is distant. ``tlm_`` leaves from registers beside the north pins.
+     - The telemetry receiver is distant. ``tlm_`` leaves from registers beside the north pins.
    * - ``apb_*``
      - 4.0 ns in and out
      - ``apb_clk``
@@ -109,119 +348,110 @@ specification, Budgets.
      - ``capture_clk``
      - 40% of the 5 ns tester cycle
 
+In capture, the path from ``rst_n`` through the pair copies' bypass and ``u_part4`` to
+``desc4_tready`` misses its output budget by 98.1 ps at SS (run ``mbd_top_telemetry_buffer``).
 
-Clocks and modes
-================
-
-.. list-table::
-   :header-rows: 1
-
-   * - SDC clock
-     - pin
-     - period and edges
-     - mode
-   * - ``core_clk``
-     - ``clk``
-     - 941 ps
-     - func
-   * - ``apb_clk``
-     - ``pclk``
-     - 10 ns, asynchronous to ``core_clk``
-     - func
-   * - ``scan_clk_p0`` to ``scan_clk_p3``
-     - the pins of the same names
-     - 5 ns, rising at 0, 1.25, 2.5 and 3.75 ns
-     - shift
-   * - ``capture_clk``
-     - ``scan_clk_p0``
-     - 5 ns, rising at 0
-     - capture
-
-=======  =============  ===========  =====================================================
-mode     ``test_mode``  ``scan_en``  clocks running
-=======  =============  ===========  =====================================================
-func     0              0            ``clk`` and ``pclk``, every scan clock held low
-shift    1              1            the four phases, ``clk`` and ``pclk`` held low
-capture  1              0            ``scan_clk_p0``, every other clock held low
-=======  =============  ===========  =====================================================
-
-In shift each phase clock shifts its own chains. In capture, with ``scan_en`` low, the phase muxes
-in ``mbd_test`` feed every partition tree from ``scan_clk_p0``, so capture has one root and does not
-depend on four tester clocks arriving together. The tester must hold every scan clock low while
-``scan_en`` or ``test_mode`` changes, because the clock muxes are not glitch-free.
-
-.. list-table::
-   :header-rows: 1
-
-   * - chains
-     - registers of
-     - phase in shift
-   * - ``scan_in[12K+5:12K]``, K even
-     - group A of ``u_partK``
-     - ``scan_clk_p0``
-   * - ``scan_in[12K+5:12K]``, K odd
-     - group A of ``u_partK``
-     - ``scan_clk_p1``
-   * - ``scan_in[12K+11:12K+6]``, K even
-     - group B of ``u_partK``
-     - ``scan_clk_p2``
-   * - ``scan_in[12K+11:12K+6]``, K odd
-     - group B of ``u_partK``
-     - ``scan_clk_p3``
-   * - ``scan_in[99:96]``
-     - the top's own registers
-     - ``scan_clk_p0``
-
-``scan_out`` has the same numbering. Group A holds the registers of the western part of a strip and
-group B those of the eastern part, split where the counts are equal. Every register passes ``QN`` to
-the next one's scan input, so a chain inverts the data at each register, and the chain map gives the
-count.
+In shift, the top holds no register of its own on ``scan_clk_p1`` to ``scan_clk_p3`` and sees the
+partitions only through their views, so the written shift SDC counts the budgets of the scan ports on
+those phases from the clock edge at the pin, and those on ``scan_clk_p0`` from a top register. Flat
+timing counts them from the partitions' chain heads. Read with the partitions' shift views, the chain
+heads of ``u_part7`` miss hold by 808.8 ps at SS, while flat timing meets shift hold at SS and misses
+it by 12.0 ps at FF (runs ``mbd_part_tracks`` and ``mbd_top_telemetry_buffer``). The tester's scan
+timing is therefore taken from flat timing.
 
 
-Resets
+Supply
 ======
 
-``rst_n`` and ``presetn`` are active low. They are asserted asynchronously and released through
-two-register synchronizers in the top, and in test mode the pins act directly. ``rst_n`` must stay
-low for at least 40 ns and ``presetn`` for at least 30 ns (Serin-MBD specification, Resets, Minimum
-lengths). At power-up both must be applied with ``clk`` and ``pclk`` running, because only the core
-reset clears the configuration crossing's request.
+VDD and VSS enter through bumps on M9 that alternate at 50 um pitch in both directions, 4 columns by
+15 rows from (21.444, 18.28) um, 30 of each, with VDD at the south-west corner. The array is centred
+on the outline, and the M8 and M9 mesh is aligned to it, with each net's straps a quarter mesh pitch
+either side of every bump centre, so the chip's bumps over the block must land on these sites. A
+different outline moves them. Sign-off feeds each bump as 12 points on the three M9 straps of its net
+under its 16 um pad, 360 on each net (``signoff/mbd_top.bumps.toml``, run ``mbd_top_route``).
 
-After ``rst_n`` rises, ``descK_tready`` comes up a few core edges later, the partitions then clear
-their sketch, and partition accesses end with ``apb_pslverr`` until ``STATUS[0]`` falls. The exact
-edges are given in the Serin-MBD interface (Top ports, Partition registers, and Collisions and
-ordering).
+Static drop is at most 3% per rail at 1.25 times the functional peak and in shift. The drops of the
+two levels add, so the limit is shared out: 0.5% for the partition from its M6 pins and 1.9% for the
+top from the bumps to those pins, 2.4% at the workload's power, which is 3.0% at 1.25 times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - func, VDD / VSS
+     - shift, VDD / VSS
+     - run
+   * - ``mbd_part``
+     - 0.5%
+     - 0.40% / 0.37%
+     - 0.12% / 0.08%
+     - sign-off of ``mbd_part_tracks`` and its shift variant
+   * - ``mbd_top``
+     - 1.9%
+     - 0.80% / 0.90%
+     - 0.89% / 0.88%
+     - ``mbd_top_telemetry_buffer``: func by ``scripts/ir_spread.tcl``, shift by sign-off's shift
+       variant
+   * - sum
+     - 2.4%
+     - 1.20% / 1.27%
+     - 1.01% / 0.96%
+     -
+
+The top's func figure is that of ``scripts/ir_spread.tcl``, which spreads each partition's current
+along its supply pins. The sign-off solver sinks that current at one node for each pin stripe and
+reads 2.75% on VDD and 2.72% on VSS, a tool item in the pending list. The maps in the hand-off views
+show the rail with the larger drop of each level and mode.
 
 
-Bumps and supply
-================
+Power
+=====
 
-The supply enters through VDD and VSS bumps that alternate at 50 um pitch in both directions, 6
-columns by 10 rows from (9.298, 30.96) um, with VDD at the south-west corner (Serin-MBD
-specification, Layers, power grid and bumps). The flow centres the array on the outline, and the
-M8 and M9 mesh is aligned to it, so the chip's bumps over the block must land on these sites. A
-different outline moves them.
+Power is sign-off's figure at SS with the workload's activity in func and the shift simulation's in
+shift, and with the specification's macro powers (3 mW for each ``fakeram_256x128`` and 2 mW for each
+``fakeregfile_128x64`` at full rate, 0.2 mW each in shift). All figures are estimates, since the SRAM
+views are typical-only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - func (mW)
+     - shift (mW)
+     - run
+   * - ``mbd_part``, one copy
+     - 48.31
+     - 15.65
+     - ``mbd_part_tracks`` and its shift variant
+   * - ``mbd_top``, in all
+     - 392.94
+     - 130.07
+     - ``mbd_top_telemetry_buffer`` and its shift variant
+   * - of which the eight partitions
+     - 386.47
+     - 125.20
+     -
+   * - of which the top's own cells
+     - 6.47
+     - 4.87
+     -
+
+At 392.94 mW over the block's 0.142 mm2 the density is 2.8 W/mm2.
 
 
-Not signed off
-==============
+What the chip provides
+======================
 
-No ``signoff run`` has given a verdict on layout, timing or the decks at either level.
-
-* Routing. Detailed routing of the partition stops at ``DRT-0073``, since the router cannot reach
-  the pins of the macros turned by 90 degrees (runs ``mbd_part_pin_access`` and
-  ``mbd_part_route``). The choice of fix, with its cost in outline, is open in the Serin-MBD
-  specification, Floorplan, and may change the block's size.
-* Partition timing. After global routing and repair, setup misses by 27 ps (run
-  ``mbd_part_route``). Capture hold fails on 280 endpoints, by up to 98 ps, because the two
-  register groups arrive 117 ps apart in capture (run ``mbd_part_cts_branch_order``).
-* Top timing. The top is placed only, with no clock tree, no global route and no port buffers.
-  Setup meets by 1.27 ps and hold misses by 18.2 ps at the fast corner, both with ideal clocks
-  (run ``mbd_top_floorplan_entries4``).
-* Partition views. They are written in func mode from the placement, with ideal clocks and
-  typical-only SRAM models, so shift and capture paths between the top and the partitions are not
-  timed at the top, and every top figure that uses them is an estimate.
-* Static IR. The top's share of 1.9% is missed, with 3.82% on VDD and 4.48% on VSS in func and
-  1.91% and 2.25% in shift (run ``mbd_top_ir``). The partition's own drop has not been run.
-* Power. Every power figure is vectorless. The workload and shift simulations have not run on a
-  netlist yet.
+* Bumps on the 4 by 15 sites of the Supply section, VDD and VSS alternating, and no wiring over the
+  block.
+* The descriptor source of each strip beside its west pins, the telemetry receiver and the APB
+  master at the north pins, and drivers and loads no weaker than the budgets' ``BUFx4_ASAP7_75t_R``
+  and 4 fF (8 fF on ``tlm_`` and ``apb_``), with the port budgets above met at the pins.
+* In functional mode, ``clk`` at 941 ps at the middle of the east edge and ``pclk`` at 10 ns on the
+  north edge, and ``tod`` in ns, advancing at real time, in the core domain.
+* ``rst_n`` and ``presetn`` asserted asynchronously for at least 40 ns and 30 ns, both at power-up
+  with the clocks running.
+* In test, the four phase clocks and the capture pulse on ``scan_clk_p0`` by the rules of Clocks and
+  modes, ``scan_en`` and ``test_mode`` changed only with the clocks stopped low, and all 109 chains
+  shifted together.

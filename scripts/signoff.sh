@@ -124,6 +124,29 @@ if wanted flat_timing; then
   done
 fi
 
+# PARTITION VIEWS AGAINST THE ROUTED PARTITION
+# The func views that the top is built with, at both corners, port by port against the netlist and
+# parasitics that flat timing reads.
+PART_VIEWS=${PART_VIEWS:-build/mbd_part/abstract}
+if wanted flat_timing; then
+  folder=$OUT/check_liberty
+  mkdir -p "$folder"
+  for corner in slow fast; do
+    tag=$([ $corner = slow ] && echo SS || echo FF)
+    log=$folder/func_$tag.log
+    LIBERTY_MODE=func LIBERTY_CORNER=$corner LIBERTY_OUT=$folder LIBERTY_VIEW=$PART_VIEWS/mbd_part_$corner.lib \
+      LIBERTY_NETLIST=$PART_NETLIST LIBERTY_SPEF=$(echo "$PART_SPEF" | sed "s/{CORNER}/$tag/g; s/{corner}/$corner/g") \
+      timeout 1h sta -no_init -no_splash -exit -threads "$STA_THREADS" scripts/check_liberty.tcl > "$log" 2>&1
+    status=$?
+    summary=$(grep -m1 "^check_liberty func $tag: .* compared" "$log" | cut -d: -f2-)
+    if [ $status -eq 0 ] && grep -q "^check_liberty func $tag: all ports within tolerance" "$log"; then
+      result PASS "check_liberty func $tag:$summary"
+    else
+      result FAIL "check_liberty func $tag: ${summary:-did not finish} (exit $status, $(grep -c "^FAIL" "$log") FAIL lines in $log)"
+    fi
+  done
+fi
+
 # TARGETS ON EACH LEVEL'S FINAL DATABASE
 if wanted targets; then
   for level in mbd_part mbd_top; do

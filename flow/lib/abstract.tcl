@@ -3,14 +3,25 @@ source $flow_dir/setup.tcl
 
 set corner $::env(FLOW_CORNER)
 set stage $::env(FLOW_ABSTRACT_STAGE)
+set mode $::env(SIGNOFF_MODE)
+set tag [dict get {slow SS typical TT fast FF} $corner]
+
+# The flow's abstract serves the top's own flow in func mode. Hand-off views (make views) go to a
+# folder of their own and carry the mode and the corner in their names.
 set out_dir $build_dir/abstract
-file mkdir $out_dir
+set work_dir $out_dir
+set view_suffix $corner
+if {[info exists ::env(FLOW_VIEWS_OUT)]} {
+  set out_dir $::env(FLOW_VIEWS_OUT)
+  set work_dir $::env(FLOW_VIEWS_WORK)
+  set view_suffix ${mode}_$tag
+}
+file mkdir $out_dir $work_dir
 
 # ONE CORNER
 # Each Liberty view is written in a session with only its own corner loaded. With both loaded, the
 # fast view gets the slow clock-to-output, which hides hold misses at the top.
 read_db [stage_db $stage]
-set tag [dict get {slow SS typical TT fast FF} $corner]
 set lib_dir $platform/lib/NLDM
 suppress_message STA 1212
 suppress_message STA 1111
@@ -24,6 +35,11 @@ foreach vt {R L SL} {
 foreach macro {fakeram_256x128 fakeregfile_128x64} {
   read_liberty -corner $corner $lib_dir/$macro.lib
 }
+
+# At the top, the partitions are timed by their own view of the same corner and mode.
+if {[info exists partition]} {
+  read_liberty -corner $corner $partition_views/${partition}_$view_suffix.lib
+}
 set_wires
 
 # CONSTRAINTS WITHOUT DRIVERS
@@ -33,7 +49,8 @@ set_wires
 set sdc_in [open flow/sdc/$block_name.sdc]
 set sdc_text [read $sdc_in]
 close $sdc_in
-set sdc_out [open $out_dir/${block_name}_${corner}.sdc w]
+set sdc_copy $work_dir/${block_name}_$view_suffix.sdc
+set sdc_out [open $sdc_copy w]
 foreach line [split $sdc_text "\n"] {
   if {![string match "set_driving_cell *" [string trim $line]]} {
     puts $sdc_out $line
@@ -41,7 +58,7 @@ foreach line [split $sdc_text "\n"] {
 }
 close $sdc_out
 set ::clock_tree_built [expr {$stage ni {floorplan global_place place}}]
-read_sdc $out_dir/${block_name}_${corner}.sdc
+read_sdc $sdc_copy
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -53,8 +70,8 @@ if {[file exists $spef]} {
 }
 
 # VIEWS
-set view $out_dir/${block_name}_$corner.lib
-write_timing_model -library_name ${block_name}_$corner -cell_name $block_name $view
+set view $out_dir/${block_name}_$view_suffix.lib
+write_timing_model -library_name ${block_name}_$view_suffix -cell_name $block_name $view
 
 # Before the tree, the clock pin drives every register through one unbuffered net, and the model's
 # clock tree paths come out at 2.5 to 4.9 ns, which the top subtracts from every path into the block.
@@ -89,7 +106,7 @@ if {!$::clock_tree_built} {
 # The bloated abstract also blocks the implant layers, which no router uses, and its boxes end where this
 # stage's wires end. The top's macro check compares the view with the one that the top was placed with, so
 # each routing and cut layer is blocked over the whole outline instead, the same from every stage.
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq "func"} {
   set lef $out_dir/$block_name.lef
   write_abstract_lef -bloat_occupied_layers $lef
   set die [[ord::get_db_block] getDieArea]

@@ -1,0 +1,207 @@
+=============================
+Serin-MBD flow and own checks
+=============================
+
+Both levels are built by a small Tcl flow library on OpenROAD, driven by make, and judged by the
+machine's ``signoff`` command, which is the project's sign-off. Only SIGNOFF PASS signs a level off.
+The flow's stages, the checks that the project writes itself and the two open items that come from
+the sign-off command are described here. The design is specified in the Serin-MBD specification and
+its chip-facing views in the Serin-MBD integration notes.
+
+
+Repository
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - contents
+   * - ``rtl/part``, ``rtl/top``, ``rtl/common``
+     - the RTL of the partition, the top and the shared wrappers
+   * - ``rtl/macros``
+     - behavioural models of ``fakeram_256x128`` and ``fakeregfile_128x64``
+   * - ``model``
+     - the reference model that both benches compare against
+   * - ``tb``
+     - the benches of both levels
+   * - ``designs``
+     - the design description of each level for ``signoff``
+   * - ``flow``
+     - the Tcl flow library, the per-block setup, floorplan, clock and ECO files, and the SDC of each
+       level
+   * - ``signoff``
+     - sign-off configurations, the locked limits and the pending list
+   * - ``scripts``
+     - generators and the project's own checks
+   * - ``scan``
+     - the chain and phase maps of both levels, generated from the final databases
+   * - ``tests/faults``
+     - the bad inputs on which each own check must fail
+   * - ``doc``
+     - the specification, the interface, the integration notes, the design review table and these
+       notes
+   * - ``runs``
+     - the table of runs and a record of each run that decided something
+
+``build`` is not part of the repository. Each stage saves its database under
+``build/<block>/<stage>/``.
+
+
+Flow
+====
+
+The flow runs one level at a time, the partition first, since the top reads the partition's
+abstract from its floorplan on.
+
+::
+
+    make synth BLOCK=mbd_part        # then floorplan, place, cts, route, eco, final, gds
+    make -f flow/Makefile BLOCK=mbd_part check
+    make -f flow/Makefile BLOCK=mbd_part ABSTRACT_STAGE=final abstract
+    make place BLOCK=mbd_top
+    make -f flow/Makefile BLOCK=mbd_top ir
+    make signoff                     # both levels to GDS, the sign-off runs and the own checks; hours
+    make views                       # hand-off views from the final databases
+    make own-faults                  # each own check on its bad input, which it must fail
+
+``make signoff`` builds both levels to GDS with the partition's abstract from its final database,
+then runs ``scripts/signoff.sh``: the sign-off run of each level and of its shift variant, flat
+timing, the targets that ``signoff`` does not measure, and the scan and reset simulations. ``make
+views`` writes the hand-off views of both levels from the final databases as they stand (Serin-MBD
+integration notes, Hand-off views), and ``make own-faults`` reads them for the constraint check's
+fault.
+
+The test command is ``make test``. It runs ``scripts/ci.sh``: the lock, design, bench, mutant and
+coverage checks of both levels, the hash package against its generator, the partition flow through
+global placement with the floorplan and scan check and that check's fault test, and ``signoff run
+--early`` on the placed partition and on the synthesized top. It ends with a line ``N passed, N
+failed``.
+
+
+Own checks
+==========
+
+``signoff`` is the project's sign-off, and the project writes no copy or wrapper of its checks. The
+targets that it does not measure are covered by short scripts of our own, which ``make signoff`` runs
+after the sign-off runs of both levels and of their shift variants (``scripts/signoff.sh``). Each one
+fails on a bad input kept under ``tests/faults`` (``make own-faults``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - check
+     - group in ``scripts/signoff.sh``
+   * - ``scripts/flat_timing.tcl``
+     - flat timing of the top with both netlists and every partition copy's parasitics in sta, every
+       mode at SS and FF, shift hold per phase pair and per partition boundary, skew within each shift
+       phase
+     - ``flat_timing``
+   * - ``scripts/check_liberty.tcl``
+     - the partition's Liberty views against its routed netlist and SPEF, port by port at SS and FF
+       (below)
+     - ``flat_timing``
+   * - ``scripts/check_targets.tcl``
+     - partition utilization, SLVT share, hold-buffer area, and that no SDC limits clock-path slew (a
+       clock-path slew check would then be needed)
+     - ``targets``
+   * - ``scripts/scan_maps.tcl``, ``scripts/check_chains.tcl``
+     - chain and phase maps of both levels (``scan/``, generated), chain lengths, balance, phases and
+       chain ends
+     - ``simulation``
+   * - ``scripts/scan_shift.sh``
+     - a shift simulation through every chain of the final netlists
+     - ``simulation``
+   * - ``scripts/four_state.sh``
+     - a short four-state simulation in Icarus in which no control output is unknown after reset
+     - ``simulation``
+   * - ``scripts/ir_spread.tcl``
+     - static drop of the top with each partition's current spread evenly along its supply pins, in
+       place of the sign-off IR check at the top (Tool items below)
+     - ``simulation``
+   * - ``scripts/check_sdc.tcl``
+     - each hand-off SDC read in a fresh sta session with the netlist and the views of one corner,
+       failing on any warning or error. Its fault moves one reference register
+       (``tests/faults/check_sdc_reference.sed``).
+     - run by ``make views``
+
+Liberty views against the layout
+--------------------------------
+
+``signoff`` times the top with the partition's Liberty as given and does not judge that view against
+the partition's layout. ``scripts/check_liberty.tcl`` does, in one sta session per mode and corner.
+It times the routed netlist with its SPEF, then links a wrapper around the view under another cell
+name, and compares the worst setup and hold slack at every port, rise and fall, under the same
+constraints: the mode's clocks and case analysis, every other port timed against the clock edge at
+the port with no input or output delay and no driver, and 4 fF on every output. That covers the
+setup and hold values at the inputs, the clock-to-output arcs and the combinational arcs from
+``rst_n``.
+
+* Neither side is derated. ``write_timing_model`` writes nominal delays and leaves the session's OCV
+  out: the hold check of ``cfg_addr[0]`` reads 384.2 ps in the SS view, the netlist's figure without
+  derate, against 423.1 ps with the 5% OCV. The top applies its own derate to the view's delay arcs
+  but not to its setup and hold values, so OCV inside the partition at its inputs is seen only by
+  flat timing.
+* The view carries one delay for each arc to an output, the late one, and the top reads an early
+  arrival there as late as the latest. The early side of every output is therefore listed and not
+  judged (up to 63.6 ps later in the view than in the netlist, on ``rec_tvalid`` at SS), and flat
+  timing judges hold across the boundary. An input with a combinational arc (``rst_n``) has its early
+  side judged on its paths into the block alone.
+* Clock ports and the supply pins, which the view lists as inputs, are left out.
+
+The tolerance is 10 ps either way. That is the hold uncertainty that every mode carries at the
+boundary, so an error of the view within it is covered by margin that the top already holds. On the
+views of run ``mbd_part_tracks`` the largest difference is 5.8 ps at SS and 6.5 ps at FF in every
+mode, on ``scan_out[4]``, whose 36 ps port wire the view's lumped output capacitance does not fully
+carry. The faults that the check is for are larger. Against the same netlist (run
+``mbd_part_tracks``), a view of the clock tree database fails on 962 port slacks, by up to 124.8 ps,
+the FF view checked at SS on 976, by up to 412.1 ps, and an SS view written with the constraints'
+driving cells on 8, at ``rst_n`` and ``rec_tready``, by up to 34.6 ps.
+
+The check runs on all six hand-off views in ``make views``, and on the func views that the top is
+built with (``build/mbd_part/abstract``) in the ``flat_timing`` group of ``scripts/signoff.sh``. Its
+fault, ``tests/faults/check_liberty_cts_view.sh``, writes a view from the clock tree database in the
+flow's own way and must fail against the routed netlist.
+
+
+Tool items
+==========
+
+Two of the top's open items come from the sign-off command itself. Each stands in ``signoff/pending``
+with a reason that starts with 'tool:', and the smallest own check stands in for it.
+
+* IR drop. The command's solver sinks each hardened partition's whole current through one node tied
+  to the centre of each of its 16 M6 supply pin stripes, so 77 mA runs along the stripes to the strip's
+  centre line and the drop reads 2.75% there, while the top's own cells see at most 1.1%.
+  ``scripts/ir_spread.tcl`` solves the same layout, power and bump points with each partition's current
+  spread evenly over its stripes cut every 2.16 um, and reads 0.80% on VDD and 0.90% on VSS against
+  1.9% (run ``mbd_top_telemetry_buffer``). It fails on four times the partition power
+  (``tests/faults/ir_spread_power.sh``).
+* DRC. The command draws the ``fakeregfile_128x64`` LEF for the black-box macros inside the
+  partitions, and its 0.096 um M4 supply bars break M4.W.3 (2,887 markers). Our GDS holds no shape
+  there. The partition's own sign-off drc, with the same macros, passes, and stands in.
+
+
+Partition shape
+===============
+
+The partition strip is 1.8:1 and not 4:1. Both macro types carry every signal pin as a small M4
+square on one long edge under M1 to M4 obstructions, so the router reaches them only with the macro
+upright, and the 84 um ring then sets the strip's height. The specification costs the options, and
+the chosen one keeps the 53% utilization, the 40 macros and the pins at the ends. The placed
+partition below is run ``mbd_part_upright_place``: 159.4 x 88.6 um, descriptor pins on the west edge,
+the four sketch macros upright on the south edge, each with a channel in front of its pins, and the
+ring macro upright at the east end.
+
+.. image:: images/mbd_part_placed.png
+
+
+IR maps
+=======
+
+The IR maps of both levels in both modes are ``runs/images/ir_mbd_part_func.png``,
+``ir_mbd_part_shift.png``, ``ir_mbd_top_func.png`` (the spread model of ``scripts/ir_spread.tcl``)
+and ``ir_mbd_top_shift.png``, drawn by ``scripts/ir_pictures.py`` from the runs
+``mbd_part_tracks`` and ``mbd_top_telemetry_buffer``. ``make views`` draws the same maps into the
+hand-off views together with their voltage data.
