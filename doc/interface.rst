@@ -89,20 +89,21 @@ Partition ports
    * - ``scan_clk_a``, ``scan_clk_b``
      - in
      - east
-     - phase clocks of groups A and B, used when ``test_mode`` is high
+     - test clocks, used when ``test_mode`` is high (see Test modes)
    * - ``test_mode``
      - in
      - east
-     - selects the scan clocks, static during a test
+     - selects the test clocks, static during a test
    * - ``scan_en``
      - in
      - east
-     - shift enable of the scan flops and the clock gates' test enable
-   * - ``scan_in[11:0]``
+     - shift enable of the scan flops, the clock gates' test enable and the select of group B's test
+       clock
+   * - ``scan_in[12:0]``
      - in
      - east
-     - chain inputs, ``[5:0]`` group A, ``[11:6]`` group B
-   * - ``scan_out[11:0]``
+     - chain inputs, ``[5:0]`` group A, ``[12:6]`` group B
+   * - ``scan_out[12:0]``
      - out
      - east
      - chain outputs, tied low in the RTL and driven by the chains after scan insertion
@@ -190,10 +191,10 @@ Top ports
      - in
      - east
      - as at the partition
-   * - ``scan_in[99:0]``, ``scan_out[99:0]``
+   * - ``scan_in[108:0]``, ``scan_out[108:0]``
      - in, out
      - east
-     - ``[12K+11:12K]`` chains of ``u_partK``, ``[99:96]`` the top's own
+     - ``[13K+12:13K]`` chains of ``u_partK``, ``[108:104]`` the top's own
 
 At the top, ``descK_tready`` rises at edge *a* + 3 and edge 0 is *a* + 4, where *a* is the first
 ``clk`` edge at which the core reset synchronizer samples ``rst_n`` high: the synchronized reset
@@ -434,6 +435,71 @@ ordering). A write to a read-only register is ignored without an error.
 
 The top registers are reset by ``presetn`` only. ``STATUS[0]`` follows the synchronized core reset
 with two or three ``pclk`` edges of delay each way.
+
+
+Test modes
+==========
+
+``test_mode`` and ``scan_en`` set the mode at both levels. ``scan_en`` is low whenever ``test_mode``
+is low.
+
+=======  =============  ===========  ====================  ====================  ======================
+mode     ``test_mode``  ``scan_en``  partition group A     partition group B     top's own registers
+=======  =============  ===========  ====================  ====================  ======================
+func     0              0            ``clk``               ``clk``               ``clk`` and ``pclk``
+shift    1              1            ``scan_clk_a``        ``scan_clk_b``        ``scan_clk_p0``
+capture  1              0            ``scan_clk_a``        ``scan_clk_a``        ``scan_clk_p0``
+=======  =============  ===========  ====================  ====================  ======================
+
+In capture both groups of a partition are clocked from ``scan_clk_a``, and ``scan_clk_b`` reaches no
+register. At the top, ``scan_en`` low feeds both scan clock ports of every partition from
+``scan_clk_p0``, so every register of the design captures on ``scan_clk_p0``, and ``scan_clk_p1`` to
+``scan_clk_p3`` are unused. Even partitions take ``scan_clk_p0`` and ``scan_clk_p2`` on
+``scan_clk_a`` and ``scan_clk_b`` in shift, odd partitions ``scan_clk_p1`` and ``scan_clk_p3``.
+
+The clock muxes are not glitch-free, so ``test_mode`` and ``scan_en`` change only while the clocks
+that they select are stopped low.
+
+* ``scan_en`` changes only while every scan clock port of the level is low (``scan_clk_a`` and
+  ``scan_clk_b`` at a partition, ``scan_clk_p0`` to ``scan_clk_p3`` at the top), at least 2.5 ns
+  after the last falling edge of any of them and at least 2.5 ns before the next rising edge.
+* ``test_mode`` changes only under the same condition, with ``clk`` and, at the top, ``pclk`` also
+  held low over the same interval.
+* ``clk`` and ``pclk`` are held low while ``test_mode`` is high.
+
+Scan chains
+-----------
+
+A partition has 13 chains and the top 109. Chain *c* runs from ``scan_in[c]`` to ``scan_out[c]`` and
+shifts on one clock. Each scan register passes ``QN`` to the next one's scan input, so the data is
+inverted at each register of a chain. The order of the registers is given by the chain map of each
+level's final database (``scan/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - chains
+     - registers
+     - shift clock
+   * - partition ``[5:0]``
+     - group A, the western part of the strip
+     - ``scan_clk_a``
+   * - partition ``[12:6]``
+     - group B, the eastern part of the strip
+     - ``scan_clk_b``
+   * - top ``[13K+5:13K]``
+     - group A of ``u_partK``
+     - ``scan_clk_p0`` for even K, ``scan_clk_p1`` for odd K
+   * - top ``[13K+12:13K+6]``
+     - group B of ``u_partK``
+     - ``scan_clk_p2`` for even K, ``scan_clk_p3`` for odd K
+   * - top ``[108:104]``
+     - the top's own registers
+     - ``scan_clk_p0``
+
+Every chain of the design holds at most 800 registers, and the longest is at most 5% longer than the
+shortest.
 
 
 Collisions and ordering

@@ -348,8 +348,8 @@ keep the count low.
   processes carry the ``keep`` attribute. The synthesized netlist holds all 448 registers.
 * Only the four southern record streams have a spine buffer, because the northern skid buffers are
   within half the spine of the arbiter (see Top outline). With a spine buffer on every stream and a
-  third ``tod`` stage per strip, the top would hold 3,713 registers, 929 a chain on its four scan
-  chains against the limit of 800.
+  third ``tod`` stage per strip, the top would hold 3,713 registers, 743 a chain on its five scan
+  chains. That is 30% longer than the partition's chains, where 5% is allowed.
 * The fabric is registered once every two strips, four stages in all.
 * ``mbd_test`` is six clock muxes (an inverter and an AND-OR cell each) and wiring. The scan flops
   and the top's lockup latch come with scan insertion after synthesis.
@@ -402,9 +402,36 @@ capture  1              0            ``scan_clk_p0`` everywhere
 =======  =============  ===========  =====================================================================
 
 Inside each partition two ``mbd_clock_mux`` instances (``u_clock_mux_a``, ``u_clock_mux_b``) select
-``clk`` when ``test_mode`` is low and the group's scan clock when it is high. In functional mode
-both pass ``clk`` and the tree is balanced across both groups. At the top, ``mbd_clock_mux``
+``clk`` when ``test_mode`` is low and the group's test clock when it is high. Group A's test clock is
+``scan_clk_a``. Group B's comes from a third ``mbd_clock_mux``, ``u_scan_clock_mux_b``, which passes
+``scan_clk_b`` while ``scan_en`` is high and ``scan_clk_a`` while it is low. In functional mode both
+group muxes pass ``clk`` and the tree is balanced across both groups. At the top, ``mbd_clock_mux``
 instances select ``scan_clk_p0`` for the core-domain and the APB-domain registers in test mode.
+
+=======  ==================  ==================================================
+mode     group A             group B
+=======  ==================  ==================================================
+func     ``clk``             ``clk``
+shift    ``scan_clk_a``      ``scan_clk_b``, through ``u_scan_clock_mux_b``
+capture  ``scan_clk_a``      ``scan_clk_a``, through ``u_scan_clock_mux_b``
+=======  ==================  ==================================================
+
+Both groups therefore hang from one root whenever they capture data from each other, ``clk`` in
+functional mode and ``scan_clk_a`` in capture. In shift the two groups run half a period apart on
+purpose, and no chain leaves its group. Before this, each group took its own port in
+capture as well, and capture hold through the hierarchy failed by 82.2 ps at SS and 57.8 ps at FF
+(flat timing on runs ``mbd_part_tracks`` and ``mbd_top_telemetry_buffer``), mostly between the two
+groups of one partition. At the top their capture clocks left ``scan_clk_p0`` through different
+phase muxes and shared only the first 65 ps, so 5% of derating on about 1 ns of separate tree each
+way opened a window that no balance inside the partition could close. Through ``scan_clk_a`` the two
+groups now share the whole phase tree of the top down to the strip's pin. Inside the partition the
+clock tree script gives each group mux's scan input copies of the buffers on that mux's path from
+``clk``, so the groups keep their functional balance in both test modes. Group B's test clock
+passes one AO22 more than its functional clock, which the copies do not cover. After the clock tree
+of run ``mbd_part_thirteen_chains`` (placement parasitics), group B's mean clock arrival trails group
+A's by 56.0 ps in func and 89.9 ps in capture at SS, and by 30.5 and 47.5 ps at FF. The flow's hold
+repair in capture works on these arrivals, and after it the worst capture hold in the partition was
+-5.5 ps at SS, from ``rst_n`` to a group B register.
 
 ``mbd_test`` drives each partition's scan clocks through a phase mux whose select is ``scan_en``.
 With ``scan_en`` high it passes the partition's own phase, with ``scan_en`` low it passes
@@ -420,8 +447,10 @@ passes its two clock muxes, which stand on the strip's middle (Partition clock t
 registers, whose latency the partition's timing views give. The phase clocks follow the same path
 through ``mbd_test``.
 
-The tester holds every scan clock low while ``scan_en`` or ``test_mode`` changes, because the muxes
-are not glitch-free. ``clk`` and ``pclk`` are held low in test mode.
+The tester stops every scan clock low while ``scan_en`` or ``test_mode`` changes, because the muxes
+are not glitch-free, and ``scan_en`` now selects a clock inside each partition as well as the phase
+muxes of the top. ``clk`` and ``pclk`` are held low in test mode. The intervals are given in the
+Serin-MBD interface, Test modes.
 
 Clock gating uses the kit's ``ICGx1`` behind ``mbd_clock_gate``, with its test enable on
 ``scan_en``. The SRAM clock pins are taken off the tree builder's macro tree and driven from the
@@ -549,24 +578,43 @@ allows for it. No chain ends on a synchronizer's first stage.
 Partition chains
 ----------------
 
-Each partition has twelve chains, six in each phase group. ``scan_in[5:0]`` and ``scan_out[5:0]``
-belong to group A on ``scan_clk_a``, and ``[11:6]`` to group B on ``scan_clk_b``.
+Each partition has thirteen chains, six in group A and seven in group B. ``scan_in[5:0]`` and
+``scan_out[5:0]`` belong to group A on ``scan_clk_a``, and ``[12:6]`` to group B on ``scan_clk_b``.
 
 * The RTL puts ingress, hash and sketch on ``clk_a`` and the rest on ``clk_b``. The flow then
-  reassigns registers by region. Every register west of a north-south boundary goes to group A and
-  every register east of it to group B. The boundary is placed so that the two groups hold equal
-  register counts within 2%. In functional mode both muxes pass ``clk``, so the reassignment
-  changes nothing there.
+  reassigns registers by region, one clock unit at a time (a register, or all the registers under one
+  clock gate). Units join group A from the west, in the order of their mean x, until group A holds
+  6/13 of the registers. A unit that would carry group A past that share goes to group B, and the
+  single registers after it fill the share. The mean chain lengths of the two groups must agree
+  within 2%. In functional mode both muxes pass ``clk``, so the reassignment changes nothing there.
 * The sketch macros are on group A's clock and the ring on group B's.
 * Chains are stitched by placement within one group. No chain crosses a group, so a partition needs
   no lockup latch.
-* The six chains of a group are balanced within 5%, and none is longer than 800 registers.
+* Every chain of the design is within 5% of every other, and none is longer than 800 registers.
+
+The tester shifts all chains together, so they are balanced across the whole design and not within
+one level. With 7,422 registers in a partition and 2,922 of the top's own, twelve chains a partition
+(about 619 each) come within 5% of no whole number of top chains (four give 731, five 584).
+Thirteen chains a partition give 570 and 571, and five top chains 584 and 585, 2.6% apart.
+
+Group B takes the seventh chain for two reasons.
+
+* The top's own registers shift on ``scan_clk_p0``, which is group A's phase in the even partitions.
+  With six chains in group A the four phases carry 16,622 (p0), 13,700 (p1) and 15,988 (p2 and p3)
+  registers, against 18,910 on p0 with seven chains in group A. Fewer registers on the busiest edge
+  lower the peak of the shift current.
+* Group B lies at the east end beside the scan pins, so its extra chain adds two short wires,
+  while each group A chain runs its ends along the strip.
 
 The partition holds 7,422 registers at 4 entries (run ``mbd_part_entries4_place``). The placed
-partition splits them at about x = 129 um into groups of 3,716 and 3,706 registers, and stitches
-chains of 617 to 620 registers, within one register of each other inside a group (run
-``mbd_part_cts_branch_order``). At 8 entries the partition held 8,943 registers in chains of 745 and
-746 (run ``mbd_part_first_cts``).
+partition splits them at x = 73.1 um into 3,425 registers in group A and 3,997 in group B, mean
+chains of 570.8 and 571.0, and stitches chains of 570 and 571 registers (run
+``mbd_part_thirteen_chains``). A plain cut in x there missed the share by 98 registers, because the
+eight record slots of 199 registers and the sixteen table entries of 88, each behind one clock gate,
+spread along the strip and have their centres near the middle. In that run one record slot, centred
+at x = 69.1 um, went to group B, and 100 single registers between it and the boundary went to group
+A. At 8 entries the partition held 8,943 registers in chains of 745 and 746 (run
+``mbd_part_first_cts``).
 
 .. list-table::
    :header-rows: 1
@@ -590,13 +638,17 @@ chains of 617 to 620 registers, within one register of each other inside a group
 Top chains
 ----------
 
-``scan_in[12K+11:12K]`` and ``scan_out[12K+11:12K]`` belong to ``u_partK``. The top's own registers
-form ``[99:96]``, four chains on ``scan_clk_p0``. The top's 2,921 scan registers give chains of 730
-and 731, longer than the partition's (trial placement with the spine registers of review N6). The
-spine registers raised the count from 2,134, whose chains of 533 and 534 were shorter than the
-partition's. The core-domain and the APB-domain registers are both on ``scan_clk_p0`` in test mode,
-but through different muxes and trees. Each top chain crosses between them at most once, through a
-lockup latch (``DLLx1``) clocked by the launching side, and the placed top has one such latch.
+``scan_in[13K+12:13K]`` and ``scan_out[13K+12:13K]`` belong to ``u_partK``, group A on
+``[13K+5:13K]`` and group B on ``[13K+12:13K+6]``. The top's own registers form ``[108:104]``, five
+chains on ``scan_clk_p0``. Its 2,922 scan registers give chains of 584 and 585, and the 109 chains of
+the design run from 570 to 585 registers, 2.6% apart (global placement of run
+``mbd_top_thirteen_chains``, on the views of run ``mbd_part_thirteen_chains``). With four chains the
+top's were 730 and 731, 19.6% longer than the shortest partition chain of that time. The spine
+registers of review N6 had raised the count from 2,134. The core-domain and the APB-domain registers
+are both on ``scan_clk_p0`` in test mode, but through different muxes and trees. Each top chain
+crosses between them at most once, through a lockup latch (``DLLx1``) clocked by the launching side,
+and the placed top has one such latch. The APB tree is the smaller and comes last, so the last top
+chain ends on an APB-domain register.
 
 Timing of the phases
 --------------------
@@ -845,8 +897,8 @@ no ``tod`` or record hop misses setup. The synchronized core reset still crosses
 cycle to the end strips (design review N10).
 
 Each descriptor pin stands on the west edge level with the partition pin that it feeds, on the same
-layer, so every descriptor wire is a straight run of 6.5 um. Each strip's 24 scan pins leave the
-east edge level with the strip. Clocks, resets, test controls and the top's four chains sit within
+layer, so every descriptor wire is a straight run of 6.5 um. Each strip's 26 scan pins leave the
+east edge level with the strip. Clocks, resets, test controls and the top's five chains sit within
 8 um of the middle of the east edge, and APB, time and telemetry on the north edge within 140 um of
 the east end.
 
@@ -1034,8 +1086,10 @@ The first clock tree at 4 entries, with each clock gate's registers kept togethe
 2,108 hold buffers in the functional repair, 2.1% of the design's area (run
 ``mbd_part_cts_branch_order``). Shift hold is clean on that database. Capture hold fails on 280
 endpoints by up to 98 ps, because the tree builder balanced the two groups through the muxes from
-``clk``, and in capture group B's registers then arrive 117 ps before group A's. A tree balanced
-below the muxes, or hold repair in capture as well, is still open.
+``clk``, and in capture group B's registers then arrive 117 ps before group A's. The clock tree
+script now gives each group mux's scan input copies of the buffers on its path from ``clk``, the
+flow repairs hold in capture and in shift as well, and group B captures on ``scan_clk_a`` (Clocks
+and modes).
 
 
 Sizing parameter TABLE_ENTRIES
@@ -1060,7 +1114,7 @@ script. The ranking depth is therefore 4. At 4 entries the other conditions hold
 
 * The pick at *m* + 5 and the write at *m* + 6 met at placement at the slow corner with the 30 ps
   of setup uncertainty, within 6 ps (run ``mbd_part_entries4_place``).
-* The 7,422 registers fit twelve chains of at most 620, against 800.
+* The 7,422 registers fit thirteen chains of 570 and 571, against 800.
 * The strip fits the top outline (159.408 x 88.56 um upright), and the clock tree's hold buffers
   take well under 8% of the design's area (run ``mbd_part_upright_place``).
 

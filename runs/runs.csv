@@ -36,3 +36,5 @@ mbd_part_eco_reroute,mbd_part,eco,-44.6,-1690,-20.8,0,0,8788,repairs on extracte
 mbd_top_reset_pairs,mbd_top,final,-75.6,,-6.6,0,0,,core reset copy for each pair of strips (review N10); sign-off figures; tlm_tready to tlm_tdata misses setup; IR 2.75% as the solver sinks each partition's current at its pin stripes' centres
 mbd_top_telemetry_buffer,mbd_top,final,-58.2,,-5.7,0,0,,telemetry output multiplexer; no tlm_tready miss; sign-off figures; spine buffer load selects of u_merge.g_slice[7] miss setup; 23 slew pins; ECO repairs stopped in OpenSTA's path expansion
 mbd_top_wire_limit,mbd_top,final,-85.3,,-153.5,0,0,,100 um wire limit on the late slew repair (931 buffers) and capture setup repair; 2 slew pins but worse setup and capture removal; not kept
+mbd_part_thirteen_chains,mbd_part,cts,-5.1,-24.6,-5.5,,,8717,13 chains of 570 and 571 (6 in group A, 7 in group B); group B captures on scan_clk_a through u_scan_clock_mux_b; capture hold -5.5 ps from rst_n
+mbd_top_thirteen_chains,mbd_top,global_place,,,,,,,five top chains of 584 and 585 on the views of run mbd_part_thirteen_chains; 109 chains of 570 to 585 (2.6%)

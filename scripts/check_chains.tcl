@@ -1,6 +1,10 @@
 set map_file [lindex $argv 0]
 set longest_allowed 800
 set balance_allowed 1.05
+set partition_chains 13
+set group_a_chains 6
+set top_chains 5
+set chain_counts [dict create mbd_part $partition_chains mbd_top [expr {8 * $partition_chains + $top_chains}]]
 set failures 0
 
 proc fail {message} {
@@ -43,6 +47,15 @@ if {$design eq "" || ![llength $chains]} {
   exit 1
 }
 puts "check_chains: $design, [llength $chains] chains"
+
+# CHAIN COUNT
+if {![dict exists $chain_counts $design]} {
+  fail "no chain count known for design $design"
+} elseif {[llength $chains] != [dict get $chain_counts $design]} {
+  fail "[llength $chains] chains, not [dict get $chain_counts $design]"
+} else {
+  pass "[llength $chains] chains"
+}
 
 # REGISTERS ON CHAINS
 if {$chained != $scan_registers} {
@@ -94,7 +107,7 @@ if {!$sync_ends} {
 }
 
 # PHASES
-# Partition: scan_in[5:0] on scan_clk_a (group A), [11:6] on scan_clk_b (group B). Top: u_partK's group A
+# Partition: scan_in[5:0] on scan_clk_a (group A), [12:6] on scan_clk_b (group B). Top: u_partK's group A
 # on phase K mod 2 and group B on phase 2 + K mod 2, the top's own chains on scan_clk_p0.
 set wrong_phase 0
 foreach row $chains {
@@ -109,15 +122,18 @@ foreach row $chains {
     lassign $through - - - instance - inner
     set number [string range $instance 6 end]
     set expected [expr {$group eq "A" ? "scan_clk_p[expr {$number % 2}]" : "scan_clk_p[expr {2 + $number % 2}]"}]
-    if {$chain != 12 * $number + $inner} {
-      fail "chain $chain passes $instance chain $inner, not [expr {$chain % 12}]"
+    if {$chain != $partition_chains * $number + $inner} {
+      fail "chain $chain passes $instance chain $inner, not [expr {$chain % $partition_chains}]"
+      incr wrong_phase
+    }
+    if {$group ne ($inner < $group_a_chains ? "A" : "B")} {
+      fail "chain $chain passes $instance chain $inner of group $group"
       incr wrong_phase
     }
   } elseif {$group eq "top"} {
     set expected scan_clk_p0
   } else {
-    set half [expr {[llength $chains] / 2}]
-    set expected [expr {$chain < $half ? "scan_clk_a" : "scan_clk_b"}]
+    set expected [expr {$chain < $group_a_chains ? "scan_clk_a" : "scan_clk_b"}]
   }
   if {$clock ne $expected} {
     fail "chain $chain (group $group) shifts on $clock, not $expected"

@@ -30,7 +30,7 @@ proc um {value} {
 set part [expr {[info exists ::env(CHECK_PART)] ? $::env(CHECK_PART) : "all"}]
 if {$part eq "all"} {
   # FLOW SETTINGS
-  foreach {name expected} {target_utilization 0.53 chains_per_group 6 group_tolerance 0.02
+  foreach {name expected} {target_utilization 0.53 chains_per_group {6 7} group_tolerance 0.02
                            signal_layers M2-M6 clock_layers M4-M6} {
     if {[set $name] ne $expected} {
       fail "setting $name is [set $name], not $expected"
@@ -332,10 +332,10 @@ if {$part eq "all"} {
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} { incr registers }
   }
-  if {$chains != 12} {
-    fail "$chains chains, not 12"
+  if {$chains != 13} {
+    fail "$chains chains, not 13"
   } else {
-    pass "12 chains"
+    pass "13 chains"
   }
   if {[dict size $seen] != $registers} {
     fail "[dict size $seen] of $registers scan registers on a chain"
@@ -355,21 +355,30 @@ if {$part eq "all"} {
   if {$mixed} {
     fail "$mixed chains cross between phase groups"
   }
-  if {[dict size $groups] != 2 || [lsort [lmap {root members} $groups {llength $members}]] ne {6 6}} {
+  # Group A, scan_in[5:0], holds six chains and group B, scan_in[12:6], seven, so the mean chain lengths of
+  # the two groups are compared.
+  set group_a [lmap {root members} $groups {expr {0 in $members ? $members : [continue]}}]
+  set group_b [lmap {root members} $groups {expr {12 in $members ? $members : [continue]}}]
+  if {[dict size $groups] != 2 || [lindex $group_a 0] ne {0 1 2 3 4 5} || [lindex $group_b 0] ne {6 7 8 9 10 11 12}} {
     fail "chains by group clock: $groups"
   } else {
+    set means {}
     set counts {}
-    dict for {root members} $groups {
+    foreach members [list {*}$group_a {*}$group_b] {
       set count 0
       foreach chain $members { incr count [lindex $lengths $chain] }
       lappend counts $count
+      lappend means [expr {double($count) / [llength $members]}]
     }
     lassign $counts first second
-    set imbalance [expr {abs($first - $second) / double($first + $second)}]
+    lassign $means first_mean second_mean
+    set imbalance [expr {abs($first_mean - $second_mean) / min($first_mean, $second_mean)}]
     if {$imbalance > 0.02} {
-      fail [format "phase groups hold %d and %d registers, %.1f%% apart" $first $second [expr {100 * $imbalance}]]
+      fail [format "phase groups hold %d and %d registers, mean chains %.1f and %.1f, %.1f%% apart" \
+        $first $second $first_mean $second_mean [expr {100 * $imbalance}]]
     } else {
-      pass [format "six chains per phase group, groups of %d and %d registers" $first $second]
+      pass [format "six chains in group A and seven in group B, groups of %d and %d registers, mean chains %.1f and %.1f" \
+        $first $second $first_mean $second_mean]
     }
   }
 }

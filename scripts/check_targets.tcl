@@ -74,14 +74,15 @@ foreach inst [$block getInsts] {
 
   # repair_timing -hold names its buffers hold<N>, and the ECO's port hold repair port_hold_<N>. Other
   # flow-inserted buffers carry the prefixes below (clock_delay and *_centre* are the top's spine tree
-  # and its balancing, scan_clk_*_buffer the partition's copies of its group balance on the scan clocks),
+  # and its balancing, scan_clk_*_buffer the partition's copies of its group balance on the scan clocks,
+  # and u_clock_mux_*_u_and_or_* the partition's group drivers and latency matching),
   # and a buffer with a new prefix fails the check, since it could be a hold buffer under another name.
   set instance_name [$inst getName]
   if {[regexp {^(hold[0-9]+|port_hold_[0-9]+)$} $instance_name]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
     dict incr hold_masters $name
-  } elseif {[regexp {^(clkbuf|clkload|delaybuf|clock_delay|scan_clk_[ab]_buffer_)|_centre} $instance_name]} {
+  } elseif {[regexp {^(clkbuf|clkload|delaybuf|clock_delay|scan_clk_[ab]_buffer_|u_clock_mux_[ab]_u_and_or_)|_centre} $instance_name]} {
     set tree_area [expr {$tree_area + $area}]
   } elseif {[regexp {_port_buffer[0-9]*$|_gate_enable_buffer$} $instance_name]} {
     # port buffers and the clock gate enables' own reset buffer

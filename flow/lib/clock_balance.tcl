@@ -161,10 +161,11 @@ proc remove_inserted_buffer {name} {
 
 # LATENCY MATCHING
 # The tree builder balances the groups on its own wire estimate, and after routing the groups' medians
-# stood 65 ps apart at the slow corner. Delay buffers go between the earlier group's mux and its driver,
-# one at a time while the gap shrinks, on the parasitics that the stage has (refresh updates them). A buffer that overshoots by
-# more than the gap it closed is taken out again.
-proc match_group_latency {buffer_cell tolerance label refresh} {
+# stood 65 ps apart at the slow corner. Delay buffers go after the earlier group's mux, between the mux
+# and its driver, one at a time while the gap shrinks, on the parasitics that the stage has (refresh
+# updates them). A buffer that does not narrow the gap is taken out again. With pin B1 the buffers go
+# on the earlier group's scan clock input instead, which only the test modes use.
+proc match_group_latency {buffer_cell tolerance label refresh {pin Y}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set step 0
@@ -185,15 +186,22 @@ proc match_group_latency {buffer_cell tolerance label refresh} {
     if {abs($gap) <= $tolerance || $step >= 10} break
     set early [expr {$gap < 0 ? $first : $second}]
     set mux [$block findInst $early]
-    set net [[$mux findITerm Y] getNet]
+    set input [$mux findITerm $pin]
     lassign [$mux getLocation] x y
-    insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
-      -buffer_name [string map {. _} $early]_balance_${label}_$step \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
-      if {[$iterm getInst] ne $mux} {
-        set previous [[$iterm getInst] getName]
+    set name [string map {. _} $early]_[expr {$pin eq "Y" ? "balance" : "scan_balance"}]_${label}_$step
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {$pin eq "Y"} {
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets [[$input getNet] getName]] -buffer_name $name \
+        -location $location
+      foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm getInst] ne $mux} {
+          set previous [[$iterm getInst] getName]
+        }
       }
+    } else {
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets [[$input getNet] getName]] \
+        -load_pins [get_pins $early/$pin] -buffer_name $name -location $location
+      set previous [[[[$input getNet] getFirstOutput] getInst] getName]
     }
     detailed_placement
     eval $refresh

@@ -16,12 +16,25 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # SCAN CLOCK ENTRY
 # The tree builder balances the two group trees with buffers between clk and each group mux, which the
 # scan clocks never pass. In capture mode group B was then clocked about 90 ps earlier against group A
-# than in functional mode, and hold between the groups failed. Each scan clock port drives its mux
+# than in functional mode, and hold between the groups failed. Each group mux takes its scan clock
 # through copies of the buffers on the path from clk to that mux, so every mode sees the same balance.
+# The copies stand right at the mux's scan input, clk1 (pin B1 of the wrapper's AO22). Group B's port
+# reaches it through the scan clock select, which takes the port on B1 as well, so the copies serve
+# shift and capture alike.
 set block [ord::get_db_block]
 foreach port $group_clock_ports {
-  set scan_net [[$block findBTerm $port] getNet]
-  set scan_input [lindex [$scan_net getITerms] 0]
+  set scan_input ""
+  set net [[$block findBTerm $port] getNet]
+  while {$net ne "NULL"} {
+    set loads [lmap iterm [$net getITerms] {expr {[[$iterm getMTerm] getName] eq "B1" ? $iterm : [continue]}}]
+    if {![llength $loads]} break
+    set scan_input [lindex $loads 0]
+    set net [[[$scan_input getInst] findITerm Y] getNet]
+  }
+  if {$scan_input eq ""} {
+    error "cts: no clock mux takes $port"
+  }
+  set scan_net [$scan_input getNet]
   set mux [$scan_input getInst]
   foreach mux_input [$mux getITerms] {
     if {![$mux_input isInputSignal] || [$mux_input getNet] eq "NULL"} continue

@@ -13,6 +13,17 @@ set_dont_use_cells
 set_clock_uncertainty -setup [expr {5000 - 941 + 30}] [all_clocks]
 estimate_parasitics -placement
 
+# CAPTURE BALANCE
+# In capture both groups take scan_clk_a, group B through its scan clock select, whose delay the
+# functional tree does not carry. The earlier group's scan clock input gets delay buffers until the
+# groups' medians match again.
+if {$mode eq "capture" && [info exists group_delay_buffer]} {
+  source flow/lib/clock_balance.tcl
+  report_group_latencies capture
+  match_group_latency $group_delay_buffer $group_tolerance_ps capture {estimate_parasitics -placement} B1
+  report_group_latencies capture_matched
+}
+
 # REPAIR
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

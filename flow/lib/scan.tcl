@@ -36,31 +36,39 @@ proc is_clock_gate {inst} {
   string match ICG* [[$inst getMaster] getName]
 }
 
-# The clock net that a clock mux drives from a scan clock port: follow the port forward through
-# single-output cells until a net reaches clock pins.
+# The clock net that a group mux drives from a scan clock port: follow the port forward through
+# single-output cells, breadth first, to the nearest net that reaches clock pins. scan_clk_a also feeds
+# group B's scan clock select, whose group mux lies one cell further on.
 proc scan_clock_net {port} {
   set block [ord::get_db_block]
-  set net [[$block findBTerm $port] getNet]
-  for {set depth 0} {$depth < 4} {incr depth} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[is_scan_flop $inst] || [is_clock_gate $inst] || [[$inst getMaster] isBlock]} {
-        return $net
-      }
-    }
+  set nets [list [[$block findBTerm $port] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set clocked {}
     set next {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[is_scan_flop $inst] || [is_clock_gate $inst] || [[$inst getMaster] isBlock]} {
+          lappend clocked $net
+          break
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
         }
       }
     }
-    if {[llength $next] != 1} break
-    set net [lindex $next 0]
+    if {[llength $clocked] == 1} {
+      return [lindex $clocked 0]
+    }
+    if {[llength $clocked] > 1} break
+    set nets [lsort -unique $next]
   }
-  error "scan: no clock net found behind port $port"
+  error "scan: no single clock net found behind port $port"
 }
 
 # A register's clock unit: the register itself, or the topmost clock gate above it.
@@ -115,10 +123,11 @@ proc branch_order {items band roots} {
   return $ordered
 }
 
-# Splits the registers into two phase groups by region, west and east, with equal counts within
-# the tolerance, reconnects each clock unit to its group's clock, and stitches chains_per_group
-# chains in each group by location. Consecutive registers on different clocks get a DLLx1 lockup
-# latch, clocked by the launching register's clock. Returns the chain map.
+# Splits the registers into two phase groups by region, west and east, reconnects each clock unit to
+# its group's clock, and stitches the number of chains that chains_per_group gives for each group by
+# location. The boundary is set by register count, so that the mean chain lengths of the two groups
+# differ by at most the tolerance. Consecutive registers on different clocks get a DLLx1 lockup latch,
+# clocked by the launching register's clock. Returns the chain map.
 proc stitch_scan_chains {group_ports chains_per_group tolerance map_file} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -155,22 +164,30 @@ proc stitch_scan_chains {group_ports chains_per_group tolerance map_file} {
   }
   set order [lsort -integer -index 1 $order]
 
-  # group boundary by register count, at the cut in x that balances best
-  set best 0
-  set count 0
+  # group boundary by register count
+  # Clock units join the west group from the west until it holds its share of the chains' registers. The
+  # gated units of a record slot or a table entry are spread along the strip, so their centres fall near
+  # the middle, and a plain cut in x missed the share by up to 100 registers. A unit that would carry the
+  # west group past its share goes east instead, and the single registers that follow fill the gap.
+  lassign $chains_per_group west_chains east_chains
+  set chains [expr {$west_chains + $east_chains}]
+  set west {}
+  set east {}
   set west_count 0
-  for {set i 0} {$i < [llength $order]} {incr i} {
-    incr count [lindex [lindex $order $i] 2]
-    if {abs(2 * $count - $total) < abs(2 * $west_count - $total)} {
-      set west_count $count
-      set best [expr {$i + 1}]
+  foreach entry $order {
+    set size [lindex $entry 2]
+    if {$chains * ($west_count + $size) <= $west_chains * $total} {
+      lappend west $entry
+      incr west_count $size
+    } else {
+      lappend east $entry
     }
   }
-  set west [lrange $order 0 [expr {$best - 1}]]
-  set east [lrange $order $best end]
-  set imbalance [expr {abs(2.0 * $west_count - $total) / $total}]
+  set west_length [expr {double($west_count) / $west_chains}]
+  set east_length [expr {double($total - $west_count) / $east_chains}]
+  set imbalance [expr {abs($west_length - $east_length) / min($west_length, $east_length)}]
   if {$imbalance > $tolerance} {
-    error "scan: groups differ by [format %.1f [expr {100 * $imbalance}]]% of $total registers"
+    error "scan: mean chain lengths [format %.1f $west_length] (west) and [format %.1f $east_length] (east) differ by [format %.1f [expr {100 * $imbalance}]]%"
   }
   set boundary [expr {[lindex [lindex $west end] 1] / double($dbu)}]
 
@@ -196,12 +213,12 @@ proc stitch_scan_chains {group_ports chains_per_group tolerance map_file} {
   set map {}
   set chain 0
   set band [expr {int(5.4 * $dbu)}]
-  foreach members $groups root $roots port $group_ports {
+  foreach members $groups root $roots port $group_ports slices $chains_per_group {
     set members [lsort -integer -index 1 $members]
     set size [llength $members]
-    for {set slice 0} {$slice < $chains_per_group} {incr slice} {
-      set first [expr {$slice * $size / $chains_per_group}]
-      set last [expr {($slice + 1) * $size / $chains_per_group - 1}]
+    for {set slice 0} {$slice < $slices} {incr slice} {
+      set first [expr {$slice * $size / $slices}]
+      set last [expr {($slice + 1) * $size / $slices - 1}]
       set elements [branch_order [lrange $members $first $last] $band $roots]
       set input [[$block findBTerm "scan_in\[$chain\]"] getNet]
       set previous_clock ""
@@ -257,6 +274,7 @@ proc stitch_scan_chains {group_ports chains_per_group tolerance map_file} {
     puts $file [join $row "\t"]
   }
   close $file
-  puts "scan: $chain chains, $total registers, groups split at x = [format %.2f $boundary] um, imbalance [format %.2f [expr {100 * $imbalance}]]%"
+  puts "scan: $chain chains, $total registers, groups of $west_count and [expr {$total - $west_count}] split at x = [format %.2f $boundary] um,\
+    mean chains [format %.1f $west_length] and [format %.1f $east_length], [format %.2f [expr {100 * $imbalance}]]% apart"
   return $map
 }

@@ -4,8 +4,10 @@ set top_module mbd_part
 set scan_enable_port scan_en
 set functional_test_ports {scan_en 0 test_mode 0}
 set group_clock_ports {scan_clk_a scan_clk_b}
-set chains_per_group 6
-set group_tolerance 0.02
+# Group A (west) gets one chain less than group B, because the top's own registers shift on group A's
+# phase in the even partitions.
+set chains_per_group {6 7}
+set group_tolerance 0.02                         ;# between the groups' mean chain lengths
 
 # floorplan
 set target_utilization 0.53

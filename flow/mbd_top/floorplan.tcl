@@ -140,7 +140,7 @@ foreach inst $strips {
     }
   }
   set scan_ports {}
-  for {set bit [expr {12 * $k}]} {$bit < 12 * ($k + 1)} {incr bit} {
+  for {set bit [expr {$partition_chains * $k}]} {$bit < $partition_chains * ($k + 1)} {incr bit} {
     lappend scan_ports "scan_in\[$bit\]" "scan_out\[$bit\]"
   }
   set box [$inst getBBox]
@@ -148,9 +148,12 @@ foreach inst $strips {
     -pin_names [get_ports $scan_ports]
 }
 set middle [expr {$die_height / 2}]
+set top_scan_ports {}
+for {set bit $first_chain} {$bit < $first_chain + $chains_per_group} {incr bit} {
+  lappend top_scan_ports "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
 set_io_pin_constraint -region [format "right:%.3f-%.3f" [expr {$middle - 8}] [expr {$middle + 8}]] \
-  -pin_names [get_ports {clk rst_n scan_clk_p* test_mode scan_en scan_in[96] scan_in[97] scan_in[98] scan_in[99]
-    scan_out[96] scan_out[97] scan_out[98] scan_out[99]}]
+  -pin_names [get_ports [concat clk rst_n scan_clk_p* test_mode scan_en $top_scan_ports]]
 set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$die_width - 140}] $die_width] \
   -pin_names [get_ports {pclk presetn apb_* tod[*] tlm_*}]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -exclude bottom:* -exclude left:* -min_distance 2 -min_distance_in_tracks

@@ -12,8 +12,9 @@ if {[info exists ::env(FLOW_PARTITION_VIEWS)]} {
 set scan_enable_port scan_en
 set functional_test_ports {scan_en 0 test_mode 0}
 set group_clock_ports {scan_clk_p0}
-set chains_per_group 4
-set first_chain 96
+set partition_chains 13
+set chains_per_group 5
+set first_chain [expr {$partition_count * $partition_chains}]
 set group_tolerance 0.05
 source flow/mbd_top/scan.tcl
 

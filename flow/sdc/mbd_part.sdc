@@ -11,9 +11,9 @@ set west_outputs [get_ports desc_tready]
 set east_inputs  [get_ports {rec_tready cfg_req cfg_we cfg_addr[*] cfg_wdata[*] tod[*] rst_n}]
 set east_outputs [get_ports {rec_tdata[*] rec_tvalid rec_tlast cfg_ack cfg_rdata[*]}]
 set scan_a_in    [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set scan_b_in    [get_ports {scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set scan_b_in    [get_ports {scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]}]
 set scan_a_out   [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set scan_b_out   [get_ports {scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set scan_b_out   [get_ports {scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]}]
 
 # CLOCKS AND MODE
 switch $mode {
@@ -28,15 +28,21 @@ switch $mode {
   shift {
     create_clock -name scan_clk_a -period 5000 -waveform {0 2500} [get_ports scan_clk_a]
     create_clock -name scan_clk_b -period 5000 -waveform {2500 5000} [get_ports scan_clk_b]
-    # Shift: the muxes select the phase clocks, the scan flops select SI and the clock gates are open.
+    # Shift: the muxes select the phase clocks, group B's through its scan clock select, the scan flops
+    # select SI and the clock gates are open.
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_en]
     # The functional clock is held low while the tester drives the phase clocks.
     set_case_analysis 0 [get_ports clk]
+    # OpenSTA's clock network does not apply the case analysis inside an AO22, so every group B register
+    # would also count scan_clk_a through the scan clock select. The arc that scan_en closes is disabled.
+    set_disable_timing -from A1 -to Y [get_cells u_scan_clock_mux_b.u_and_or]
   }
   capture {
     create_clock -name capture_clk -period 5000 -waveform {0 2500} [get_ports {scan_clk_a scan_clk_b}]
-    # Capture: the muxes still select the scan clock ports and the flops take D.
+    # Capture: the muxes still select the scan clocks and the flops take D. With scan_en low, group B's
+    # scan clock select passes scan_clk_a, so both group trees hang from scan_clk_a and scan_clk_b
+    # reaches no register.
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
     # The functional clock is held low while the tester drives the capture pulse.

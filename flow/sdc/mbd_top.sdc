@@ -15,16 +15,16 @@ set apb_inputs         [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] 
 set apb_outputs        [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set resets             [get_ports {rst_n presetn}]
 
-# Scan ports by phase. Chain c of partition k is scan_in[12k + c]: chains 0 to 5 shift on the strip's
-# group A clock, 6 to 11 on group B. Even strips take p0 and p2, odd strips p1 and p3. The top's own
-# chains, from bit 96 up, shift on p0.
+# Scan ports by phase. Chain c of partition k is scan_in[13k + c]: chains 0 to 5 shift on the strip's
+# group A clock, 6 to 12 on group B. Even strips take p0 and p2, odd strips p1 and p3. The top's own
+# chains, from bit 104 up, shift on p0.
 proc scan_phase {port} {
   regexp {\[([0-9]+)\]} [get_full_name $port] -> bit
-  if {$bit >= 96} {
+  if {$bit >= 104} {
     return 0
   }
-  set strip [expr {$bit / 12}]
-  set chain [expr {$bit % 12}]
+  set strip [expr {$bit / 13}]
+  set chain [expr {$bit % 13}]
   expr {($chain < 6 ? 0 : 2) + $strip % 2}
 }
 foreach phase {0 1 2 3} {

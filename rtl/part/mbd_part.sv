@@ -23,9 +23,9 @@ module mbd_part #(
   input  logic         test_mode,
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [11:0]  scan_in,
+  input  logic [12:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [11:0]  scan_out
+  output logic [12:0]  scan_out
 );
 
   // CLOCKS
@@ -33,6 +33,7 @@ module mbd_part #(
   // groups by region, and scan chains are stitched after synthesis.
   logic clk_a;
   logic clk_b;
+  logic test_clk_b;                              // scan_clk_b in shift, scan_clk_a in capture
 
   mbd_clock_mux u_clock_mux_a (
     .clk0    (clk),
@@ -41,9 +42,19 @@ module mbd_part #(
     .clk_out (clk_a)
   );
 
+  // Capture takes group B from scan_clk_a as well, so that both group trees hang from one root in
+  // capture as they do from clk in functional mode. The select is scan_en, which changes only while
+  // the scan clocks are held low.
+  mbd_clock_mux u_scan_clock_mux_b (
+    .clk0    (scan_clk_a),
+    .clk1    (scan_clk_b),
+    .select  (scan_en),
+    .clk_out (test_clk_b)
+  );
+
   mbd_clock_mux u_clock_mux_b (
     .clk0    (clk),
-    .clk1    (scan_clk_b),
+    .clk1    (test_clk_b),
     .select  (test_mode),
     .clk_out (clk_b)
   );

@@ -64,9 +64,9 @@ module mbd_top (
   input  logic         test_mode,
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [99:0]  scan_in,             // [99:96] used once the top's chains are inserted
+  input  logic [108:0] scan_in,             // [108:104] used once the top's chains are inserted
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [99:0]  scan_out
+  output logic [108:0] scan_out
 );
 
   logic             core_clk;
@@ -245,9 +245,9 @@ module mbd_top (
   );
 
   // PARTITIONS
-  // Partition 0 is the northern strip. The top's own chains are scan_in and scan_out [99:96], stitched
+  // Partition 0 is the northern strip. The top's own chains are scan_in and scan_out [108:104], stitched
   // by scan insertion like the partitions' chains.
-  assign scan_out[99:96] = 4'd0;
+  assign scan_out[108:104] = 5'd0;
 
   mbd_part u_part0 (
     .desc_tdata  (desc0_tdata),
@@ -270,8 +270,8 @@ module mbd_top (
     .scan_clk_b  (part_scan_clk_b[0]),
     .test_mode   (part_test_mode[0]),
     .scan_en     (part_scan_en[0]),
-    .scan_in     (scan_in[11:0]),
-    .scan_out    (scan_out[11:0])
+    .scan_in     (scan_in[12:0]),
+    .scan_out    (scan_out[12:0])
   );
 
   mbd_part u_part1 (
@@ -295,8 +295,8 @@ module mbd_top (
     .scan_clk_b  (part_scan_clk_b[1]),
     .test_mode   (part_test_mode[1]),
     .scan_en     (part_scan_en[1]),
-    .scan_in     (scan_in[23:12]),
-    .scan_out    (scan_out[23:12])
+    .scan_in     (scan_in[25:13]),
+    .scan_out    (scan_out[25:13])
   );
 
   mbd_part u_part2 (
@@ -320,8 +320,8 @@ module mbd_top (
     .scan_clk_b  (part_scan_clk_b[2]),
     .test_mode   (part_test_mode[2]),
     .scan_en     (part_scan_en[2]),
-    .scan_in     (scan_in[35:24]),
-    .scan_out    (scan_out[35:24])
+    .scan_in     (scan_in[38:26]),
+    .scan_out    (scan_out[38:26])
   );
 
   mbd_part u_part3 (
@@ -345,8 +345,8 @@ module mbd_top (
     .scan_clk_b  (part_scan_clk_b[3]),
     .test_mode   (part_test_mode[3]),
     .scan_en     (part_scan_en[3]),
-    .scan_in     (scan_in[47:36]),
-    .scan_out    (scan_out[47:36])
+    .scan_in     (scan_in[51:39]),
+    .scan_out    (scan_out[51:39])
   );
 
   mbd_part u_part4 (
@@ -370,8 +370,8 @@ module mbd_top (
     .scan_clk_b  (part_scan_clk_b[4]),
     .test_mode   (part_test_mode[4]),
     .scan_en     (part_scan_en[4]),
-    .scan_in     (scan_in[59:48]),
-    .scan_out    (scan_out[59:48])
+    .scan_in     (scan_in[64:52]),
+    .scan_out    (scan_out[64:52])
   );
 
   mbd_part u_part5 (
@@ -395,8 +395,8 @@ module mbd_top (
     .scan_clk_b  (part_scan_clk_b[5]),
     .test_mode   (part_test_mode[5]),
     .scan_en     (part_scan_en[5]),
-    .scan_in     (scan_in[71:60]),
-    .scan_out    (scan_out[71:60])
+    .scan_in     (scan_in[77:65]),
+    .scan_out    (scan_out[77:65])
   );
 
   mbd_part u_part6 (
@@ -420,8 +420,8 @@ module mbd_top (
     .scan_clk_b  (part_scan_clk_b[6]),
     .test_mode   (part_test_mode[6]),
     .scan_en     (part_scan_en[6]),
-    .scan_in     (scan_in[83:72]),
-    .scan_out    (scan_out[83:72])
+    .scan_in     (scan_in[90:78]),
+    .scan_out    (scan_out[90:78])
   );
 
   mbd_part u_part7 (
@@ -445,8 +445,8 @@ module mbd_top (
     .scan_clk_b  (part_scan_clk_b[7]),
     .test_mode   (part_test_mode[7]),
     .scan_en     (part_scan_en[7]),
-    .scan_in     (scan_in[95:84]),
-    .scan_out    (scan_out[95:84])
+    .scan_in     (scan_in[103:91]),
+    .scan_out    (scan_out[103:91])
   );
 
 endmodule
