@@ -427,11 +427,11 @@ way opened a window that no balance inside the partition could close. Through ``
 groups now share the whole phase tree of the top down to the strip's pin. Inside the partition the
 clock tree script gives each group mux's scan input copies of the buffers on that mux's path from
 ``clk``, so the groups keep their functional balance in both test modes. Group B's test clock
-passes one AO22 more than its functional clock, which the copies do not cover. After the clock tree
-of run ``mbd_part_thirteen_chains`` (placement parasitics), group B's mean clock arrival trails group
-A's by 56.0 ps in func and 89.9 ps in capture at SS, and by 30.5 and 47.5 ps at FF. The flow's hold
-repair in capture works on these arrivals, and after it the worst capture hold in the partition was
--5.5 ps at SS, from ``rst_n`` to a group B register.
+passes one AO22 more than its functional clock, which the copies do not cover: with the muxes at the
+pins it trailed group A by 34 ps more in capture than in func at SS (run
+``mbd_part_thirteen_chains``, placement parasitics). The capture session of the flow therefore
+matches the groups' medians again, with delay buffers on the earlier group's scan clock input (see
+Partition clock tree).
 
 ``mbd_test`` drives each partition's scan clocks through a phase mux whose select is ``scan_en``.
 With ``scan_en`` high it passes the partition's own phase, with ``scan_en`` low it passes
@@ -443,8 +443,9 @@ skew.
 
 The core clock enters at the middle of the top's east edge and runs down the spine on a balanced
 trunk to the eight strips' ``clk`` pins. Each partition's tree starts at its own east-end pin and
-passes its two clock muxes, which stand on the strip's middle (Partition clock tree below). The top's own registers are balanced to the partitions' port
-registers, whose latency the partition's timing views give. The phase clocks follow the same path
+passes its two clock muxes, which stand on the strip's middle (see Partition clock tree). The
+top's own registers are balanced to the partitions' port registers, whose latency the partition's
+timing views give. The phase clocks follow the same path
 through ``mbd_test``.
 
 The tester stops every scan clock low while ``scan_en`` or ``test_mode`` changes, because the muxes

@@ -90,6 +90,19 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 
+# SCAN CLOCK SELECTS
+# OpenSTA's clock network ignores case analysis inside an AO22, so the arc of each partition's scan
+# clock select that scan_en closes is disabled here, as in the partition's own constraints.
+set selects [get_cells -quiet u_part*/u_scan_clock_mux_b.u_and_or]
+if {$mode ne "func" && [llength $selects] != 8} {
+  fail flat_timing "$mode $tag: [llength $selects] scan clock selects found in the partitions, not 8"
+}
+if {$mode eq "shift"} {
+  set_disable_timing -from A1 -to Y $selects
+} elseif {$mode eq "capture"} {
+  set_disable_timing -from B1 -to Y $selects
+}
+
 # SHIFT CLOCK GATES
 # OpenSTA passes no clock edge through an ICG whose SE is held high, so in shift mode every register
 # behind a clock gate would be untimed. Their gates are opened by the enable pin in this session instead.

@@ -47,8 +47,8 @@ module four_state_tb;
   logic scan_clk_p1 = 1'b0;
   logic scan_clk_p2 = 1'b0;
   logic scan_clk_p3 = 1'b0;
-  logic [99:0] scan_in = '0;
-  wire  [99:0] scan_out;
+  logic [108:0] scan_in = '0;
+  wire  [108:0] scan_out;
 
   mbd_top dut (.*);
 
@@ -75,8 +75,8 @@ module four_state_tb;
   wire  [31:0] cfg_rdata;
   logic scan_clk_a = 1'b0;
   logic scan_clk_b = 1'b0;
-  logic [11:0] scan_in = '0;
-  wire  [11:0] scan_out;
+  logic [12:0] scan_in = '0;
+  wire  [12:0] scan_out;
 
   mbd_part dut (.*);
 

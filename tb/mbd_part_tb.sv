@@ -38,19 +38,20 @@ module mbd_part_tb;
   logic         scan_clk = 1'b0;
   logic         test_mode = 1'b0;
   logic         scan_en = 1'b0;
-  logic [11:0]  scan_in = '0;
-  logic         shift_mode = 1'b0;     // the shift sequence drives the scan ports and holds clk low
-  logic         shift_clk_a = 1'b0;
-  logic         shift_clk_b = 1'b0;
+  logic [12:0]  scan_in = '0;
+  logic         tester_mode = 1'b0;    // the tester sequences drive the scan clocks and hold clk low
+  logic         tester_clk_a = 1'b0;
+  logic         tester_clk_b = 1'b0;
   wire          dut_clk;
   wire          dut_scan_clk_a;
   wire          dut_scan_clk_b;
-  wire  [11:0]  scan_out;
+  wire  [12:0]  scan_out;
 
-  // In test mode the bench clock reaches the design through the scan clock ports, and clk runs apart.
-  assign dut_clk = shift_mode ? 1'b0 : test_mode ? scan_clk : clk;
-  assign dut_scan_clk_a = shift_mode ? shift_clk_a : test_mode ? clk : scan_clk;
-  assign dut_scan_clk_b = shift_mode ? shift_clk_b : test_mode ? clk : scan_clk;
+  // In test mode the bench clock reaches the design through scan_clk_a alone, and clk runs apart.
+  // scan_en stays low there, so both groups must run on scan_clk_a while scan_clk_b is held low.
+  assign dut_clk = tester_mode ? 1'b0 : test_mode ? scan_clk : clk;
+  assign dut_scan_clk_a = tester_mode ? tester_clk_a : test_mode ? clk : scan_clk;
+  assign dut_scan_clk_b = tester_mode ? tester_clk_b : test_mode ? 1'b0 : scan_clk;
 
   mbd_part dut (
     .clk         (dut_clk),
@@ -438,8 +439,8 @@ module mbd_part_tb;
 
   // DRIVER
 
-  // The driver and the model stand still while the shift sequence has the design.
-  always @(negedge clk) if (!shift_mode) begin
+  // The driver and the model stand still while a tester sequence has the design.
+  always @(negedge clk) if (!tester_mode) begin
     bit [128:0] d;
     bit         handshake;
 
@@ -762,79 +763,256 @@ module mbd_part_tb;
     return -1;
   endfunction
 
-  // SHIFT
+  // SCAN CONTROL
+  // The tester changes scan_en and test_mode only while both scan clocks are low, and never at the
+  // instant that one of them rises. The fault runs (+fault=scan_en, +fault=test_mode) break the rule
+  // once, and tests/faults/scan_control_fault.sh holds them.
+
+  string   fault_name = "";
+  realtime control_change = -1.0;
+  realtime scan_clock_rise = -1.0;
+
+  function void check_control(string name);
+    if (dut_scan_clk_a === 1'b1 || dut_scan_clk_b === 1'b1 || $realtime == scan_clock_rise)
+      fail($sformatf("%s changed at %0.3f ns while a scan clock is high (scan_clk_a %b, scan_clk_b %b)", name,
+                     $realtime, dut_scan_clk_a, dut_scan_clk_b));
+    control_change = $realtime;
+  endfunction
+
+  always @(scan_en) check_control("scan_en");
+  always @(test_mode) check_control("test_mode");
+
+  always @(posedge dut_scan_clk_a or posedge dut_scan_clk_b) begin
+    if ($realtime == control_change)
+      fail($sformatf("a scan clock rose at %0.3f ns as scan_en or test_mode changed", $realtime));
+    scan_clock_rise = $realtime;
+  end
+
+  task automatic scan_control_fault();
+    logic scan_en_before;
+    logic test_mode_before;
+    scan_en_before = scan_en;
+    test_mode_before = test_mode;
+    @(posedge dut_scan_clk_a);
+    #0.1;
+    case (fault_name)
+      "scan_en":   scan_en = ~scan_en;
+      "test_mode": test_mode = ~test_mode;
+      default:     fail({"unknown fault ", fault_name});
+    endcase
+    @(negedge dut_scan_clk_a);
+    scan_en = scan_en_before;
+    test_mode = test_mode_before;
+  endtask
+
+  // SHIFT AND CAPTURE
 
   localparam int  SHIFT_CYCLES = 300;
+  localparam int  FLUSH_CYCLES = 850;   // past the longest chain, 800 registers and its lockup latches
   localparam real SHIFT_PERIOD = 5.0;   // 200 MHz, scan_clk_b rising half a period after scan_clk_a
+  localparam bit [31:0] PART_ID = 32'h4D42_4450;
 
   realtime       phase_rise [2] = '{0.0, 0.0};
   int            phase_rises [2] = '{0, 0};
-  logic [11:0]   last_scan_out = '0;
+  bit            shift_waveform = 0;   // both phases running, half a period apart
+  int            chain_group [13] = '{default: -1};
+  bit            chains_seen = 0;
+  logic [12:0]   last_scan_out = '0;
 
-  always @(posedge dut_scan_clk_a) if (shift_mode) begin
-    if (scan_en && phase_rises[0] > 0 && ($realtime - phase_rise[0] < SHIFT_PERIOD - 0.001
-                                          || $realtime - phase_rise[0] > SHIFT_PERIOD + 0.001))
+  always @(posedge dut_scan_clk_a) if (tester_mode) begin
+    if (scan_en && shift_waveform && phase_rises[0] > 0 && ($realtime - phase_rise[0] < SHIFT_PERIOD - 0.001
+                                                            || $realtime - phase_rise[0] > SHIFT_PERIOD + 0.001))
       fail($sformatf("scan_clk_a period %0.3f ns in shift", $realtime - phase_rise[0]));
     phase_rise[0] = $realtime;
     phase_rises[0]++;
   end
 
-  always @(posedge dut_scan_clk_b) if (shift_mode) begin
-    if (scan_en && ($realtime - phase_rise[0] < SHIFT_PERIOD / 2 - 0.001
-                    || $realtime - phase_rise[0] > SHIFT_PERIOD / 2 + 0.001))
+  always @(posedge dut_scan_clk_b) if (tester_mode) begin
+    if (scan_en && shift_waveform && ($realtime - phase_rise[0] < SHIFT_PERIOD / 2 - 0.001
+                                      || $realtime - phase_rise[0] > SHIFT_PERIOD / 2 + 0.001))
       fail($sformatf("scan_clk_b rises %0.3f ns after scan_clk_a in shift", $realtime - phase_rise[0]));
     phase_rise[1] = $realtime;
     phase_rises[1]++;
   end
 
-  // Chains 0 to 5 shift on scan_clk_a and 6 to 11 on scan_clk_b, so each scan_out bit may change only
-  // at a rising edge of its own group's clock.
+  // Each chain stays in one group, so in shift its scan_out bit changes only at rising edges of one of
+  // the two clocks, the one seen at its first change. The RTL ties scan_out low, so chains are seen
+  // only in a scan-inserted netlist.
   always @(scan_out) begin
-    if (shift_mode && scan_en)
-      for (int i = 0; i < 12; i++)
-        if (scan_out[i] != last_scan_out[i] && $realtime != phase_rise[i / 6])
-          fail($sformatf("scan_out[%0d] changed at %0.3f ns, away from its clock edge", i, $realtime));
+    if (tester_mode && scan_en)
+      for (int i = 0; i < 13; i++)
+        if (scan_out[i] !== last_scan_out[i]) begin
+          int group;
+          chains_seen = 1;
+          group = $realtime == phase_rise[0] ? 0 : $realtime == phase_rise[1] ? 1 : -1;
+          if (group < 0)
+            fail($sformatf("scan_out[%0d] changed at %0.3f ns, away from a scan clock edge", i, $realtime));
+          else if (chain_group[i] < 0)
+            chain_group[i] = group;
+          else if (chain_group[i] != group)
+            fail($sformatf("scan_out[%0d] changed on scan_clk_%s at %0.3f ns after changing on scan_clk_%s", i,
+                           group == 0 ? "a" : "b", $realtime, chain_group[i] == 0 ? "a" : "b"));
+        end
     last_scan_out = scan_out;
   end
+
+  // One 5 ns tester cycle: scan_clk_a high for the first half, scan_clk_b for the second. New scan_in
+  // bits arrive a quarter period after scan_clk_a rises, clear of both rising edges.
+  task automatic tester_cycle(bit pulse_a, bit pulse_b, bit new_scan_in);
+    tester_clk_a = pulse_a;
+    if (scan_en && $isunknown({desc_tready, rec_tvalid, rec_tdata, rec_tlast, cfg_ack, cfg_rdata, scan_out}))
+      fail("unknown value on an output in shift");
+    #(SHIFT_PERIOD / 4);
+    if (new_scan_in)
+      scan_in = 13'(random32());
+    #(SHIFT_PERIOD / 4) tester_clk_a = 1'b0;
+    tester_clk_b = pulse_b;
+    #(SHIFT_PERIOD / 2) tester_clk_b = 1'b0;
+  endtask
+
+  task automatic shift_cycles(int n);
+    last_scan_out = scan_out;
+    phase_rises = '{0, 0};
+    shift_waveform = 1;
+    repeat (n)
+      tester_cycle(1, 1, 1);
+    shift_waveform = 0;
+  endtask
+
+  // A register access on one group's clock, with cfg_req high for the first cycle. The acknowledge is
+  // sampled at the end of each cycle, and desc_tready must hold while only scan_clk_b runs.
+  task automatic tester_access(bit write, bit [7:0] address, bit [31:0] data, bit on_b, output bit acked,
+                               output bit [31:0] value);
+    logic ready;
+    ready = desc_tready;
+    acked = 0;
+    value = '0;
+    cfg_req = 1'b1;
+    cfg_we = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    for (int i = 0; i < ACK_LIMIT && !acked; i++) begin
+      tester_cycle(!on_b, on_b, 0);
+      cfg_req = 1'b0;
+      if (on_b && desc_tready !== ready)
+        fail("desc_tready moved on scan_clk_b in shift");
+      if (cfg_ack === 1'b1) begin
+        acked = 1;
+        value = cfg_rdata;
+      end
+    end
+    tester_cycle(!on_b, on_b, 0);
+    if (cfg_ack !== 1'b0)
+      fail("cfg_ack high for more than one cycle in test mode");
+  endtask
 
   // Shift from test mode entry to the capture pulses. Every scan clock is low while test_mode or
   // scan_en changes, and clk is held low throughout. The functional inputs stay as they were.
   task automatic shift_sequence();
     realtime from_ns;
-    shift_mode = 1'b1;
+    tester_mode = 1'b1;
     rst_n = 1'b1;
     #1.0 test_mode = 1'b1;
     #1.0 scan_en = 1'b1;
     #3.0 from_ns = $realtime;
-    for (int i = 0; i < SHIFT_CYCLES; i++) begin
-      shift_clk_a = 1'b1;
-      if ($isunknown({desc_tready, rec_tvalid, rec_tdata, rec_tlast, cfg_ack, cfg_rdata, scan_out}))
-        fail("unknown value on an output in shift");
-      #(SHIFT_PERIOD / 4) scan_in[5:0] = 6'(random32());
-      #(SHIFT_PERIOD / 4) shift_clk_a = 1'b0;
-      shift_clk_b = 1'b1;
-      #(SHIFT_PERIOD / 4) scan_in[11:6] = 6'(random32());
-      #(SHIFT_PERIOD / 4) shift_clk_b = 1'b0;
-    end
+    shift_cycles(SHIFT_CYCLES);
     $display("FIGURE shift_from_ns %0d", longint'(from_ns));
     $display("FIGURE shift_to_ns %0d", longint'($realtime));
     scenario(phase_rises[0] == SHIFT_CYCLES && phase_rises[1] == SHIFT_CYCLES, "every shift cycle on both phases");
 
-    // two capture pulses on both groups at once
+    // two capture pulses, the one tester waveform on both scan clocks
     #(SHIFT_PERIOD / 2) scan_en = 1'b0;
     #(SHIFT_PERIOD / 2);
     repeat (2) begin
-      shift_clk_a = 1'b1;
-      shift_clk_b = 1'b1;
-      #(SHIFT_PERIOD / 2) shift_clk_a = 1'b0;
-      shift_clk_b = 1'b0;
+      tester_clk_a = 1'b1;
+      tester_clk_b = 1'b1;
+      #(SHIFT_PERIOD / 2) tester_clk_a = 1'b0;
+      tester_clk_b = 1'b0;
       #(SHIFT_PERIOD / 2);
     end
     test_mode = 1'b0;
 
     // back to clk, straight into the power-up reset
     @(negedge clk);
-    shift_mode = 1'b0;
+    tester_mode = 1'b0;
+    rst_n = 1'b0;
+  endtask
+
+  // Capture runs both groups on scan_clk_a, and shift runs group B on scan_clk_b. In capture, with
+  // scan_clk_b held low, a reset, desc_tready and a register write and read must all follow
+  // scan_clk_a. In shift, scan_clk_a alone must leave every group B output as it was, and scan_clk_b
+  // alone must answer a register read and leave desc_tready alone. The functional run that follows
+  // stays in capture on scan_clk_a.
+  task automatic test_mode_sequence();
+    bit        acked;
+    bit        shift_acked;
+    bit [31:0] value;
+    bit [31:0] shift_value;
+    bit [31:0] data;
+    logic [98:0] held;
+    tester_mode = 1'b1;
+    rst_n = 1'b0;
+    #1.0 test_mode = 1'b1;
+    #1.0;
+
+    // capture on scan_clk_a alone
+    repeat (4)
+      tester_cycle(1, 0, 0);
+    rst_n = 1'b1;
+    if (desc_tready !== 1'b0 || cfg_ack !== 1'b0 || rec_tvalid !== 1'b0)
+      fail("outputs active after a reset on scan_clk_a in capture");
+    tester_cycle(1, 0, 0);
+    if (desc_tready !== 1'b1)
+      fail("desc_tready did not rise on scan_clk_a in capture");
+    data = random32() & 32'h0000_FFFF;
+    tester_access(1, 8'h2D, data, 0, acked, value);
+    if (!acked)
+      fail("no cfg_ack for a write on scan_clk_a in capture");
+    tester_access(0, 8'h2D, 0, 0, acked, value);
+    if (!acked || value != data)
+      fail($sformatf("register 2d read %h (acknowledged %b) on scan_clk_a in capture, written %h", value, acked,
+                     data));
+
+    // shift on scan_clk_a alone, with a read request waiting for group B
+    #(SHIFT_PERIOD / 2) scan_en = 1'b1;
+    last_scan_out = scan_out;
+    #(SHIFT_PERIOD / 2);
+    cfg_req = 1'b1;
+    cfg_we = 1'b0;
+    cfg_addr = 8'h00;
+    held = {cfg_ack, cfg_rdata, rec_tvalid, rec_tlast, rec_tdata};
+    for (int i = 0; i < 8; i++) begin
+      tester_cycle(1, 0, 0);
+      if ({cfg_ack, cfg_rdata, rec_tvalid, rec_tlast, rec_tdata} !== held)
+        fail($sformatf("group B outputs moved at scan_clk_a pulse %0d in shift", i));
+    end
+    cfg_req = 1'b0;
+
+    // shift on scan_clk_b alone, then every chain flushed
+    tester_access(0, 8'h00, 0, 1, shift_acked, shift_value);
+    shift_cycles(FLUSH_CYCLES);
+
+    // A scan-inserted netlist shifts its chains instead of the functional update, so the read above
+    // is judged only where scan_out stayed low through the flush.
+    if (chains_seen) begin
+      string groups;
+      groups = "";
+      foreach (chain_group[i])
+        groups = {groups, chain_group[i] == 0 ? "a" : chain_group[i] == 1 ? "b" : "-"};
+      $display("note: chains seen on scan_out (clocks of chains 0 to 12: %s), so the read on scan_clk_b in shift %s",
+               groups, "was not judged");
+    end
+    else if (!shift_acked || shift_value != PART_ID)
+      fail($sformatf("register 00 read %h (acknowledged %b) on scan_clk_b in shift, expected %h", shift_value,
+                     shift_acked, PART_ID));
+
+    // capture pulses, then the functional run in capture
+    #(SHIFT_PERIOD / 2) scan_en = 1'b0;
+    #(SHIFT_PERIOD / 2);
+    repeat (2)
+      tester_cycle(1, 0, 0);
+    @(negedge clk);
+    tester_mode = 1'b0;
     rst_n = 1'b0;
   endtask
 
@@ -1914,7 +2092,6 @@ module mbd_part_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    test_mode = test_name == "ports";
     rng = rng ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
     if (rng == 0)
       rng = 64'h1;
@@ -1928,6 +2105,8 @@ module mbd_part_tb;
 
     if (test_name == "shift")
       shift_sequence();
+    if (test_name == "ports")
+      test_mode_sequence();
 
     // the reset test has a descriptor and a write waiting for the first cycle after reset
     if (test_name == "reset") begin
@@ -1938,6 +2117,8 @@ module mbd_part_tb;
     while (state != S_RUN)
       @(posedge clk);
     cycles(2);
+    if ($value$plusargs("fault=%s", fault_name))
+      scan_control_fault();
 
     case (test_name)
       "workload":  test_workload();

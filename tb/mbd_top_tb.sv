@@ -41,10 +41,14 @@ module mbd_top_tb;
   logic [3:0] shift_phase = '0;
   logic test_mode;
   logic scan_en;
-  logic [99:0] scan_in;
-  logic [99:0] scan_out;
+  logic [108:0] scan_in;
+  logic [108:0] scan_out;
 
+  logic [3:0] scan_clocks;
   assign scan_clock = capture_mode & clk;
+
+  // Every phase tree takes scan_clk_p0 in capture, so the other phases stay low there.
+  assign scan_clocks = shift_mode ? shift_phase : {3'b000, scan_clock};
 
   // BENCH STATE
   int errors;
@@ -174,10 +178,10 @@ module mbd_top_tb;
     .tlm_tlast(tlm_tlast),
     .clk(clk),
     .rst_n(rst_n),
-    .scan_clk_p0(shift_mode ? shift_phase[0] : scan_clock),
-    .scan_clk_p1(shift_mode ? shift_phase[1] : scan_clock),
-    .scan_clk_p2(shift_mode ? shift_phase[2] : scan_clock),
-    .scan_clk_p3(shift_mode ? shift_phase[3] : scan_clock),
+    .scan_clk_p0(scan_clocks[0]),
+    .scan_clk_p1(scan_clocks[1]),
+    .scan_clk_p2(scan_clocks[2]),
+    .scan_clk_p3(scan_clocks[3]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in),
@@ -1612,21 +1616,67 @@ module mbd_top_tb;
     end
   endtask
 
+  // SCAN CONTROL
+  // The tester changes scan_en and test_mode only while every scan clock is low, and never at the
+  // instant that one of them rises. The fault runs (+test=capture with +fault=scan_en or
+  // +fault=test_mode) break the rule once, and tests/faults/scan_control_fault.sh holds them.
+  string fault_name = "";
+  realtime control_change = -1.0;
+  realtime scan_clock_rise = -1.0;
+
+  task automatic check_control(string name);
+    if (scan_clocks[0] === 1'b1 || scan_clocks[1] === 1'b1 || scan_clocks[2] === 1'b1 || scan_clocks[3] === 1'b1
+        || $realtime == scan_clock_rise)
+      fail($sformatf("%s changed at %0.3f ns while a scan clock is high (scan_clk_p3 to p0 %b)", name, $realtime,
+                     scan_clocks));
+    control_change = $realtime;
+  endtask
+
+  always @(scan_en) check_control("scan_en");
+  always @(test_mode) check_control("test_mode");
+
+  always @(posedge scan_clocks[0] or posedge scan_clocks[1] or posedge scan_clocks[2] or posedge scan_clocks[3]) begin
+    if ($realtime == control_change)
+      fail($sformatf("a scan clock rose at %0.3f ns as scan_en or test_mode changed", $realtime));
+    scan_clock_rise = $realtime;
+  end
+
+  task automatic scan_control_fault();
+    logic scan_en_before;
+    logic test_mode_before;
+    scan_en_before = scan_en;
+    test_mode_before = test_mode;
+    @(posedge scan_clocks[0]);
+    #0.1;
+    case (fault_name)
+      "scan_en": scan_en = ~scan_en;
+      "test_mode": test_mode = ~test_mode;
+      default: fail($sformatf("unknown fault %s", fault_name));
+    endcase
+    @(negedge scan_clocks[0]);
+    scan_en = scan_en_before;
+    test_mode = test_mode_before;
+  endtask
+
   // SHIFT
   // Partition K shifts group A on phase K % 2 and group B on phase 2 + K % 2, the top's own chains on
   // phase 0. Every scan clock is low while test_mode or scan_en changes.
   localparam int SHIFT_CYCLES = 300;
   localparam real SHIFT_PERIOD = 5.0;
+  localparam int CHAINS = 109;
+  localparam int PART_CHAINS = 13;
 
   realtime phase_rise [4] = '{0.0, 0.0, 0.0, 0.0};
   int phase_rises [4] = '{0, 0, 0, 0};
-  logic [99:0] phase_bits [4];
-  logic [99:0] last_scan_out = '0;
+  logic [CHAINS-1:0] phase_bits [4];
+  logic [CHAINS-1:0] last_scan_out = '0;
+  int chain_phase [CHAINS];              // phase of each chain from its first change in shift, -1 before
 
-  function automatic int chain_phase(int i);
-    if (i >= 96)
-      return 0;
-    return ((i % 12) >= 6 ? 2 : 0) + (i / 12) % 2;
+  // Partition K's chains may shift on either of its two phases, the top's own on phase 0 alone.
+  function automatic bit phase_allowed(int i, int p);
+    if (i >= PARTS * PART_CHAINS)
+      return p == 0;
+    return p == (i / PART_CHAINS) % 2 || p == 2 + (i / PART_CHAINS) % 2;
   endfunction
 
   for (genvar p = 0; p < 4; p++) begin : g_phase
@@ -1643,12 +1693,25 @@ module mbd_top_tb;
     end
   end
 
-  // Each scan_out bit changes only at a rising edge of its chain's phase.
+  // Each scan_out bit changes only at rising edges of one phase, the first one seen, and one that
+  // its chain may use.
   always @(scan_out) begin
     if (shift_mode && scan_en)
-      for (int i = 0; i < 100; i++)
-        if (scan_out[i] != last_scan_out[i] && $realtime != phase_rise[chain_phase(i)])
-          fail($sformatf("scan_out[%0d] changed at %0.3f ns, away from its clock edge", i, $realtime));
+      for (int i = 0; i < CHAINS; i++)
+        if (scan_out[i] !== last_scan_out[i]) begin
+          int phase;
+          phase = -1;
+          for (int p = 0; p < 4; p++)
+            if ($realtime == phase_rise[p] && phase_rises[p] > 0)
+              phase = p;
+          if (phase < 0 || !phase_allowed(i, phase))
+            fail($sformatf("scan_out[%0d] changed at %0.3f ns, away from an edge of its phases", i, $realtime));
+          else if (chain_phase[i] < 0)
+            chain_phase[i] = phase;
+          else if (chain_phase[i] != phase)
+            fail($sformatf("scan_out[%0d] changed on scan_clk_p%0d at %0.3f ns after changing on scan_clk_p%0d", i,
+                           phase, $realtime, chain_phase[i]));
+        end
     last_scan_out = scan_out;
   end
 
@@ -1661,12 +1724,16 @@ module mbd_top_tb;
       phase_rises[p] = 0;
       phase_bits[p] = '0;
     end
-    for (int i = 0; i < 100; i++)
-      phase_bits[chain_phase(i)][i] = 1'b1;
+    for (int i = 0; i < CHAINS; i++) begin
+      chain_phase[i] = -1;
+      for (int p = 0; p < 4; p++)
+        phase_bits[p][i] = phase_allowed(i, p);
+    end
     #(1.0);
     test_mode = 1'b1;
     #(1.0);
     scan_en = 1'b1;
+    last_scan_out = scan_out;
     #(3.0);
     from_ns = $realtime;
     for (int i = 0; i < SHIFT_CYCLES; i++)
@@ -1677,7 +1744,7 @@ module mbd_top_tb;
                                   scan_out}))
           fail("unknown value on an output in shift");
         #(SHIFT_PERIOD / 8);
-        scan_in = (scan_in & ~phase_bits[p]) | ({rnd(), rnd(), rnd(), rnd()} & phase_bits[p]);
+        scan_in = (scan_in & ~phase_bits[p]) | (CHAINS'({rnd(), rnd(), rnd(), rnd()}) & phase_bits[p]);
         #(SHIFT_PERIOD / 8);
       end
     shift_phase[2] = 1'b0;
@@ -2022,6 +2089,11 @@ module mbd_top_tb;
         $finish;
       end
     join_none
+
+    if ($value$plusargs("fault=%s", fault_name))
+      fork
+        scan_control_fault();
+      join_none
 
     case (test)
       "workload": test_workload();

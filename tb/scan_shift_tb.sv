@@ -3,10 +3,10 @@
 module scan_shift_tb;
 
 `ifdef SCAN_TOP
-  localparam int CHAINS = 100;
+  localparam int CHAINS = 109;
   localparam int PHASES = 4;
 `else
-  localparam int CHAINS = 12;
+  localparam int CHAINS = 13;
   localparam int PHASES = 2;
 `endif
   localparam real PERIOD_NS = 5.0;

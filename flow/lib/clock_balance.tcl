@@ -89,7 +89,7 @@ proc report_group_latencies {label} {
 }
 
 # GROUP MUXES AT THE BOUNDARY
-# The group muxes stand where the two groups meet, so the functional clock runs one shared trunk from
+# The group muxes and group B's scan clock select stand where the two groups meet, so the functional clock runs one shared trunk from
 # the east pins to there, and each group's tree starts at the same distance from its registers.
 proc place_group_muxes {} {
   set block [ord::get_db_block]
@@ -115,13 +115,13 @@ proc place_group_muxes {} {
     }
   }
   foreach inst [$block getInsts] {
-    if {![string match *u_clock_mux_* [$inst getName]]} continue
+    if {![string match *clock_mux_* [$inst getName]]} continue
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
   }
   detailed_placement
   foreach inst [$block getInsts] {
-    if {[string match *u_clock_mux_* [$inst getName]]} {
+    if {[string match *clock_mux_* [$inst getName]]} {
       $inst setPlacementStatus FIRM
     }
   }

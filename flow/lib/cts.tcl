@@ -14,57 +14,46 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_max_diameter $sink_cluster_diameter -repair_clock_nets
 
 # SCAN CLOCK ENTRY
-# The tree builder balances the two group trees with buffers between clk and each group mux, which the
-# scan clocks never pass. In capture mode group B was then clocked about 90 ps earlier against group A
-# than in functional mode, and hold between the groups failed. Each group mux takes its scan clock
-# through copies of the buffers on the path from clk to that mux, so every mode sees the same balance.
-# The copies stand right at the mux's scan input, clk1 (pin B1 of the wrapper's AO22). Group B's port
-# reaches it through the scan clock select, which takes the port on B1 as well, so the copies serve
-# shift and capture alike.
+# The tree builder balances the groups with buffers between clk and the group muxes, which the scan
+# clocks never pass. Each scan clock port therefore drives copies of the buffers on clk's path to the
+# muxes, placed beside them, and the copies feed every load of the port. In capture, group B takes
+# scan_clk_a through its scan clock select beside the muxes, so both groups share scan_clk_a's trunk
+# down to the strip's middle, as they share clk's in functional mode.
 set block [ord::get_db_block]
-foreach port $group_clock_ports {
-  set scan_input ""
-  set net [[$block findBTerm $port] getNet]
-  while {$net ne "NULL"} {
-    set loads [lmap iterm [$net getITerms] {expr {[[$iterm getMTerm] getName] eq "B1" ? $iterm : [continue]}}]
-    if {![llength $loads]} break
-    set scan_input [lindex $loads 0]
-    set net [[[$scan_input getInst] findITerm Y] getNet]
-  }
-  if {$scan_input eq ""} {
-    error "cts: no clock mux takes $port"
-  }
-  set scan_net [$scan_input getNet]
-  set mux [$scan_input getInst]
-  foreach mux_input [$mux getITerms] {
-    if {![$mux_input isInputSignal] || [$mux_input getNet] eq "NULL"} continue
-    set chain {}
-    set net [$mux_input getNet]
-    while {[llength [$net getBTerms]] == 0} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-      set chain [linsert $chain 0 [$driver getInst]]
-      set net [[[$driver getInst] findITerm A] getNet]
-    }
-    if {[llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getName] ne "clk"} continue
-    set previous $scan_net
-    set index 0
-    foreach buffer $chain {
-      set copy [odb::dbInst_create $block [$buffer getMaster] ${port}_buffer_$index]
-      $copy setLocation {*}[$buffer getLocation]
-      $copy setPlacementStatus PLACED
-      set next [odb::dbNet_create $block ${port}_buffered_$index]
-      $next setSigType CLOCK
-      [$copy findITerm A] connect $previous
-      [$copy findITerm Y] connect $next
-      set previous $next
-      incr index
-    }
-    $scan_input disconnect
-    $scan_input connect $previous
-    puts "cts: $port enters [$mux getName] through [llength $chain] buffers"
-  }
+set chain {}
+set net [[[lindex [group_muxes] 0] findITerm A1] getNet]
+while {[llength [$net getBTerms]] == 0} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+  set chain [linsert $chain 0 [$driver getInst]]
+  set net [[[$driver getInst] findITerm A] getNet]
 }
+if {[llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getName] ne "clk"} {
+  error "cts: the group mux's clk input does not come from the clk pin through buffers"
+}
+foreach port $group_clock_ports {
+  set port_net [[$block findBTerm $port] getNet]
+  set loads [$port_net getITerms]
+  set previous $port_net
+  set index 0
+  foreach buffer $chain {
+    set copy [odb::dbInst_create $block [$buffer getMaster] ${port}_buffer_$index]
+    $copy setLocation {*}[$buffer getLocation]
+    $copy setPlacementStatus PLACED
+    set next [odb::dbNet_create $block ${port}_buffered_$index]
+    $next setSigType CLOCK
+    [$copy findITerm A] connect $previous
+    [$copy findITerm Y] connect $next
+    set previous $next
+    incr index
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $previous
+  }
+  puts "cts: $port enters [llength $loads] loads through [llength $chain] buffers"
+}
+
 # LEAF BUFFERS BY THEIR SINKS
 # Where a branch point falls on a macro, the tree builder leaves the leaf buffer on the far side of it, and
 # its register clock pins (record slots east of the ring) saw 80 ps of slew. Such a buffer is moved to the

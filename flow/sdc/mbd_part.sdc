@@ -47,6 +47,8 @@ switch $mode {
     set_case_analysis 0 [get_ports scan_en]
     # The functional clock is held low while the tester drives the capture pulse.
     set_case_analysis 0 [get_ports clk]
+    # As in shift, the arc of the scan clock select that scan_en closes is disabled, here scan_clk_b's.
+    set_disable_timing -from B1 -to Y [get_cells u_scan_clock_mux_b.u_and_or]
   }
 }
 set_clock_uncertainty -setup 30 [all_clocks]

@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/../.."
+out=${FAULT_BUILD:-build/faults/scan_control}
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+rm -rf $out
+mkdir -p $out
+
+fail() {
+  echo "FAIL scan control fault: $*"
+  exit 1
+}
+
+# CELL MODELS
+kit=$FLOW_HOME/platforms/asap7/lib/NLDM
+yosys -q -p "read_liberty -ignore_miss_func $kit/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz; \
+  read_liberty -ignore_miss_func $kit/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz; write_verilog -noattr $out/cells.v" \
+  > $out/cells.log 2>&1 || fail "yosys cannot read the kit's Liberty (see $out/cells.log)"
+
+# BENCHES
+caught=0
+for level in mbd_part mbd_top; do
+  files=$(python3 -c "import json; d = json.load(open('designs/$level.json')); print(' '.join(d['files'] + d['bench']['files']))") \
+    || fail "designs/$level.json"
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j ${THREADS:-2} \
+    --top-module ${level}_tb -Mdir $out/$level $out/cells.v tb/clock_gate_model.sv \
+    rtl/macros/fakeram_256x128.sv rtl/macros/fakeregfile_128x64.sv $files > $out/$level.build.log 2>&1 \
+    || fail "verilator $level (see $out/$level.build.log)"
+
+  # Each fault changes its input once while a scan clock is high, so the run must fail on that check.
+  # The partition's scan clocks run in a functional run, the top's only in capture.
+  case $level in
+    mbd_part) test="+test=cfgtiming +seed=1" ;;
+    mbd_top) test="+test=capture" ;;
+  esac
+  for fault in scan_en test_mode; do
+    log=$out/$level.$fault.log
+    $out/$level/V${level}_tb $test +fault=$fault +period_ns=0.941 > $log 2>&1
+    if grep -q "$fault changed at .* while a scan clock is high" $log && ! grep -q "^BENCH PASS" $log; then
+      echo "caught $level $fault: $(grep -m1 "$fault changed at" $log)"
+      caught=$((caught + 1))
+    else
+      echo "FAIL scan control fault: $level $fault not caught (see $log)"
+    fi
+  done
+done
+[ $caught -eq 4 ] || exit 1
+echo "scan control fault: PASS"
