@@ -6,7 +6,10 @@ Each row is a fault shown by working a concrete case through the plan, with the 
 plan and the test or run that covers it. Rows R1 to R11 come from the review of the first plan, and
 rows N1 to N5 from a second reading of the fixed plan. Rows N6 to N9 come from a review of the
 revised floorplan, in which every partition macro stands upright, and row N10 from the routed top
-with the spine registers. The fixes are part of the Serin-MBD specification. Bench runs are named as ``mbd_part +test=NAME`` or ``mbd_top +test=NAME``. Runs marked "not
+with the spine registers. Rows C1 to C7 come from a review of the changed clock structure and scan
+chains (group muxes on the strip's middle with latency matching, group B capturing on
+``scan_clk_a``, thirteen chains a partition and five at the top), given only the requirements and
+the specification. The fixes are part of the Serin-MBD specification. Bench runs are named as ``mbd_part +test=NAME`` or ``mbd_top +test=NAME``. Runs marked "not
 yet run" have no result yet.
 
 .. list-table::
@@ -184,4 +187,56 @@ yet run" have no result yet.
        synchronizer. ``descK_tready`` now rises at edge *a* + 3 (Serin-MBD interface, Top ports).
      - ``mbd_top`` bench, edge 0 checked at *a* + 4 in every reset (passes); top sign-off on run
        ``mbd_top_reset_pairs``
-
+   * - C1
+     - Group B's test clock passes the scan clock select, one AO22 more than its functional clock.
+       With matching only between each group mux and its driver, which moves both modes alike, a
+       34 ps difference between func and capture at SS cannot fit a 15 ps budget in both modes.
+     - high
+     - The capture session matches the groups again on the earlier group's scan clock input, which
+       only the test modes use, so each mode is matched at its own point.
+     - ``scripts/check_clock_groups.tcl`` in func and capture at SS and FF on the routed partition;
+       capture session of run ``mbd_part_clock_groups`` (16.9 ps before, -8.9 ps after at SS)
+   * - C2
+     - The budget leaves 5 ps for the change from global-route to extracted parasitics, while the
+       muxes at the pins moved 25 ps between the two (40 ps at global route, 65 ps routed).
+     - medium
+     - The groups are matched again on global-route parasitics, and the routed gap is measured by the
+       project's check. No matching runs on the routed database.
+     - ``scripts/check_clock_groups.tcl`` on the routed partition (run ``mbd_part_clock_groups``)
+   * - C3
+     - The top's own registers pass one clock mux in every mode, while a partition's registers pass
+       the top's phase mux only in test modes, and group B the scan clock select as well. A top tree
+       balanced in func leaves the partitions' port registers later in capture.
+     - medium
+     - The top's trees are balanced against the partitions' pin latencies from their timing views of
+       each mode.
+     - flat timing at SS and FF in func, shift and capture (``scripts/flat_timing.tcl``)
+   * - C4
+     - With a copy of clk's trunk per group mux, scan_clk_a reached the two groups through separate
+       copies from the strip's pin, so in capture the groups shared no tree inside the partition and
+       5% OCV acted on about 960 ps each way.
+     - medium
+     - One trunk copy per scan clock port feeds all of the port's loads, and group B's scan clock
+       select stands beside the group muxes, so in capture both groups share scan_clk_a's trunk to
+       the strip's middle.
+     - clock tree stage of run ``mbd_part_clock_groups``; flat capture hold
+   * - C5
+     - The group boundary at x = 73.1 um puts sketch row 3's read, bypass and add registers in group B
+       while its macro is clocked by group A, so the read-to-add path crosses the groups.
+     - medium
+     - None. On global-route parasitics the row's read path keeps +0.4 ps against +5.4 ps for rows 0
+       and 1 (run ``mbd_part_group_muxes``), and sign-off's setup check covers it.
+     - sign-off slack on the routed partition
+   * - C6
+     - A ``test_mode`` change while ``clk`` or ``pclk`` is high sends a runt pulse to every register.
+     - low
+     - The rule in the Serin-MBD interface, Test modes, holds ``clk`` and ``pclk`` low as well.
+       The benches check the scan clocks' part of the rule only.
+     - ``mbd_part`` and ``mbd_top`` benches, scan control check (``tests/faults/scan_control_fault.sh``)
+   * - C7
+     - In capture, ``capture_clk`` on ``scan_clk_b`` still reaches group B's registers through the
+       scan clock select, since OpenSTA's clock network ignores case analysis inside the AO22.
+     - low
+     - The capture constraints disable the select's ``scan_clk_b`` arc, as shift disables its
+       ``scan_clk_a`` arc, in the partition's constraints and in flat timing.
+     - partition sign-off in capture; flat timing in capture

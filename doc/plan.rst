@@ -466,8 +466,8 @@ The two group muxes stand on the strip's middle, where group A (west) meets grou
 core clock runs one trunk from the east pin to them, and each group's tree starts there at about the
 same distance from its registers. A strong buffer beside each mux drives the group's root wire.
 The tree builder balances the groups on its own wire estimate, which moved them 40 ps apart at
-global route and 65 ps after routing when the muxes stood at the east pins (runs
-``mbd_part_tracks`` and ``mbd_part_clock_groups``). The flow therefore matches the groups' median
+global route and 65 ps after routing when the muxes stood at the east pins (run
+``mbd_part_tracks``). The flow therefore matches the groups' median
 clock arrivals after the tree and again on global-route parasitics, by delay buffers between the
 earlier group's mux and its driver, and the project's own check measures them on the routed
 database and its SPEF.
@@ -930,17 +930,20 @@ Clock nets use M4 to M6 in the partition and M4 to M7 in the top.
 * Top rows. M1 and M2 rails and M5 and M6 straps at 5.4 um serve the top's own rows. M7 straps of
   0.544 um at 5.4 um run north-south across the die and leave M7 tracks in the spine.
 * Over the strips. No top signal runs over a strip, and the partition obstructs M1 to M6 there.
-  Each strip's own grid adds M7 straps of 0.544 um at 2.16 um, joined by vias to the partition's
-  M6 supply pins and to M8.
+  Each strip's own grid adds M7 straps of 0.544 um in VDD and VSS pairs 0.072 um apart every
+  2.16 um, joined by vias to the partition's M6 supply pins and to M8. One pair straddles the
+  strip's middle, where sign-off's IR solver takes each partition's current off its supply pins,
+  and the V6 arrays onto the pins use a 0.078 um cut pitch, 28 cuts at each crossing (run
+  ``mbd_top_strip_pairs``).
 * Mesh. M8 and M9 straps are 1.6 um wide, a VDD and VSS pair every 5.556 um, nine pairs to a bump
   pitch. Each net's straps stand a quarter pitch either side of every bump centre, so each pad
-  covers three M9 straps of its own net. The vias from M6 to M7 (cut pitch 0.34 x 0.08 um) and from
-  M8 to M9 (0.114 um) use cut pitches that the deck accepts.
-* Bumps. VDD and VSS bumps alternate at 50 um pitch in both directions over the whole die, 6
-  columns by 10 rows from (9.298, 30.96) um, centred on the outline with VDD at the south-west
+  covers three M9 straps of its own net. The vias from M6 to M7 (cut pitch 0.34 x 0.08 um in the top's
+  rows, 0.078 um over the strips) and from M8 to M9 (0.114 um) use cut pitches that the deck
+  accepts.
+* Bumps. VDD and VSS bumps alternate at 50 um pitch in both directions over the whole die, 4
+  columns by 15 rows from (21.444, 18.28) um, centred on the outline with VDD at the south-west
   corner, 30 of each. Each bump is given to sign-off as source points every 4 um along the three M9
-  straps of its net under its 16 um pad, 12 points a bump and fewer at the west edge, 340 on VDD and
-  360 on VSS.
+  straps of its net under its 16 um pad, 12 points a bump, 360 on each net.
 
 
 Budgets
