@@ -201,8 +201,11 @@ yet run" have no result yet.
        muxes at the pins moved 25 ps between the two (40 ps at global route, 65 ps routed).
      - medium
      - The groups are matched again on global-route parasitics, and the routed gap is measured by the
-       project's check. No matching runs on the routed database.
-     - ``scripts/check_clock_groups.tcl`` on the routed partition (run ``mbd_part_clock_groups``)
+       project's check. With the muxes on the strip's middle the gap moved from 2.6 ps at global
+       route to 1.8 ps routed at SS (run ``mbd_part_group_muxes``), so no matching runs on the routed
+       database.
+     - ``scripts/check_clock_groups.tcl`` on the routed partition (runs ``mbd_part_group_muxes`` and
+       ``mbd_part_clock_groups``)
    * - C3
      - The top's own registers pass one clock mux in every mode, while a partition's registers pass
        the top's phase mux only in test modes, and group B the scan clock select as well. A top tree

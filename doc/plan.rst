@@ -473,15 +473,16 @@ earlier group's mux and its driver, and the project's own check measures them on
 database and its SPEF.
 
 The budget is 15 ps between the groups' medians, at SS and at FF, in func and capture. One matching
-buffer (``BUFx4`` LVT) adds about 20 ps at SS, so matching lands within 10 ps, and 5 ps are left for
-the change from global-route to extracted parasitics. A gap of *g* moves one group's port registers
+buffer (``BUFx4`` LVT) adds about 20 ps at SS, so matching stops within about 11 ps, and 4 ps are
+left for the change from global-route to extracted parasitics. With the muxes on the middle that
+change was 0.8 ps (2.6 ps at global route, 1.8 ps routed, run ``mbd_part_group_muxes``). A gap of *g* moves one group's port registers
 by about *g*/2 from the mean arrival that the port budgets count from, and the registers at each end
 already spread about 30 ps within their group, which leaves the sign-off port skew bar of 47 ps
 about 10 ps at 15 ps.
 
 Insertion at SS was about 550 ps for group A and 610 ps for group B with RVT clock buffers and
 the muxes at the pins. LVT clock buffers and the shorter trunk bring both near 465 ps on
-global-route parasitics. Every 100 ps of tree that a path's launch and capture do not share costs
+global-route parasitics and 433 ps routed (run ``mbd_part_group_muxes``). Every 100 ps of tree that a path's launch and capture do not share costs
 about 10 ps under 5% OCV, so a path between the groups gives up about 35 ps below the muxes, and a
 path from the top into a partition more, which the top's budget carries.
 

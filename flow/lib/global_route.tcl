@@ -52,6 +52,17 @@ repair_port_hold BUFx2_ASAP7_75t_R 12 50
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/global_route/congestion.rpt
 estimate_parasitics -global_routing
+
+# SECOND ROUND
+# The repairs above see no route on the nets that they create, and routing again after 190 new buffers
+# took the partition from +20 ps to -88 ps. A second round repairs what the new routes show.
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -congestion_iterations 50 -congestion_report_file $build_dir/global_route/congestion.rpt
+  estimate_parasitics -global_routing
+}
 global_connect
 report_stage global_route
 save_stage global_route
