@@ -898,11 +898,36 @@ region is for. The top's floorplan now holds all three kinds in regions of the s
 no ``tod`` or record hop misses setup. The synchronized core reset still crosses half the spine in one
 cycle to the end strips (design review N10).
 
+A region also holds the logic that feeds only its registers. A combinational cell joins the region
+once every load of its outputs is in it, so logic shared with other registers stays free. Without
+this, the placer put the load multiplexers of the southern spine buffer beside the skid buffer of
+``u_part7``, 290 um south of their registers, and the 66-bit load select ran down the spine and the
+data back up in one cycle (-58.2 ps at SS on run ``mbd_top_telemetry_buffer``). A fourth kind of
+region, under the telemetry pins at the north end of the spine's east half, holds the head pointer
+and the multiplexers that drive ``tlm_tdata`` and ``tlm_tlast`` from the two output entries (run
+``mbd_top_spine_plan``).
+
+The nets between the spine's registers (the ``tod`` copies, the record buffers and the reset copies)
+run north to south on M3 and get repeaters at a fixed pitch along the line from their driver, placed
+by the flow after the tree. The pitch comes from the slew limit at SS:
+
+* M3 has 36 ohm/um. The extraction gives about 0.19 fF/um, mostly coupling to the neighbouring spine
+  wires, and it lumps that coupling at the far end of each straight piece. The far end of a piece of
+  length L then sees about the driver's slew plus ln 9 times r L (c L + C_in).
+* A ``BUFx6f`` (RVT) drives 20 fF with about 55 ps of slew at SS and loads the next piece with 1.1 fF.
+* The target is 256 ps, 80% of the 320 ps limit, for the route's detours and vias. That allows
+  L = 110 um, and the pitch is 100 um.
+
+The same formula gives 0.38 ns for the 124 um piece that sign-off read at 0.35 ns on run
+``mbd_top_telemetry_buffer``, so it errs on the safe side. The estimate of the flow spreads the
+coupling along the wire and read 0.19 ns there, which is why its own slew repair left these nets long.
+
 Each descriptor pin stands on the west edge level with the partition pin that it feeds, on the same
 layer, so every descriptor wire is a straight run of 6.5 um. Each strip's 26 scan pins leave the
 east edge level with the strip. Clocks, resets, test controls and the top's five chains sit within
-8 um of the middle of the east edge, and APB, time and telemetry on the north edge within 140 um of
-the east end.
+8 um of the middle of the east edge. The telemetry pins stand on the north edge above the spine,
+beside the merge's output buffer, because ``tlm_tready`` and ``tlm_tdata`` have 431 ps inside the top.
+APB and time take the north edge west of them, within 140 um of the east end.
 
 
 Layers, power grid and bumps
@@ -1086,6 +1111,15 @@ clocked like the registers. Clocking them up to 50 ps early should cut that to a
 input, 1.5%. The ASAP7 reference figure for shift hold at the fast corner is 800 buffers for 2,900
 scan registers, about 0.28 a register, which is about 4.9% here with chains stitched by placement.
 The total of about 6.4% (estimate) is under the 8% limit.
+
+At the top, shift hold is repaired once more on the global route's parasitics, after the stage's
+functional repairs. Repaired only at the tree, a chain link in the spine read +2.9 ps at global route
+and -5.2 ps at sign-off (run ``mbd_top_telemetry_buffer``). Capture hold is repaired at the tree only,
+because its input hold on ``tlm_tready`` needs more delay than the functional setup of the head
+pointer allows (run ``mbd_top_spine_plan``). The functional estimate at global route
+also reads hold about 16 ps better than sign-off at FF on a spine register pair (``u_cfg_fabric``
+stage 1 to 2, +10.6 ps against -5.7 ps), 8 ps of it in the clock arrivals and 8 ps in the data
+path, so the 10 ps margin of the tree and route stages does not cover it.
 
 The first clock tree at 4 entries, with each clock gate's registers kept together on a chain, needed
 2,108 hold buffers in the functional repair, 2.1% of the design's area (run

@@ -74,8 +74,17 @@ $(OUT)/cts/$(BLOCK).odb: $(OUT)/place/$(BLOCK).odb $(ROOT)/flow/lib/cts.tcl $(RO
 	$(call run_mode,cts,hold_repair,shift)
 endif
 
-$(OUT)/global_route/$(BLOCK).odb: $(OUT)/cts/$(BLOCK).odb $(ROOT)/flow/lib/global_route.tcl $(ROOT)/flow/lib/eco_repair.tcl
+# At the top, shift hold is repaired again on the global route's parasitics, and the functional
+# report is taken on a fresh global route.
+ifeq ($(BLOCK),mbd_top)
+ROUTE_HOLD := $(ROOT)/flow/lib/top_route_hold.tcl
+endif
+$(OUT)/global_route/$(BLOCK).odb: $(OUT)/cts/$(BLOCK).odb $(ROOT)/flow/lib/global_route.tcl $(ROOT)/flow/lib/eco_repair.tcl $(ROUTE_HOLD)
 	$(call run,global_route,global_route)
+ifeq ($(BLOCK),mbd_top)
+	$(call run_mode,global_route,top_route_hold,shift)
+	$(call run_mode,global_route,top_route_hold,func)
+endif
 
 $(OUT)/route/$(BLOCK).odb: $(OUT)/global_route/$(BLOCK).odb $(ROOT)/flow/lib/route.tcl
 	$(call run,route,route)

@@ -123,8 +123,8 @@ puts [format "bumps: %d from %.3f %.3f at %.1f um pitch" [llength $bumps] $bump_
 # PINS
 # Each descriptor pin stands on the west edge level with the partition pin that it feeds, on the same
 # layer, so every descriptor wire is straight. Each strip's scan chains leave the east edge level with
-# the strip. Clocks, reset, test and the top's chains sit at the middle of the east edge, and APB, time
-# and telemetry on the north edge above the spine and the east end of strip 0.
+# the strip. Clocks, reset, test and the top's chains sit at the middle of the east edge, telemetry on
+# the north edge above the spine, and APB and time west of it above the east end of strip 0.
 proc pin_beside {port iterm edge_x} {
   set box [$iterm getBBox]
   set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
@@ -159,8 +159,14 @@ for {set bit $first_chain} {$bit < $first_chain + $chains_per_group} {incr bit} 
 }
 set_io_pin_constraint -region [format "right:%.3f-%.3f" [expr {$middle - 8}] [expr {$middle + 8}]] \
   -pin_names [get_ports [concat clk rst_n scan_clk_p* test_mode scan_en $top_scan_ports]]
-set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$die_width - 140}] $die_width] \
-  -pin_names [get_ports {pclk presetn apb_* tod[*] tlm_*}]
+# Telemetry sits above the spine, beside the merge's output buffer: tlm_tready has 431 ps inside to
+# the head pointer and the valid flags, and the head pointer the same to every tlm_tdata pin. Placed
+# 75 um west of the spine among the APB pins, the output missed by 1.0 ps at sign-off (run
+# mbd_top_telemetry_buffer).
+set spine_edge [expr {$die_width - $core_margin - $spine_width}]
+set_io_pin_constraint -region [format "top:%.3f-%.3f" $spine_edge $die_width] -pin_names [get_ports {tlm_*}]
+set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$die_width - 140}] $spine_edge] \
+  -pin_names [get_ports {pclk presetn apb_* tod[*]}]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -exclude bottom:* -exclude left:* -min_distance 2 -min_distance_in_tracks
 
 # CLOCK MUXES
@@ -200,6 +206,9 @@ foreach inst $muxes offset {-3 -2 -1 0 1 2} {
 # u_part7 at the middle, between the skid buffers of u_part3 and u_part4. Cells outside the groups
 # cannot be legalized into a region, so the west half stays free for them (regions across the whole
 # spine failed with DPL-0036).
+# A region also takes the logic that feeds only its registers. Held apart, the load multiplexers of
+# u_merge.g_slice[7] sat beside the skid buffer of u_part7, 290 um south of their registers, so the
+# 66-bit load select ran down the spine and the data back up in one cycle (run mbd_top_telemetry_buffer).
 proc pin_span {inst pattern} {
   global dbu
   set low {}
@@ -213,7 +222,7 @@ proc pin_span {inst pattern} {
   list [expr {[tcl::mathfunc::min {*}$low] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$high] / double($dbu)}]
 }
 
-proc hold_in_region {name x0 y0 x1 y1 prefixes} {
+proc hold_in_region {name x0 y0 x1 y1 prefixes {ports {}}} {
   global block dbu
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
@@ -234,7 +243,82 @@ proc hold_in_region {name x0 y0 x1 y1 prefixes} {
   if {$count == 0} {
     error "floorplan: region $name holds no instance of $prefixes"
   }
-  puts [format "region %s: %d instances in x %.3f to %.3f, y %.3f to %.3f" $name $count $x0 $x1 $y0 $y1]
+  set cone [add_fanin_cones $group $ports]
+  set area 0.0
+  foreach inst [$group getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  puts [format "region %s: %d instances and %d of their fan-in, %.1f um2 in x %.3f to %.3f, y %.3f to %.3f (%.0f%%)" \
+    $name $count $cone $area $x0 $x1 $y0 $y1 [expr {100 * $area / (($x1 - $x0) * ($y1 - $y0))}]]
+}
+
+# FAN-IN CONES
+# A combinational cell joins a group once every load of its outputs is in the group, or is one of the
+# region's own ports, so shared logic stays free. Each new member's drivers are tried again, since
+# their last outside load may just have joined.
+proc add_fanin_cones {group ports} {
+  global block
+  set members [dict create]
+  foreach inst [$group getInsts] {
+    dict set members $inst 1
+  }
+  set queue [$group getInsts]
+  foreach port [get_ports -quiet $ports] {
+    set driver [[[$block findBTerm [get_full_name $port]] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend queue [list port $driver]
+    }
+  }
+  set added 0
+  while {[llength $queue]} {
+    set item [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    set drivers {}
+    if {[lindex $item 0] eq "port"} {
+      lappend drivers [lindex $item 1]
+    } else {
+      foreach iterm [$item getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getFirstOutput] ne "NULL"} {
+          lappend drivers [[$iterm getNet] getFirstOutput]
+        }
+      }
+    }
+    foreach driver $drivers {
+      set candidate [$driver getInst]
+      if {[dict exists $members $candidate] || ![is_free_logic $candidate]} continue
+      if {![loads_within $candidate $members $ports]} continue
+      $group addInst $candidate
+      dict set members $candidate 1
+      lappend queue $candidate
+      incr added
+    }
+  }
+  return $added
+}
+
+proc is_free_logic {inst} {
+  set master [$inst getMaster]
+  expr {[$master getType] eq "CORE" && ![$master isSequential] && [$inst getGroup] eq "NULL" &&
+    [$inst getPlacementStatus] ni {FIRM LOCKED COVER}}
+}
+
+proc loads_within {inst members ports} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    foreach port [$net getBTerms] {
+      if {[lsearch -exact [lmap p [get_ports -quiet $ports] {get_full_name $p}] [$port getName]] < 0} {
+        return 0
+      }
+    }
+    foreach load [$net getITerms] {
+      if {$load ne $iterm && ![dict exists $members [$load getInst]]} {
+        return 0
+      }
+    }
+  }
+  return 1
 }
 
 set skid_margin 8.0
@@ -263,3 +347,13 @@ for {set k $middle_south} {$k < $partition_count} {incr k} {
 }
 hold_in_region spine_middle $region_x0 [expr {$skid_high($middle_south) + $region_gap}] \
   $region_x1 [expr {$skid_low($middle_north) - $region_gap}] $spine_buffers
+
+# TELEMETRY
+# The head pointer and the multiplexers that it selects onto tlm_tdata stand under the telemetry pins,
+# in the spine's east half like the other regions. Left free, they followed the output entries 100 um
+# down the spine towards the packing logic, and the head pointer to tlm_tdata missed by 21 ps at
+# global route. A region across the whole spine width left the capture hold repair at the tree 115 ps
+# short at the reset synchronizers (RSZ-0064). Both are trials of run mbd_top_spine_plan.
+set telemetry_y1 [expr {$core_margin + $core_height - 2.16}]
+hold_in_region telemetry $region_x0 [expr {$telemetry_y1 - 8.64}] $region_x1 $telemetry_y1 \
+  [list "u_merge.head\$"] {tlm_tdata[*] tlm_tlast}

@@ -78,6 +78,12 @@ if {[info procs read_kit] ne "" && [info procs read_kit_cells] eq ""} {
   }
 }
 
+# spine repeaters
+# At most 110 um of M3 from a BUFx6f keeps the far end within 256 ps of slew at SS, 80% of the 320 ps
+# limit, with the extraction's coupling at the far end.
+set spine_repeater BUFx6f_ASAP7_75t_R
+set spine_repeater_pitch 100.0
+
 # global route
 # Every port gets a buffer ahead of its logic or partition pin, except the clock ports, which enter
 # through their trees' root buffers, and the test mode ports, which are constants. scan_clk_p0 also
