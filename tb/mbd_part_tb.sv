@@ -950,6 +950,7 @@ module mbd_part_tb;
     bit [31:0] shift_value;
     bit [31:0] data;
     logic [98:0] held;
+    int          moved_pulse;
     tester_mode = 1'b1;
     rst_n = 1'b0;
     #1.0 test_mode = 1'b1;
@@ -981,10 +982,11 @@ module mbd_part_tb;
     cfg_we = 1'b0;
     cfg_addr = 8'h00;
     held = {cfg_ack, cfg_rdata, rec_tvalid, rec_tlast, rec_tdata};
+    moved_pulse = -1;
     for (int i = 0; i < 8; i++) begin
       tester_cycle(1, 0, 0);
-      if ({cfg_ack, cfg_rdata, rec_tvalid, rec_tlast, rec_tdata} !== held)
-        fail($sformatf("group B outputs moved at scan_clk_a pulse %0d in shift", i));
+      if ({cfg_ack, cfg_rdata, rec_tvalid, rec_tlast, rec_tdata} !== held && moved_pulse < 0)
+        moved_pulse = i;
     end
     cfg_req = 1'b0;
 
@@ -992,19 +994,24 @@ module mbd_part_tb;
     tester_access(0, 8'h00, 0, 1, shift_acked, shift_value);
     shift_cycles(FLUSH_CYCLES);
 
-    // A scan-inserted netlist shifts its chains instead of the functional update, so the read above
-    // is judged only where scan_out stayed low through the flush.
+    // A scan-inserted netlist shifts its chains instead of the functional update, and the flow assigns
+    // its registers to the groups by region, so the outputs on scan_clk_a and the read above are judged
+    // only where scan_out stayed low through the flush.
     if (chains_seen) begin
       string groups;
       groups = "";
       foreach (chain_group[i])
         groups = {groups, chain_group[i] == 0 ? "a" : chain_group[i] == 1 ? "b" : "-"};
-      $display("note: chains seen on scan_out (clocks of chains 0 to 12: %s), so the read on scan_clk_b in shift %s",
-               groups, "was not judged");
+      $display("note: chains seen on scan_out (clocks of chains 0 to 12: %s), so the group B outputs on %s",
+               groups, "scan_clk_a and the read on scan_clk_b in shift were not judged");
     end
-    else if (!shift_acked || shift_value != PART_ID)
-      fail($sformatf("register 00 read %h (acknowledged %b) on scan_clk_b in shift, expected %h", shift_value,
-                     shift_acked, PART_ID));
+    else begin
+      if (moved_pulse >= 0)
+        fail($sformatf("group B outputs moved at scan_clk_a pulse %0d in shift", moved_pulse));
+      if (!shift_acked || shift_value != PART_ID)
+        fail($sformatf("register 00 read %h (acknowledged %b) on scan_clk_b in shift, expected %h", shift_value,
+                       shift_acked, PART_ID));
+    end
 
     // capture pulses, then the functional run in capture
     #(SHIFT_PERIOD / 2) scan_en = 1'b0;

@@ -43,6 +43,16 @@ set ring_width [expr {[[$ring getMaster] getWidth] / double($dbu)}]
 set ring_height [expr {[[$ring getMaster] getHeight] / double($dbu)}]
 set core_height [snap [expr {$ring_height + 2 * $macro_halo}] [expr {2 * $row_height}]]
 set core_width [snap [expr {$core_area / $core_height}] $site_width]
+
+# The outline stays within the specification's die area goal. Where rounding up to the next site would
+# pass it, the length is rounded down, and utilization ends a fraction of a point above the target.
+set die_height [expr {$core_height + 2 * $core_margin}]
+set longest [expr {floor(($die_area_limit / $die_height - 2 * $core_margin) / $site_width + 1e-6) * $site_width}]
+if {$core_width > $longest} {
+  puts [format "floorplan: core length %.3f um capped at %.3f um by the die area goal of %.0f um2" \
+    $core_width $longest $die_area_limit]
+  set core_width $longest
+}
 puts [format "floorplan: cells %.1f um2, macros with halos %.1f um2, core %.3f x %.3f um" \
   $cell_area $macro_area $core_width $core_height]
 

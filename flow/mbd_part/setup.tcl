@@ -11,6 +11,7 @@ set group_tolerance 0.02                         ;# between the groups' mean cha
 
 # floorplan
 set target_utilization 0.53
+set die_area_limit 14120
 set core_margin 1.08
 set macro_halo 1.08
 set west_column 13.5
