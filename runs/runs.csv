@@ -41,3 +41,4 @@ mbd_top_thirteen_chains,mbd_top,global_place,,,,,,,five top chains of 584 and 58
 mbd_top_strip_pairs,mbd_top,final,,,,,,,strip grid in VDD and VSS pairs with one pair over each strip's middle and 28-cut V6 arrays laid into the routed mbd_top_telemetry_buffer; sign-off IR 2.33% and 2.25% (from 2.75% and 2.72%); grid and routing checks pass
 mbd_part_group_muxes,mbd_part,route,-14.5,-427.6,-9.4,0,,,group muxes on the strip's middle with drivers; LVT tree; group medians matched (routed 1.8 ps apart at SS against 65 ps); flow's own figures; not signed off
 mbd_top_spine_plan,mbd_top,global_route,-17.2,-64.6,6.6,,,115691,spine logic with its registers in regions; telemetry pins and head pointer above the spine; spine repeaters every 100 um; shift hold at global route; capture reset paths worse; flow estimate only
+mbd_part_clock_groups,mbd_part,final,6.8,0,-2.9,0,0,8619,13 chains; balanced group trees (routed medians 10.0 ps apart at SS); second repair round at global route; sign-off: setup met in every mode, capture FF hold -2.9 ps on 1 endpoint, VSS IR 0.58%, die area 14122 um2

@@ -3,19 +3,19 @@ mbd_part,bench_cycles,7205
 mbd_part,bench_desc_per_kcycle,1000
 mbd_part,bench_workload_from_ns,1193
 mbd_part,bench_workload_to_ns,5929
-mbd_part,cell_area_um2,6148.04
-mbd_part,core_area_um2,13586.2
-mbd_part,die_area_um2,14117.2
+mbd_part,cell_area_um2,6097.95
+mbd_part,core_area_um2,13590.9
+mbd_part,die_area_um2,14122
 mbd_part,excepted_endpoints,6
-mbd_part,exceptions,13
-mbd_part,hold_slack_ns,-0.016775
+mbd_part,exceptions,15
+mbd_part,hold_slack_ns,-0.002911
 mbd_part,max_delays_ns,2
 mbd_part,period_ns,0.941
-mbd_part,power_mw,48.3094
-mbd_part,setup_slack_ns,-0.022712
-mbd_part,synth_cells,35598
-mbd_part,timed_endpoints,39708
-mbd_part,wire_length_um,262666
+mbd_part,power_mw,48.704
+mbd_part,setup_slack_ns,0.006788
+mbd_part,synth_cells,35532
+mbd_part,timed_endpoints,39711
+mbd_part,wire_length_um,257055
 mbd_top,bench_bursting_from_ns,2148
 mbd_top,bench_bursting_to_ns,6342
 mbd_top,bench_cycles,6732

@@ -128,7 +128,10 @@ switch $mode {
     set_output_delay {*}$apb -min 0 $apb_outputs
 
     # scan ports, idle in functional mode
-    set_input_delay {*}$core -max 330 [get_ports {scan_in[*]}]
+    # The tester holds scan_in in this mode, and no top register launches it, so its 330 ps count from
+    # the clock source. Counted from the top's mean arrival (about 1,010 ps at SS), they passed the chain
+    # heads of partitions whose registers are clocked about 430 ps behind their pins.
+    set_input_delay -clock core_clk -max 330 [get_ports {scan_in[*]}]
     set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
     set_output_delay {*}$core -max 330 [get_ports {scan_out[*]}]
     set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
