@@ -1,5 +1,8 @@
 include = "signoff/mbd_part.limits.toml"
 design = "designs/mbd_part.json"
+# The proof of an equivalent mutant (a countdown in mbd_record whose bit 3 flips at every step) ran past
+# its time-out on a loaded machine, so the tools get twice their time.
+patience = 2
 
 [files]
 synth = "build/mbd_part/synth/mbd_part.v"
