@@ -487,6 +487,141 @@ about 10 ps under 5% OCV, so a path between the groups gives up about 35 ps belo
 path from the top into a partition more, which the top's budget carries.
 
 
+Top clock trees
+===============
+
+The top's registers sit behind the two clock muxes of ``mbd_test`` at the middle of the east edge,
+and the core registers get a balanced binary tree along the spine from the core clock mux. The
+partitions take ``clk`` at the port and their scan clocks at the four phase muxes. Each of these
+five nets drives a pin tree of its own down the spine's west edge. Its pins are halved at every
+level, every node stands at the middle of its pins and every stage spans at most about one strip
+pitch (92 um) on an LVT x16 buffer. The strips stack at one pitch, so every path to a pin has the
+same wire and cells and the pins of one tree stay together at both corners. The core clock mux
+leaves the ``clk`` tree at its first split, and the core and APB muxes leave phase 0's tree at its
+first split, so the trunk up to there is shared with the partitions. No trunk can be shared further,
+since every top register is behind the one core clock mux at the middle of the spine and the strips
+lie on both sides of it. The two groups of one partition share only the ``scan_clk_p0`` port in
+capture, because each group has its own phase mux.
+
+Latency budget
+--------------
+
+The partition's registers sit *I* behind its clock pins. The clock tree script reads *I* from the
+partition's Liberty view at every run, as the middle of the view's earliest and latest clock tree
+paths, and a scan clock pin takes the figure of ``clk`` as long as the view carries none of its own.
+The views of run ``mbd_part_tracks`` give 535.2 ps at SS and 281.2 ps at FF. With the top's
+registers at *T*, the target at the partition pins is *T* - *I* + 20 ps, since the partitions run 20
+ps behind the top's registers for the hold of the merge's skid buffers.
+
+The pin trees set the floor. A partition pin is at best the distance along the spine away, about 255
+ps at SS on these trunks, so the partitions' registers come at 790 ps, and the top's registers,
+whose own tree takes about 520 ps, are delayed to meet them. Delay goes only after the shared trunk:
+in front of a core or APB clock mux, or in front of both branches of a pin tree's first split. The
+``clk`` pins are balanced at the mean of the SS and FF mismatch, and the phase trees at SS, where
+the partitions' own group trees spread most. All four phases end on one target, so capture is
+balanced as well.
+
+.. list-table:: Latency at placement, nominal delays (run ``mbd_top_pin_trees`` against the trees of run ``mbd_top_telemetry_buffer``)
+   :header-rows: 1
+
+   * - item, SS / FF (ps)
+     - before
+     - after
+   * - ``clk`` pins of the partitions
+     - 284 to 358 / 175 to 185
+     - 254 to 255 / 162
+   * - partitions' registers, pins plus *I*
+     - 820 to 893 / 457 to 466
+     - 789 to 790 / 443 to 444
+   * - top's core registers, mean
+     - 903 / 465
+     - 778 / 428
+   * - phase 0 in shift, top's registers
+     - 1,038 to 1,081 / 554 to 572
+     - 790 to 818 / 429 to 454
+   * - trunk shared by top and partition registers in func
+     - the port, 10
+     - 66 / 36
+   * - 5% OCV on the unshared latency of a spine-to-partition path at SS
+     - 87
+     - 72
+
+Skew budget
+-----------
+
+Skew within a shift phase is the spread of one group's registers inside a partition, plus the spread
+of that phase's partition pins, plus the offset of the top's registers on phase 0. In flat timing of
+run ``mbd_part_tracks`` a partition's group A spreads 57 ps and group B 73 ps at SS (41 and 48 ps at
+FF), so at SS the top keeps 43 ps in phases 0 and 1 and 27 ps in phases 2 and 3. The pin trees hold
+the pins of a phase within 6 ps at placement. At global route they part by up to 14 ps, because the
+router takes the north and south halves of a tree differently. On phase 0 the top's own registers
+spread 27 ps at placement, and the balance centres them on the partitions' registers, taking each
+load at the middle of its earliest and latest register.
+
+The table gives flat timing of both levels with the top's parasitics from global route and the
+partition's extraction of run ``mbd_part_tracks``, before and after. The same method on the earlier
+trees read up to 38 ps below their routed figures, mostly because routing pulled their partition
+pins 42 ps apart, so the routed shift skew has to be measured again.
+
+.. list-table:: Shift skew within a phase, SS / FF (ps), run ``mbd_top_telemetry_buffer`` before and run ``mbd_top_pin_trees`` after
+   :header-rows: 1
+
+   * - phase
+     - routed, before
+     - global route, before
+     - global route, after
+   * - p0
+     - 116.9 / 67.2
+     - 79.0 / 60.2
+     - 75.5 / 67.3
+   * - p1
+     - 90.0 / 74.4
+     - 64.0 / 51.8
+     - 66.7 / 47.0
+   * - p2
+     - 80.3 / 63.9
+     - 97.4 / 58.0
+     - 86.7 / 58.5
+   * - p3
+     - 112.9 / 88.2
+     - 100.3 / 58.6
+     - 86.2 / 58.5
+
+Capture ports
+-------------
+
+In capture every port has 2 ns outside against ``capture_clk``, in and out. The tester drives and
+strobes the top's pins through the chip's pads and wiring, which this level does not see, and the 2
+ns on each side are the allowance for that path and for the tester's edge placement. Capture and
+shift run at 200 MHz and are not at-speed tests, so the top keeps 3 ns of the 5 ns cycle for a path
+between a port and a register, and gives the rest to the chip.
+
+A path between two ports keeps 1 ns. In test mode the reset synchronizer and the pair copies pass
+``rst_n`` straight through, so ``rst_n`` reaches every ``descK_tready`` through a partition, which
+ands it with its ready register. These eight paths are the only ones between ports in capture, and
+the partition's own arc from ``rst_n`` to ``desc_tready`` takes 340 to 390 ps of them at SS. The
+gates that pass ``rst_n`` to the pairs' bypass gates are constant in func, the only mode that
+placement times, so wire length alone had put one of them beside the northern pair, and the path to
+``u_part4`` ran 560 um north and back. The capture session of the clock tree stage therefore moves
+those gates to the ``rst_n`` port, removes the buffers between them and the pairs, and buffers and
+repairs the nets under the capture constraints. The hold repair in capture then keeps the path from
+``rst_n`` to the asynchronous resets of the synchronizer and the pair copies long enough for
+removal.
+
+.. list-table:: Capture paths from ``rst_n`` at global route (run ``mbd_top_pin_trees`` against run ``mbd_top_telemetry_buffer``)
+   :header-rows: 1
+
+   * - check
+     - before (ps)
+     - after (ps)
+   * - setup, ``rst_n`` to ``desc7_tready`` at SS
+     - -94.5
+     - +66.0
+   * - removal at the synchronizer and the pair copies, SS / FF
+     - -9.9 / +1.8
+     - +72.7 / +12.1
+
+
 Resets
 ======
 

@@ -42,3 +42,5 @@ mbd_top_strip_pairs,mbd_top,final,,,,,,,strip grid in VDD and VSS pairs with one
 mbd_part_group_muxes,mbd_part,route,-14.5,-427.6,-9.4,0,,,group muxes on the strip's middle with drivers; LVT tree; group medians matched (routed 1.8 ps apart at SS against 65 ps); flow's own figures; not signed off
 mbd_top_spine_plan,mbd_top,global_route,-17.2,-64.6,6.6,,,115691,spine logic with its registers in regions; telemetry pins and head pointer above the spine; spine repeaters every 100 um; shift hold at global route; capture reset paths worse; flow estimate only
 mbd_part_clock_groups,mbd_part,final,6.8,0,-2.9,0,0,8619,13 chains; balanced group trees (routed medians 10.0 ps apart at SS); second repair round at global route; sign-off: setup met in every mode, capture FF hold -2.9 ps on 1 endpoint, VSS IR 0.58%, die area 14122 um2
+mbd_top_pin_trees,mbd_top,global_route,-16.0,-123,7.3,,,115630,top trees balanced to the views' per-pin insertion from the clk port and each phase mux; reset bypass gates at the rst_n pin; capture port path +66.0 ps and removal +72.7 ps at global route; on the views of mbd_part_tracks; flow estimate only
+mbd_top_spine_routed,mbd_top,final,-95.2,,-55.2,0,,,13 and 5 chains on the views of mbd_part_clock_groups; spine plan and strip pairs; sign-off: setup -95.2 ps (merge grant), func and shift hold met, capture reset path -199.4 ps, removal -70.6 ps, capture hold -55.2 ps; 6 slew pins

@@ -84,8 +84,8 @@ foreach inst [$block getInsts] {
     dict incr hold_masters $name
   } elseif {[regexp {^(clkbuf|clkload|delaybuf|clock_delay|scan_clk_[ab]_buffer_|u_clock_mux_[ab]_u_and_or_)|_centre} $instance_name]} {
     set tree_area [expr {$tree_area + $area}]
-  } elseif {[regexp {_port_buffer[0-9]*$|_gate_enable_buffer$} $instance_name]} {
-    # port buffers and the clock gate enables' own reset buffer
+  } elseif {[regexp {_port_buffer[0-9]*$|_gate_enable_buffer$|^spine_repeater_[0-9]+$} $instance_name]} {
+    # port buffers, the clock gate enables' own reset buffer and the top's spine repeaters
   } elseif {[regexp {^(BUF|HB)} $name] && [regexp {^([a-z_]+?)_?[0-9]+$} $instance_name -> prefix] &&
             $prefix ni {place load_slew rebuffer wire clone split input output max_cap max_length fanout}} {
     lappend unknown_buffers $instance_name

@@ -54,7 +54,7 @@ reason = "the synchronized core reset, taken into the APB domain through a synch
 
 [[crossing]]
 scheme = "other"
-from = ["apb_prdata[11]"]
+from = ["u_cfg_cdc.request_wdata[22]"]
 to = ["scan_out"]
 reason = "the last register of a top chain, an APB-domain register, drives its scan_out port, which carries data only in shift mode"
 

@@ -64,7 +64,7 @@ reason = "read data held in the core domain until the acknowledge, and taken in 
 
 [[crossing]]
 scheme = "other"
-from = ["apb_prdata[11]"]
+from = ["u_cfg_cdc.request_wdata[22]"]
 to = ["scan_out"]
 reason = "the last register of a top chain drives its scan_out port, which carries data only in shift mode"
 

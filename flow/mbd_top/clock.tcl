@@ -9,12 +9,19 @@ set slew_margin 20
 set core_clock_mux u_test.u_core_clock_mux.u_and_or
 set apb_clock_mux u_test.u_apb_clock_mux.u_and_or
 set phase_clock_muxes {u_test.g_phase*.u_clock_mux.u_and_or}
-set trunk_buffer BUFx12_ASAP7_75t_R
 set spine_levels 4
-set spine_segment 45.0
-# The partitions can be clocked ahead of the top's registers by this much. A view from placement, with
-# neither tree nor input buffers, needed 60 ps for the descriptor inputs' hold at FF; a view with the
-# partition's tree needs none, and 60 ps there cost the merge's skid buffers 80 ps of hold. The routed
-# partition is clocked 20 ps after the top instead: balanced at FF, it runs about 70 ps ahead of the top
-# at SS, which left the synchronized reset 100 ps short at the end strips' rst_n pins.
+
+# Trunks of the spine tree and the pin trees. A stage spans up to about one strip pitch on an LVT x16
+# buffer. With RVT x12 stages of 45 um the partitions' clk pins sat 416 ps down their tree at SS, and
+# 252 ps with these.
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set spine_segment 92.0
+set pin_tree_offsets {4.0 6.0 8.0 10.0 12.0}   ;# clk and the four phases, um from the spine's west edge
+
+# The partitions' clk pins are balanced at the mean of the SS and FF mismatch, since their trees and
+# the top's scale differently between the corners, and the partitions are clocked 20 ps after the
+# top's registers, which the merge's skid buffers need for hold at FF. The phase trees are balanced at
+# SS, where the partitions' own group trees spread most.
+set partition_balance_arrival arrival_middle_rise
+set phase_balance_arrival arrival_max_rise
 set partition_clock_advance -20.0

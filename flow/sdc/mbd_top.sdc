@@ -172,6 +172,9 @@ switch $mode {
     set_output_delay {*}$clock -min 0 $outputs
   }
   capture {
+    # The tester's 2 ns in and 2 ns out leave 3 ns between a port and a register, and 1 ns for the
+    # only paths between ports, rst_n through the pair copies' test mode bypass and a partition to
+    # descK_tready. The flow places and repairs those paths in the capture session of its trees.
     set clock [at_mean_arrival capture_clk]
     set inputs [concat $descriptor_inputs $time_inputs $telemetry_inputs $apb_inputs $resets [get_ports {scan_in[*]}]]
     set outputs [concat $descriptor_outputs $telemetry_outputs $apb_outputs [get_ports {scan_out[*]}]]
