@@ -11,8 +11,10 @@ ports, registers and the outcome of every collision are specified in the Serin-M
 the design behind them in the Serin-MBD specification.
 
 The block is not signed off. The views below are written from the databases of runs
-``mbd_part_tracks`` and ``mbd_top_telemetry_buffer``, whose sign-off runs read SIGNOFF OPEN, and
-every miss stands in the sign-off pending list. Figures resting on the typical-only SRAM views or on
+``mbd_part_clock_groups`` and ``mbd_top_spine_routed``, whose sign-off runs leave checks open, and
+every miss stands in the sign-off pending list. Figures below name the run that made them; those
+that name runs ``mbd_part_tracks`` or ``mbd_top_telemetry_buffer`` are of the earlier structure with
+12 chains a partition and have not been measured again. Figures resting on the typical-only SRAM views or on
 the specification's macro powers are estimates.
 
 
@@ -147,9 +149,9 @@ another edge.
      - M6
      - 16 straps of 0.288 um each along the whole length, a VDD and VSS pair every 5.4 um
 
-The pending scan change adds one chain to each partition and one to the top (Scan), so the partition
-gains two scan pins and the top eighteen on the east edge, and the scan pin positions change with the
-next run.
+With 13 chains a partition and 5 of the top's own (Scan), each partition has 26 scan pins and the top
+218 on the east edge. The pin positions above that name earlier runs changed with run
+``mbd_top_spine_routed``, whose LEF gives them.
 
 
 Clocks and modes
@@ -229,10 +231,10 @@ chains of a level are listed in its chain map, and the phase map gives each grou
        chains)
 
 The maps are generated from the final databases by ``scripts/scan_maps.tcl``, kept in ``scan/`` and
-written again by ``make views`` and ``make scan-maps``. This section describes the chain structure
-that is pending (13 chains a partition and 5 of the top's own), for which the next run writes the
-maps. The figures of run ``mbd_top_telemetry_buffer`` are of the present structure, 12 chains a
-partition and 4 of the top's own, ``scan_in[99:0]``.
+written again by ``make views`` and ``make scan-maps``. On runs ``mbd_part_clock_groups`` and
+``mbd_top_spine_routed`` a partition's chains hold 570 and 571 registers, six in group A and seven
+in group B, and the top's own five hold 584 and 585, so the 109 chains lie within 2.6% of each other
+and the longest holds 585.
 
 .. list-table::
    :header-rows: 1
@@ -261,8 +263,8 @@ partition holds no lockup latch. Group A and group B of a strip shift 2.5 ns apa
 and the top's phase muxes keep each group on its phase, so no chain crosses a phase anywhere in the
 design. The top's own registers all shift on ``scan_clk_p0`` but hang from two trees, behind the
 core-domain and the APB-domain clock muxes. A top chain crosses between the two at most once,
-through a ``DLLx1`` lockup latch clocked by the launching side. In run ``mbd_top_telemetry_buffer``
-one latch sits in chain 99 at position 581, on the core-domain tree.
+through a ``DLLx1`` lockup latch clocked by the launching side. In run ``mbd_top_spine_routed``
+one latch sits in chain 108 at position 435, on the core-domain tree.
 
 
 Resets
@@ -348,15 +350,18 @@ Serin-MBD specification, Budgets.
      - ``capture_clk``
      - 40% of the 5 ns tester cycle
 
-In capture, the path from ``rst_n`` through the pair copies' bypass and ``u_part4`` to
-``desc4_tready`` misses its output budget by 98.1 ps at SS (run ``mbd_top_telemetry_buffer``).
+In capture, the path from ``rst_n`` through the pair copies' bypass and ``u_part5`` to
+``desc5_tready`` misses its output budget by 199.4 ps at SS (run ``mbd_top_spine_routed``). The top's
+clock scripts since then move the gates on that bypass to the ``rst_n`` pin, which gave +66.0 ps at
+global route (run ``mbd_top_pin_trees``).
 
 In shift, the top holds no register of its own on ``scan_clk_p1`` to ``scan_clk_p3`` and sees the
 partitions only through their views, so the written shift SDC counts the budgets of the scan ports on
 those phases from the clock edge at the pin, and those on ``scan_clk_p0`` from a top register. Flat
 timing counts them from the partitions' chain heads. Read with the partitions' shift views, the chain
-heads of ``u_part7`` miss hold by 808.8 ps at SS, while flat timing meets shift hold at SS and misses
-it by 12.0 ps at FF (runs ``mbd_part_tracks`` and ``mbd_top_telemetry_buffer``). The tester's scan
+heads of ``u_part7`` miss hold by 808.8 ps at SS (runs ``mbd_part_tracks`` and
+``mbd_top_telemetry_buffer``), while flat timing meets shift hold at SS and misses it by 6.9 ps at FF
+on two endpoints (runs ``mbd_part_clock_groups`` and ``mbd_top_spine_routed``). The tester's scan
 timing is therefore taken from flat timing.
 
 

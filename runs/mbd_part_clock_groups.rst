@@ -17,6 +17,8 @@ at -9.5 ps and hold at -0.5 ps::
     0*    |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -87.844 | ...
     final |       0 |     164 |       30 |      3 |    10 |    +0.0% |   20.079 | ...
 
+.. image:: images/mbd_part_clock_groups.png
+
 Detailed routing converged to 0 violations in 7 iterations and 61 minutes on 7 threads (13,079,
 2,027, 1,314, 39, 2, 2, 0). The groups stayed within the 15 ps budget on the routed database
 (``scripts/check_clock_groups.tcl``)::

@@ -10,6 +10,8 @@ on 7 threads::
     make -f flow/Makefile BLOCK=mbd_top THREADS=7 gds
     signoff run signoff/mbd_top.toml --out build/signoff/mbd_top -j 6 --record
 
+.. image:: images/mbd_top_spine_routed.png
+
 Detailed routing converged in 8 iterations and 34 minutes (5,649, 617, 342, 11, 2, 1, 1, 0). The
 top's clock scripts are those of run ``mbd_top_telemetry_buffer``: the partitions' pins are delayed
 to the top's core registers at FF from the views' insertion.
