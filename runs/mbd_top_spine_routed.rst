@@ -65,3 +65,10 @@ check passes on this database (``signoff run --only crossings``).
 The top's idle scan inputs count their 330 ps in func from the clock source since this run. Counted
 from the top's mean arrival (about 1,010 ps at SS), they failed the chain heads of the partitions,
 whose registers now sit about 430 ps behind their pins (-51.4 ps at global route).
+
+The full sign-off run read SIGNOFF FAIL with 21 checks passed: crossings (the chain tail above),
+goals (die area 142,113 um2 against 142,100 um2, from partitions one site too long) and routing,
+whose rule check was killed (``openroad exited with -9``) while six flat timing sessions shared the
+machine's memory. Run again alone (``signoff run --only routing``), routing passes. Open are slack,
+electrical, ir and drc (both tool items) and levels.
+
