@@ -103,8 +103,14 @@ fails on a bad input kept under ``tests/faults`` (``make own-faults``).
        (below)
      - ``flat_timing``
    * - ``scripts/check_targets.tcl``
-     - partition utilization, SLVT share, hold-buffer area, and that no SDC limits clock-path slew (a
-       clock-path slew check would then be needed)
+     - partition utilization on the global placement (the specification's measurement point, within
+       half a point of 53%) with the routed figure reported beside it, SLVT share, hold-buffer area,
+       and that no SDC limits clock-path slew (a clock-path slew check would then be needed)
+     - ``targets``
+   * - ``scripts/check_clock_groups.tcl``
+     - the partition's two group trees on the routed database and its SPEF, group medians within
+       15 ps at SS and FF in func and capture. Its fault (``tests/faults/clock_groups_fault.tcl``)
+       puts four delay buffers after one group mux.
      - ``targets``
    * - ``scripts/scan_maps.tcl``, ``scripts/check_chains.tcl``
      - chain and phase maps of both levels (``scan/``, generated), chain lengths, balance, phases and
@@ -153,7 +159,7 @@ setup and hold values at the inputs, the clock-to-output arcs and the combinatio
 The tolerance is 10 ps either way. That is the hold uncertainty that every mode carries at the
 boundary, so an error of the view within it is covered by margin that the top already holds. On the
 views of run ``mbd_part_tracks`` the largest difference is 5.8 ps at SS and 6.5 ps at FF in every
-mode, on ``scan_out[4]``, whose 36 ps port wire the view's lumped output capacitance does not fully
+mode, on ``scan_out[4]`` (6.4 ps and 6.9 ps on run ``mbd_part_clock_groups``), whose 36 ps port wire the view's lumped output capacitance does not fully
 carry. The faults that the check is for are larger. Against the same netlist (run
 ``mbd_part_tracks``), a view of the clock tree database fails on 962 port slacks, by up to 124.8 ps,
 the FF view checked at SS on 976, by up to 412.1 ps, and an SS view written with the constraints'
