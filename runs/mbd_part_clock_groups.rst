@@ -77,3 +77,9 @@ Sign-off reads 20 checks passed. Still open:
 The gatesim run first failed on the ports test, whose check that group B's outputs hold on
 ``scan_clk_a`` in shift assumed the RTL's groups. It is now judged only without chains, and gatesim
 passes 24 of 24 on this netlist (``signoff run --only lock,design,bench,gatesim``).
+
+With the pending list brought to these figures and the tools given twice their time-outs, a second
+full run on the same database reads::
+
+    SIGNOFF OPEN mbd_part (not signed off): 24 passed; open: rtl, ir, slack, goals
+

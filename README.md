@@ -55,7 +55,7 @@ scan clock select) gives its reason in its commit. The top's clock tree scripts 
 | scan shift simulation, four-state reset | pass | pass at both levels on the final netlists (top: all 109 chains, flat) | `scripts/scan_shift.sh`, `scripts/four_state.sh` on the same runs |
 | partition views against the routed partition | within 10 ps | 990 port slacks, largest difference 6.4 ps at SS and 6.9 ps at FF | `scripts/check_liberty.tcl` on `mbd_part_clock_groups` |
 | flat timing across the hierarchy | 0 | func SS setup -95.2 ps and hold -27.4 ps; func FF hold -5.8 ps; shift met but FF hold -6.9 ps; capture SS setup -208.0 ps, capture hold -79.7 ps at SS and -84.6 ps at FF | `scripts/flat_timing.tcl` on the same runs |
-| sign-off | SIGNOFF PASS at both levels | partition: open slack, ir, rtl and the die area goal, every other check passes; top: 21 checks pass in the full run, crossings and routing pass when run again, open slack, electrical, ir and drc (tool items), levels and the die area goal | `signoff run --record` on `mbd_part_clock_groups` and `mbd_top_spine_routed` |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN, 24 checks pass, open slack, ir, rtl and the die area goal; top: 21 checks pass in the full run, crossings and routing pass when run again, open slack, electrical, ir and drc (tool items), levels and the die area goal | `signoff run --record` on `mbd_part_clock_groups` and `mbd_top_spine_routed` |
 
 Figures that rest on the typical-only SRAM views or on estimated power are estimates. The IR maps of
 both levels in both modes are in `runs/images` and in the hand-off views (`make views`).
