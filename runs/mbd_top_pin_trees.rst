@@ -52,7 +52,16 @@ This was judged on the views of run ``mbd_part_tracks``, from the tree stage thr
      - 1,039
 
 The same flat method at global route read up to 38 ps below the routed figures on the old trees, so
-the routed skew is not proven by this run. It was not routed or signed off. Run
-``mbd_top_spine_routed`` was built before these scripts, on its own views; these scripts were then
-merged with the spine plan, and the tree stage ran on the placement of ``mbd_top_spine_routed``
-without error.
+the routed skew is not proven by this run. Run ``mbd_top_spine_routed`` was built before these
+scripts, on its own views. The scripts were then merged with the spine plan and run from the tree
+stage on the placement of ``mbd_top_spine_routed`` and the views of ``mbd_part_clock_groups``, on 4
+and then 6 threads (``build/mbd_top_pt``)::
+
+    balance partition_clocks: 2 loads, spread 79.6 ps before, 1.6 ps after, target 517.3 ps, 4 delay cells
+    partition insertion 303.7 ps
+
+At global route that top read +0.5 ps of setup and +7.2 ps of hold in func, against -50.8 ps and
++2.5 ps for ``mbd_top_spine_routed``. Detailed routing converged to 0 violations in 26 minutes, and
+on its extraction the flow's own func report reads -80.6 ps of setup on the merge's output entries
+(-95.2 ps at sign-off on ``mbd_top_spine_routed``) and -5.0 ps of hold. Neither capture nor shift
+was timed on the routed database, and it was not signed off.
