@@ -49,7 +49,7 @@ scan clock select) gives its reason in its commit. The top's clock tree scripts 
 | hold buffers | under 8% of cell area | partition 3.22%, top 5.59% | `scripts/check_targets.tcl` on the same runs |
 | SLVT share of instances | at most 35% | partition 8.2%, top 2.4% | `scripts/check_targets.tcl` on the same runs |
 | static IR, top's share | 1.9% | 0.79% VDD, 0.90% VSS with each partition's power spread along its supply pins; sign-off reads 2.34% and 2.27% (a tool item) | `scripts/ir_spread.tcl` and `signoff run` on `mbd_top_spine_routed` |
-| static IR, partition's share | 0.5% | VDD passes, VSS 0.58% at a clock buffer on a row end beside a sketch macro | `signoff run` on `mbd_part_clock_groups` |
+| static IR, partition's share | 0.5% | VDD passes, VSS 0.58% at a clock buffer on a row end beside a sketch macro; shift 0.12% at 15.62 mW | `signoff run` on `mbd_part_clock_groups` and its shift variant |
 | coverage, lines and branches | 90% | partition 100% and 99.2%; top 98.8% and 97.2% | `signoff run` on `mbd_part_clock_groups`, `mbd_top_spine_routed` |
 | mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 20 of 20 | `signoff run --only mutants` of the partition at commit d9d5e5d |
 | scan shift simulation, four-state reset | pass | pass at both levels on the final netlists (top: all 109 chains, flat) | `scripts/scan_shift.sh`, `scripts/four_state.sh` on the same runs |
