@@ -48,7 +48,7 @@ scan clock select) gives its reason in its commit. The top's clock tree scripts 
 | shift hold at FF across every phase pair and boundary | 0 | -6.9 ps on 2 endpoints (p0 to p0); met at SS | `scripts/flat_timing.tcl` on the same runs |
 | hold buffers | under 8% of cell area | partition 3.22%, top 5.59% | `scripts/check_targets.tcl` on the same runs |
 | SLVT share of instances | at most 35% | partition 8.2%, top 2.4% | `scripts/check_targets.tcl` on the same runs |
-| static IR, top's share | 1.9% | 0.79% VDD, 0.90% VSS with each partition's power spread along its supply pins; sign-off reads 2.34% and 2.27% (a tool item) | `scripts/ir_spread.tcl` and `signoff run` on `mbd_top_spine_routed` |
+| static IR, top's share | 1.9% | 0.79% VDD, 0.90% VSS with each partition's power spread along its supply pins; sign-off reads 2.34% and 2.27% (a tool item); shift 0.75% at 130.0 mW | `scripts/ir_spread.tcl`, `signoff run` on `mbd_top_spine_routed` and its shift variant |
 | static IR, partition's share | 0.5% | VDD passes, VSS 0.58% at a clock buffer on a row end beside a sketch macro; shift 0.12% at 15.62 mW | `signoff run` on `mbd_part_clock_groups` and its shift variant |
 | coverage, lines and branches | 90% | partition 100% and 99.2%; top 98.8% and 97.2% | `signoff run` on `mbd_part_clock_groups`, `mbd_top_spine_routed` |
 | mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 20 of 20 | `signoff run --only mutants` of the partition at commit d9d5e5d |
