@@ -47,7 +47,26 @@ foreach module $hardened {
 hierarchy -check -top $top
 
 # GENERIC SYNTHESIS
-synth -top $top -flatten -noabc -run :fine
+# The coarse steps of synth are written out to run memory with -nowiden. Widened, the per-port
+# array u_record.state maps to two words of four bits (state[1][3] for the RTL's state[3][1]), and
+# the sign-off comparison with the RTL pairs registers by name.
+procs
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nowiden
+opt_clean
 opt -purge
 # Adders and comparators get a prefix carry network: the default ripple carry of a 57-bit increment
 # alone is longer than the clock.
