@@ -166,6 +166,19 @@ define_pdn_grid -name ring -macro -cells fakeram_256x128 -halo [list $macro_halo
 add_pdn_stripe -grid ring -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 2.6
 add_pdn_connect -grid ring -layers {M4 M5}
 add_pdn_connect -grid ring -layers {M5 M6}
+
+# The rails end 1.0 to 1.4 um past the last strap pair beside each macro's halo. A clock buffer on such
+# a stub drew its current through that pair's single via stack, and VSS dropped 0.58% there (run
+# mbd_part_clock_groups). A pair just outside each halo edge feeds the stub from its end.
+foreach inst [concat $sketch_rows [list $ring]] {
+  set box [$inst getBBox]
+  set west [expr {[$box xMin] / double($dbu) - $macro_halo - 0.5}]
+  set east [expr {[$box xMax] / double($dbu) + $macro_halo + 0.188}]
+  foreach x [list $west $east] {
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+      -offset [expr {$x + 0.06 - $core_margin}] -number_of_straps 1
+  }
+}
 pdngen
 
 # PINS
