@@ -45,3 +45,4 @@ mbd_part_clock_groups,mbd_part,final,6.8,0,-2.9,0,0,8619,13 chains; balanced gro
 mbd_top_pin_trees,mbd_top,global_route,-16.0,-123,7.3,,,115630,top trees balanced to the views' per-pin insertion from the clk port and each phase mux; reset bypass gates at the rst_n pin; capture port path +66.0 ps and removal +72.7 ps at global route; on the views of mbd_part_tracks; flow estimate only
 mbd_top_spine_routed,mbd_top,final,-95.2,,-55.2,0,,,13 and 5 chains on the views of mbd_part_clock_groups; spine plan and strip pairs; sign-off: setup -95.2 ps (merge grant), func and shift hold met, capture reset path -199.4 ps, removal -70.6 ps, capture hold -55.2 ps; 6 slew pins
 mbd_top_pin_trees_routed,mbd_top,route,-80.6,-2082,-5.0,0,0,115708,top clock trees of mbd_top_pin_trees with the spine plan on the views of mbd_part_clock_groups; routed clean in 26 min; flow's func estimate only; not signed off
+mbd_top_merge_region,mbd_top,route,-20.9,-207,-2.8,,0,115940,merge arbiter and output entries in regions of their own (trial 3); grant to entries +24.4 ps routed against -80.6; skid pop from spare_valid under the pins -20.9 ps; flow estimate only; not signed off

@@ -348,12 +348,34 @@ for {set k $middle_south} {$k < $partition_count} {incr k} {
 hold_in_region spine_middle $region_x0 [expr {$skid_high($middle_south) + $region_gap}] \
   $region_x1 [expr {$skid_low($middle_north) - $region_gap}] $spine_buffers
 
+# MERGE OUTPUT
+# The merge's arbiter and its output entries are held in two regions: the arbiter between the skid
+# buffers of u_part1 and u_part2, where the valid flags of all eight streams meet, and the packing
+# register with the entries between the skid buffer of u_part1 and the northern time pair, 130 um
+# below the telemetry pins. The 8:1 multiplexer loads only the packing register and the entries, so it
+# joins their region. Left free, the multiplexer stood beside the slices of u_part4 to u_part7 and the
+# entries under the telemetry pins, so the cycle from the grant carried 400 um of wire and missed by
+# 80.6 ps after routing (run mbd_top_pin_trees). Both groups in the arbiter's region left 190 um from
+# the entries to tlm_tdata (-15.4 ps at global route), and with the packing register kept with the
+# arbiter the multiplexer went back to the slices (run mbd_top_merge_region).
+set merge_north 1
+set merge_south 2
+hold_in_region merge_output $region_x0 [expr {$skid_high($merge_north) + $region_gap}] \
+  $region_x1 [lindex $tod_span($merge_north) 1] \
+  [list "u_merge.low_data\[" "u_merge.low_valid\$" "u_merge.entry_data\[" "u_merge.entry_last\["]
+hold_in_region merge_arbiter $region_x0 [expr {$skid_high($merge_south) + $region_gap}] \
+  $region_x1 [expr {$skid_low($merge_north) - $region_gap}] \
+  [list "u_merge.grant\[" "u_merge.locked\$" "u_merge.first\$"]
+
 # TELEMETRY
 # The head pointer and the multiplexers that it selects onto tlm_tdata stand under the telemetry pins,
 # in the spine's east half like the other regions. Left free, they followed the output entries 100 um
 # down the spine towards the packing logic, and the head pointer to tlm_tdata missed by 21 ps at
 # global route. A region across the whole spine width left the capture hold repair at the tree 115 ps
 # short at the reset synchronizers (RSZ-0064). Both are trials of run mbd_top_spine_plan.
+# The valid flags that tlm_tready loads stand there as well. Left free, spare_valid followed the entries
+# 140 um south and tlm_tready reached it with 1.0 ps to spare at global route (run
+# mbd_top_merge_region).
 set telemetry_y1 [expr {$core_margin + $core_height - 2.16}]
 hold_in_region telemetry $region_x0 [expr {$telemetry_y1 - 8.64}] $region_x1 $telemetry_y1 \
-  [list "u_merge.head\$"] {tlm_tdata[*] tlm_tlast}
+  [list "u_merge.head\$" "u_merge.spare_valid\$" "tlm_tvalid\$"] {tlm_tdata[*] tlm_tlast}
