@@ -89,15 +89,49 @@ endif
 $(OUT)/route/$(BLOCK).odb: $(OUT)/global_route/$(BLOCK).odb $(ROOT)/flow/lib/route.tcl
 	$(call run,route,route)
 
-# The ECO stage repairs the routed database on extracted parasitics and routes the changes.
-# Each mode's repairs take a session of their own (eco_mode.tcl) before the reroute.
-$(OUT)/eco/$(BLOCK).odb: $(OUT)/route/$(BLOCK).odb $(ROOT)/flow/lib/eco_parasitics.tcl $(ROOT)/flow/lib/eco.tcl \
-  $(ROOT)/flow/lib/eco_mode.tcl $(ROOT)/flow/lib/eco_repair.tcl $(ROOT)/flow/$(BLOCK)/eco.tcl
+# The ECO stage repairs the routed database in a session a mode and corner, each on the input's
+# extraction after the edits of the sessions before it, reroutes the changed nets, times every mode and
+# corner again, and keeps the repairs only where nothing got worse.
+# run_eco SCRIPT [MODE CORNER]: one ECO session, its log, run time and peak memory
+define run_eco
+	cd $(ROOT) && SIGNOFF_MODE=$(or $(2),func) FLOW_CORNER=$(or $(3),slow) /usr/bin/time -f "%e s %M KB" \
+	  -o $(BUILD)/eco/$(1)$(if $(2),_$(2)_$(3)).time $(OPENROAD) flow/lib/$(1).tcl \
+	  > $(BUILD)/eco/$(1)$(if $(2),_$(2)_$(3)).log 2>&1 || (tail -20 $(BUILD)/eco/$(1)$(if $(2),_$(2)_$(3)).log; exit 1)
+endef
+
+# eco_round N: the nets at the DRC markers of the round before are routed again and checked
+define eco_round
+	cd $(ROOT) && if [ -s $(BUILD)/eco/drc_nets.txt ]; then \
+	  for script in eco_wire eco_drc; do \
+	    SIGNOFF_MODE=func FLOW_CORNER=slow /usr/bin/time -f "%e s %M KB" -o $(BUILD)/eco/$${script}_$(1).time \
+	      $(OPENROAD) flow/lib/$${script}.tcl > $(BUILD)/eco/$${script}_$(1).log 2>&1 || \
+	      { tail -20 $(BUILD)/eco/$${script}_$(1).log; exit 1; }; \
+	  done; \
+	fi
+endef
+
+ECO_SCRIPTS := $(addprefix $(ROOT)/flow/lib/,eco_parasitics.tcl eco_mode.tcl eco_route.tcl eco_wire.tcl eco_drc.tcl \
+  eco_check.tcl eco.tcl eco_edits.tcl eco_repair.tcl)
+$(OUT)/eco/$(BLOCK).odb: $(OUT)/route/$(BLOCK).odb $(ECO_SCRIPTS) $(ROOT)/flow/$(BLOCK)/eco.tcl
 	$(call run,eco,eco_parasitics)
-	$(call run_mode,eco,eco_mode,func)
-	$(call run_mode,eco,eco_mode,capture)
-	$(call run_mode,eco,eco_mode,shift)
-	$(call run,eco,eco)
+	$(call run_eco,eco_mode,func,slow)
+	$(call run_eco,eco_mode,func,fast)
+	$(call run_eco,eco_mode,capture,slow)
+	$(call run_eco,eco_mode,capture,fast)
+	$(call run_eco,eco_mode,shift,slow)
+	$(call run_eco,eco_mode,shift,fast)
+	$(call run_eco,eco_route)
+	$(call run_eco,eco_wire)
+	$(call run_eco,eco_drc)
+	$(call eco_round,2)
+	$(call eco_round,3)
+	$(call run_eco,eco_check,func,slow)
+	$(call run_eco,eco_check,func,fast)
+	$(call run_eco,eco_check,capture,slow)
+	$(call run_eco,eco_check,capture,fast)
+	$(call run_eco,eco_check,shift,slow)
+	$(call run_eco,eco_check,shift,fast)
+	$(call run_eco,eco)
 
 $(OUT)/final/$(BLOCK).odb: $(OUT)/eco/$(BLOCK).odb $(ROOT)/flow/lib/final.tcl
 	$(call run,final,final)

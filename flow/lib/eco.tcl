@@ -1,50 +1,65 @@
 source flow/lib/common.tcl
 source $flow_dir/setup.tcl
-source $flow_dir/clock.tcl
-source flow/lib/eco_repair.tcl
+source flow/lib/eco_edits.tcl
 
-# The repairs of each mode (eco_mode.tcl, a session a mode) are only worth a new route on a database
-# that routed clean: FLOW_ECO_REPAIR=0, or eco_repair 0 in the block's setup, leaves them out, and the
-# stage starts from the routed database.
-if {[info exists ::env(FLOW_ECO_REPAIR)]} {
-  set eco_repair $::env(FLOW_ECO_REPAIR)
-} elseif {![info exists eco_repair]} {
-  set eco_repair 1
-}
-if {$eco_repair} {
-  set ::clock_tree_built 1
-  read_kit
-  read_db $build_dir/eco/repair_shift.odb
-  set_wires
-  read_constraints
-  set_propagated_clock [all_clocks]
-} else {
-  open_stage route 1
-}
-set_dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# DEAD SCAN TIE-OFFS
-# They need no new wires, so they go in every run, and fill closes the gaps that they leave.
-remove_dead_scan_ties
-rename_clashing_nets
-filler_placement $fill_cells
-global_connect
-
-if {$eco_repair} {
-  # ROUTE AGAIN
-  # Every signal net is routed again along its guides, those of the route stage or of the repairs. An
-  # incremental reroute of the touched nets alone had 1,570 violations after its first pass (run
-  # mbd_part_tracks), while the full reroute converged in 7 iterations (run mbd_part_eco_reroute).
-  set block [ord::get_db_block]
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# ACCEPT OR REFUSE
+# The repairs stay only if no mode at either corner ends with a worse setup or hold WNS, or with more or
+# worse slew, capacitance or fanout violations, than the input had. Otherwise the stage keeps its input.
+set verdict "eco: no repairs in this block"
+set database $build_dir/eco/input.odb
+set befores [glob -nocomplain $build_dir/eco/before_*.txt]
+if {[llength $befores]} {
+  set worse {}
+  set lines {}
+  foreach file [lsort $befores] {
+    set session [string range [file rootname [file tail $file]] 7 end]
+    set after_file $build_dir/eco/after_$session.txt
+    if {![file exists $after_file]} {
+      error "eco: no check of $session after the reroute"
+    }
+    set before [read_dict $file]
+    set after [read_dict $after_file]
+    foreach key {setup_wns hold_wns max_slew_worst max_capacitance_worst max_fanout_worst} {
+      set old [expr {min(0.0, [dict get $before $key])}]
+      set new [expr {min(0.0, [dict get $after $key])}]
+      lappend lines [format "%-14s %-22s %10.2f -> %10.2f" $session $key $old $new]
+      if {$new < $old} {
+        lappend worse "$session $key [format %.2f $old] -> [format %.2f $new]"
+      }
+    }
+    foreach key {max_slew_count max_capacitance_count max_fanout_count} {
+      if {[dict get $after $key] > [dict get $before $key]} {
+        lappend worse "$session $key [dict get $before $key] -> [dict get $after $key]"
+      }
     }
   }
-  detailed_route -output_drc $build_dir/eco/drc.rpt -droute_end_iter 24 -verbose 1
-  global_connect
+  set drc_nets $build_dir/eco/drc_nets.txt
+  if {![file exists $drc_nets]} {
+    error "eco: no DRC of the rerouted nets"
+  }
+  set left [llength [split [string trim [read [open $drc_nets]]] \n]]
+  if {$left} {
+    lappend worse "$left nets still at DRC markers after three rounds"
+  }
+  set out [open $build_dir/eco/verdict.txt w]
+  puts $out [join $lines \n]
+  if {[llength $worse]} {
+    set verdict "eco: repairs refused, the input is kept: [join $worse {; }]"
+  } else {
+    set verdict "eco: repairs accepted"
+    set database $build_dir/eco/routed.odb
+  }
+  puts $out $verdict
+  close $out
 }
+puts $verdict
+
+set ::clock_tree_built 1
+read_kit
+read_db $database
+set_wires
+read_constraints
+set_propagated_clock [all_clocks]
 save_stage eco
 extract_routed
 report_stage eco

@@ -1,15 +1,11 @@
-# Functional repairs on the routed partition's extracted parasitics. Port registers first, since moving
-# one changes its paths: 3 of 2,206 were clocked up to 50 ps after the mean at SS against a window of
-# 47 ps (run mbd_part_tracks), and the flow reads them about 6 ps earlier than sign-off. Then clock gate
-# enables, slew and capacitance (one pin was 0.3 fF over), setup with a margin for the reroute, and hold
-# with the margin that flat timing costs a block (4 to 6 ps).
-balance_port_registers {clk scan_clk_* scan_en test_mode} 38 40 slow
-advance_enable_launch 100
-repair_gate_enables 4
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin $eco_hold_margin
-
-# Reset and time inputs meet registers that the tree clocks after the mean arrival.
-detailed_placement
-repair_port_hold BUFx2_ASAP7_75t_R 12 50 $eco_hold_margin
+# Slew and capacitance first: a driver is sized up, or a BUFx4 beside it takes its farthest loads. Setup
+# is repaired at the slow corner by sizing alone, to 10 ps above zero, which covers what the reroute of
+# the changed nets and their neighbours costs, with SLVT kept under 34% of the cells (35% allowed).
+# Hold buffers go in front of the failing endpoints, within 10 um, in up to three rounds, while the
+# endpoint keeps 10 ps of setup slack, or 2 ps where its hold would fail without the buffer. A BUFx2
+# there costs about 25 ps of setup at SS.
+repair_electrical BUFx4_ASAP7_75t_R 0
+if {$corner eq "slow"} {
+  size_for_setup 10 4 0.34
+}
+buffer_for_hold BUFx2_ASAP7_75t_R $eco_hold_margin 10 2 3 10000 26

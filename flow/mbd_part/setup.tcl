@@ -26,8 +26,9 @@ set bare_ports {clk test_mode scan_en}
 set clock_layers M4-M6
 
 # eco
-# The ECO's repairs and full reroute ended further from closure than the routed stage (setup -44.6 ps
-# against -22.8 ps, run mbd_part_eco_reroute): new cells found room only far from their nets while
-# every other cell stayed locked. The stage keeps only the dead scan tie-offs and the net names.
+# The stage repairs by sizing and by hold buffers beside their endpoints and routes only the changed nets
+# again. On run mbd_part_clock_groups it cleared the capture hold miss, but the rerouted output of one
+# resized buffer and a clock net kept meeting held wires at corner spacing markers through four rounds
+# (run eco_local), so the partition keeps its routed database.
 set eco_repair 0
 set eco_hold_margin 10

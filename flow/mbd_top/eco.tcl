@@ -1,8 +1,10 @@
-# Slew and capacitance on extracted parasitics first: the spine's long nets pass the limit at SS only
-# once routed.
-repair_design -slew_margin 10 -cap_margin 10
-# Setup by sizing, Vt and pin swaps only. On the top's extracted parasitics the setup repair's buffering
-# stopped the session (signal 11 in stitchTrees, then RSZ-0074 on a net's global route). Hold follows
-# on the partition's final views.
-repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
-repair_timing -hold -hold_margin $eco_hold_margin
+# Slew and capacitance first: a driver is sized up, or a BUFx4 beside it takes its farthest loads. A
+# long spine net keeps its slew miss, since a buffer beside the driver leaves the wire as long. Setup is
+# repaired at the slow corner by sizing alone, with SLVT kept under 34% of the cells, and hold by
+# buffers in front of the failing endpoints, within 10 um, while the endpoint keeps 10 ps of setup slack
+# (2 ps where its hold would fail without the buffer).
+repair_electrical BUFx4_ASAP7_75t_R 0
+if {$corner eq "slow"} {
+  size_for_setup 5 4 0.34
+}
+buffer_for_hold BUFx2_ASAP7_75t_R $eco_hold_margin 10 2 3 10000 26

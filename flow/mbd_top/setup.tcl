@@ -94,9 +94,9 @@ set bare_ports {clk pclk scan_clk_p1 scan_clk_p2 scan_clk_p3 test_mode scan_en}
 set late_slew_margin 30
 
 # eco
-# An incremental reroute stopped at the top with 1,885 nets of pins not visited (run
-# mbd_top_spine_regions), and the repairs before a full reroute stopped in OpenSTA's path expansion
-# (an assertion in sta::Path::prevArc, run mbd_top_telemetry_buffer), so the stage keeps only the dead
-# scan tie-offs and the net names.
+# The partition's local repairs read -72.6 ps to -0.6 ps of func setup at SS on run mbd_top_pin_trees
+# after their reroute, but the 640 rerouted nets met held wires at 63 corner spacing markers (run
+# eco_local), so the top keeps its routed database. A full reroute had stopped with 1,885 nets
+# of pins not visited (run mbd_top_spine_regions).
 set eco_repair 0
 set eco_hold_margin 5
