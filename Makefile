@@ -1,6 +1,8 @@
 # Serin-MBD: the test command, the flow of each level and the sign-off runs.
 BLOCK ?= mbd_part
-THREADS ?= 8
+THREADS ?= 14
+# Sign-off runs its tools side by side, each with memory of its own.
+SIGNOFF_JOBS ?= 8
 FLOW := $(MAKE) -f flow/Makefile THREADS=$(THREADS)
 
 .PHONY: test bench hash hash-check synth floorplan place cts route eco final gds check signoff clean \
@@ -78,10 +80,10 @@ signoff:
 	$(FLOW) BLOCK=mbd_part gds
 	$(FLOW) BLOCK=mbd_part ABSTRACT_STAGE=final abstract
 	$(FLOW) BLOCK=mbd_top gds
-	THREADS=$(THREADS) bash scripts/signoff.sh
+	THREADS=$(SIGNOFF_JOBS) bash scripts/signoff.sh
 
 own-checks:
-	THREADS=$(THREADS) bash scripts/signoff.sh flat_timing targets simulation
+	THREADS=$(SIGNOFF_JOBS) bash scripts/signoff.sh flat_timing targets simulation
 
 # HAND-OFF VIEWS OF BOTH LEVELS
 # From the final databases as they stand, into build/views/<block>: GDS, LEF, Liberty by mode and corner,
