@@ -46,3 +46,5 @@ mbd_top_pin_trees,mbd_top,global_route,-16.0,-123,7.3,,,115630,top trees balance
 mbd_top_spine_routed,mbd_top,final,-95.2,,-55.2,0,,,13 and 5 chains on the views of mbd_part_clock_groups; spine plan and strip pairs; sign-off: setup -95.2 ps (merge grant), func and shift hold met, capture reset path -199.4 ps, removal -70.6 ps, capture hold -55.2 ps; 6 slew pins
 mbd_top_pin_trees_routed,mbd_top,route,-80.6,-2082,-5.0,0,0,115708,top clock trees of mbd_top_pin_trees with the spine plan on the views of mbd_part_clock_groups; routed clean in 26 min; flow's func estimate only; not signed off
 mbd_top_merge_region,mbd_top,route,-20.9,-207,-2.8,,0,115940,merge arbiter and output entries in regions of their own (trial 3); grant to entries +24.4 ps routed against -80.6; skid pop from spare_valid under the pins -20.9 ps; flow estimate only; not signed off
+eco_local,mbd_part,eco,12.9,0,0.0,,7,,local ECO on the routed database of mbd_part_clock_groups; capture FF hold -2.9 to 0.0 ps; sign-off routing 7 corner spacing markers against held wires; DRC rounds did not converge; not kept
+eco_local,mbd_top,eco,-0.6,,-13.1,,,,local ECO on the routed database of mbd_top_pin_trees; func SS setup -72.6 to -0.6 ps by sizing; 63 corner spacing markers after the reroute; not kept
