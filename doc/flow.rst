@@ -72,6 +72,16 @@ views`` writes the hand-off views of both levels from the final databases as the
 integration notes, Hand-off views), and ``make own-faults`` reads them for the constraint check's
 fault.
 
+The flow runs on 14 threads (``THREADS``) and the sign-off runs on 8 jobs (``SIGNOFF_JOBS``), and a
+run repeats exactly only at the same thread count.
+
+The ECO stage repairs a routed database locally: sizing and hold buffers beside their endpoints, a
+session for each mode and corner, only the changed nets routed again with every other wire held, a
+DRC round on the rerouted tiles, and every mode and corner timed again. It keeps its input unless
+nothing got worse. The router does not apply its corner spacing rule against held wires, and the DRC
+rounds did not converge on either level (run ``eco_local``), so both levels run it with
+``eco_repair`` 0 and keep their routed databases.
+
 The test command is ``make test``. It runs ``scripts/ci.sh``: the lock, design, bench, mutant and
 coverage checks of both levels, the hash package against its generator, the partition flow through
 global placement with the floorplan and scan check and that check's fault test, and ``signoff run
