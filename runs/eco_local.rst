@@ -82,10 +82,10 @@ sign-off markers. It did not converge:
      - 63 / 84
    * - 2
      - 5 / 2
-     - not finished
+     - 28 / 39
    * - 3
      - 6 / 3
-     -
+     - 18 / 18
    * - 4
      - 5 / 2
      -

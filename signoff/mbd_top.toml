@@ -54,9 +54,9 @@ reason = "the synchronized core reset, taken into the APB domain through a synch
 
 [[crossing]]
 scheme = "other"
-from = ["u_cfg_cdc.request_wdata[22]"]
+from = ["u_cfg_cdc.request_wdata"]
 to = ["scan_out"]
-reason = "the last register of a top chain, an APB-domain register, drives its scan_out port, which carries data only in shift mode"
+reason = "the last register of a top chain, a bit of the APB-domain write data that the stitching picks by place (request_wdata[8] on run release_1_0), drives its scan_out port, which carries data only in shift mode"
 
 [[crossing]]
 scheme = "qualified"
