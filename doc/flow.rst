@@ -169,8 +169,9 @@ setup and hold values at the inputs, the clock-to-output arcs and the combinatio
 The tolerance is 10 ps either way. That is the hold uncertainty that every mode carries at the
 boundary, so an error of the view within it is covered by margin that the top already holds. On the
 views of run ``mbd_part_tracks`` the largest difference is 5.8 ps at SS and 6.5 ps at FF in every
-mode, on ``scan_out[4]`` (6.4 ps and 6.9 ps on run ``mbd_part_clock_groups``), whose 36 ps port wire the view's lumped output capacitance does not fully
-carry. The faults that the check is for are larger. Against the same netlist (run
+mode, on ``scan_out[4]`` (6.4 ps and 6.9 ps on run ``mbd_part_clock_groups``, 8.7 ps and 9.1 ps on
+``scan_out[5]`` on run ``release_1_0``), whose port wire the view's lumped output capacitance does
+not fully carry. The faults that the check is for are larger. Against the same netlist (run
 ``mbd_part_tracks``), a view of the clock tree database fails on 962 port slacks, by up to 124.8 ps,
 the FF view checked at SS on 976, by up to 412.1 ps, and an SS view written with the constraints'
 driving cells on 8, at ``rst_n`` and ``rec_tready``, by up to 34.6 ps.

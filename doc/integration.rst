@@ -10,9 +10,9 @@ block's abstract obstructs M1 to M9 over its whole outline, so no chip wiring cr
 ports, registers and the outcome of every collision are specified in the Serin-MBD interface, and
 the design behind them in the Serin-MBD specification.
 
-The block is not signed off. The views below are written from the databases of runs
-``mbd_part_clock_groups`` and ``mbd_top_spine_routed``, whose sign-off runs leave checks open, and
-every miss stands in the sign-off pending list. Figures below name the run that made them; those
+The block is released as 1.0 and is not signed off. The views below are written from the databases
+of run ``release_1_0``, whose sign-off runs leave checks open, and every miss stands in the sign-off
+pending list. Figures below name the run that made them; those
 that name runs ``mbd_part_tracks`` or ``mbd_top_telemetry_buffer`` are of the earlier structure with
 12 chains a partition and have not been measured again. Figures resting on the typical-only SRAM views or on
 the specification's macro powers are estimates.
@@ -205,9 +205,10 @@ The tester follows these rules.
 * ``clk`` and ``pclk`` are held low while ``test_mode`` is high, and ``rst_n`` and ``presetn`` are held
   high while the chains shift.
 
-Shift skew within one phase, through the hierarchy, is 116.9 ps on ``scan_clk_p0`` and 112.9 ps on
-``scan_clk_p3`` at SS against 100 ps, and at most 88.2 ps at FF (flat timing on runs
-``mbd_part_tracks`` and ``mbd_top_telemetry_buffer``).
+Shift skew within one phase, through the hierarchy, is 111.4 ps on ``scan_clk_p0`` and 142.9 ps on
+``scan_clk_p1`` at SS against 100 ps, 97.5 ps and 83.4 ps on ``scan_clk_p2`` and ``scan_clk_p3``, and
+114.2 ps and 113.8 ps on ``scan_clk_p0`` and ``scan_clk_p1`` at FF (flat timing on run
+``release_1_0``).
 
 
 Scan
@@ -231,8 +232,8 @@ chains of a level are listed in its chain map, and the phase map gives each grou
        chains)
 
 The maps are generated from the final databases by ``scripts/scan_maps.tcl``, kept in ``scan/`` and
-written again by ``make views`` and ``make scan-maps``. On runs ``mbd_part_clock_groups`` and
-``mbd_top_spine_routed`` a partition's chains hold 570 and 571 registers, six in group A and seven
+written again by ``make views`` and ``make scan-maps``. On run ``release_1_0`` a partition's chains
+hold 570 and 571 registers, six in group A and seven
 in group B, and the top's own five hold 584 and 585, so the 109 chains lie within 2.6% of each other
 and the longest holds 585.
 
@@ -263,8 +264,8 @@ partition holds no lockup latch. Group A and group B of a strip shift 2.5 ns apa
 and the top's phase muxes keep each group on its phase, so no chain crosses a phase anywhere in the
 design. The top's own registers all shift on ``scan_clk_p0`` but hang from two trees, behind the
 core-domain and the APB-domain clock muxes. A top chain crosses between the two at most once,
-through a ``DLLx1`` lockup latch clocked by the launching side. In run ``mbd_top_spine_routed``
-one latch sits in chain 108 at position 435, on the core-domain tree.
+through a ``DLLx1`` lockup latch clocked by the launching side. In run ``release_1_0`` one latch
+sits in chain 108 at position 435, on the core-domain tree.
 
 
 Resets
@@ -350,18 +351,17 @@ Serin-MBD specification, Budgets.
      - ``capture_clk``
      - 40% of the 5 ns tester cycle
 
-In capture, the path from ``rst_n`` through the pair copies' bypass and ``u_part5`` to
-``desc5_tready`` misses its output budget by 199.4 ps at SS (run ``mbd_top_spine_routed``). The top's
-clock scripts since then move the gates on that bypass to the ``rst_n`` pin, which gave +66.0 ps at
-global route (run ``mbd_top_pin_trees``).
+In capture, the path from ``rst_n`` through the pair copies' bypass to the partitions' ``descK_tready``
+meets its output budget, since the gates on that bypass stand at the ``rst_n`` pin (run
+``release_1_0``; it missed by 199.4 ps on run ``mbd_top_spine_routed``).
 
 In shift, the top holds no register of its own on ``scan_clk_p1`` to ``scan_clk_p3`` and sees the
 partitions only through their views, so the written shift SDC counts the budgets of the scan ports on
 those phases from the clock edge at the pin, and those on ``scan_clk_p0`` from a top register. Flat
 timing counts them from the partitions' chain heads. Read with the partitions' shift views, the chain
 heads of ``u_part7`` miss hold by 808.8 ps at SS (runs ``mbd_part_tracks`` and
-``mbd_top_telemetry_buffer``), while flat timing meets shift hold at SS and misses it by 6.9 ps at FF
-on two endpoints (runs ``mbd_part_clock_groups`` and ``mbd_top_spine_routed``). The tester's scan
+``mbd_top_telemetry_buffer``), while flat timing meets shift hold at SS and misses it by 11.0 ps at FF
+on 16 endpoints inside the partitions (run ``release_1_0``). The tester's scan
 timing is therefore taken from flat timing.
 
 
@@ -389,24 +389,23 @@ top from the bumps to those pins, 2.4% at the workload's power, which is 3.0% at
      - run
    * - ``mbd_part``
      - 0.5%
-     - 0.40% / 0.37%
-     - 0.12% / 0.08%
-     - sign-off of ``mbd_part_tracks`` and its shift variant
+     - 0.20% / 0.22%
+     - 0.07% / 0.07%
+     - sign-off of ``release_1_0`` and its shift variant
    * - ``mbd_top``
      - 1.9%
-     - 0.80% / 0.90%
-     - 0.89% / 0.88%
-     - ``mbd_top_telemetry_buffer``: func by ``scripts/ir_spread.tcl``, shift by sign-off's shift
-       variant
+     - 0.79% / 0.90%
+     - 0.75% / 0.73%
+     - ``release_1_0``: func by ``scripts/ir_spread.tcl``, shift by sign-off's shift variant
    * - sum
      - 2.4%
-     - 1.20% / 1.27%
-     - 1.01% / 0.96%
+     - 0.99% / 1.12%
+     - 0.82% / 0.80%
      -
 
 The top's func figure is that of ``scripts/ir_spread.tcl``, which spreads each partition's current
 along its supply pins. The sign-off solver sinks that current at one node for each pin stripe and
-reads 2.75% on VDD and 2.72% on VSS, a tool item in the pending list. The maps in the hand-off views
+reads 2.34% on VDD and 2.27% on VSS on run ``release_1_0``, a tool item in the pending list. The maps in the hand-off views
 show the rail with the larger drop of each level and mode.
 
 
@@ -426,23 +425,23 @@ views are typical-only.
      - shift (mW)
      - run
    * - ``mbd_part``, one copy
-     - 48.31
-     - 15.65
-     - ``mbd_part_tracks`` and its shift variant
+     - 48.67
+     - 15.71
+     - ``release_1_0`` and its shift variant
    * - ``mbd_top``, in all
-     - 392.94
-     - 130.07
-     - ``mbd_top_telemetry_buffer`` and its shift variant
-   * - of which the eight partitions
-     - 386.47
+     - 396.31
+     - 131.13
+     - ``release_1_0`` and its shift variant
+   * - of which the eight partitions and their macros
+     - 389.36
      - 125.20
      -
    * - of which the top's own cells
-     - 6.47
-     - 4.87
+     - 6.96
+     - 5.93
      -
 
-At 392.94 mW over the block's 0.142 mm2 the density is 2.8 W/mm2.
+At 396.31 mW over the block's 0.142 mm2 the density is 2.8 W/mm2.
 
 
 What the chip provides

@@ -10,66 +10,77 @@ distribution, record merge and scan phase control. It is built in ASAP7 for 1.06
 
 ![mbd_part, routed](doc/images/mbd_part_routed.png)
 
-*mbd_part routed (run `mbd_part_clock_groups`, drawn from its GDS by `flow/lib/layout_picture.py`):
-159.5 x 88.6 um, descriptor pins on the west edge, the four sketch macros upright along the south edge
-and the ring macro upright at the east end.*
+*mbd_part routed (run `release_1_0`, drawn from its GDS by `flow/lib/layout_picture.py`): 159.4 x
+88.6 um, descriptor pins on the west edge, the four sketch macros upright along the south edge and
+the ring macro upright at the east end. The top of the same run is in `runs/images`.*
 
 ## Status
 
-**Not signed off.** Both levels were rebuilt this round with thirteen scan chains a partition and
-five at the top, the partition's group trees balanced on the strip's middle, and the top's spine
-plan. Both are routed to GDS with no router violation (runs `mbd_part_clock_groups` and
-`mbd_top_spine_routed`, sign-off at commit d6ddacc and later), and every miss stands in
-`signoff/pending`. The partition meets setup in every mode (+6.8 ps at SS) and hold in func and
-shift; one capture endpoint misses hold by 2.9 ps at FF, and VSS drop reads 0.58% against 0.5%. The
-top meets hold in func and shift and passes every function, crossing, clock and layout check
-that it ran; it misses setup by 95.2 ps on the merge's grant path and capture timing on the reset
-path. The RTL is frozen at commit b190118; the one later RTL change (thirteen chains and group B's
-scan clock select) gives its reason in its commit. The top's clock tree scripts changed after run
-`mbd_top_spine_routed` (run `mbd_top_pin_trees`, judged at global route only), so the next
-`make signoff` builds the top with them.
+**Release 1.0, not signed off.** Release 1.0 is the commit that adds this line. Its RTL, flow,
+constraints and sign-off configuration are those of commit 8c99db9, apart from the pending list and
+one crossing entry of the top, and every figure below comes from run `release_1_0`: `make signoff`
+and `make views` from a clean checkout of 8c99db9, then `signoff run --release` of both levels.
+
+| run | `mbd_part` | `mbd_top` |
+|---|---|---|
+| `make signoff` | SIGNOFF FAIL: 26 checks pass; clocks and record fail; slack open | SIGNOFF FAIL: 23 checks pass; crossings and record fail; ir, drc, slack, electrical, levels open |
+| `signoff run --release` | SIGNOFF FAIL: 26 checks pass; slack, clocks and record fail | see `runs/release_1_0.rst` |
+
+The record check fails at both levels because `runs/signoff.csv` still holds the figures of the runs
+before; the top's crossing entry named a chain's last bit, which the stitching picks by place. Both
+levels are routed with no router violation and pass lvs, drc (the partition), equiv, rtl, gatesim,
+bench, coverage and mutants. The RTL is frozen at commit b190118; the later RTL change (thirteen
+chains and group B's scan clock select) gives its reason in its commit.
 
 ## Targets and results
 
-| target | specification | measured | run |
+All from run `release_1_0` unless named otherwise.
+
+| target | specification | measured | check |
 |---|---|---|---|
-| descriptors accepted per 1,000 offered cycles | 1000 | 1000 at both levels | `signoff run --only bench`, `+test=workload` of each level |
-| partition cells | about 25,000 | 35,532 at `TABLE_ENTRIES` = 4 (43,419 at 8) | synthesis of `mbd_part_clock_groups`; `mbd_part_adders` |
-| top's own cells | about 14,000 | 10,932, with the spine registers of review N6 | top synthesis of `mbd_top_telemetry_buffer` |
-| partition strip | 4:1, pins at the ends only | 1.8:1 (159.462 x 88.56 um, one site over the die area goal; capped at 159.408 um since), pins at the ends only | `mbd_part_clock_groups`, `mbd_part_upright_place` |
-| partition utilization at RTL freeze | 53% | 53.4% on the global placement; 58.8% routed (54.9% without hold and clock buffers) | `scripts/check_targets.tcl` on `mbd_part_clock_groups` |
-| routing | no violation | 0 router violations at both levels; sign-off routing, drc and lvs pass at the partition | `mbd_part_clock_groups`, `mbd_top_spine_routed` |
-| setup of `mbd_part`, routed | 0 | +6.8 ps at SS in func; shift and capture met | `signoff run` on `mbd_part_clock_groups` |
-| hold of `mbd_part`, routed | 0 | met in func and shift at SS and FF; capture -2.9 ps at FF on 1 endpoint | `signoff run` on `mbd_part_clock_groups` |
-| partition group trees | within 15 ps | group medians 10.0 ps apart at SS and 7.5 ps at FF in func, 6.9 and 4.8 ps in capture | `scripts/check_clock_groups.tcl` on `mbd_part_clock_groups` |
-| setup and hold of `mbd_top`, routed | 0 | setup -95.2 ps at SS (merge grant to output entries, 155 endpoints); hold met in func and shift; capture output setup -199.4 ps (`rst_n` to `desc5_tready`), removal -70.6 ps, hold -55.2 ps | `signoff run` on `mbd_top_spine_routed` |
-| scan chains | within 5%, at most 800 | 109 chains of 570 to 585 registers, 2.6% apart (13 a partition, 5 at the top) | `scripts/check_chains.tcl` on `mbd_part_clock_groups`, `mbd_top_spine_routed` |
-| shift skew within a phase, through the hierarchy | 100 ps | at SS p0 124.8 ps, p1 104.8 ps, p2 69.4 ps, p3 76.0 ps; at FF within 82.7 ps | `scripts/flat_timing.tcl` on `mbd_part_clock_groups` and `mbd_top_spine_routed` |
-| shift hold at FF across every phase pair and boundary | 0 | -6.9 ps on 2 endpoints (p0 to p0); met at SS | `scripts/flat_timing.tcl` on the same runs |
-| hold buffers | under 8% of cell area | partition 3.22%, top 5.59% | `scripts/check_targets.tcl` on the same runs |
-| SLVT share of instances | at most 35% | partition 8.2%, top 2.4% | `scripts/check_targets.tcl` on the same runs |
-| static IR, top's share | 1.9% | 0.79% VDD, 0.90% VSS with each partition's power spread along its supply pins; sign-off reads 2.34% and 2.27% (a tool item); shift 0.75% at 130.0 mW | `scripts/ir_spread.tcl`, `signoff run` on `mbd_top_spine_routed` and its shift variant |
-| static IR, partition's share | 0.5% | VDD passes, VSS 0.58% at a clock buffer on a row end beside a sketch macro; shift 0.12% at 15.62 mW | `signoff run` on `mbd_part_clock_groups` and its shift variant |
-| coverage, lines and branches | 90% | partition 100% and 99.2%; top 98.8% and 97.2% | `signoff run` on `mbd_part_clock_groups`, `mbd_top_spine_routed` |
-| mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 20 of 20 | `signoff run --only mutants` of the partition at commit d9d5e5d |
-| scan shift simulation, four-state reset | pass | pass at both levels on the final netlists (top: all 109 chains, flat) | `scripts/scan_shift.sh`, `scripts/four_state.sh` on the same runs |
-| partition views against the routed partition | within 10 ps | 990 port slacks, largest difference 6.4 ps at SS and 6.9 ps at FF | `scripts/check_liberty.tcl` on `mbd_part_clock_groups` |
-| flat timing across the hierarchy | 0 | func SS setup -95.2 ps and hold -27.4 ps; func FF hold -5.8 ps; shift met but FF hold -6.9 ps; capture SS setup -208.0 ps, capture hold -79.7 ps at SS and -84.6 ps at FF | `scripts/flat_timing.tcl` on the same runs |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN, 24 checks pass, open slack, ir, rtl and the die area goal; top: 21 checks pass in the full run, crossings and routing pass when run again, open slack, electrical, ir and drc (tool items), levels and the die area goal | `signoff run --record` on `mbd_part_clock_groups` and `mbd_top_spine_routed` |
+| descriptors accepted per 1,000 offered cycles | 1000 | 1000 at both levels | sign-off bench, `test=workload` |
+| partition cells | about 25,000 | 35,791 at `TABLE_ENTRIES` = 4 | sign-off size |
+| top's own cells | about 14,000 | 10,926 | sign-off size |
+| partition strip | 4:1, pins at the ends only | 1.8:1 (159.408 x 88.56 um), pins at the ends only | sign-off placement; runs `mbd_part_upright_place` |
+| die area | 14,120 and 142,100 um2 | 14,117 and 142,074 um2 | sign-off goals |
+| partition utilization at RTL freeze | 53% | 53.7% on the placement (59.0% routed) | `scripts/check_targets.tcl` |
+| routing | no violation | 0 router violations at both levels | sign-off routing |
+| setup of `mbd_part` | 0 | -36.3 ps at SS in func on 25 endpoints (sketch estimate); shift and capture met | sign-off slack |
+| hold of `mbd_part` | 0 | -11.0 ps at FF and -3.4 ps at TT in every mode (1 path through SI in the record slots) | sign-off slack |
+| partition clock pin slew | 60 ps at TT | 61.0 ps on 4 pins of one gated leaf | sign-off clocks |
+| partition group trees | within 15 ps | medians 0.1 and 1.4 ps apart in func, 10.5 and 2.8 ps in capture | `scripts/check_clock_groups.tcl` |
+| setup of `mbd_top` | 0 | -33.9 ps at SS in func on 14 endpoints (slice valid flags into `spare_valid`); capture met | sign-off slack |
+| hold of `mbd_top` | 0 | func met; shift -3.4 ps at FF; capture -19.4 ps at TT and -38.5 ps at FF (request registers into the cfg registers) | sign-off slack |
+| top slew | 0.32 ns | 7 pins over at SS, worst 0.61 ns at a reset bypass gate | sign-off electrical |
+| scan chains | within 5%, at most 800 | 109 chains of 570 to 585 registers, 2.6% apart | `scripts/check_chains.tcl` |
+| shift skew within a phase, flat | 100 ps | SS p0 111.4, p1 142.9, p2 97.5, p3 83.4 ps; FF p0 114.2, p1 113.8 ps | `scripts/flat_timing.tcl` |
+| flat timing | 0 | func SS setup -36.3 ps, func FF hold -8.9 ps, shift FF hold -11.0 ps, capture hold -11.0 ps at SS and -38.5 ps at FF | `scripts/flat_timing.tcl` |
+| hold buffers | under 8% of cell area | partition 2.99%, top 6.67% | `scripts/check_targets.tcl` |
+| SLVT share of instances | at most 35% | partition 7.9%, top 1.3% | `scripts/check_targets.tcl` |
+| static IR, partition's share | 0.5% | 0.20% VDD, 0.22% VSS; shift 0.07% | sign-off ir |
+| static IR, top's share | 1.9% | 0.79% VDD, 0.90% VSS with each partition's power spread along its pins; sign-off's solver reads 2.34% and 2.27% (a tool item); shift 0.75% | `scripts/ir_spread.tcl`, sign-off ir |
+| power, func and shift | estimates | partition 48.67 and 15.71 mW, top 396.3 and 131.1 mW | sign-off power |
+| coverage, lines and branches | 90% | partition 100% and 99.2%, top 98.8% and 97.2% | sign-off coverage |
+| mutants caught | 85% and 70% | partition 26 of 30 and 20 of 20, top 28 of 30 and 16 of 20 | sign-off mutants |
+| scan shift simulation, four-state reset | pass | pass at both levels on the final netlists (all 109 chains) | `scripts/scan_shift.sh`, `scripts/four_state.sh` |
+| partition views against the routed partition | within 10 ps | 990 port slacks, largest difference 8.7 ps at SS and 9.1 ps at FF | `scripts/check_liberty.tcl` |
 
 Figures that rest on the typical-only SRAM views or on estimated power are estimates. The IR maps of
-both levels in both modes are in `runs/images` and in the hand-off views (`make views`).
+both levels in both modes are in the hand-off views (`make views`).
 
 ## Open items
 
 Each open item stands in `signoff/pending` with its figure, cause and run.
 
-* Partition: one capture hold endpoint at FF (-2.9 ps), VSS drop at a row end beside a sketch macro
-  (0.58%), the rtl check's register names after this synthesis, and the die area one site over its
-  goal on this run (the floorplan caps it since).
-* Top setup on the merge's grant path (-95.2 ps) and capture timing on the reset path (-199.4 ps
-  output setup, -70.6 ps removal, -55.2 ps hold); 6 slew pins at 0.36 ns.
-* Flat timing and shift skew through the hierarchy (p0 124.8 ps, p1 104.8 ps at SS).
+* Partition setup (-36.3 ps) on the sketch estimate and the table's s5 registers, and hold (-11.0 ps
+  at FF) through one scan input in the record slots. The ECO stage is off (run `eco_local`); a trial
+  of its setup sizing limited to Vt swaps, which changes no wire, read +10.1 ps in every mode and
+  corner on this database.
+* Partition clock pin slew on one gated leaf (61.0 ps against 60 ps at TT), and utilization on the
+  placement (53.7% against 53% +/- 0.5).
+* Top setup from the slice valid flags into `spare_valid` (-33.9 ps), capture hold from the request
+  registers (-38.5 ps at FF), shift hold (-3.4 ps), and 7 slew pins.
+* Flat timing and shift skew through the hierarchy (p1 142.9 ps at SS).
 * Strip aspect (1.8:1 against 4:1).
 * Tool items: the sign-off IR solver at the top (our `scripts/ir_spread.tcl` stands in) and the
   `fakeregfile_128x64` LEF's M4 bars in the top's drc (Serin-MBD flow and own checks, Tool items).
@@ -94,7 +105,7 @@ placement with its floorplan and scan check, and the early sign-off of both leve
 
 ## Build and sign-off
 
-    make signoff        # both levels to GDS, every sign-off run and the own checks; hours
+    make signoff        # both levels to GDS, every sign-off run and the own checks; 3 hours
     make views          # GDS, LEF, Liberty, netlist, SPEF, SDC, chain and phase maps, IR maps
     make own-faults     # each own check on its bad input, which it must fail
 
