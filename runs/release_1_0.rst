@@ -9,7 +9,8 @@ folder, on 14 flow threads and 8 sign-off jobs::
     make views
 
 The partition's flow took 48 minutes to its abstract, the top's 32 minutes to GDS, and the sign-off
-runs and own checks 1 hour 42 minutes. The checkout was then advanced to commit 6e4cec0, which
+runs and own checks 1 hour 42 minutes. ``make views`` then wrote every view of both levels in 747 s,
+with the partition's Liberty within 9.1 ps of its routed netlist and SPEF in every mode and corner. The checkout was then advanced to commit 6e4cec0, which
 changes only the pending list, one crossing entry of the top (below), run records and notes, and
 ``signoff run --release`` was run on both levels.
 
@@ -38,8 +39,12 @@ Verdicts
      - SIGNOFF FAIL: 23 checks pass; crossings and record fail; ir, drc, slack, electrical and levels
        open
    * - ``signoff run --release`` at 6e4cec0
-     - see below
-     - see below
+     - SIGNOFF FAIL: 26 checks pass; slack, clocks and record fail
+     - SIGNOFF FAIL: 24 checks pass; ir, drc, slack, electrical, levels and record fail
+
+Under the release bars every pending row counts as a failure. Nothing failed at either level outside
+the pending list apart from the record check, and the top's crossings passed with the write data bus
+named in its entry.
 
 In the ``make signoff`` runs:
 

@@ -48,3 +48,5 @@ mbd_top_pin_trees_routed,mbd_top,route,-80.6,-2082,-5.0,0,0,115708,top clock tre
 mbd_top_merge_region,mbd_top,route,-20.9,-207,-2.8,,0,115940,merge arbiter and output entries in regions of their own (trial 3); grant to entries +24.4 ps routed against -80.6; skid pop from spare_valid under the pins -20.9 ps; flow estimate only; not signed off
 eco_local,mbd_part,eco,12.9,0,0.0,,7,,local ECO on the routed database of mbd_part_clock_groups; capture FF hold -2.9 to 0.0 ps; sign-off routing 7 corner spacing markers against held wires; DRC rounds did not converge; not kept
 eco_local,mbd_top,eco,-0.6,,-13.1,,,,local ECO on the routed database of mbd_top_pin_trees; func SS setup -72.6 to -0.6 ps by sizing; 63 corner spacing markers after the reroute; not kept
+release_1_0,mbd_part,final,-36.3,-249.6,-11.0,,0,6111,clean-checkout make signoff of 8c99db9; synthesis keeps register names; strap pairs outside the macro halos (IR 0.20%/0.22%); die 14117 um2; setup on the sketch estimate; one gated clock leaf at 61.0 ps slew; sign-off figures
+release_1_0,mbd_top,final,-33.9,-88.4,-38.5,,0,2702,clean-checkout make signoff of 8c99db9; merge arbiter and entries in regions; capture output setup and removal met; skid pops into spare_valid miss setup; capture hold from the request registers; sign-off figures

@@ -24,7 +24,7 @@ and `make views` from a clean checkout of 8c99db9, then `signoff run --release` 
 | run | `mbd_part` | `mbd_top` |
 |---|---|---|
 | `make signoff` | SIGNOFF FAIL: 26 checks pass; clocks and record fail; slack open | SIGNOFF FAIL: 23 checks pass; crossings and record fail; ir, drc, slack, electrical, levels open |
-| `signoff run --release` | SIGNOFF FAIL: 26 checks pass; slack, clocks and record fail | see `runs/release_1_0.rst` |
+| `signoff run --release` | SIGNOFF FAIL: 26 checks pass; slack, clocks and record fail | SIGNOFF FAIL: 24 checks pass (crossings with the bus entry); ir, drc, slack, electrical, levels and record fail |
 
 The record check fails at both levels because `runs/signoff.csv` still holds the figures of the runs
 before; the top's crossing entry named a chain's last bit, which the stitching picks by place. Both
