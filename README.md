@@ -16,7 +16,7 @@ the ring macro upright at the east end. The top of the same run is in `runs/imag
 
 ## Status
 
-**Release 1.0, not signed off.** Release 1.0 is the commit that adds this line. Its RTL, flow,
+**Release 1.0, not signed off.** Release 1.0 is commit 75e1937. Its RTL, flow,
 constraints and sign-off configuration are those of commit 8c99db9, apart from the pending list and
 one crossing entry of the top, and every figure below comes from run `release_1_0`: `make signoff`
 and `make views` from a clean checkout of 8c99db9, then `signoff run --release` of both levels.
