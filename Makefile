@@ -3,6 +3,8 @@ BLOCK ?= mbd_part
 THREADS ?= 14
 # Sign-off runs its tools side by side, each with memory of its own.
 SIGNOFF_JOBS ?= 8
+# make signoff SIGNOFF_RECORD=1 writes both levels' figures to runs/signoff.csv.
+SIGNOFF_RECORD ?= 0
 FLOW := $(MAKE) -f flow/Makefile THREADS=$(THREADS)
 
 .PHONY: test bench hash hash-check synth floorplan place cts route eco final gds check signoff clean \
@@ -80,7 +82,7 @@ signoff:
 	$(FLOW) BLOCK=mbd_part gds
 	$(FLOW) BLOCK=mbd_part ABSTRACT_STAGE=final abstract
 	$(FLOW) BLOCK=mbd_top gds
-	THREADS=$(SIGNOFF_JOBS) bash scripts/signoff.sh
+	THREADS=$(SIGNOFF_JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) bash scripts/signoff.sh
 
 own-checks:
 	THREADS=$(SIGNOFF_JOBS) bash scripts/signoff.sh flat_timing targets simulation

@@ -74,7 +74,7 @@ $(OUT)/cts/$(BLOCK).odb: $(OUT)/place/$(BLOCK).odb $(ROOT)/flow/lib/cts.tcl $(RO
 	$(call run_mode,cts,hold_repair,shift)
 endif
 
-# At the top, shift hold is repaired again on the global route's parasitics, and the functional
+# At the top, shift and capture hold are repaired again on the global route's parasitics, and the functional
 # report is taken on a fresh global route.
 ifeq ($(BLOCK),mbd_top)
 ROUTE_HOLD := $(ROOT)/flow/lib/top_route_hold.tcl
@@ -83,6 +83,7 @@ $(OUT)/global_route/$(BLOCK).odb: $(OUT)/cts/$(BLOCK).odb $(ROOT)/flow/lib/globa
 	$(call run,global_route,global_route)
 ifeq ($(BLOCK),mbd_top)
 	$(call run_mode,global_route,top_route_hold,shift)
+	$(call run_mode,global_route,top_route_hold,capture)
 	$(call run_mode,global_route,top_route_hold,func)
 endif
 
@@ -91,7 +92,8 @@ $(OUT)/route/$(BLOCK).odb: $(OUT)/global_route/$(BLOCK).odb $(ROOT)/flow/lib/rou
 
 # The ECO stage repairs the routed database in a session a mode and corner, each on the input's
 # extraction after the edits of the sessions before it, reroutes the changed nets, times every mode and
-# corner again, and keeps the repairs only where nothing got worse.
+# corner again, and keeps the repairs only where nothing got worse. The slow sessions come first, so
+# that hold repair at the fast corner knows the setup slack of every mode.
 # run_eco SCRIPT [MODE CORNER]: one ECO session, its log, run time and peak memory
 define run_eco
 	cd $(ROOT) && SIGNOFF_MODE=$(or $(2),func) FLOW_CORNER=$(or $(3),slow) /usr/bin/time -f "%e s %M KB" \
@@ -115,10 +117,10 @@ ECO_SCRIPTS := $(addprefix $(ROOT)/flow/lib/,eco_parasitics.tcl eco_mode.tcl eco
 $(OUT)/eco/$(BLOCK).odb: $(OUT)/route/$(BLOCK).odb $(ECO_SCRIPTS) $(ROOT)/flow/$(BLOCK)/eco.tcl
 	$(call run,eco,eco_parasitics)
 	$(call run_eco,eco_mode,func,slow)
-	$(call run_eco,eco_mode,func,fast)
 	$(call run_eco,eco_mode,capture,slow)
-	$(call run_eco,eco_mode,capture,fast)
 	$(call run_eco,eco_mode,shift,slow)
+	$(call run_eco,eco_mode,func,fast)
+	$(call run_eco,eco_mode,capture,fast)
 	$(call run_eco,eco_mode,shift,fast)
 	$(call run_eco,eco_route)
 	$(call run_eco,eco_wire)

@@ -50,9 +50,15 @@ run_signoff() {
 
 # SIGN-OFF OF EACH LEVEL, PARTITION FIRST
 # The top's run reads the partition's run, so the order matters.
+# With SIGNOFF_RECORD=1 each level's run writes its main figures to runs/signoff.csv (--record), which
+# its record check then compares with; the file is committed with the run's record.
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
 if wanted levels; then
   for level in mbd_part mbd_top; do
-    run_signoff $level signoff/$level.toml --out build/signoff/$level -j "$THREADS"
+    run_signoff $level signoff/$level.toml --out build/signoff/$level -j "$THREADS" "${record[@]}"
   done
 fi
 

@@ -57,13 +57,19 @@ foreach port $group_clock_ports {
 # LEAF BUFFERS BY THEIR SINKS
 # Where a branch point falls on a macro, the tree builder leaves the leaf buffer on the far side of it, and
 # its register clock pins (record slots east of the ring) saw 80 ps of slew. Such a buffer is moved to the
-# middle of its registers. Dummy loads, buffers with a free output, are not counted.
+# middle of its registers once it stands more than 4 um from it. A leaf at the end of its 13 registers,
+# 13 um from their middle, read 61.0 ps of slew at TT on run release_1_0, so the threshold is below
+# the cluster's radius. The tree builder's dummy loads on the net (cells with a free output) move with
+# the buffer: one left 26 um behind its moved buffer made that leaf 53 ps slow at FF on the same run,
+# and a hold miss of 11 ps in u_record's slot registers.
 set moved 0
+set dummies_moved 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
   set sinks {}
+  set dummies {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set load [$iterm getInst]
@@ -71,7 +77,9 @@ foreach net [$block getNets] {
     set output [$load findITerm Y]
     if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
       lappend sinks $load
-    } elseif {$output eq "NULL" || [$output getNet] ne "NULL"} {
+    } elseif {$output ne "NULL" && [$output getNet] eq "NULL"} {
+      lappend dummies $load
+    } else {
       set sinks {}
       break
     }
@@ -87,11 +95,16 @@ foreach net [$block getNets] {
   set center_x [expr {$sum_x / [llength $sinks]}]
   set center_y [expr {$sum_y / [llength $sinks]}]
   lassign [[$driver getInst] getLocation] x y
-  if {abs($x - $center_x) + abs($y - $center_y) > 15 * [[ord::get_db_tech] getDbUnitsPerMicron]} {
+  if {abs($x - $center_x) + abs($y - $center_y) > 4 * [[ord::get_db_tech] getDbUnitsPerMicron]} {
     [$driver getInst] setLocation $center_x $center_y
     incr moved
+    foreach dummy $dummies {
+      $dummy setLocation $center_x $center_y
+      incr dummies_moved
+    }
   }
 }
+puts "cts: $dummies_moved dummy loads moved with their leaf buffers"
 puts "cts: $moved leaf buffers moved to their sinks"
 split_gate_enable_inputs BUFx12f_ASAP7_75t_R
 detailed_placement

@@ -383,7 +383,25 @@ proc wire_shapes {net} {
 
 # SIZING
 # Faster masters of the same function: a lower Vt at the same drive, then the next drive up at the same
-# or a lower Vt (ASAP7 names).
+# or a lower Vt (ASAP7 names). With eco_vt_only set, a block takes only the swaps of Vt, whose masters
+# have the same footprint and pin shapes, so that no wire changes and nothing is routed again.
+if {![info exists ::eco_vt_only]} {
+  set ::eco_vt_only 0
+}
+
+# The masters of a higher Vt at the same drive, slowest first, for hold
+proc slower_masters {name} {
+  if {![regexp {^(.*x)(\d+)(f?)(_ASAP7_75t_)(R|L|SL)$} $name -> stem drive fast middle vt]} {
+    return {}
+  }
+  set names {}
+  foreach slower [lrange {R L SL} 0 [lsearch {R L SL} $vt]-1] {
+    if {[[ord::get_db] findMaster $stem$drive$fast$middle$slower] ne "NULL" && [llength [get_lib_cells -quiet */$stem$drive$fast$middle$slower]]} {
+      lappend names $stem$drive$fast$middle$slower
+    }
+  }
+  return $names
+}
 proc faster_masters {name} {
   if {![regexp {^(.*x)(\d+)(f?)(_ASAP7_75t_)(R|L|SL)$} $name -> stem drive fast middle vt]} {
     return {}
@@ -394,6 +412,9 @@ proc faster_masters {name} {
     if {[[ord::get_db] findMaster $stem$drive$fast$middle$faster] ne "NULL"} {
       lappend names $stem$drive$fast$middle$faster
     }
+  }
+  if {$::eco_vt_only} {
+    return $names
   }
   set other [expr {$fast eq "" ? "f" : ""}]
   foreach next {2 3 4 5 6 8 10 12 16} {
@@ -536,7 +557,7 @@ proc repair_electrical {buffer_cell setup_margin} {
   }
   set count 0
   dict for {driver_name net_name} $drivers {
-    if {[size_driver $driver_name $net_name] || [split_driver $driver_name $net_name $buffer_cell $setup_margin]} {
+    if {[size_driver $driver_name $net_name] || (!$::eco_vt_only && [split_driver $driver_name $net_name $buffer_cell $setup_margin])} {
       incr count
     } else {
       puts "eco: $driver_name keeps its violation"
@@ -697,4 +718,142 @@ proc write_setup_budget {limit} {
   set out [open $budget_file w]
   puts $out $budget
   close $out
+}
+
+# HOLD BY VT
+# Where no wire may change, a hold miss is mended by a higher Vt on the cells of its path, the launching
+# register included. A swap stays if the endpoint gains, hold of the whole design at this corner gets no
+# worse, its nets get no new slew or capacitance violation, every endpoint that the cell reaches keeps
+# fast_margin of setup slack at this corner, and none of them has less than setup_margin at the slow
+# corner in a mode that a slow session has measured (eco/setup_budget.txt, endpoints under 200 ps). A
+# swap counts there at slow_factor times its gain in hold, since a cell is about twice as slow at SS as at
+# FF, and the budget is charged with it for the swaps that follow.
+proc swap_for_hold {margin setup_margin fast_margin slow_factor passes} {
+  global build_dir
+  set budget_file $build_dir/eco/setup_budget.txt
+  set tight [dict create]
+  if {[file exists $budget_file]} {
+    dict for {other slacks} [read_dict $budget_file] {
+      dict for {end_name slack} $slacks {
+        if {![dict exists $tight $end_name] || $slack < [dict get $tight $end_name]} {
+          dict set tight $end_name $slack
+        }
+      }
+    }
+  }
+  set swaps 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set tried [dict create]
+    set work {}
+    foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
+      # The path's pins from its launching register or input port on: the clock network, whose nets
+      # are CLOCK nets in the database, and the clock gates stay as they are.
+      set cells {}
+      set started 0
+      foreach pin [[$end path] pins] {
+        if {[$pin is_top_level_port]} {
+          set started 1
+          continue
+        }
+        if {![$pin is_driver]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set master [$inst getMaster]
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {[$master isBlock] || [string match ICG* [$master getName]] || ($net ne "NULL" && [$net getSigType] eq "CLOCK")} {
+          if {$started} break
+          continue
+        }
+        if {!$started && ![$master isSequential]} continue
+        set started 1
+        lappend cells [list [get_full_name [$pin instance]] [get_full_name $pin]]
+      }
+      lappend work [list [get_full_name [$end pin]] $cells]
+    }
+    set before $swaps
+    foreach item $work {
+      lassign $item end_name cells
+      set end [get_pins -quiet $end_name]
+      if {$end eq ""} {
+        set end [get_ports $end_name]
+      }
+      foreach cell $cells {
+        lassign $cell name output
+        if {[dict exists $tried $name] || [get_property $end slack_min] >= $margin} continue
+        dict set tried $name 1
+        if {[try_slower $name $output $end $setup_margin $fast_margin $slow_factor tight]} {
+          incr swaps
+        }
+      }
+    }
+    puts "eco: hold pass $pass, [llength $work] endpoints under $margin ps, [expr {$swaps - $before}] cells swapped"
+    if {$swaps == $before} break
+  }
+  set left 0
+  foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    puts [format "eco: %s keeps %.1f ps of hold slack" [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]]]
+    incr left
+  }
+  puts "eco: hold, $swaps cells swapped to a higher Vt, $left endpoints still below 0 ps"
+  return $swaps
+}
+
+proc try_slower {name output end setup_margin fast_margin slow_factor tight_name} {
+  upvar $tight_name tight
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  if {[$inst isDoNotTouch]} {
+    return 0
+  }
+  # The endpoints that the cell reaches, with their setup slack at this corner
+  set reached {}
+  foreach path [find_timing_paths -through [get_pins $output] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set reached_name [get_full_name [$path pin]]
+    if {[dict exists $tight $reached_name] && [dict get $tight $reached_name] < $setup_margin} {
+      return 0
+    }
+    lappend reached $reached_name
+  }
+  set original [$inst getMaster]
+  set original_x [[$inst getBBox] xMin]
+  set nets [signal_nets $name]
+  set end_slack [get_property $end slack_min]
+  set hold_wns [sta::worst_slack -min]
+  set hold_tns [sta::total_negative_slack -min]
+  set violations [violation_count $nets]
+  set best ""
+  set best_gain 0.5
+  foreach candidate [slower_masters [$original getName]] {
+    set master [[ord::get_db] findMaster $candidate]
+    if {[$master getWidth] != [$original getWidth]} continue
+    set_master $inst $master $original_x
+    set gain [expr {[get_property $end slack_min] - $end_slack}]
+    set fits 1
+    foreach reached_name $reached {
+      set pin [get_pins -quiet $reached_name]
+      if {$pin eq ""} {
+        set pin [get_ports $reached_name]
+      }
+      set budget [expr {[dict exists $tight $reached_name] ? [dict get $tight $reached_name] : 200.0}]
+      if {[get_property $pin slack_max] < $fast_margin || $budget - $slow_factor * $gain < $setup_margin} {
+        set fits 0
+        break
+      }
+    }
+    if {$fits && $gain > $best_gain && [sta::worst_slack -min] >= $hold_wns - 0.01 && [sta::total_negative_slack -min] >= $hold_tns - 0.01
+        && [violation_count $nets] <= $violations} {
+      set best $candidate
+      set best_gain $gain
+    }
+    set_master $inst $original $original_x
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  eco_swap $name $best $original_x
+  foreach reached_name $reached {
+    if {[dict exists $tight $reached_name]} {
+      dict set tight $reached_name [expr {[dict get $tight $reached_name] - $slow_factor * $best_gain}]
+    }
+  }
+  puts [format "eco: %s %s -> %s, %+.1f ps of hold at %s" $name [$original getName] $best $best_gain [get_full_name $end]]
+  return 1
 }

@@ -19,15 +19,27 @@ read_db $build_dir/eco/placed.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
+# A net with fewer than two pins (an unread input port's) never has a wire and is not routed.
 set rerouted {}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend rerouted [$net getName]
   }
 }
 set out [open $build_dir/eco/rerouted.txt w]
 puts $out [join $rerouted \n]
 close $out
+
+# Swaps of Vt alone leave every wire in place: the router, given no net, stops (DRT-0626), so the
+# placed database is the routed one.
+if {![llength $rerouted]} {
+  puts "eco: no net to route again"
+  global_connect
+  write_db $build_dir/eco/routed.odb
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/eco/routed.spef
+  exit 0
+}
 
 set held {}
 foreach net [$block getNets] {

@@ -155,6 +155,15 @@ if {$mode eq "func"} {
   # Routed spine nets came out longer than their placement estimate, and 188 pins passed the slew
   # limit at SS after routing (tod pair copies and record wires), so the estimate gets a margin.
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  # The repair leaves alone a net that case analysis holds constant, and test_mode and scan_en are
+  # constant in every mode, while sign-off judges their slew all the same: an INVx2 of the test mode
+  # drove the reset bypass gate at the rst_n pin across 290 um of spine at 0.61 ns (run release_1_0).
+  # Those nets are repaired with the two ports free, and the constraints are read again.
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  read_constraints
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
   repair_timing -setup -repair_tns 100
 }
 repair_timing -hold -hold_margin $hold_margin

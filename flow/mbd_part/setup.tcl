@@ -29,6 +29,9 @@ set clock_layers M4-M6
 # The stage repairs by sizing and by hold buffers beside their endpoints and routes only the changed nets
 # again. On run mbd_part_clock_groups it cleared the capture hold miss, but the rerouted output of one
 # resized buffer and a clock net kept meeting held wires at corner spacing markers through four rounds
-# (run eco_local), so the partition keeps its routed database.
-set eco_repair 0
+# (run eco_local). The partition therefore takes swaps of Vt alone, which change no wire: on the
+# release database they read +10.1 ps of setup in every mode and corner, from -36.3 ps, with 22 cells
+# swapped (run eco_vt_only).
+set eco_repair 1
+set eco_vt_only 1
 set eco_hold_margin 10

@@ -92,11 +92,18 @@ set bare_ports {clk pclk scan_clk_p1 scan_clk_p2 scan_clk_p3 test_mode scan_en}
 # The tod pair copies' spine nets read up to 0.50 ns of slew at SS after routing (run
 # mbd_top_port_buffers), against 0.32: slew is repaired again after setup repair, with a wider margin.
 set late_slew_margin 30
+# Global route repairs to 40 ps of setup slack. On run release_1_0 it left +10.8 ps there, and the
+# routed top missed by 33.9 ps on the merge's path from u_merge.g_slice[7].valid into spare_valid,
+# whose INVx2 and AND2x2 drove 25 fF of spine wire at 150 to 160 ps of slew: routing took 45 ps of what
+# global route had estimated. The path and its way back to the slice's data (+3.3 ps) close no loop
+# that useful skew could move.
+set setup_margin 40
 
 # eco
 # The partition's local repairs read -72.6 ps to -0.6 ps of func setup at SS on run mbd_top_pin_trees
 # after their reroute, but the 640 rerouted nets met held wires at 63 corner spacing markers (run
-# eco_local), so the top keeps its routed database. A full reroute had stopped with 1,885 nets
-# of pins not visited (run mbd_top_spine_regions).
-set eco_repair 0
+# eco_local), so the top takes swaps of Vt alone, which change no wire, as the partition does. A full
+# reroute had stopped with 1,885 nets of pins not visited (run mbd_top_spine_regions).
+set eco_repair 1
+set eco_vt_only 1
 set eco_hold_margin 5
