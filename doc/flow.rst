@@ -75,12 +75,15 @@ fault.
 The flow runs on 14 threads (``THREADS``) and the sign-off runs on 8 jobs (``SIGNOFF_JOBS``), and a
 run repeats exactly only at the same thread count.
 
-The ECO stage repairs a routed database locally: sizing and hold buffers beside their endpoints, a
-session for each mode and corner, only the changed nets routed again with every other wire held, a
-DRC round on the rerouted tiles, and every mode and corner timed again. It keeps its input unless
-nothing got worse. The router does not apply its corner spacing rule against held wires, and the DRC
-rounds did not converge on either level (run ``eco_local``), so both levels run it with
-``eco_repair`` 0 and keep their routed databases.
+The ECO stage repairs a routed database locally, a session for each mode and corner, slow corner
+first, and every mode and corner is timed again at its end; it keeps its input unless nothing got
+worse. Sizing with hold buffers beside their endpoints, with only the changed nets routed again
+against held wires, did not converge in its DRC rounds, since the router does not apply its corner
+spacing rule against held wires (run ``eco_local``). Both levels therefore run it with
+``eco_vt_only`` set: setup by swaps to a lower Vt at the slow corner, hold by swaps to a higher Vt at
+the fast corner within the setup slack that the slow sessions measured, and no wire changed (run
+``eco_vt_only``). ``make signoff SIGNOFF_RECORD=1`` writes both levels' figures to
+``runs/signoff.csv``.
 
 The test command is ``make test``. It runs ``scripts/ci.sh``: the lock, design, bench, mutant and
 coverage checks of both levels, the hash package against its generator, the partition flow through

@@ -50,3 +50,5 @@ eco_local,mbd_part,eco,12.9,0,0.0,,7,,local ECO on the routed database of mbd_pa
 eco_local,mbd_top,eco,-0.6,,-13.1,,,,local ECO on the routed database of mbd_top_pin_trees; func SS setup -72.6 to -0.6 ps by sizing; 63 corner spacing markers after the reroute; not kept
 release_1_0,mbd_part,final,-36.3,-249.6,-11.0,,0,6111,clean-checkout make signoff of 8c99db9; synthesis keeps register names; strap pairs outside the macro halos (IR 0.20%/0.22%); die 14117 um2; setup on the sketch estimate; one gated clock leaf at 61.0 ps slew; sign-off figures
 release_1_0,mbd_top,final,-33.9,-88.4,-38.5,,0,2702,clean-checkout make signoff of 8c99db9; merge arbiter and entries in regions; capture output setup and removal met; skid pops into spare_valid miss setup; capture hold from the request registers; sign-off figures
+eco_vt_only,mbd_part,eco,10.0,0,-2.2,,,,Vt-only ECO on the routed database of release_1_0; 139 swaps; no net routed again; flow figures
+eco_vt_only,mbd_top,eco,5.1,0,-31.1,,,,Vt-only ECO on the routed database of release_1_0; 74 swaps; no net routed again; capture FF hold left; flow figures
