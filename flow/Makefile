@@ -113,7 +113,7 @@ define eco_round
 endef
 
 ECO_SCRIPTS := $(addprefix $(ROOT)/flow/lib/,eco_parasitics.tcl eco_mode.tcl eco_route.tcl eco_wire.tcl eco_drc.tcl \
-  eco_check.tcl eco.tcl eco_edits.tcl eco_repair.tcl)
+  eco_check.tcl eco.tcl eco_edits.tcl eco_repair.tcl eco_clock.tcl)
 $(OUT)/eco/$(BLOCK).odb: $(OUT)/route/$(BLOCK).odb $(ECO_SCRIPTS) $(ROOT)/flow/$(BLOCK)/eco.tcl
 	$(call run,eco,eco_parasitics)
 	$(call run_eco,eco_mode,func,slow)

@@ -6,7 +6,40 @@
 # With eco_vt_only set, sizing takes swaps of Vt alone, hold goes to a higher Vt on the path's cells
 # instead of buffers, and no wire changes: setup to 10 ps above zero at SS, hold to the block's margin at
 # FF while every endpoint that a swapped cell reaches keeps 20 ps of setup at SS and 100 ps at FF.
+# The trees come first, at the slow corner: the top's core registers in the functional session, and
+# the partitions' scan clock pins of each phase in the shift session (flow/lib/eco_clock.tcl).
 if {$eco_vt_only} {
+  if {$corner eq "slow" && $mode in {func shift}} {
+    source $flow_dir/clock.tcl
+    source flow/lib/top_clock.tcl
+    source flow/lib/eco_clock.tcl
+  }
+  if {$corner eq "slow" && $mode eq "func"} {
+    balance_clock_vt core [lmap pin [register_pins [mux_output $core_clock_mux]] {list $pin 0 0}] {} 10 60
+  }
+  # In shift, phase 0 clocks the top's core and APB registers, and the APB tree, which the core tree
+  # keeps as the functional session set it, is brought to the core registers: on run release_1_0 the
+  # APB registers were the earliest pins of phase 0 (93.0 ps over the top's registers at SS, 32.1 ps
+  # after 7 swaps on that database). Then each phase's partition scan clock pins are balanced with
+  # each other; the partitions are alike, so their registers follow their pins.
+  if {$corner eq "slow" && $mode eq "shift"} {
+    set top_sinks {}
+    foreach mux [list $core_clock_mux $apb_clock_mux] {
+      foreach pin [register_pins [mux_output $mux]] {
+        lappend top_sinks [list $pin 0 0]
+      }
+    }
+    balance_clock_vt top_registers $top_sinks {core_clk_* clkbuf_*core_clk_spine*} 10 30
+    foreach phase {0 1 2 3} {
+      set sinks {}
+      foreach pin [get_pins {u_part*/scan_clk_a u_part*/scan_clk_b}] {
+        if {[get_name [lindex [get_property $pin clocks] 0]] eq "scan_clk_p$phase"} {
+          lappend sinks [list [get_full_name $pin] 0 0]
+        }
+      }
+      balance_clock_vt phase$phase $sinks {core_clk_* clkbuf_*core_clk_spine*} 4 30
+    }
+  }
   repair_electrical BUFx4_ASAP7_75t_R 0
   if {$corner eq "slow"} {
     size_for_setup 5 4 0.34
