@@ -89,4 +89,86 @@ What is left:
   test-mode inverter that no repair saw, since test_mode is constant in every mode. The tree step's
   functional repair now repairs those nets with test_mode and scan_en free.
 
+Clock balance at the top
+------------------------
+
+The top's trees are balanced at the tree step on placement parasitics. On the routed top of run
+``release_1_0`` the same database read very differently on its extraction: the p1 scan clock pins
+of u_part1 and u_part5 were 58 ps apart at SS (0.2 ps on the placement estimate of that database),
+and the trunk buffers' arrivals grew by 0 to 58 ps along the spine, unevenly between sibling
+branches (``core_clk_spine_10_1`` +45 ps, ``core_clk_spine_11_1`` +34 ps). A global route of the
+tree stage's database read only 2 to 20 ps more than placement, in another pattern, so no earlier
+stage can see it. Flat shift skew (p1 142.9 ps), flat capture hold out of u_part5 and u_part7, and
+the top's func setup into ``spare_valid`` (whose capture clock came 100 ps before its launch) share
+this cause.
+
+``flow/lib/eco_clock.tcl`` balances a routed tree by swaps of Vt on its buffers: each step takes
+the latest and earliest sink, tries the next faster Vt on each buffer that feeds the latest but not
+the earliest and the next slower Vt on each buffer that feeds the earliest but not the latest, and
+keeps the swap that narrows the spread most, while its output net gets no new slew violation. The
+top's ECO runs it at SS on the core registers in its functional session, and in its shift session on
+the APB tree against the top's registers (the core tree kept) and on each phase's partition scan
+clock pins. The second pass of the top's stage on the same input (472 s, 100 swaps in all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree, SS, flow extraction
+     - spread before (ps)
+     - after (ps)
+     - swaps
+   * - top core registers (2,779)
+     - 49.8
+     - 32.1
+     - 2
+   * - phase 0 partition pins
+     - 27.0
+     - 7.2
+     - 2
+   * - phase 1 partition pins
+     - 60.7
+     - 11.7
+     - 6
+   * - phase 2 partition pins
+     - 30.3
+     - 1.8
+     - 3
+   * - phase 3 partition pins
+     - 16.7
+     - 4.4
+     - 3
+
+The APB step was added after this pass and tried alone on its result: the top's 2,931 registers on
+phase 0 went from 93.0 to 32.1 ps with 7 swaps of the APB tree's buffers.
+
+The stage accepted its repairs: top func SS setup -33.9 to +5.5 ps, shift FF hold -3.4 to +0.7 ps,
+capture FF hold -38.5 to -36.0 ps, slew pins at SS 7 to 3. Flat timing (``scripts/flat_timing.tcl``)
+on this top, with the flow's extraction, against the release partition's sign-off netlist and
+extraction, compared with the same top before the stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat check
+     - before
+     - after
+   * - shift skew SS p0 / p1 / p2 / p3 (ps)
+     - 111.4 / 142.9 / 97.5 / 83.4
+     - 102.7 / 95.3 / 69.2 / 72.7
+   * - shift skew FF p0 / p1 (ps)
+     - 114.2 / 113.8
+     - 111.1 / 93.8
+   * - capture FF hold out of u_part5 / u_part7 (ps)
+     - -25.4 / -16.3
+     - -13.1 / -8.0
+   * - shift FF hold (ps)
+     - -11.0
+     - -11.0 (the partition's own path through SI)
+
+Phase 0 stays over 100 ps because the APB registers were its earliest pins (the APB step above
+addresses them) and the partitions' group trees spread 84.7 ps at SS by themselves. A balance of all
+phases' pins against the top's registers in capture, with the views' mid insertion behind the pins,
+was tried alone and moved the spread only from 96.0 to 85.6 ps, since the top's own registers bound
+it; it is not in the stage.
+
 Sign-off has not run on these databases; the next ``make signoff`` builds both levels with the stage.
