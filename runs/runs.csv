@@ -52,3 +52,5 @@ release_1_0,mbd_part,final,-36.3,-249.6,-11.0,,0,6111,clean-checkout make signof
 release_1_0,mbd_top,final,-33.9,-88.4,-38.5,,0,2702,clean-checkout make signoff of 8c99db9; merge arbiter and entries in regions; capture output setup and removal met; skid pops into spare_valid miss setup; capture hold from the request registers; sign-off figures
 eco_vt_only,mbd_part,eco,10.0,0,-2.2,,,,Vt-only ECO on the routed database of release_1_0; 139 swaps; no net routed again; flow figures
 eco_vt_only,mbd_top,eco,5.1,0,-31.1,,,,Vt-only ECO on the routed database of release_1_0; 74 swaps; no net routed again; capture FF hold left; flow figures
+closure_vt_eco,mbd_part,final,4.8,0,3.4,,0,6111,clean-checkout make signoff of a840cd3; Vt-only ECO; leaf buffers with their dummy loads; clock slew 40.2 ps; sign-off figures; SIGNOFF PASS with the stale pending rows removed
+closure_vt_eco,mbd_top,final,0.9,0,-35.8,,0,2712,clean-checkout make signoff of a840cd3; Vt-only ECO with routed clock balance; flat shift skew within 96.7 ps; capture removal from rst_n and capture hold from the request registers open; sign-off figures
