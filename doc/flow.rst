@@ -85,6 +85,29 @@ the fast corner within the setup slack that the slow sessions measured, and no w
 ``eco_vt_only``). ``make signoff SIGNOFF_RECORD=1`` writes both levels' figures to
 ``runs/signoff.csv``.
 
+The top's flow and sign-off read the partition's functional views in every mode. Those carry arcs
+from ``clk`` alone, which capture and shift hold low, so the top's own timing sees no path across a
+partition's edge in those modes, and flat timing judges them. A trial that gave the top's capture
+sessions capture views (arcs from ``scan_clk_a``; run ``closure_capture_trees``) found 552 endpoints into the partitions under the
+tree step's hold margin on placement parasitics, and its repair took 1,892 hold buffers against 562,
+which would have put the top's hold buffers over 8% of its cell area; out of the partitions it found
+none, since a view's early side is its late one. It was left out: flat timing on run
+``closure_vt_eco`` read 9.3 ps or more of capture hold into every partition, and the misses out of
+the odd partitions came from the routed phase trees, below.
+
+Routing moves the top's trees against the global route's estimate: on run ``closure_vt_eco`` the
+core tree's registers came 23 to 43 ps later at FF on the routed extraction, since the spine trunk's
+wires read about half again their estimate, and the APB tree's 19 ps earlier. Global route's
+capture hold repair therefore adds that shift as hold uncertainty at the registers whose asynchronous
+reset comes from a reset port (45 ps) and at the core registers that APB registers feed (40 ps), and
+sees the reset inputs; the other inputs stay out of its view for their functional setup. In the ECO's
+capture session at SS, the pins of phase 0 and of phase 1 are balanced among themselves, and then
+phase 1's trunk is brought to phase 0's by swaps of Vt on the buffers above all of a phase's pins,
+which leaves each phase's own spread as it is (the routed phase 1 pins came 26 ps ahead of phase 0's
+at FF on that run, within 9 ps on the global route). On the tree database of that run these changes
+gave a top that passes sign-off timing in every mode and corner and flat timing in all three modes
+at SS and FF (run ``closure_capture_trees``).
+
 The test command is ``make test``. It runs ``scripts/ci.sh``: the lock, design, bench, mutant and
 coverage checks of both levels, the hash package against its generator, the partition flow through
 global placement with the floorplan and scan check and that check's fault test, and ``signoff run

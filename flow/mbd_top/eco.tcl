@@ -6,16 +6,40 @@
 # With eco_vt_only set, sizing takes swaps of Vt alone, hold goes to a higher Vt on the path's cells
 # instead of buffers, and no wire changes: setup to 10 ps above zero at SS, hold to the block's margin at
 # FF while every endpoint that a swapped cell reaches keeps 20 ps of setup at SS and 100 ps at FF.
-# The trees come first, at the slow corner: the top's core registers in the functional session, and
-# the partitions' scan clock pins of each phase in the shift session (flow/lib/eco_clock.tcl).
+# The trees come first, at the slow corner: the top's core registers in the functional session, the
+# scan_clk_a pins of phases 0 and 1 and those two phases' trunks in the capture session, and the
+# partitions' scan clock pins of each phase in the shift session (flow/lib/eco_clock.tcl).
 if {$eco_vt_only} {
-  if {$corner eq "slow" && $mode in {func shift}} {
+  if {$corner eq "slow" && $mode in {func capture shift}} {
     source $flow_dir/clock.tcl
     source flow/lib/top_clock.tcl
     source flow/lib/eco_clock.tcl
   }
   if {$corner eq "slow" && $mode eq "func"} {
     balance_clock_vt core [lmap pin [register_pins [mux_output $core_clock_mux]] {list $pin 0 0}] {} 10 60
+  }
+  # In capture every phase tree hangs from scan_clk_p0, and each partition's registers from its
+  # scan_clk_a pin: phase 0 on the even strips, phase 1 on the odd ones. On run closure_vt_eco the
+  # routed phase 1 pins came 26 ps ahead of phase 0's at FF (41 ps at SS) after the balance within each
+  # phase, where the global route had read them within 9 ps, and flat timing missed capture hold by up
+  # to 22.8 ps out of the odd strips into the merge's skid registers. The difference arose on the
+  # branches, not on the trunks. So each of the two phases' pins are balanced among themselves first,
+  # as the shift session does, and then the two phases' own trunks, the buffers above all of a phase's
+  # pins, are brought together, which leaves each phase's spread as it is.
+  if {$corner eq "slow" && $mode eq "capture"} {
+    set sinks {}
+    foreach phase {0 1} {
+      set phase_sinks {}
+      foreach pin [get_pins {u_part*/scan_clk_a}] {
+        regexp {u_part([0-9]+)/} [get_full_name $pin] -> strip
+        if {$strip % 2 == $phase} {
+          lappend phase_sinks [list [get_full_name $pin] 0 0]
+        }
+      }
+      balance_clock_vt capture_phase$phase $phase_sinks {core_clk_* clkbuf_*core_clk_spine*} 4 30
+      lappend sinks {*}$phase_sinks
+    }
+    balance_clock_vt capture_phases $sinks {phase*_pins_0* phase*_pins_1* core_clk_* clkbuf_* clock_delay* wire*} 8 8
   }
   # In shift, phase 0 clocks the top's core and APB registers, and the APB tree, which the core tree
   # keeps as the functional session set it, is brought to the core registers: on run release_1_0 the
