@@ -55,3 +55,5 @@ eco_vt_only,mbd_top,eco,5.1,0,-31.1,,,,Vt-only ECO on the routed database of rel
 closure_vt_eco,mbd_part,final,4.8,0,3.4,,0,6111,clean-checkout make signoff of a840cd3; Vt-only ECO; leaf buffers with their dummy loads; clock slew 40.2 ps; sign-off figures; SIGNOFF PASS with the stale pending rows removed
 closure_vt_eco,mbd_top,final,0.9,0,-35.8,,0,2712,clean-checkout make signoff of a840cd3; Vt-only ECO with routed clock balance; flat shift skew within 96.7 ps; capture removal from rst_n and capture hold from the request registers open; sign-off figures
 closure_capture_trees,mbd_top,final,5.2,0,1.2,,,,closure_vt_eco's tree database taken from global route on 8 threads with commit a564ce1; capture removal +62.8 ps; flat timing met in every mode at SS and FF; sign-off timing figures
+closure_capture,mbd_part,final,4.8,0,3.4,,0,6111,make signoff in a clone (partition steps at 587b62e with the same inputs as a564ce1); partition the same as closure_vt_eco's; make run FAIL on mutants (mutant 16's proof undecided); SIGNOFF PASS on the same databases
+closure_capture,mbd_top,final,5.2,0,1.2,,0,2714,make signoff of a564ce1; capture removal +62.8 ps; flat timing met in every mode at SS and FF; SIGNOFF OPEN on the ir and drc tool rows on the same databases

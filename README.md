@@ -10,31 +10,35 @@ distribution, record merge and scan phase control. It is built in ASAP7 for 1.06
 
 ![mbd_part, routed](doc/images/mbd_part_routed.png)
 
-*mbd_part routed (run `closure_vt_eco`, drawn from its GDS by `flow/lib/layout_picture.py`): 159.4 x
-88.6 um, descriptor pins on the west edge, the four sketch macros upright along the south edge and
-the ring macro upright at the east end. The top of the same run is in `runs/images`.*
+*mbd_part routed (runs `closure_vt_eco` and `closure_capture`, whose partition layouts are the same;
+drawn from its GDS by `flow/lib/layout_picture.py`): 159.4 x 88.6 um, descriptor pins on the west
+edge, the four sketch macros upright along the south edge and the ring macro upright at the east end.
+The top of run `closure_capture` is `runs/images/closure_capture_mbd_top.png`.*
 
 ## Status
 
-**mbd_part: SIGNOFF PASS on the databases of run `closure_vt_eco`; mbd_top: not signed off.** Run
-`closure_vt_eco` is `make signoff SIGNOFF_RECORD=1` from a clean checkout of commit a840cd3. Its
-sign-off runs failed only on pending rows under which nothing failed any more; a sign-off run of both
-levels on the same databases with the pending list brought to the run followed (record
-`runs/closure_vt_eco.rst`). Release 1.0 (commit 75e1937, run `release_1_0`) stands as stated in its
-record; this run is later and is not a release.
+**mbd_part: SIGNOFF PASS; mbd_top: SIGNOFF OPEN on its two tool rows alone (not signed off), on the
+databases of run `closure_capture`.** Run `closure_capture` is `make signoff SIGNOFF_RECORD=1` in a
+clone whose partition steps ran at commit 587b62e and the rest at a564ce1, which changes no input of
+the partition's flow (record `runs/closure_capture.rst`). In that run the partition failed on its
+mutant score alone, since one equivalent mutant's proof ended undecided, and the top failed on levels,
+which reads the partition's verdict, besides its two open tool rows; sign-off runs of both levels on the same databases
+followed. Release 1.0 (commit 75e1937, run `release_1_0`) stands as stated in its record; this run is
+later and is not a release.
 
 | run | `mbd_part` | `mbd_top` |
 |---|---|---|
-| `make signoff` | SIGNOFF FAIL: 26 checks pass; slack and clocks fail only on their stale pending rows | SIGNOFF FAIL: 24 checks pass; electrical fails only on its stale pending row; ir, drc, slack, levels open |
-| `signoff run`, pending list brought to the run | **SIGNOFF PASS**: 29 checks pass | SIGNOFF FAIL: 26 checks pass; levels fails only on its stale pending row (its item passes on the partition's PASS); ir, drc, slack open |
+| `make signoff` | SIGNOFF FAIL: 27 checks pass; mutants 25 of 30 (85% needed), mutant 16's equivalence proof undecided | SIGNOFF FAIL: 26 checks pass; levels fails on the partition's FAIL; ir and drc open (tool rows) |
+| `signoff run` on the same databases | **SIGNOFF PASS**: 29 checks pass; mutants 26 of 30, mutant 16 proved equivalent | **SIGNOFF OPEN**: 28 checks pass; ir and drc open (tool rows) |
 
 Both levels are routed with no router violation and pass lvs, drc (the partition), equiv, rtl,
-gatesim, bench, coverage, mutants and crossings. The RTL is frozen at commit b190118; the later RTL
-change (thirteen chains and group B's scan clock select) gives its reason in its commit.
+gatesim, bench, coverage, mutants, crossings, slack, clocks and electrical. Flat timing passes in every
+mode at SS and FF. The RTL is frozen at commit b190118; the later RTL change (thirteen chains and
+group B's scan clock select) gives its reason in its commit.
 
 ## Targets and results
 
-All from run `closure_vt_eco` unless named otherwise.
+All from run `closure_capture` unless named otherwise.
 
 | target | specification | measured | check |
 |---|---|---|---|
@@ -49,19 +53,19 @@ All from run `closure_vt_eco` unless named otherwise.
 | hold of `mbd_part` | 0 | +3.4 ps (capture FF), met in every mode and corner | sign-off slack |
 | partition clock pin slew | 60 ps at TT | 40.2 ps | sign-off clocks |
 | partition group trees | within 15 ps | medians 0.4 and 2.0 ps apart in func, 10.8 and 3.3 ps in capture | `scripts/check_clock_groups.tcl` |
-| setup of `mbd_top` | 0 | +0.9 ps at SS in func; shift and capture met | sign-off slack |
-| hold of `mbd_top` | 0 | func met; shift +0.6 ps at FF; capture removal -35.8 ps at FF and -21.6 ps at TT (rst_n into the core reset synchronizer), capture hold -9.2 ps at FF (request registers into the cfg registers) | sign-off slack |
+| setup of `mbd_top` | 0 | +5.2 ps at SS in func; shift and capture met | sign-off slack |
+| hold of `mbd_top` | 0 | func +5.0 ps, shift +7.2 ps, capture +1.2 ps at FF (request registers into the cfg registers); capture removal +62.8 ps at FF | sign-off slack |
 | top slew | 0.32 ns | no pin over | sign-off electrical |
 | scan chains | within 5%, at most 800 | 109 chains of 570 to 585 registers, 2.6% apart | `scripts/check_chains.tcl` |
-| shift skew within a phase, flat | 100 ps | SS p0 90.7, p1 91.2, p2 70.7, p3 66.7 ps; FF p0 96.7, p1 83.4, p2 55.9, p3 49.5 ps | `scripts/flat_timing.tcl` |
-| flat timing | 0 | func and shift met at SS and FF; capture hold -9.2 ps at SS and -35.4 ps at FF | `scripts/flat_timing.tcl` |
-| hold buffers | under 8% of cell area | partition 2.94%, top 6.48% | `scripts/check_targets.tcl` |
+| shift skew within a phase, flat | 100 ps | SS p0 91.3, p1 90.6, p2 70.9, p3 69.9 ps; FF p0 85.5, p1 83.2, p2 51.8, p3 56.3 ps | `scripts/flat_timing.tcl` |
+| flat timing | 0 | met in func, shift and capture at SS and FF: setup +1.9 ps (func SS), hold +1.2 ps (capture FF), +5.5 ps (shift FF), +7.6 ps (func FF) | `scripts/flat_timing.tcl` |
+| hold buffers | under 8% of cell area | partition 2.94%, top 6.54% | `scripts/check_targets.tcl` |
 | SLVT share of instances | at most 35% | partition 8.2%, top 1.9% | `scripts/check_targets.tcl` |
 | static IR, partition's share | 0.5% | 0.20% VDD, 0.22% VSS | sign-off ir |
 | static IR, top's share | 1.9% | 0.79% VDD, 0.90% VSS with each partition's power spread along its pins; sign-off's solver reads 2.34% and 2.27% (a tool item) | `scripts/ir_spread.tcl`, sign-off ir |
 | power, func | estimates | partition 48.68 mW, top 396.4 mW | sign-off power |
 | coverage, lines and branches | 90% | partition 100% and 99.2%, top 98.8% and 97.2% | sign-off coverage |
-| mutants caught | 85% and 70% | partition 26 of 30 and 20 of 20, top 28 of 30 and 16 of 20 | sign-off mutants |
+| mutants caught | 85% and 70% | partition 26 of 30 and 20 of 20 (25 of 30 in the make run), top 28 of 30 and 16 of 20 | sign-off mutants |
 | scan shift simulation, four-state reset | pass | pass at both levels on the final netlists (all 109 chains) | `scripts/scan_shift.sh`, `scripts/four_state.sh` |
 | partition views against the routed partition | within 10 ps | 990 port slacks, largest difference 9.9 ps at SS and 10.7 ps at FF (scan_out[7]) | `scripts/check_liberty.tcl` |
 
@@ -74,15 +78,23 @@ of both levels in both modes are in the hand-off views (`make views`), last writ
 
 Each open item stands in `signoff/pending` with its figure, cause and run.
 
-* Top capture removal from rst_n into the core reset synchronizer (-35.8 ps at FF), which no repair
-  after the tree step sees, and capture hold from the request registers (-9.2 ps at FF).
-* Flat capture hold out of the odd partitions into the top's registers (-22.8 ps at FF out of
-  u_part3): the routed offsets between the phase trees in capture are not balanced.
+* Tool items: the sign-off IR solver at the top (our `scripts/ir_spread.tcl` stands in) and the
+  `fakeregfile_128x64` LEF's M4 bars in the top's drc (Serin-MBD flow and own checks, Tool items).
+  Both were tried again in run `closure_capture` and read as before.
 * The partition's FF view is 10.7 ps off its routed netlist at one scan output (10 ps allowed).
 * Partition utilization on the placement (53.7% against 53% +/- 0.5) and the strip aspect (1.8:1
   against 4:1).
-* Tool items: the sign-off IR solver at the top (our `scripts/ir_spread.tcl` stands in) and the
-  `fakeregfile_128x64` LEF's M4 bars in the top's drc (Serin-MBD flow and own checks, Tool items).
+
+Weaknesses, not pending rows:
+
+* The partition's mutant score stands one mutant above its 85% bar. Four mutants survive the benches
+  (3, 12, 25 and 30: a port salt bit of the hash index, bit 2 of the decided start and end, and a
+  bit of the saturation constant of the packet total), and mutant 16 counts only when its equivalence
+  proof finishes; in the make run of `closure_capture` it did not, and the partition failed.
+* Margins left by run `closure_capture`: top capture hold +1.2 ps at FF (request registers into the
+  cfg registers) and flat func setup +1.9 ps at SS.
+* The top's flow and sign-off read the partition's functional views, so the top's own timing has no
+  path across a partition's edge in shift and capture; flat timing judges those paths.
 * The benches check the rule that mode changes wait for stopped clocks on the scan clocks only, not
   on `clk` and `pclk` (review C6).
 
@@ -104,7 +116,7 @@ placement with its floorplan and scan check, and the early sign-off of both leve
 
 ## Build and sign-off
 
-    make signoff        # both levels to GDS, every sign-off run and the own checks; 3.6 hours
+    make signoff        # both levels to GDS, every sign-off run and the own checks; 3.6 hours (run closure_vt_eco)
     make views          # GDS, LEF, Liberty, netlist, SPEF, SDC, chain and phase maps, IR maps
     make own-faults     # each own check on its bad input, which it must fail
 
