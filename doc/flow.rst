@@ -139,8 +139,9 @@ fails on a bad input kept under ``tests/faults`` (``make own-faults``).
        (below)
      - ``flat_timing``
    * - ``scripts/check_targets.tcl``
-     - partition utilization on the global placement (the specification's measurement point, within
-       half a point of 53%) with the routed figure reported beside it, SLVT share, hold-buffer area,
+     - partition utilization of the frozen netlist in its outline, on the floorplan database (the
+       specification's measurement point, within half a point of 53%), with the placement's and the
+       routed figures reported beside it, SLVT share, hold-buffer area,
        and that no SDC limits clock-path slew (a clock-path slew check would then be needed)
      - ``targets``
    * - ``scripts/check_clock_groups.tcl``

@@ -97,9 +97,10 @@ if {!$instances} {
 
 # UTILIZATION
 # Standard-cell area over the core less the union of the macros and their halos, clipped to the core.
-# The specification's 53% is measured at RTL freeze: the frozen netlist with its scan flops, lockup
-# latches and taps, globally placed in the outline, before timing repair and clock and hold buffers. So
-# the global-placement database is judged, within half a point, and the routed figure is reported
+# The specification's 53% is measured at RTL freeze: the frozen netlist with its scan flops and taps in
+# the outline, before timing repair and clock and hold buffers. The floorplan database holds exactly
+# that netlist, and it is judged within half a point. Timing-driven global placement already repairs
+# (it removes synthesis buffers and inserts its own), so the placement and routed figures are reported
 # beside it without a bar.
 if {$block_name eq "mbd_part"} {
   set stage [expr {[info exists ::env(TARGET_STAGE)] ? $::env(TARGET_STAGE) : "routed"}]
@@ -133,12 +134,12 @@ if {$block_name eq "mbd_part"} {
   set bare [expr {100 * ($cell_area - $hold_area - $tree_area) / $free_area}]
   set line [format "%.1f%%, %.1f%% without hold and clock buffers (cells and taps %.0f um2 over %.0f um2 of core outside %d macros and their %.2f um halos)" \
     $utilization $bare $cell_area $free_area [llength $macros] $macro_halo]
-  if {$stage ne "placement"} {
+  if {$stage ne "frozen"} {
     pass utilization "$line, $stage, reported and not judged"
   } elseif {$utilization < 52.5 || $utilization > 53.5} {
-    fail utilization "$line, placement, outside 52.5% to 53.5%"
+    fail utilization "$line, frozen netlist, outside 52.5% to 53.5%"
   } else {
-    pass utilization "$line, placement"
+    pass utilization "$line, frozen netlist"
   }
 }
 

@@ -164,15 +164,22 @@ if wanted targets; then
     status=$?
     checks="slvt_share hold_buffer_share clock_path_slew"
     if [ $level = mbd_part ]; then
+      # Utilization is judged on the frozen netlist of the floorplan database, and the placement's and
+      # the routed figures are reported beside it.
+      frozen=${TARGET_FROZEN_DB_mbd_part:-build/mbd_part/floorplan/mbd_part.odb}
       placed=${TARGET_PLACED_DB_mbd_part:-build/mbd_part/global_place/mbd_part.odb}
-      FLOW_BLOCK=$level FLOW_BUILD=build/$level FLOW_THREADS=1 TARGET_DB=$placed TARGET_STAGE=placement \
-        timeout 1h openroad -no_init -no_splash -exit -threads 1 scripts/check_targets.tcl > "$OUT/targets_${level}_placement.log" 2>&1
-      line=$(grep -m1 "^FAIL utilization:\|^ok   utilization:" "$OUT/targets_${level}_placement.log")
+      FLOW_BLOCK=$level FLOW_BUILD=build/$level FLOW_THREADS=1 TARGET_DB=$frozen TARGET_STAGE=frozen \
+        timeout 1h openroad -no_init -no_splash -exit -threads 1 scripts/check_targets.tcl > "$OUT/targets_${level}_frozen.log" 2>&1
+      line=$(grep -m1 "^FAIL utilization:\|^ok   utilization:" "$OUT/targets_${level}_frozen.log")
       if [[ $line == "ok   "* ]]; then
         result PASS "utilization $level:${line#ok   utilization:}"
       else
-        result FAIL "utilization $level: ${line:-no result ($OUT/targets_${level}_placement.log)}"
+        result FAIL "utilization $level: ${line:-no result ($OUT/targets_${level}_frozen.log)}"
       fi
+      FLOW_BLOCK=$level FLOW_BUILD=build/$level FLOW_THREADS=1 TARGET_DB=$placed TARGET_STAGE=placement \
+        timeout 1h openroad -no_init -no_splash -exit -threads 1 scripts/check_targets.tcl > "$OUT/targets_${level}_placement.log" 2>&1
+      line=$(grep -m1 "^ok   utilization:" "$OUT/targets_${level}_placement.log")
+      echo "utilization $level placement:${line#ok   utilization:}" | tee -a "$OUT/summary.txt"
       line=$(grep -m1 "^ok   utilization:" "$log")
       echo "utilization $level routed:${line#ok   utilization:}" | tee -a "$OUT/summary.txt"
     fi
@@ -263,7 +270,7 @@ if wanted faults; then
   log=$OUT/targets_fault.log
   FLOW_BLOCK=mbd_part FLOW_BUILD=$OUT FLOW_THREADS=1 TARGET_DB=$PART_DB \
     openroad -no_init -no_splash -exit -threads 1 tests/faults/check_targets_fault.tcl > "$OUT/targets_fault_build.log" 2>&1
-  FLOW_BLOCK=mbd_part FLOW_BUILD=build/mbd_part FLOW_THREADS=1 TARGET_DB=$OUT/faults/check_targets_fault.odb TARGET_STAGE=placement \
+  FLOW_BLOCK=mbd_part FLOW_BUILD=build/mbd_part FLOW_THREADS=1 TARGET_DB=$OUT/faults/check_targets_fault.odb TARGET_STAGE=frozen \
     TARGET_SDC=tests/faults/clock_path_slew.sdc openroad -no_init -no_splash -exit -threads 1 scripts/check_targets.tcl > "$log" 2>&1
   status=$?
   missed=
