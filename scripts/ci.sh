@@ -30,11 +30,14 @@ partial() {
   [ $status -eq 0 ] && tail -1 $LOGS/$out.out | grep -q "^SIGNOFF PARTIAL"
 }
 
-# The three groups share the machine's 15 cores: the two benches with their mutants and coverage, and
-# the flow.
-
 # FUNCTION OF THE PARTITION
-step part_bench partial ci_part_bench signoff/mbd_part.toml --only lock,design,bench,mutants,coverage -j 4 &
+# It runs alone. The proof that one of its mutants is equivalent takes about 12 s of its 20 s CPU
+# limit on a quiet machine and over 25 s with the machine's cores all busy, and it then counts as a
+# survivor.
+step part_bench partial ci_part_bench signoff/mbd_part.toml --only lock,design,bench,mutants,coverage -j 6
+
+# The other two groups share the machine's 15 cores: the top's bench with its mutants and coverage,
+# and the flow.
 
 # FUNCTION OF THE TOP
 step top_bench partial ci_top_bench signoff/mbd_top.toml --only lock,design,bench,mutants,coverage -j 6 &

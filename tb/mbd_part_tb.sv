@@ -42,14 +42,15 @@ module mbd_part_tb;
   logic         tester_mode = 1'b0;    // the tester sequences drive the scan clocks and hold clk low
   logic         tester_clk_a = 1'b0;
   logic         tester_clk_b = 1'b0;
+  logic         clk_fault = 1'b0;      // a fault run lets clk through in test mode
   wire          dut_clk;
   wire          dut_scan_clk_a;
   wire          dut_scan_clk_b;
   wire  [12:0]  scan_out;
 
-  // In test mode the bench clock reaches the design through scan_clk_a alone, and clk runs apart.
+  // In test mode the bench clock reaches the design through scan_clk_a alone, and clk is held low.
   // scan_en stays low there, so both groups must run on scan_clk_a while scan_clk_b is held low.
-  assign dut_clk = tester_mode ? 1'b0 : test_mode ? scan_clk : clk;
+  assign dut_clk = tester_mode || (test_mode && !clk_fault) ? 1'b0 : clk;
   assign dut_scan_clk_a = tester_mode ? tester_clk_a : test_mode ? clk : scan_clk;
   assign dut_scan_clk_b = tester_mode ? tester_clk_b : test_mode ? 1'b0 : scan_clk;
 
@@ -764,16 +765,21 @@ module mbd_part_tb;
   endfunction
 
   // SCAN CONTROL
-  // The tester changes scan_en and test_mode only while both scan clocks are low, and never at the
-  // instant that one of them rises. The fault runs (+fault=scan_en, +fault=test_mode) break the rule
-  // once, and tests/faults/scan_control_fault.sh holds them.
+  // The tester changes scan_en and test_mode only while both scan clocks are low, and never at one of
+  // their edges. It holds clk low while test_mode is high, and test_mode changes
+  // only while clk is low. The fault runs (+fault=scan_en, test_mode, test_mode_clk, clk_test_mode)
+  // break the rule once, and tests/faults/scan_control_fault.sh holds them.
 
   string   fault_name = "";
   realtime control_change = -1.0;
   realtime scan_clock_rise = -1.0;
+  realtime scan_clock_fall = -1.0;
+  realtime test_mode_change = -1.0;
+  realtime clk_edge = -1.0;
 
   function void check_control(string name);
-    if (dut_scan_clk_a === 1'b1 || dut_scan_clk_b === 1'b1 || $realtime == scan_clock_rise)
+    if (dut_scan_clk_a === 1'b1 || dut_scan_clk_b === 1'b1 || $realtime == scan_clock_rise
+        || $realtime > 0 && $realtime == scan_clock_fall)
       fail($sformatf("%s changed at %0.3f ns while a scan clock is high (scan_clk_a %b, scan_clk_b %b)", name,
                      $realtime, dut_scan_clk_a, dut_scan_clk_b));
     control_change = $realtime;
@@ -788,11 +794,59 @@ module mbd_part_tb;
     scan_clock_rise = $realtime;
   end
 
+  // The bench's own muxes switch the design's clocks as test_mode changes, so a change while one of
+  // them is high shows at the design's pins as an edge at the same instant, seen by whichever of the
+  // two checks runs second. Time zero only sets the starting levels.
+  always @(negedge dut_scan_clk_a or negedge dut_scan_clk_b) if ($realtime > 0) begin
+    if ($realtime == control_change)
+      fail($sformatf("a scan clock fell at %0.3f ns as scan_en or test_mode changed", $realtime));
+    scan_clock_fall = $realtime;
+  end
+
+  function void clk_edge_fault();
+    fail($sformatf("test_mode changed at %0.3f ns while clk is high or at a clk edge", $realtime));
+  endfunction
+
+  always @(test_mode) if ($realtime > 0) begin
+    if (dut_clk === 1'b1 || $realtime == clk_edge)
+      clk_edge_fault();
+    test_mode_change = $realtime;
+  end
+
+  always @(dut_clk) if ($realtime > 0) begin
+    if ($realtime == test_mode_change)
+      clk_edge_fault();
+    else if (dut_clk === 1'b1 && test_mode === 1'b1)
+      fail($sformatf("clk rose at %0.3f ns while test_mode is high", $realtime));
+    clk_edge = $realtime;
+  end
+
   task automatic scan_control_fault();
     logic scan_en_before;
     logic test_mode_before;
     scan_en_before = scan_en;
     test_mode_before = test_mode;
+
+    // one clk pulse in test mode
+    if (fault_name == "clk_test_mode") begin
+      @(negedge clk);
+      clk_fault = 1'b1;
+      @(negedge clk);
+      clk_fault = 1'b0;
+      return;
+    end
+
+    // A test_mode pulse while clk is high and scan_clk low. The bench feeds clk to scan_clk_a in test
+    // mode, so the scan clock check fails at the same instant.
+    if (fault_name == "test_mode_clk") begin
+      @(negedge scan_clk);
+      @(posedge clk);
+      #0.1 test_mode = ~test_mode;
+      @(negedge clk);
+      #0.1 test_mode = test_mode_before;
+      return;
+    end
+
     @(posedge dut_scan_clk_a);
     #0.1;
     case (fault_name)
@@ -1298,9 +1352,10 @@ module mbd_part_tb;
 
     // Twin flows share their counter in all four rows, so each estimate is the pair's sum in every
     // row, and a change of any index bit for one of the two ports, or for one of two keys of a port,
-    // lowers it. Set 0 pairs every two ports, sets 1 and 2 two keys of each port. In set 3 a light
-    // flow holds the other counter of the word of a heavy flow in every row, on either half, so a
-    // write of the wrong half lowers the heavy flow's estimate.
+    // lowers it. The same index bit inverted for every descriptor only moves a row's counters to other
+    // words, which no output can show. Set 0 pairs every two ports, sets 1 and 2 two keys of each
+    // port. In set 3 a light flow holds the other counter of the word of a heavy flow in every row, on
+    // either half, so a write of the wrong half lowers the heavy flow's estimate.
     traffic_on = 1;
     for (int p = 0; p < 4; p++) begin
       traffic(p, 4, 64 + p, 1, 64, 64);

@@ -47,6 +47,15 @@ module mbd_top_tb;
   logic [3:0] scan_clocks;
   assign scan_clock = capture_mode & clk;
 
+  // The tester holds clk and pclk low at the design while test_mode is high. The bench's own clocks
+  // keep running, and its APB side follows clk in capture.
+  logic dut_clk;
+  logic dut_pclk;
+  logic clk_fault = 1'b0;                  // a fault run lets clk through in test mode
+  logic pclk_fault = 1'b0;
+  assign dut_clk = test_mode && !clk_fault ? 1'b0 : clk;
+  assign dut_pclk = test_mode && !pclk_fault ? 1'b0 : pclk;
+
   // Every phase tree takes scan_clk_p0 in capture, so the other phases stay low there.
   assign scan_clocks = shift_mode ? shift_phase : {3'b000, scan_clock};
 
@@ -161,7 +170,7 @@ module mbd_top_tb;
     .desc7_tdata(desc_tdata[7]),
     .desc7_tvalid(desc_tvalid[7]),
     .desc7_tready(desc_tready[7]),
-    .pclk(pclk),
+    .pclk(dut_pclk),
     .presetn(presetn),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
@@ -176,7 +185,7 @@ module mbd_top_tb;
     .tlm_tvalid(tlm_tvalid),
     .tlm_tready(tlm_tready),
     .tlm_tlast(tlm_tlast),
-    .clk(clk),
+    .clk(dut_clk),
     .rst_n(rst_n),
     .scan_clk_p0(scan_clocks[0]),
     .scan_clk_p1(scan_clocks[1]),
@@ -1618,11 +1627,16 @@ module mbd_top_tb;
 
   // SCAN CONTROL
   // The tester changes scan_en and test_mode only while every scan clock is low, and never at the
-  // instant that one of them rises. The fault runs (+test=capture with +fault=scan_en or
-  // +fault=test_mode) break the rule once, and tests/faults/scan_control_fault.sh holds them.
+  // instant that one of them rises. It holds clk and pclk low while test_mode is high, and test_mode
+  // changes only while both are low. The fault runs (+test=capture with +fault=scan_en, test_mode,
+  // clk_test_mode or pclk_test_mode, +test=workload with +fault=test_mode_clk or test_mode_pclk) break
+  // the rule once, and tests/faults/scan_control_fault.sh holds them.
   string fault_name = "";
   realtime control_change = -1.0;
   realtime scan_clock_rise = -1.0;
+  realtime test_mode_change = -1.0;
+  realtime clk_edge = -1.0;
+  realtime pclk_edge = -1.0;
 
   task automatic check_control(string name);
     if (scan_clocks[0] === 1'b1 || scan_clocks[1] === 1'b1 || scan_clocks[2] === 1'b1 || scan_clocks[3] === 1'b1
@@ -1641,21 +1655,95 @@ module mbd_top_tb;
     scan_clock_rise = $realtime;
   end
 
+  // The bench's own gates lower clk and pclk as test_mode rises, so a change while one of them is high
+  // shows at the design's pin as an edge at the same instant, seen by whichever of the two checks runs
+  // second. Time zero only sets the starting levels.
+  task automatic clock_edge_fault(string name);
+    fail($sformatf("test_mode changed at %0.3f ns while %s is high or at a %s edge", $realtime, name, name));
+  endtask
+
+  always @(test_mode) if ($realtime > 0) begin
+    if (dut_clk === 1'b1 || $realtime == clk_edge)
+      clock_edge_fault("clk");
+    if (dut_pclk === 1'b1 || $realtime == pclk_edge)
+      clock_edge_fault("pclk");
+    test_mode_change = $realtime;
+  end
+
+  always @(dut_clk) if ($realtime > 0) begin
+    if ($realtime == test_mode_change)
+      clock_edge_fault("clk");
+    else if (dut_clk === 1'b1 && test_mode === 1'b1)
+      fail($sformatf("clk rose at %0.3f ns while test_mode is high", $realtime));
+    clk_edge = $realtime;
+  end
+
+  always @(dut_pclk) if ($realtime > 0) begin
+    if ($realtime == test_mode_change)
+      clock_edge_fault("pclk");
+    else if (dut_pclk === 1'b1 && test_mode === 1'b1)
+      fail($sformatf("pclk rose at %0.3f ns while test_mode is high", $realtime));
+    pclk_edge = $realtime;
+  end
+
   task automatic scan_control_fault();
     logic scan_en_before;
     logic test_mode_before;
     scan_en_before = scan_en;
     test_mode_before = test_mode;
-    @(posedge scan_clocks[0]);
-    #0.1;
     case (fault_name)
-      "scan_en": scan_en = ~scan_en;
-      "test_mode": test_mode = ~test_mode;
+
+      // one clk or pclk pulse in capture
+      "clk_test_mode": begin
+        @(negedge clk);
+        clk_fault = 1'b1;
+        @(negedge clk);
+        clk_fault = 1'b0;
+      end
+      "pclk_test_mode": begin
+        @(negedge pclk);
+        pclk_fault = 1'b1;
+        @(negedge pclk);
+        pclk_fault = 1'b0;
+      end
+
+      // A test_mode pulse in functional mode, while clk is high and pclk low, or while pclk is high
+      // and clk low. The second one ends only once pclk has fallen, so the design loses a core edge
+      // or two as well.
+      "test_mode_clk": begin
+        wait_core(200);
+        @(negedge pclk);
+        @(posedge clk);
+        #(DRIVE_DELAY) test_mode = ~test_mode;
+        @(negedge clk);
+        #(DRIVE_DELAY) test_mode = test_mode_before;
+      end
+      "test_mode_pclk": begin
+        wait_core(200);
+        @(posedge pclk);
+        do
+          @(negedge clk);
+        while ($realtime - pclk_edge_time < APB_PERIOD / 2.0 - 1.5);
+        #(DRIVE_DELAY) test_mode = ~test_mode;
+        @(negedge pclk);
+        @(negedge clk);
+        #(DRIVE_DELAY) test_mode = test_mode_before;
+      end
+
+      // a scan_en or test_mode pulse while scan_clk_p0 is high in capture
+      "scan_en", "test_mode": begin
+        @(posedge scan_clocks[0]);
+        #0.1;
+        if (fault_name == "scan_en")
+          scan_en = ~scan_en;
+        else
+          test_mode = ~test_mode;
+        @(negedge scan_clocks[0]);
+        scan_en = scan_en_before;
+        test_mode = test_mode_before;
+      end
       default: fail($sformatf("unknown fault %s", fault_name));
     endcase
-    @(negedge scan_clocks[0]);
-    scan_en = scan_en_before;
-    test_mode = test_mode_before;
   endtask
 
   // SHIFT

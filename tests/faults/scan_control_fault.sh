@@ -27,22 +27,34 @@ for level in mbd_part mbd_top; do
     rtl/macros/fakeram_256x128.sv rtl/macros/fakeregfile_128x64.sv $files > $out/$level.build.log 2>&1 \
     || fail "verilator $level (see $out/$level.build.log)"
 
-  # Each fault changes its input once while a scan clock is high, so the run must fail on that check.
-  # The partition's scan clocks run in a functional run, the top's only in capture.
+  # Each fault breaks one part of the rule once, so the run must fail on that check. The partition's
+  # scan clocks and clk run in its functional runs, and clk is held low in the capture of +test=ports.
+  # The top's scan clocks run only in capture, where clk and pclk are held low.
   case $level in
-    mbd_part) test="+test=cfgtiming +seed=1" ;;
-    mbd_top) test="+test=capture" ;;
+    mbd_part) faults="scan_en:cfgtiming test_mode:cfgtiming test_mode_clk:cfgtiming clk_test_mode:ports" ;;
+    mbd_top) faults="scan_en:capture test_mode:capture clk_test_mode:capture pclk_test_mode:capture
+                     test_mode_clk:workload test_mode_pclk:workload" ;;
   esac
-  for fault in scan_en test_mode; do
+  for entry in $faults; do
+    fault=${entry%%:*}
+    test="+test=${entry#*:}"
+    [ $level = mbd_part ] && test="$test +seed=1"
+    case $fault in
+      scan_en|test_mode) message="$fault changed at .* while a scan clock is high" ;;
+      test_mode_clk) message="test_mode changed at .* while clk is high" ;;
+      test_mode_pclk) message="test_mode changed at .* while pclk is high" ;;
+      clk_test_mode) message=": clk rose at .* while test_mode is high" ;;
+      pclk_test_mode) message=": pclk rose at .* while test_mode is high" ;;
+    esac
     log=$out/$level.$fault.log
     $out/$level/V${level}_tb $test +fault=$fault +period_ns=0.941 > $log 2>&1
-    if grep -q "$fault changed at .* while a scan clock is high" $log && ! grep -q "^BENCH PASS" $log; then
-      echo "caught $level $fault: $(grep -m1 "$fault changed at" $log)"
+    if grep -q "$message" $log && ! grep -q "^BENCH PASS" $log; then
+      echo "caught $level $fault: $(grep -m1 "$message" $log)"
       caught=$((caught + 1))
     else
       echo "FAIL scan control fault: $level $fault not caught (see $log)"
     fi
   done
 done
-[ $caught -eq 4 ] || exit 1
+[ $caught -eq 10 ] || exit 1
 echo "scan control fault: PASS"

@@ -87,16 +87,26 @@ Each open item stands in `signoff/pending` with its figure, cause and run.
 
 Weaknesses, not pending rows:
 
-* The partition's mutant score stands one mutant above its 85% bar. Four mutants survive the benches
-  (3, 12, 25 and 30: a port salt bit of the hash index, bit 2 of the decided start and end, and a
-  bit of the saturation constant of the packet total), and mutant 16 counts only when its equivalence
-  proof finishes; in the make run of `closure_capture` it did not, and the partition failed.
+* The partition's mutant score stands one mutant above its 85% bar, and only while the equivalence
+  proof of mutant 16 (a countdown in `mbd_record`) finishes. That proof needs about 25 s of CPU with
+  every core busy, against its 20 s limit, and then counts as a survivor (CI failed on this once).
+  CI therefore runs the partition's function checks alone. The other four survivors change no
+  output, so no test can catch them (checked with the mutants' own runs and with hand-made variants
+  of the hash):
+  * mutant 3 inverts one index bit of row 0 for every port alike, which only moves that row's
+    counters to other words of its macro, all zeroed by the clear after reset;
+  * mutants 12 and 25 make bit 2 of the registered start and end decisions toggle in every cycle
+    without a decision; a decision is always applied six edges after it is registered, and the five
+    toggles in between restore it;
+  * mutant 30 moves the saturation value of a burst's 32-bit packet total, which only a burst of
+    4,294,967,288 packets reaches.
 * Margins left by run `closure_capture`: top capture hold +1.2 ps at FF (request registers into the
   cfg registers) and flat func setup +1.9 ps at SS.
 * The top's flow and sign-off read the partition's functional views, so the top's own timing has no
   path across a partition's edge in shift and capture; flat timing judges those paths.
-* The benches check the rule that mode changes wait for stopped clocks on the scan clocks only, not
-  on `clk` and `pclk` (review C6).
+* The benches check that mode changes wait for stopped clocks, on the scan clocks and on `clk` and
+  `pclk`, but not the interface's 2.5 ns spacing around the change, since their own sequences come
+  closer (review C6).
 
 ## Tools
 
