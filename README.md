@@ -88,9 +88,11 @@ Each open item stands in `signoff/pending` with its figure, cause and run.
 Weaknesses, not pending rows:
 
 * The partition's mutant score stands one mutant above its 85% bar, and only while the equivalence
-  proof of mutant 16 (a countdown in `mbd_record`) finishes. That proof needs about 25 s of CPU with
-  every core busy, against its 20 s limit, and then counts as a survivor (CI failed on this once).
-  CI therefore runs the partition's function checks alone. The other four survivors change no
+  proof of mutant 16 (a countdown in `mbd_record`) finishes within its CPU limit of 20 s. The proof's
+  netlist differs from run to run, and on one it took 2.4 s, on another 20.5 s with 8 of the 15 cores
+  busy and 25 to 29 s with all busy (timed by hand with the proof's own command); the mutant then
+  counts as a survivor, and CI failed on this once. CI therefore runs the partition's function checks
+  alone, on four jobs. The other four survivors change no
   output, so no test can catch them (checked with the mutants' own runs and with hand-made variants
   of the hash):
   * mutant 3 inverts one index bit of row 0 for every port alike, which only moves that row's
