@@ -89,7 +89,7 @@ Weaknesses, not pending rows:
 
 * The partition's mutant score stands one mutant above its 85% bar, and only while the equivalence
   proof of mutant 16 (a countdown in `mbd_record`) finishes within its CPU limit of 20 s. The proof's
-  netlist differs from run to run, and on one it took 2.4 s, on another 20.5 s with 8 of the 15 cores
+  netlist differs from run to run; on one it proved in time, on another it took 20.5 s with 8 of the 15 cores
   busy and 25 to 29 s with all busy (timed by hand with the proof's own command); the mutant then
   counts as a survivor, and CI failed on this once. CI therefore runs the partition's function checks
   alone, on four jobs. The other four survivors change no
