@@ -31,10 +31,10 @@ partial() {
 }
 
 # FUNCTION OF THE PARTITION
-# It runs alone, on four jobs. One equivalent mutant's proof has a CPU limit of 20 s, and on the
+# It runs alone, on two jobs. One equivalent mutant's proof has a CPU limit of 20 s, and on the
 # netlist of one draw it needed 20.5 s with 8 busy cores and 25 to 29 s with all 15 busy, so that
 # the mutant counted as a survivor.
-step part_bench partial ci_part_bench signoff/mbd_part.toml --only lock,design,bench,mutants,coverage -j 4
+step part_bench partial ci_part_bench signoff/mbd_part.toml --only lock,design,bench,mutants,coverage -j 2
 
 # The other two groups share the machine's 15 cores: the top's bench with its mutants and coverage,
 # and the flow.

@@ -56,10 +56,11 @@ record=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
-# The partition's run takes four jobs: an equivalent mutant's proof there has a CPU limit of 20 s,
-# which it overran on one draw with 8 of the 15 cores busy (see the README's weaknesses).
+# The partition's run takes two jobs: an equivalent mutant's proof there has a CPU limit of 20 s,
+# which it overran on one draw with 8 of the 15 cores busy and in run closure_clean on four jobs
+# (see the README's weaknesses).
 if wanted levels; then
-  run_signoff mbd_part signoff/mbd_part.toml --out build/signoff/mbd_part -j "${PART_SIGNOFF_JOBS:-4}" "${record[@]}"
+  run_signoff mbd_part signoff/mbd_part.toml --out build/signoff/mbd_part -j "${PART_SIGNOFF_JOBS:-2}" "${record[@]}"
   run_signoff mbd_top signoff/mbd_top.toml --out build/signoff/mbd_top -j "$THREADS" "${record[@]}"
 fi
 
