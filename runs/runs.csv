@@ -57,3 +57,6 @@ closure_vt_eco,mbd_top,final,0.9,0,-35.8,,0,2712,clean-checkout make signoff of 
 closure_capture_trees,mbd_top,final,5.2,0,1.2,,,,closure_vt_eco's tree database taken from global route on 8 threads with commit a564ce1; capture removal +62.8 ps; flat timing met in every mode at SS and FF; sign-off timing figures
 closure_capture,mbd_part,final,4.8,0,3.4,,0,6111,make signoff in a clone (partition steps at 587b62e with the same inputs as a564ce1); partition the same as closure_vt_eco's; make run FAIL on mutants (mutant 16's proof undecided); SIGNOFF PASS on the same databases
 closure_capture,mbd_top,final,5.2,0,1.2,,0,2714,make signoff of a564ce1; capture removal +62.8 ps; flat timing met in every mode at SS and FF; SIGNOFF OPEN on the ir and drc tool rows on the same databases
+closure_clean,mbd_part,final,4.8,0,3.4,,0,6111,make signoff from a clean clone of 705899b brought to 3b29f0e before sign-off; layouts byte for byte closure_capture's; FAIL on mutants (mutant 16's proof stopped at its 20 s CPU limit on four jobs); utilization 53.0% on the frozen netlist
+closure_clean,mbd_top,final,5.2,0,1.2,,0,2714,make signoff from a clean clone; layouts byte for byte closure_capture's; FAIL on levels (the partition's FAIL) with ir and drc open (tool rows)
+mbd_part_port_reach,mbd_part,final,4.7,0,3.3,,0,,trial from closure_capture's cts database: output port buffers within 10 um of their pins; view 0.5 ps off the routed netlist (10.7 before); clocks fail at TT (60.8 ps against 60); not kept

@@ -10,26 +10,26 @@ distribution, record merge and scan phase control. It is built in ASAP7 for 1.06
 
 ![mbd_part, routed](doc/images/mbd_part_routed.png)
 
-*mbd_part routed (runs `closure_vt_eco` and `closure_capture`, whose partition layouts are the same;
-drawn from its GDS by `flow/lib/layout_picture.py`): 159.4 x 88.6 um, descriptor pins on the west
-edge, the four sketch macros upright along the south edge and the ring macro upright at the east end.
-The top of run `closure_capture` is `runs/images/closure_capture_mbd_top.png`.*
+*mbd_part routed (runs `closure_vt_eco`, `closure_capture` and `closure_clean`, whose partition
+layouts are the same; drawn from its GDS by `flow/lib/layout_picture.py`): 159.4 x 88.6 um, descriptor
+pins on the west edge, the four sketch macros upright along the south edge and the ring macro upright
+at the east end. The top of runs `closure_capture` and `closure_clean` is
+`runs/images/closure_capture_mbd_top.png`.*
 
 ## Status
 
-**mbd_part: SIGNOFF PASS; mbd_top: SIGNOFF OPEN on its two tool rows alone (not signed off), on the
-databases of run `closure_capture`.** Run `closure_capture` is `make signoff SIGNOFF_RECORD=1` in a
-clone whose partition steps ran at commit 587b62e and the rest at a564ce1, which changes no input of
-the partition's flow (record `runs/closure_capture.rst`). In that run the partition failed on its
-mutant score alone, since one equivalent mutant's proof ended undecided, and the top failed on levels,
-which reads the partition's verdict, besides its two open tool rows; sign-off runs of both levels on the same databases
-followed. Release 1.0 (commit 75e1937, run `release_1_0`) stands as stated in its record; this run is
-later and is not a release.
+**Not signed off.** Run `closure_clean`, `make signoff SIGNOFF_RECORD=1` from a clean clone (record
+`runs/closure_clean.rst`), gave SIGNOFF FAIL at both levels: the partition on its mutant score alone,
+because the proof of an equivalent mutant stopped at its CPU limit, and the top on levels, which reads
+that verdict, besides its two open tool rows. Its layouts are byte for byte those of run
+`closure_capture`, where sign-off runs on the same databases, after the make run, gave SIGNOFF PASS for
+the partition and SIGNOFF OPEN for the top on its two tool rows alone. Release 1.0 (commit 75e1937, run
+`release_1_0`) stands as stated in its record; these runs are later and are not a release.
 
 | run | `mbd_part` | `mbd_top` |
 |---|---|---|
-| `make signoff` | SIGNOFF FAIL: 27 checks pass; mutants 25 of 30 (85% needed), mutant 16's equivalence proof undecided | SIGNOFF FAIL: 26 checks pass; levels fails on the partition's FAIL; ir and drc open (tool rows) |
-| `signoff run` on the same databases | **SIGNOFF PASS**: 29 checks pass; mutants 26 of 30, mutant 16 proved equivalent | **SIGNOFF OPEN**: 28 checks pass; ir and drc open (tool rows) |
+| `make signoff`, run `closure_clean` | SIGNOFF FAIL: 27 checks pass; mutants 25 of 30 (85% needed), mutant 16's equivalence proof stopped at 20 s of CPU | SIGNOFF FAIL: 26 checks pass; levels fails on the partition's FAIL; ir and drc open (tool rows) |
+| `signoff run` on the same layouts, run `closure_capture` | **SIGNOFF PASS**: 29 checks pass; mutants 26 of 30, mutant 16 proved equivalent | **SIGNOFF OPEN**: 28 checks pass; ir and drc open (tool rows) |
 
 Both levels are routed with no router violation and pass lvs, drc (the partition), equiv, rtl,
 gatesim, bench, coverage, mutants, crossings, slack, clocks and electrical. Flat timing passes in every
@@ -38,7 +38,7 @@ group B's scan clock select) gives its reason in its commit.
 
 ## Targets and results
 
-All from run `closure_capture` unless named otherwise.
+All from run `closure_clean`, whose figures equal run `closure_capture`'s, unless named otherwise.
 
 | target | specification | measured | check |
 |---|---|---|---|
@@ -47,7 +47,7 @@ All from run `closure_capture` unless named otherwise.
 | top's own cells | about 14,000 | 10,926 | sign-off size |
 | partition strip | 4:1, pins at the ends only | 1.8:1 (159.408 x 88.56 um), pins at the ends only | sign-off placement; runs `mbd_part_upright_place` |
 | die area | 14,120 and 142,100 um2 | 14,117 and 142,074 um2 | sign-off goals |
-| partition utilization at RTL freeze | 53% | 53.7% on the placement (59.0% routed) | `scripts/check_targets.tcl` |
+| partition utilization at RTL freeze | 53% | 53.0% on the frozen netlist in its outline (53.7% on the placement, 59.0% routed) | `scripts/check_targets.tcl` |
 | routing | no violation | 0 router violations at both levels | sign-off routing |
 | setup of `mbd_part` | 0 | +4.8 ps at SS in func; shift and capture met | sign-off slack |
 | hold of `mbd_part` | 0 | +3.4 ps (capture FF), met in every mode and corner | sign-off slack |
@@ -65,7 +65,7 @@ All from run `closure_capture` unless named otherwise.
 | static IR, top's share | 1.9% | 0.79% VDD, 0.90% VSS with each partition's power spread along its pins; sign-off's solver reads 2.34% and 2.27% (a tool item) | `scripts/ir_spread.tcl`, sign-off ir |
 | power, func | estimates | partition 48.68 mW, top 396.4 mW | sign-off power |
 | coverage, lines and branches | 90% | partition 100% and 99.2%, top 98.8% and 97.2% | sign-off coverage |
-| mutants caught | 85% and 70% | partition 26 of 30 and 20 of 20 (25 of 30 in the make run), top 28 of 30 and 16 of 20 | sign-off mutants |
+| mutants caught | 85% and 70% | partition 25 of 30 and 20 of 20 (26 of 30 in run `closure_capture`'s follow-up, where mutant 16's proof finished), top 28 of 30 and 16 of 20 | sign-off mutants |
 | scan shift simulation, four-state reset | pass | pass at both levels on the final netlists (all 109 chains) | `scripts/scan_shift.sh`, `scripts/four_state.sh` |
 | partition views against the routed partition | within 10 ps | 990 port slacks, largest difference 9.9 ps at SS and 10.7 ps at FF (scan_out[7]) | `scripts/check_liberty.tcl` |
 
@@ -80,21 +80,22 @@ Each open item stands in `signoff/pending` with its figure, cause and run.
 
 * Tool items: the sign-off IR solver at the top (our `scripts/ir_spread.tcl` stands in) and the
   `fakeregfile_128x64` LEF's M4 bars in the top's drc (Serin-MBD flow and own checks, Tool items).
-  Both were tried again in run `closure_capture` and read as before.
-* The partition's FF view is 10.7 ps off its routed netlist at one scan output (10 ps allowed).
-* Partition utilization on the placement (53.7% against 53% +/- 0.5) and the strip aspect (1.8:1
-  against 4:1).
+  Both were tried again in run `closure_clean` and read as before.
+* The partition's FF view is 10.7 ps off its routed netlist at one scan output (10 ps allowed). Eight
+  scan outputs have no port buffer: each is driven by a placement buffer 121 to 133 um from its pin,
+  and the view lumps that wire into the output arc.
+* The strip aspect (1.8:1 against 4:1).
 
 Weaknesses, not pending rows:
 
-* The partition's mutant score stands one mutant above its 85% bar, and only while the equivalence
-  proof of mutant 16 (a countdown in `mbd_record`) finishes within its CPU limit of 20 s. The proof's
-  netlist differs from run to run; on one it proved in time, on another it took 20.5 s with 8 of the 15 cores
-  busy and 25 to 29 s with all busy (timed by hand with the proof's own command); the mutant then
-  counts as a survivor, and CI failed on this once. CI therefore runs the partition's function checks
-  alone, on four jobs. The other four survivors change no
-  output, so no test can catch them (checked with the mutants' own runs and with hand-made variants
-  of the hash):
+* The partition's mutant score reaches its 85% bar only when the equivalence proof of mutant 16 (a
+  countdown in `mbd_record`) finishes within its CPU limit of 20 s, which `patience` does not change.
+  The proof's netlist differs from run to run. It finished in run `closure_capture`'s follow-up and
+  stopped in the make runs of `closure_capture` and `closure_clean`; on one draw's netlist, timed by hand with the proof's own command, it
+  took 20.5 s of CPU with 8 of the 15 cores busy and 25 to 29 s with all busy. CI failed on this once,
+  so CI and `make signoff` now run the partition's function checks on two jobs. The other four
+  survivors change no output, so no test can catch them (checked with the mutants' own runs and with
+  hand-made variants of the hash):
   * mutant 3 inverts one index bit of row 0 for every port alike, which only moves that row's
     counters to other words of its macro, all zeroed by the clear after reset;
   * mutants 12 and 25 make bit 2 of the registered start and end decisions toggle in every cycle
@@ -102,8 +103,8 @@ Weaknesses, not pending rows:
     toggles in between restore it;
   * mutant 30 moves the saturation value of a burst's 32-bit packet total, which only a burst of
     4,294,967,288 packets reaches.
-* Margins left by run `closure_capture`: top capture hold +1.2 ps at FF (request registers into the
-  cfg registers) and flat func setup +1.9 ps at SS.
+* Margins left by runs `closure_capture` and `closure_clean`: top capture hold +1.2 ps at FF
+  (request registers into the cfg registers) and flat func setup +1.9 ps at SS.
 * The top's flow and sign-off read the partition's functional views, so the top's own timing has no
   path across a partition's edge in shift and capture; flat timing judges those paths.
 * The benches check that mode changes wait for stopped clocks, on the scan clocks and on `clk` and
