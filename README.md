@@ -129,7 +129,7 @@ placement with its floorplan and scan check, and the early sign-off of both leve
 
 ## Build and sign-off
 
-    make signoff        # both levels to GDS, every sign-off run and the own checks; 3.6 hours (run closure_vt_eco)
+    make signoff        # both levels to GDS, every sign-off run and the own checks; 5.0 hours (run closure_clean)
     make views          # GDS, LEF, Liberty, netlist, SPEF, SDC, chain and phase maps, IR maps
     make own-faults     # each own check on its bad input, which it must fail
 
