@@ -32,8 +32,10 @@ the partition and SIGNOFF OPEN for the top on its two tool rows alone. Release 1
 | `signoff run` on the same layouts, run `closure_capture` | **SIGNOFF PASS**: 29 checks pass; mutants 26 of 30, mutant 16 proved equivalent | **SIGNOFF OPEN**: 28 checks pass; ir and drc open (tool rows) |
 
 Both levels are routed with no router violation and pass lvs, drc (the partition), equiv, rtl,
-gatesim, bench, coverage, mutants, crossings, slack, clocks and electrical. Flat timing passes in every
-mode at SS and FF. The RTL is frozen at commit b190118; the later RTL change (thirteen chains and
+gatesim, bench, coverage, crossings, slack, clocks and electrical; the top passes mutants, and the
+partition did in run `closure_capture`'s follow-up. Flat timing passes in every mode at SS and FF. The
+own checks of run `closure_clean` ended 31 passed, 3 failed: the two sign-off verdicts and the
+partition's FF view. The RTL is frozen at commit b190118; the later RTL change (thirteen chains and
 group B's scan clock select) gives its reason in its commit.
 
 ## Targets and results
