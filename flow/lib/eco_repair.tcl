@@ -193,9 +193,12 @@ proc split_gate_enable_inputs {buffer_cell} {
 }
 
 # Sign-off wants a buffer between every switching port and its logic. Loads other than buffers on an
-# input's net get one, and so does an output that is not the only load of a buffer.
-proc buffer_bare_ports {buffer_cell skip} {
+# input's net get one, and so does an output that is not the only load of a buffer. With a reach (um),
+# an output's buffer must also stand within it of the pin, and a new one is placed at the pin: the
+# block's Liberty view lumps the wire from an output's last cell to its pin into the output arc.
+proc buffer_bare_ports {buffer_cell skip {reach ""}} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set count 0
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -216,11 +219,22 @@ proc buffer_bare_ports {buffer_cell skip} {
     } else {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} continue
-      if {[string match BUF* [[[$driver getInst] getMaster] getName]] && [llength [$net getITerms]] == 1} continue
+      set box [$bterm getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set near 1
+      if {$reach ne ""} {
+        set cell [[$driver getInst] getBBox]
+        set x [expr {([$cell xMin] + [$cell xMax]) / 2.0 / $dbu}]
+        set y [expr {([$cell yMin] + [$cell yMax]) / 2.0 / $dbu}]
+        set near [expr {abs($x - $pin_x) + abs($y - $pin_y) <= $reach}]
+      }
+      if {[string match BUF* [[[$driver getInst] getMaster] getName]] && [llength [$net getITerms]] == 1 && $near} continue
+      set place [expr {$reach eq "" ? {} : [list -location [list $pin_x $pin_y]]}]
       if {[llength [$net getITerms]] == 1} {
-        insert_buffer -buffer_cell $buffer_cell -net $sta_net -buffer_name ${label}_port_buffer
+        insert_buffer -buffer_cell $buffer_cell -net $sta_net -buffer_name ${label}_port_buffer {*}$place
       } else {
-        insert_buffer -buffer_cell $buffer_cell -net $sta_net -load_pins [get_ports $name] -buffer_name ${label}_port_buffer
+        insert_buffer -buffer_cell $buffer_cell -net $sta_net -load_pins [get_ports $name] -buffer_name ${label}_port_buffer {*}$place
       }
     }
     incr count

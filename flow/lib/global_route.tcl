@@ -11,7 +11,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Only where the block names the ports that stay bare: its clock ports enter through the tree's root
 # buffers, and the test mode ports are constants.
 if {[info exists bare_ports]} {
-  buffer_bare_ports BUFx4_ASAP7_75t_R $bare_ports
+  if {![info exists port_buffer_reach]} {
+    set port_buffer_reach ""
+  }
+  buffer_bare_ports BUFx4_ASAP7_75t_R $bare_ports $port_buffer_reach
   detailed_placement
 }
 

@@ -23,6 +23,7 @@ set east_column 10.8
 set place_density 0.62
 set signal_layers M2-M6
 set bare_ports {clk test_mode scan_en}
+set port_buffer_reach 10                         ;# um from an output's last buffer to its pin
 set clock_layers M4-M6
 
 # eco
