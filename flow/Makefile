@@ -113,7 +113,7 @@ define eco_round
 endef
 
 ECO_SCRIPTS := $(addprefix $(ROOT)/flow/lib/,eco_parasitics.tcl eco_mode.tcl eco_route.tcl eco_wire.tcl eco_drc.tcl \
-  eco_check.tcl eco.tcl eco_edits.tcl eco_repair.tcl eco_clock.tcl)
+  eco_check.tcl eco.tcl eco_edits.tcl eco_repair.tcl eco_clock.tcl eco_clock_wires.tcl)
 $(OUT)/eco/$(BLOCK).odb: $(OUT)/route/$(BLOCK).odb $(ECO_SCRIPTS) $(ROOT)/flow/$(BLOCK)/eco.tcl
 	$(call run,eco,eco_parasitics)
 	$(call run_eco,eco_mode,func,slow)
@@ -122,6 +122,9 @@ $(OUT)/eco/$(BLOCK).odb: $(OUT)/route/$(BLOCK).odb $(ECO_SCRIPTS) $(ROOT)/flow/$
 	$(call run_eco,eco_mode,func,fast)
 	$(call run_eco,eco_mode,capture,fast)
 	$(call run_eco,eco_mode,shift,fast)
+	$(call run_eco,eco_clock_wires,func,typical)
+	$(call run_eco,eco_clock_wires,shift,typical)
+	$(call run_eco,eco_clock_wires,capture,typical)
 	$(call run_eco,eco_route)
 	$(call run_eco,eco_wire)
 	$(call run_eco,eco_drc)

@@ -13,7 +13,7 @@ filler_placement $fill_cells
 global_connect
 file mkdir $build_dir/eco
 foreach file [glob -nocomplain $build_dir/eco/before_*.txt $build_dir/eco/after_*.txt $build_dir/eco/routed.* $build_dir/eco/placed.odb \
-  $build_dir/eco/rerouted.txt $build_dir/eco/drc_nets.txt] {
+  $build_dir/eco/rerouted.txt $build_dir/eco/drc_nets.txt $build_dir/eco/clock_wires_*.txt] {
   file delete $file
 }
 file delete -force $build_dir/eco/liberty $build_dir/eco/setup_budget.txt

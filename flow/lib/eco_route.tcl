@@ -21,8 +21,22 @@ set block [ord::get_db_block]
 load_rows
 
 source $build_dir/eco/changes.tcl
-puts "eco: [llength $eco_touched] cells new or changed, [llength [lsort -unique $eco_rewired]] nets to route again"
-if {![llength $eco_touched]} {
+
+# Clock nets that eco_clock_wires.tcl found out of their way are routed again with the changed nets.
+set clock_wires {}
+foreach file [glob -nocomplain $build_dir/eco/clock_wires_*.txt] {
+  set in [open $file]
+  foreach name [split [string trim [read $in]] \n] {
+    if {$name ne ""} {
+      lappend clock_wires $name
+    }
+  }
+  close $in
+}
+set clock_wires [lsort -unique $clock_wires]
+lappend eco_rewired {*}$clock_wires
+puts "eco: [llength $eco_touched] cells new or changed, [llength [lsort -unique $eco_rewired]] nets to route again, [llength $clock_wires] of them clock nets"
+if {![llength $eco_touched] && ![llength $clock_wires]} {
   file copy -force $build_dir/eco/input.odb $build_dir/eco/routed.odb
   file copy -force $build_dir/eco/input.spef $build_dir/eco/routed.spef
   exit 0

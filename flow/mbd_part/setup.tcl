@@ -36,3 +36,4 @@ set clock_layers M4-M6
 set eco_repair 1
 set eco_vt_only 1
 set eco_hold_margin 10
+set clock_reroute_slew_ps 50                     ;# TT, against 60 ps; the tree reaches 40 ps
