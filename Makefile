@@ -68,6 +68,7 @@ own-faults:
 	grep "^FAIL chain" build/faults/scan_shift.log
 	bash tests/faults/ir_spread_power.sh
 	bash tests/faults/scan_control_fault.sh
+	bash tests/faults/saturation_fault.sh
 	bash tests/faults/check_liberty_cts_view.sh
 	sed -f tests/faults/check_sdc_reference.sed build/views/mbd_part/mbd_part_func.sdc > build/faults/reference.sdc
 	! SDC_CORNER=SS SDC_DESIGN=mbd_part SDC_FILE=build/faults/reference.sdc SDC_VIEWS= \

@@ -42,9 +42,12 @@ step part_bench partial ci_part_bench signoff/mbd_part.toml --only lock,design,b
 # FUNCTION OF THE TOP
 step top_bench partial ci_top_bench signoff/mbd_top.toml --only lock,design,bench,mutants,coverage -j 6 &
 
-# GENERATED FILES, PARTITION FLOW THROUGH GLOBAL PLACEMENT, CONSTRAINTS BEFORE ROUTING
+# GENERATED FILES, BURST TOTALS' SATURATION, PARTITION FLOW THROUGH GLOBAL PLACEMENT, CONSTRAINTS
+# BEFORE ROUTING
 (
   step hash_package make hash-check
+  step saturation bash scripts/saturation.sh
+  step saturation_fault bash tests/faults/saturation_fault.sh
   step part_flow make -f flow/Makefile BLOCK=mbd_part THREADS=4 ci
   step part_early partial ci_part_early signoff/mbd_part.toml --early build/mbd_part/ci/global_place/mbd_part.odb -j 4
   step top_synth make -f flow/Makefile BLOCK=mbd_top THREADS=4 BUILD=build/mbd_top/ci synth
@@ -55,7 +58,7 @@ wait
 
 passed=0
 failed=0
-for name in part_bench top_bench hash_package part_flow part_early top_synth top_early; do
+for name in part_bench top_bench hash_package saturation saturation_fault part_flow part_early top_synth top_early; do
   if [ -f $LOGS/$name.status ]; then
     cat $LOGS/$name.status
   else
