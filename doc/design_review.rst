@@ -236,13 +236,16 @@ yet run" have no result yet.
      - The rule in the Serin-MBD interface, Test modes, holds ``clk`` and ``pclk`` low as well.
        Both benches hold them low at the design's pins while ``test_mode`` is high and check, in every
        run, that ``test_mode`` changes only while ``clk`` (and ``pclk`` at the top) is low and away
-       from their edges, and that neither rises while ``test_mode`` is high. The 2.5 ns spacing is not
-       checked for any clock, because the benches' own sequences come closer. ``clk`` starts less
-       than 1.5 ns after ``test_mode`` falls at the end of both shift runs, and ``scan_clk_a`` first
-       rises 1.0 ns after ``test_mode`` in ``mbd_part +test=ports``.
+       from their edges, and that neither rises while ``test_mode`` is high. They also check the
+       2.5 ns spacing on each side of every ``scan_en`` and ``test_mode`` change, against the scan
+       clocks and, for ``test_mode``, against ``clk`` and ``pclk``. The benches' own sequences keep
+       it: ``clk`` rises 3.48 ns (partition) and 2.97 ns (top) after ``test_mode`` falls at the end
+       of the shift runs, and ``scan_clk_a`` first rises 2.5 ns after ``test_mode`` in
+       ``mbd_part +test=ports``.
      - ``mbd_part`` and ``mbd_top`` benches, scan control check, in every run (pass). Fault runs
-       ``test_mode_clk`` and ``clk_test_mode`` at both levels, ``test_mode_pclk`` and
-       ``pclk_test_mode`` at the top, are caught (``tests/faults/scan_control_fault.sh``)
+       ``test_mode_clk``, ``clk_test_mode``, ``test_mode_after_clk`` and ``test_mode_before_clk``
+       at both levels, ``test_mode_pclk``, ``pclk_test_mode``, ``test_mode_after_pclk`` and
+       ``test_mode_before_pclk`` at the top, are caught (``tests/faults/scan_control_fault.sh``)
    * - C7
      - In capture, ``capture_clk`` on ``scan_clk_b`` still reaches group B's registers through the
        scan clock select, since OpenSTA's clock network ignores case analysis inside the AO22.

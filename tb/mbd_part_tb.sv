@@ -765,10 +765,15 @@ module mbd_part_tb;
   endfunction
 
   // SCAN CONTROL
-  // The tester changes scan_en and test_mode only while both scan clocks are low, and never at one of
-  // their edges. It holds clk low while test_mode is high, and test_mode changes
-  // only while clk is low. The fault runs (+fault=scan_en, test_mode, test_mode_clk, clk_test_mode)
-  // break the rule once, and tests/faults/scan_control_fault.sh holds them.
+  // The tester changes scan_en and test_mode only while both scan clocks are low, at least 2.5 ns
+  // after the last falling edge of either and at least 2.5 ns before the next rising edge. test_mode
+  // changes only under the same condition on clk, which is held low while test_mode is high. The
+  // fault runs (+fault=scan_en, test_mode, test_mode_clk, clk_test_mode, scan_en_after_fall,
+  // scan_en_before_rise, test_mode_after_clk, test_mode_before_clk) break the rule once, and
+  // tests/faults/scan_control_fault.sh holds them.
+
+  localparam real CONTROL_GAP = 2.5;         // clocks low on each side of a scan_en or test_mode change
+  localparam real TIME_TOLERANCE = 0.001;
 
   string   fault_name = "";
   realtime control_change = -1.0;
@@ -776,12 +781,21 @@ module mbd_part_tb;
   realtime scan_clock_fall = -1.0;
   realtime test_mode_change = -1.0;
   realtime clk_edge = -1.0;
+  realtime clk_fall = -1.0;
+
+  // Time zero only sets the starting levels, so the spacing counts from edges and changes after it.
+  function bit too_close(realtime since);
+    return since > 0 && $realtime - since < CONTROL_GAP - TIME_TOLERANCE;
+  endfunction
 
   function void check_control(string name);
     if (dut_scan_clk_a === 1'b1 || dut_scan_clk_b === 1'b1 || $realtime == scan_clock_rise
         || $realtime > 0 && $realtime == scan_clock_fall)
       fail($sformatf("%s changed at %0.3f ns while a scan clock is high (scan_clk_a %b, scan_clk_b %b)", name,
                      $realtime, dut_scan_clk_a, dut_scan_clk_b));
+    else if (too_close(scan_clock_fall))
+      fail($sformatf("%s changed at %0.3f ns, %0.3f ns after a scan clock fell (at least %0.1f ns)", name,
+                     $realtime, $realtime - scan_clock_fall, CONTROL_GAP));
     control_change = $realtime;
   endfunction
 
@@ -791,12 +805,15 @@ module mbd_part_tb;
   always @(posedge dut_scan_clk_a or posedge dut_scan_clk_b) begin
     if ($realtime == control_change)
       fail($sformatf("a scan clock rose at %0.3f ns as scan_en or test_mode changed", $realtime));
+    else if (too_close(control_change))
+      fail($sformatf("a scan clock rose at %0.3f ns, %0.3f ns after scan_en or test_mode changed (at least %0.1f ns)",
+                     $realtime, $realtime - control_change, CONTROL_GAP));
     scan_clock_rise = $realtime;
   end
 
   // The bench's own muxes switch the design's clocks as test_mode changes, so a change while one of
   // them is high shows at the design's pins as an edge at the same instant, seen by whichever of the
-  // two checks runs second. Time zero only sets the starting levels.
+  // two checks runs second.
   always @(negedge dut_scan_clk_a or negedge dut_scan_clk_b) if ($realtime > 0) begin
     if ($realtime == control_change)
       fail($sformatf("a scan clock fell at %0.3f ns as scan_en or test_mode changed", $realtime));
@@ -810,6 +827,9 @@ module mbd_part_tb;
   always @(test_mode) if ($realtime > 0) begin
     if (dut_clk === 1'b1 || $realtime == clk_edge)
       clk_edge_fault();
+    else if (too_close(clk_fall))
+      fail($sformatf("test_mode changed at %0.3f ns, %0.3f ns after clk fell (at least %0.1f ns)", $realtime,
+                     $realtime - clk_fall, CONTROL_GAP));
     test_mode_change = $realtime;
   end
 
@@ -818,14 +838,37 @@ module mbd_part_tb;
       clk_edge_fault();
     else if (dut_clk === 1'b1 && test_mode === 1'b1)
       fail($sformatf("clk rose at %0.3f ns while test_mode is high", $realtime));
+    else if (dut_clk === 1'b1 && too_close(test_mode_change))
+      fail($sformatf("clk rose at %0.3f ns, %0.3f ns after test_mode changed (at least %0.1f ns)", $realtime,
+                     $realtime - test_mode_change, CONTROL_GAP));
     clk_edge = $realtime;
+    if (dut_clk === 1'b0)
+      clk_fall = $realtime;
   end
+
+  // The spacing faults act in the shift sequence, so they need +test=shift.
+  function bit sequence_fault();
+    return fault_name == "scan_en_after_fall" || fault_name == "scan_en_before_rise"
+           || fault_name == "test_mode_after_clk" || fault_name == "test_mode_before_clk";
+  endfunction
+
+  // The fault runs scan_en_after_fall and scan_en_before_rise move the scan_en change before capture
+  // by 1.5 ns, to 1.0 ns after the last shift edge or 1.0 ns before the first capture pulse.
+  function realtime control_offset();
+    return fault_name == "scan_en_after_fall" ? -1.5 : fault_name == "scan_en_before_rise" ? 1.5 : 0.0;
+  endfunction
 
   task automatic scan_control_fault();
     logic scan_en_before;
     logic test_mode_before;
     scan_en_before = scan_en;
     test_mode_before = test_mode;
+
+    if (sequence_fault()) begin
+      if (test_name != "shift")
+        fail({"fault ", fault_name, " needs +test=shift"});
+      return;
+    end
 
     // one clk pulse in test mode
     if (fault_name == "clk_test_mode") begin
@@ -960,10 +1003,15 @@ module mbd_part_tb;
       fail("cfg_ack high for more than one cycle in test mode");
   endtask
 
-  // Shift from test mode entry to the capture pulses. Every scan clock is low while test_mode or
-  // scan_en changes, and clk is held low throughout. The functional inputs stay as they were.
+  // Shift from test mode entry to the capture pulses. Every scan clock is low for 2.5 ns on each side
+  // of a test_mode or scan_en change, and clk is held low throughout. The functional inputs stay as
+  // they were.
   task automatic shift_sequence();
     realtime from_ns;
+
+    // The fault run test_mode_after_clk lets clk reach the design until 1.0 ns before test_mode rises.
+    if (fault_name == "test_mode_after_clk")
+      @(negedge clk);
     tester_mode = 1'b1;
     rst_n = 1'b1;
     #1.0 test_mode = 1'b1;
@@ -975,8 +1023,8 @@ module mbd_part_tb;
     scenario(phase_rises[0] == SHIFT_CYCLES && phase_rises[1] == SHIFT_CYCLES, "every shift cycle on both phases");
 
     // two capture pulses, the one tester waveform on both scan clocks
-    #(SHIFT_PERIOD / 2) scan_en = 1'b0;
-    #(SHIFT_PERIOD / 2);
+    #(CONTROL_GAP + control_offset()) scan_en = 1'b0;
+    #(CONTROL_GAP - control_offset());
     repeat (2) begin
       tester_clk_a = 1'b1;
       tester_clk_b = 1'b1;
@@ -986,7 +1034,9 @@ module mbd_part_tb;
     end
     test_mode = 1'b0;
 
-    // back to clk, straight into the power-up reset
+    // back to clk 2.5 ns later, straight into the power-up reset
+    if (fault_name != "test_mode_before_clk")
+      #(CONTROL_GAP);
     @(negedge clk);
     tester_mode = 1'b0;
     rst_n = 1'b0;
@@ -1008,7 +1058,7 @@ module mbd_part_tb;
     tester_mode = 1'b1;
     rst_n = 1'b0;
     #1.0 test_mode = 1'b1;
-    #1.0;
+    #(CONTROL_GAP);
 
     // capture on scan_clk_a alone
     repeat (4)
@@ -1068,8 +1118,8 @@ module mbd_part_tb;
     end
 
     // capture pulses, then the functional run in capture
-    #(SHIFT_PERIOD / 2) scan_en = 1'b0;
-    #(SHIFT_PERIOD / 2);
+    #(CONTROL_GAP) scan_en = 1'b0;
+    #(CONTROL_GAP);
     repeat (2)
       tester_cycle(1, 0, 0);
     @(negedge clk);
@@ -2159,6 +2209,7 @@ module mbd_part_tb;
       rng = 64'h1;
     tod_origin = tod_origin + 64'(random32()) * 128 + 64'(below(128));
     model = new(mbd_pkg::TABLE_ENTRIES);
+    void'($value$plusargs("fault=%s", fault_name));
     case (test_name)
       "long":    watchdog_cycles = 260000;
       "rollover": watchdog_cycles = 140000;
@@ -2179,7 +2230,7 @@ module mbd_part_tb;
     while (state != S_RUN)
       @(posedge clk);
     cycles(2);
-    if ($value$plusargs("fault=%s", fault_name))
+    if (fault_name != "")
       scan_control_fault();
 
     case (test_name)

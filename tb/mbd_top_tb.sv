@@ -1626,23 +1626,40 @@ module mbd_top_tb;
   endtask
 
   // SCAN CONTROL
-  // The tester changes scan_en and test_mode only while every scan clock is low, and never at the
-  // instant that one of them rises. It holds clk and pclk low while test_mode is high, and test_mode
-  // changes only while both are low. The fault runs (+test=capture with +fault=scan_en, test_mode,
-  // clk_test_mode or pclk_test_mode, +test=workload with +fault=test_mode_clk or test_mode_pclk) break
-  // the rule once, and tests/faults/scan_control_fault.sh holds them.
+  // The tester changes scan_en and test_mode only while every scan clock is low, at least 2.5 ns after
+  // the last falling edge of any of them and at least 2.5 ns before the next rising edge. test_mode
+  // changes only under the same condition on clk and pclk, which are held low while test_mode is
+  // high. The fault runs (+test=capture with +fault=scan_en, test_mode, clk_test_mode or
+  // pclk_test_mode, +test=workload with +fault=test_mode_clk or test_mode_pclk, +test=shift with
+  // +fault=scan_en_after_fall, scan_en_before_rise, test_mode_after_clk, test_mode_before_clk,
+  // test_mode_after_pclk or test_mode_before_pclk) break the rule once, and
+  // tests/faults/scan_control_fault.sh holds them.
+  localparam real CONTROL_GAP = 2.5;       // clocks low on each side of a scan_en or test_mode change
+  localparam real TIME_TOLERANCE = 0.001;
+
   string fault_name = "";
   realtime control_change = -1.0;
   realtime scan_clock_rise = -1.0;
+  realtime scan_clock_fall = -1.0;
   realtime test_mode_change = -1.0;
   realtime clk_edge = -1.0;
+  realtime clk_fall = -1.0;
   realtime pclk_edge = -1.0;
+  realtime pclk_fall = -1.0;
+
+  // Time zero only sets the starting levels, so the spacing counts from edges and changes after it.
+  function automatic bit too_close(realtime since);
+    return since > 0 && $realtime - since < CONTROL_GAP - TIME_TOLERANCE;
+  endfunction
 
   task automatic check_control(string name);
     if (scan_clocks[0] === 1'b1 || scan_clocks[1] === 1'b1 || scan_clocks[2] === 1'b1 || scan_clocks[3] === 1'b1
         || $realtime == scan_clock_rise)
       fail($sformatf("%s changed at %0.3f ns while a scan clock is high (scan_clk_p3 to p0 %b)", name, $realtime,
                      scan_clocks));
+    else if (too_close(scan_clock_fall))
+      fail($sformatf("%s changed at %0.3f ns, %0.3f ns after a scan clock fell (at least %0.1f ns)", name,
+                     $realtime, $realtime - scan_clock_fall, CONTROL_GAP));
     control_change = $realtime;
   endtask
 
@@ -1652,21 +1669,45 @@ module mbd_top_tb;
   always @(posedge scan_clocks[0] or posedge scan_clocks[1] or posedge scan_clocks[2] or posedge scan_clocks[3]) begin
     if ($realtime == control_change)
       fail($sformatf("a scan clock rose at %0.3f ns as scan_en or test_mode changed", $realtime));
+    else if (too_close(control_change))
+      fail($sformatf("a scan clock rose at %0.3f ns, %0.3f ns after scan_en or test_mode changed (at least %0.1f ns)",
+                     $realtime, $realtime - control_change, CONTROL_GAP));
     scan_clock_rise = $realtime;
   end
 
+  always @(negedge scan_clocks[0] or negedge scan_clocks[1] or negedge scan_clocks[2] or negedge scan_clocks[3])
+    if ($realtime > 0) begin
+      if ($realtime == control_change)
+        fail($sformatf("a scan clock fell at %0.3f ns as scan_en or test_mode changed", $realtime));
+      scan_clock_fall = $realtime;
+    end
+
   // The bench's own gates lower clk and pclk as test_mode rises, so a change while one of them is high
   // shows at the design's pin as an edge at the same instant, seen by whichever of the two checks runs
-  // second. Time zero only sets the starting levels.
+  // second.
   task automatic clock_edge_fault(string name);
     fail($sformatf("test_mode changed at %0.3f ns while %s is high or at a %s edge", $realtime, name, name));
+  endtask
+
+  task automatic clock_spacing_fault(string name, realtime fall);
+    fail($sformatf("test_mode changed at %0.3f ns, %0.3f ns after %s fell (at least %0.1f ns)", $realtime,
+                   $realtime - fall, name, CONTROL_GAP));
+  endtask
+
+  task automatic clock_rise_fault(string name);
+    fail($sformatf("%s rose at %0.3f ns, %0.3f ns after test_mode changed (at least %0.1f ns)", name, $realtime,
+                   $realtime - test_mode_change, CONTROL_GAP));
   endtask
 
   always @(test_mode) if ($realtime > 0) begin
     if (dut_clk === 1'b1 || $realtime == clk_edge)
       clock_edge_fault("clk");
+    else if (too_close(clk_fall))
+      clock_spacing_fault("clk", clk_fall);
     if (dut_pclk === 1'b1 || $realtime == pclk_edge)
       clock_edge_fault("pclk");
+    else if (too_close(pclk_fall))
+      clock_spacing_fault("pclk", pclk_fall);
     test_mode_change = $realtime;
   end
 
@@ -1675,7 +1716,11 @@ module mbd_top_tb;
       clock_edge_fault("clk");
     else if (dut_clk === 1'b1 && test_mode === 1'b1)
       fail($sformatf("clk rose at %0.3f ns while test_mode is high", $realtime));
+    else if (dut_clk === 1'b1 && too_close(test_mode_change))
+      clock_rise_fault("clk");
     clk_edge = $realtime;
+    if (dut_clk === 1'b0)
+      clk_fall = $realtime;
   end
 
   always @(dut_pclk) if ($realtime > 0) begin
@@ -1683,14 +1728,36 @@ module mbd_top_tb;
       clock_edge_fault("pclk");
     else if (dut_pclk === 1'b1 && test_mode === 1'b1)
       fail($sformatf("pclk rose at %0.3f ns while test_mode is high", $realtime));
+    else if (dut_pclk === 1'b1 && too_close(test_mode_change))
+      clock_rise_fault("pclk");
     pclk_edge = $realtime;
+    if (dut_pclk === 1'b0)
+      pclk_fall = $realtime;
   end
+
+  // The spacing faults act in the shift sequence, so they need +test=shift.
+  function automatic bit sequence_fault();
+    return fault_name == "scan_en_after_fall" || fault_name == "scan_en_before_rise"
+           || fault_name == "test_mode_after_clk" || fault_name == "test_mode_before_clk"
+           || fault_name == "test_mode_after_pclk" || fault_name == "test_mode_before_pclk";
+  endfunction
+
+  // The fault runs scan_en_after_fall and scan_en_before_rise move the scan_en change before capture
+  // by 1.5 ns, to 1.0 ns after the last shift edge or 1.0 ns before the first capture pulse.
+  function automatic realtime control_offset();
+    return fault_name == "scan_en_after_fall" ? -1.5 : fault_name == "scan_en_before_rise" ? 1.5 : 0.0;
+  endfunction
 
   task automatic scan_control_fault();
     logic scan_en_before;
     logic test_mode_before;
     scan_en_before = scan_en;
     test_mode_before = test_mode;
+    if (sequence_fault()) begin
+      if (test != "shift")
+        fail($sformatf("fault %s needs +test=shift", fault_name));
+      return;
+    end
     case (fault_name)
 
       // one clk or pclk pulse in capture
@@ -1748,7 +1815,8 @@ module mbd_top_tb;
 
   // SHIFT
   // Partition K shifts group A on phase K % 2 and group B on phase 2 + K % 2, the top's own chains on
-  // phase 0. Every scan clock is low while test_mode or scan_en changes.
+  // phase 0. Every scan clock is low for 2.5 ns on each side of a test_mode or scan_en change, and clk
+  // and pclk stay low from time zero to 2.5 ns after test_mode falls.
   localparam int SHIFT_CYCLES = 300;
   localparam real SHIFT_PERIOD = 5.0;
   localparam int CHAINS = 109;
@@ -1817,6 +1885,17 @@ module mbd_top_tb;
       for (int p = 0; p < 4; p++)
         phase_bits[p][i] = phase_allowed(i, p);
     end
+
+    // The fault runs test_mode_after_clk and test_mode_after_pclk give one clk or pclk pulse that ends
+    // 1.0 ns before test_mode rises.
+    if (fault_name == "test_mode_after_clk") begin
+      #(0.5) clk = 1'b1;
+      #(period_ns / 2.0) clk = 1'b0;
+    end
+    if (fault_name == "test_mode_after_pclk") begin
+      #(0.5) pclk = 1'b1;
+      #(APB_PERIOD / 2.0) pclk = 1'b0;
+    end
     #(1.0);
     test_mode = 1'b1;
     #(1.0);
@@ -1845,9 +1924,9 @@ module mbd_top_tb;
         fail($sformatf("scan_clk_p%0d rose %0d times in %0d shift cycles", p, phase_rises[p], SHIFT_CYCLES));
 
     // two capture pulses on scan_clk_p0, which clocks every register with scan_en low
-    #(SHIFT_PERIOD / 4);
+    #(CONTROL_GAP + control_offset());
     scan_en = 1'b0;
-    #(SHIFT_PERIOD / 2);
+    #(CONTROL_GAP - control_offset());
     repeat (2) begin
       shift_phase[0] = 1'b1;
       #(SHIFT_PERIOD / 2);
@@ -1855,7 +1934,14 @@ module mbd_top_tb;
       #(SHIFT_PERIOD / 2);
     end
     test_mode = 1'b0;
-    #(1.0);
+
+    // clk rises half a period after shift_done. The fault run test_mode_before_pclk gives one pclk
+    // pulse 1.0 ns after test_mode falls, and test_mode_before_clk sets shift_done 1.0 ns after it.
+    if (fault_name == "test_mode_before_pclk") begin
+      #(1.0) pclk = 1'b1;
+      #(APB_PERIOD / 2.0) pclk = 1'b0;
+    end
+    #(fault_name == "test_mode_before_clk" ? 1.0 : CONTROL_GAP);
     shift_mode = 1'b0;
     shift_done = 1'b1;
   endtask
@@ -2043,6 +2129,7 @@ module mbd_top_tb;
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    void'($value$plusargs("fault=%s", fault_name));
     seq_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'(seed), 32'h5EED_0001};
     core_state = 64'hD1B5_4A32_D192_ED03 ^ {32'h0, 32'(seed)};
     errors = 0;
@@ -2178,7 +2265,7 @@ module mbd_top_tb;
       end
     join_none
 
-    if ($value$plusargs("fault=%s", fault_name))
+    if (fault_name != "")
       fork
         scan_control_fault();
       join_none

@@ -29,11 +29,14 @@ for level in mbd_part mbd_top; do
 
   # Each fault breaks one part of the rule once, so the run must fail on that check. The partition's
   # scan clocks and clk run in its functional runs, and clk is held low in the capture of +test=ports.
-  # The top's scan clocks run only in capture, where clk and pclk are held low.
+  # The top's scan clocks run only in capture, where clk and pclk are held low. The spacing faults
+  # move one change or one clock edge of the shift run to within 2.5 ns of the other.
+  spacing="scan_en_after_fall:shift scan_en_before_rise:shift test_mode_after_clk:shift test_mode_before_clk:shift"
   case $level in
-    mbd_part) faults="scan_en:cfgtiming test_mode:cfgtiming test_mode_clk:cfgtiming clk_test_mode:ports" ;;
+    mbd_part) faults="scan_en:cfgtiming test_mode:cfgtiming test_mode_clk:cfgtiming clk_test_mode:ports $spacing" ;;
     mbd_top) faults="scan_en:capture test_mode:capture clk_test_mode:capture pclk_test_mode:capture
-                     test_mode_clk:workload test_mode_pclk:workload" ;;
+                     test_mode_clk:workload test_mode_pclk:workload $spacing
+                     test_mode_after_pclk:shift test_mode_before_pclk:shift" ;;
   esac
   for entry in $faults; do
     fault=${entry%%:*}
@@ -45,6 +48,12 @@ for level in mbd_part mbd_top; do
       test_mode_pclk) message="test_mode changed at .* while pclk is high" ;;
       clk_test_mode) message=": clk rose at .* while test_mode is high" ;;
       pclk_test_mode) message=": pclk rose at .* while test_mode is high" ;;
+      scan_en_after_fall) message="scan_en changed at .* ns, 1.000 ns after a scan clock fell" ;;
+      scan_en_before_rise) message="a scan clock rose at .* ns, 1.000 ns after scan_en or test_mode changed" ;;
+      test_mode_after_clk) message="test_mode changed at .* ns, 1.000 ns after clk fell" ;;
+      test_mode_before_clk) message=": clk rose at .* ns, .* ns after test_mode changed" ;;
+      test_mode_after_pclk) message="test_mode changed at .* ns, 1.000 ns after pclk fell" ;;
+      test_mode_before_pclk) message=": pclk rose at .* ns, 1.000 ns after test_mode changed" ;;
     esac
     log=$out/$level.$fault.log
     $out/$level/V${level}_tb $test +fault=$fault +period_ns=0.941 > $log 2>&1
@@ -56,5 +65,5 @@ for level in mbd_part mbd_top; do
     fi
   done
 done
-[ $caught -eq 10 ] || exit 1
+[ $caught -eq 20 ] || exit 1
 echo "scan control fault: PASS"

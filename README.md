@@ -109,9 +109,16 @@ Weaknesses, not pending rows:
   (request registers into the cfg registers) and flat func setup +1.9 ps at SS.
 * The top's flow and sign-off read the partition's functional views, so the top's own timing has no
   path across a partition's edge in shift and capture; flat timing judges those paths.
-* The benches check that mode changes wait for stopped clocks, on the scan clocks and on `clk` and
-  `pclk`, but not the interface's 2.5 ns spacing around the change, since their own sequences come
-  closer (review C6).
+* The benches check the interface's clock stop around mode changes in every run. Around a `scan_en`
+  or `test_mode` change every scan clock must have been low for 2.5 ns and stay low for 2.5 ns more,
+  and so must `clk` and `pclk` around a `test_mode` change (review C6). The benches' own shift and
+  capture sequences keep that spacing, and each of the 20 fault runs of
+  `tests/faults/scan_control_fault.sh` (8 at the partition, 12 at the top) is caught by the part of
+  the check that it breaks. With the check, every bench and gate-level run of both levels passed in
+  runs `bench_spacing_part` and `bench_spacing_top`, and the partition's shift run passed on RTL and
+  on both netlists. Those runs gave the same coverage as the table and mutant scores of 26 of 30 and
+  20 of 20 at the partition (mutant 16's proof finished) and 28 of 30 and 16 of 20 at the top. The
+  check judges the benches' own sequences at the design's pins, not a tester's patterns.
 
 ## Tools
 
