@@ -98,10 +98,18 @@ if {$mode eq "capture"} {
       lappend crossing_ends $clock_pin
     }
   }
-  set reset_ends [lsort -unique $reset_ends]
-  set crossing_ends [lsort -unique $crossing_ends]
+  # OpenSTA takes the names without the database's escapes. With them, get_pins found none of the
+  # bracketed registers (STA-0363, a warning), and until run closure_port_buffers the allowance reached
+  # 6 of the 53 endpoints; its first top then missed capture hold by 11.5 ps at the cfg registers.
+  set reset_ends [lsort -unique [string map {\\ {}} $reset_ends]]
+  set crossing_ends [lsort -unique [string map {\\ {}} $crossing_ends]]
   if {![llength $reset_ends] || ![llength $crossing_ends]} {
     error "route hold: no reset or APB crossing endpoints found"
+  }
+  foreach ends [list $reset_ends $crossing_ends] {
+    if {[llength [get_pins $ends]] != [llength $ends]} {
+      error "route hold: [expr {[llength $ends] - [llength [get_pins $ends]]}] of [llength $ends] endpoints not found"
+    }
   }
   set before [sta::worst_slack_cmd min]
   set_clock_uncertainty -hold [expr {$hold_margin + $reset_route_shift}] [get_pins $reset_ends]
