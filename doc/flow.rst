@@ -111,8 +111,8 @@ at SS and FF (run ``closure_capture_trees``).
 The test command is ``make test``. It runs ``scripts/ci.sh``: the lock, design, bench, mutant and
 coverage checks of both levels, the hash package against its generator, the partition flow through
 global placement with the floorplan and scan check and that check's fault test, and ``signoff run
---early`` on the placed partition and on the synthesized top. It ends with a line ``N passed, N
-failed``.
+--early`` on the placed partition and on the synthesized top, and the saturation test of the burst
+totals with its fault. It ends with a line ``N passed, N failed``.
 
 
 Own checks
@@ -158,6 +158,12 @@ fails on a bad input kept under ``tests/faults`` (``make own-faults``).
      - ``simulation``
    * - ``scripts/four_state.sh``
      - a short four-state simulation in Icarus in which no control output is unknown after reset
+     - ``simulation``
+   * - ``scripts/saturation.sh``
+     - the burst totals' saturation at 2^32 - 1 packets and 2^48 - 1 bytes, on the RTL, with the totals
+       preloaded through the design's hierarchy (no run through the ports reaches them), so it runs
+       outside sign-off. Its fault (``tests/faults/saturation_fault.sh``) saturates the packet total
+       eight counts early.
      - ``simulation``
    * - ``scripts/ir_spread.tcl``
      - static drop of the top with each partition's current spread evenly along its supply pins, in

@@ -60,3 +60,5 @@ closure_capture,mbd_top,final,5.2,0,1.2,,0,2714,make signoff of a564ce1; capture
 closure_clean,mbd_part,final,4.8,0,3.4,,0,6111,make signoff from a clean clone of 705899b brought to 3b29f0e before sign-off; layouts byte for byte closure_capture's; FAIL on mutants (mutant 16's proof stopped at its 20 s CPU limit on four jobs); utilization 53.0% on the frozen netlist
 closure_clean,mbd_top,final,5.2,0,1.2,,0,2714,make signoff from a clean clone; layouts byte for byte closure_capture's; FAIL on levels (the partition's FAIL) with ir and drc open (tool rows)
 mbd_part_port_reach,mbd_part,final,4.7,0,3.3,,0,,trial from closure_capture's cts database: output port buffers within 10 um of their pins; view 0.5 ps off the routed netlist (10.7 before); clocks fail at TT (60.8 ps against 60); not kept
+closure_port_buffers,mbd_part,final,4.8,0,3.1,,0,6111,trial: output port buffers within 10 um of their pins and an ECO reroute of clock nets over 50 ps at TT; view 0.5 ps off the routed netlist (10.7 before); clock pin slew 37.0 ps; SIGNOFF PASS; not kept
+closure_port_buffers,mbd_top,final,7.9,0,3.8,,0,2686,trial: top on the new partition views with the capture hold allowance reaching its endpoints; SIGNOFF OPEN on the ir and drc tool rows; flat capture setup -23.1 ps at SS and hold -8.5 ps at FF and p0 shift spread 117.9 ps at FF; not kept

@@ -23,8 +23,12 @@ at the east end. The top of runs `closure_capture` and `closure_clean` is
 because the proof of an equivalent mutant stopped at its CPU limit, and the top on levels, which reads
 that verdict, besides its two open tool rows. Its layouts are byte for byte those of run
 `closure_capture`, where sign-off runs on the same databases, after the make run, gave SIGNOFF PASS for
-the partition and SIGNOFF OPEN for the top on its two tool rows alone. Release 1.0 (commit 75e1937, run
-`release_1_0`) stands as stated in its record; these runs are later and are not a release.
+the partition and SIGNOFF OPEN for the top on its two tool rows alone. Trial `closure_port_buffers`
+(record `runs/closure_port_buffers.rst`) rebuilt both levels with port buffers beside the partition's
+pins: the partition passed sign-off with its view within 0.5 ps and the top read SIGNOFF OPEN on its
+tool rows, but the top failed flat capture timing and phase 0's shift spread, so the flow is still
+run `closure_clean`'s. Release 1.0 (commit 75e1937, run `release_1_0`) stands as stated in its
+record; these runs are later and are not a release.
 
 | run | `mbd_part` | `mbd_top` |
 |---|---|---|
@@ -82,10 +86,12 @@ Each open item stands in `signoff/pending` with its figure, cause and run.
 
 * Tool items: the sign-off IR solver at the top (our `scripts/ir_spread.tcl` stands in) and the
   `fakeregfile_128x64` LEF's M4 bars in the top's drc (Serin-MBD flow and own checks, Tool items).
-  Both were tried again in run `closure_clean` and read as before.
+  Both were tried again on run `closure_clean`'s layouts and on trial `closure_port_buffers`, and read
+  as before.
 * The partition's FF view is 10.7 ps off its routed netlist at one scan output (10 ps allowed). Eight
   scan outputs have no port buffer: each is driven by a placement buffer 121 to 133 um from its pin,
-  and the view lumps that wire into the output arc.
+  and the view lumps that wire into the output arc. With buffers at the pins the view reads 0.5 ps
+  and the partition signs off (trial `closure_port_buffers`), but no top built on it has closed yet.
 * The strip aspect (1.8:1 against 4:1).
 
 Weaknesses, not pending rows:
@@ -104,9 +110,19 @@ Weaknesses, not pending rows:
     without a decision; a decision is always applied six edges after it is registered, and the five
     toggles in between restore it;
   * mutant 30 moves the saturation value of a burst's 32-bit packet total, which only a burst of
-    4,294,967,288 packets reaches.
+    4,294,967,288 packets reaches. `scripts/saturation.sh` tests that saturation, and the byte
+    total's, on the RTL with the totals preloaded through the hierarchy, and fails on mutant 30's
+    change; sign-off's mutant build is a flat netlist without those names, so it cannot use that
+    bench and the mutant still survives there.
 * Margins left by runs `closure_capture` and `closure_clean`: top capture hold +1.2 ps at FF
   (request registers into the cfg registers) and flat func setup +1.9 ps at SS.
+* The top's capture hold allowance at global route (`flow/lib/top_route_hold.tcl`, 45 ps at the
+  reset endpoints and 40 ps at the APB crossings) reaches 6 of its 53 endpoints, since the names go to
+  OpenSTA with the database's escapes and the misses are only warnings (STA-0363). Every top since run
+  `closure_capture_trees` was built so, and its sign-off and flat timing are as recorded. With the
+  names fixed (trial `closure_port_buffers`), a hold buffer at the `rst_n` port cost flat capture
+  setup 23.1 ps on the path to `desc7_tready`, so the fix waits for those buffers to go beside the
+  reset pins.
 * The top's flow and sign-off read the partition's functional views, so the top's own timing has no
   path across a partition's edge in shift and capture; flat timing judges those paths.
 * The benches check the interface's clock stop around mode changes in every run. Around a `scan_en`
@@ -133,8 +149,8 @@ repository.
     make test
 
 It runs the lock, design, bench, mutant and coverage checks of both levels, the flow through global
-placement with its floorplan and scan check, and the early sign-off of both levels, and ends with
-`N passed, N failed`.
+placement with its floorplan and scan check, the early sign-off of both levels, and the saturation
+test of the burst totals with its fault, and ends with `N passed, N failed`.
 
 ## Build and sign-off
 
