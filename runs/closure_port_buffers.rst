@@ -117,8 +117,11 @@ Why the top was not kept
   combinational path to the partitions as well as on the reset paths. The buffers belong beside the
   reset pins.
 * Capture hold at FF into ``u_part2`` (-8.5 ps, 50 endpoints) and phase 0's spread at FF (117.9 ps,
-  latest at ``u_part2``): that partition's phase 0 pin arrives about 30 ps later than the others'
-  on the routed top. The cause was not traced.
+  latest at ``u_part2``). The routed phase 0 tree reached its four partition pins 72.3 ps apart at SS
+  before the ECO (16.5 ps on run ``closure_clean``), and phase 1's 50.1 ps (36.6 ps). The ECO's clock
+  balance brought them to 7.6 and 4.6 ps at SS with six and five swaps of Vt, some to SLVT and some to
+  RVT, and those swaps do not scale alike to FF, where ``u_part2``'s pin came latest. Why the routed
+  trunk came out so far apart was not traced.
 * Flat func setup at SS fell to +0.2 ps.
 
 Both top misses are in the top's flow, not in the partition. The partition's changes need a top that
