@@ -140,6 +140,69 @@ proc place_spine_repeaters {cell pitch_um} {
     [llength $trunks] $count $pitch_um $removed]
 }
 
+# CLOCK TRUNK SPACING
+# The trunks of the top's trees run 90 to 180 um along the spine beside its signal wires, and what lies
+# next to them decides their delay more than their length: on trial closure_port_buffers the routed
+# 90 um segments of the phase trees read 0 to 18 fF of coupling on about 17 fF to ground, and phase 0
+# reached its four partition pins 72.3 ps apart at SS where the tree had been balanced within 0.2 ps on
+# the placement estimate (16.5 ps on run closure_clean, whose router had put other neighbours there).
+# The swaps of Vt that the ECO makes against such a spread do not scale alike to FF, where phase 0 then
+# spread 117.9 ps through the hierarchy. Every net of the clock networks (forward from
+# clock_ports through combinational cells) whose pins span at least
+# trunk_rule_length um gets a rule of twice the minimum spacing on every layer, so that the router
+# keeps the next track on each side free and the coupling falls to a fraction of what it was. Nets
+# that the tree builder gave its own rule (CTS_NDR_*, the same spacing) keep it.
+proc clock_network_nets {ports} {
+  set block [ord::get_db_block]
+  set seen [dict create]
+  set pending {}
+  foreach port $ports {
+    lappend pending [[$block findBTerm $port] getNet]
+  }
+  set nets {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [$master isSequential]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+proc assign_trunk_spacing {ports length_um} {
+  set block [ord::get_db_block]
+  create_ndr -name clock_trunk -spacing {*2}
+  set rule [$block findNonDefaultRule clock_trunk]
+  set count 0
+  set kept 0
+  foreach net [clock_network_nets $ports] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      incr kept
+      continue
+    }
+    set box [$net getTermBBox]
+    set span [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / double([$block getDbUnitsPerMicron])}]
+    if {$span >= $length_um} {
+      $net setNonDefaultRule $rule
+      incr count
+    }
+  }
+  if {!$count} {
+    error "clock trunks: no clock net spans $length_um um"
+  }
+  puts "clock trunks: $count clock nets of at least $length_um um take twice the minimum spacing, $kept keep the tree builder's rule"
+}
+
 # One session a mode, in the order shift, capture, func: the test modes repair hold alone, since their
 # setup has most of the 5 ns cycle to spare, and the functional mode comes last with setup, then hold.
 set mode $::env(SIGNOFF_MODE)
@@ -175,6 +238,7 @@ global_connect
 estimate_parasitics -placement
 report_clock_skew > $build_dir/cts/skew_$mode.txt
 if {$mode eq "func"} {
+  assign_trunk_spacing $clock_ports $trunk_rule_length
   report_stage cts
   save_stage cts
 } else {

@@ -60,6 +60,56 @@ proc forward_register_pins {nets} {
   }
   return $found
 }
+# Nets in the combinational cone of the reset ports from which a partition pin or an output port is
+# reached: a name-keyed dict.
+proc reset_shared_nets {bterms} {
+  set reach [dict create]
+  set memo [dict create]
+  foreach bterm $bterms {
+    reaches_outward [$bterm getNet] memo [dict create]
+  }
+  dict for {name reaches} $memo {
+    if {$reaches} {
+      dict set reach $name 1
+    }
+  }
+  return $reach
+}
+proc reaches_outward {net memo_name path} {
+  upvar $memo_name memo
+  set name [$net getName]
+  if {[dict exists $memo $name]} {
+    return [dict get $memo $name]
+  }
+  if {[dict exists $path $name]} {
+    return 0
+  }
+  dict set path $name 1
+  set reaches 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set reaches 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      set reaches 1
+      continue
+    }
+    if {[$master isSequential]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        if {[reaches_outward [$output getNet] memo $path]} {
+          set reaches 1
+        }
+      }
+    }
+  }
+  dict set memo $name $reaches
+  return $reaches
+}
 if {$mode eq "capture"} {
   set held_out {}
   foreach port [all_inputs] {
@@ -72,10 +122,12 @@ if {$mode eq "capture"} {
   source flow/lib/top_clock.tcl
   set block [ord::get_db_block]
   set reset_ends {}
+  set reset_pins {}
   foreach found [forward_register_pins [list [[$block findBTerm rst_n] getNet] [[$block findBTerm presetn] getNet]]] {
     lassign $found inst pin
     if {$pin in {RESETN SETN}} {
       lappend reset_ends $inst/CLK
+      lappend reset_pins [list $inst $pin]
     }
   }
   set core_pins [dict create]
@@ -111,6 +163,33 @@ if {$mode eq "capture"} {
       error "route hold: [expr {[llength $ends] - [llength [get_pins $ends]]}] of [llength $ends] endpoints not found"
     }
   }
+  # RESET HOLD BESIDE THE RESET PINS
+  # With the allowance at all eight reset endpoints, the repair put one buffer for all of them at the
+  # rst_n port (hold13332, 42.9 ps on trial closure_port_buffers), in front of the bypass gates that
+  # pass rst_n to the partitions in test mode, and the capture output path from rst_n through u_part7
+  # to desc7_tready missed setup by 23.1 ps at SS. The nets from the reset ports that lead on to a
+  # partition pin or an output port are held out of the repair, and a reset pin on such a net first
+  # gets a buffer of its own beside it, so that the repair's buffers go on the endpoints' own nets.
+  set shared_nets [reset_shared_nets [list [$block findBTerm rst_n] [$block findBTerm presetn]]]
+  set isolated 0
+  foreach found [lsort -unique $reset_pins] {
+    lassign $found inst pin
+    set iterm [[$block findInst $inst] findITerm $pin]
+    set net [$iterm getNet]
+    if {![dict exists $shared_nets [$net getName]]} continue
+    set box [[$iterm getInst] getBBox]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [string map {\\ {}} [$net getName]]] \
+      -load_pins [get_pins [string map {\\ {}} $inst]/$pin] -buffer_name reset_pin_buffer \
+      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+    incr isolated
+  }
+  detailed_placement
+  set held [get_nets [lmap net [dict keys $shared_nets] {string map {\\ {}} $net}]]
+  if {[llength $held] != [dict size $shared_nets]} {
+    error "route hold: [expr {[dict size $shared_nets] - [llength $held]}] held reset nets not found"
+  }
+  set_dont_touch $held
+  puts "route hold: [dict size $shared_nets] reset nets to the partitions held, $isolated reset pins given a buffer of their own"
   set before [sta::worst_slack_cmd min]
   set_clock_uncertainty -hold [expr {$hold_margin + $reset_route_shift}] [get_pins $reset_ends]
   set_clock_uncertainty -hold [expr {$hold_margin + $apb_route_shift}] [get_pins $crossing_ends]
@@ -120,6 +199,9 @@ if {$mode eq "capture"} {
 }
 if {$mode eq "shift" || $mode eq "capture"} {
   repair_timing -hold -hold_margin $hold_margin
+  if {$mode eq "capture"} {
+    unset_dont_touch $held
+  }
   detailed_placement
   check_placement
   global_connect

@@ -17,6 +17,9 @@ set spine_levels 4
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set spine_segment 92.0
 set pin_tree_offsets {4.0 6.0 8.0 10.0 12.0}   ;# clk and the four phases, um from the spine's west edge
+# Clock nets spanning trunk_rule_length um or more get twice the minimum spacing (flow/lib/top_repair.tcl).
+set clock_ports {clk pclk scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3}
+set trunk_rule_length 40.0
 
 # The partitions' clk pins are balanced at the mean of the SS and FF mismatch, since their trees and
 # the top's scale differently between the corners, and the partitions are clocked 20 ps after the
