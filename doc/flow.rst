@@ -108,6 +108,40 @@ at FF on that run, within 9 ps on the global route). On the tree database of tha
 gave a top that passes sign-off timing in every mode and corner and flat timing in all three modes
 at SS and FF (run ``closure_capture_trees``).
 
+Run ``closure_trunk_spacing`` brought in four changes, each from a record:
+
+* Output port buffers beside the partition's pins. ``buffer_bare_ports`` gives an output whose last
+  buffer stands more than ``port_buffer_reach`` (10 um in the partition) from its pin a new buffer at
+  the pin, since the partition's Liberty view lumps the wire from an output's last cell to its pin
+  into the output arc; eight scan outputs had been driven from 121 to 133 um away, and the view was
+  10.7 ps off the routed netlist at FF (trials ``mbd_part_port_reach`` and ``closure_port_buffers``).
+* Clock nets routed again in the ECO. With the buffers at the pins, the global router sent one clock
+  leaf net of the partition round 88 um, and two clock pins read 60.8 ps of slew at TT. The ECO lists
+  every clock net with a clock pin over ``clock_reroute_slew_ps`` (50 ps) at TT
+  (``eco_clock_wires.tcl``) and routes those nets again with every other wire held.
+* Slew repair at the top's global route with a wider margin. Detailed routing gave three nets of the
+  first top of run ``closure_trunk_spacing`` about twice their slew on the global route's estimate
+  (up to 414 ps at SS against 320 ps), which the ECO, swapping Vt alone, cannot mend. Routed again in
+  the ECO against held wires, they read under the limit, but the corner spacing markers beside them
+  did not clear in three DRC rounds and the ECO kept its input; a plain detailed route of the whole
+  top with their wires removed did not converge either (368, then 296 violations after two
+  iterations of seven minutes each). The top's first capture and shift hold session now repairs
+  every net over 60% of its slew limit before the hold buffers go in (``route_slew_margin``).
+* Spacing on the top's clock trunks. The routed phase trees' 90 um segments read 0 to 18 fF of
+  coupling each, and phase 0 reached its four partition pins 72.3 ps apart at SS on trial
+  ``closure_port_buffers`` where the placement estimate had them within 0.2 ps; the Vt swaps of the
+  ECO's balance do not scale alike to FF, where phase 0 spread 117.9 ps. Every clock net of the top
+  spanning ``trunk_rule_length`` (40 um) or more now takes a rule of twice the minimum spacing at the
+  tree step (``flow/lib/top_repair.tcl``); the tree builder's own root nets already had one.
+* The capture hold allowance at the top's global route reaches its endpoints. Its endpoint names went
+  to OpenSTA with the database's escapes, so 47 of its 53 endpoints were not found (STA-0363, a
+  warning) on every top from run ``closure_capture_trees`` to run ``closure_clean``; a missing
+  endpoint now stops the stage. With the allowance at the reset endpoints, the repair had put one
+  buffer for all of them at the ``rst_n`` port, in front of the bypass gates to the partitions, and
+  flat capture setup from ``rst_n`` to ``desc7_tready`` missed by 23.1 ps. The nets from the reset
+  ports that lead on to a partition pin or an output port are now held out of that repair, and a
+  reset pin on such a net would first get a buffer of its own beside it.
+
 The test command is ``make test``. It runs ``scripts/ci.sh``: the lock, design, bench, mutant and
 coverage checks of both levels, the hash package against its generator, the partition flow through
 global placement with the floorplan and scan check and that check's fault test, and ``signoff run

@@ -114,10 +114,6 @@ endef
 
 ECO_SCRIPTS := $(addprefix $(ROOT)/flow/lib/,eco_parasitics.tcl eco_mode.tcl eco_route.tcl eco_wire.tcl eco_drc.tcl \
   eco_check.tcl eco.tcl eco_edits.tcl eco_repair.tcl eco_clock.tcl eco_clock_wires.tcl)
-# At the top, the nets that routed over the slew limit are routed again as well (eco_slew_wires.tcl).
-ifeq ($(BLOCK),mbd_top)
-ECO_SCRIPTS += $(ROOT)/flow/lib/eco_slew_wires.tcl
-endif
 $(OUT)/eco/$(BLOCK).odb: $(OUT)/route/$(BLOCK).odb $(ECO_SCRIPTS) $(ROOT)/flow/$(BLOCK)/eco.tcl
 	$(call run,eco,eco_parasitics)
 	$(call run_eco,eco_mode,func,slow)
@@ -129,11 +125,6 @@ $(OUT)/eco/$(BLOCK).odb: $(OUT)/route/$(BLOCK).odb $(ECO_SCRIPTS) $(ROOT)/flow/$
 	$(call run_eco,eco_clock_wires,func,typical)
 	$(call run_eco,eco_clock_wires,shift,typical)
 	$(call run_eco,eco_clock_wires,capture,typical)
-ifeq ($(BLOCK),mbd_top)
-	$(call run_eco,eco_slew_wires,func,slow)
-	$(call run_eco,eco_slew_wires,shift,slow)
-	$(call run_eco,eco_slew_wires,capture,slow)
-endif
 	$(call run_eco,eco_route)
 	$(call run_eco,eco_wire)
 	$(call run_eco,eco_drc)

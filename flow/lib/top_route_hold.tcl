@@ -32,6 +32,7 @@ estimate_parasitics -global_routing
 # asynchronous reset comes from a reset port, and the core registers that APB registers feed.
 set reset_route_shift 45.0
 set apb_route_shift 40.0
+set route_slew_margin 40
 # The registers' input pins {instance pin} that a set of nets reaches through combinational cells.
 proc forward_register_pins {nets} {
   set found {}
@@ -196,6 +197,22 @@ if {$mode eq "capture"} {
   puts [format "route hold: %d reset endpoints +%.0f ps, %d APB crossing endpoints +%.0f ps; worst hold %.1f -> %.1f ps" \
     [llength $reset_ends] $reset_route_shift [llength $crossing_ends] $apb_route_shift \
     [expr {$before * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+# SLEW BEFORE THE HOLD REPAIRS
+# Detailed routing gave three nets of the top of run closure_trunk_spacing twice their slew on this
+# estimate: the merge's select net net8240 (a BUFx10 to 129 gates) 205 to 414 ps at SS, an INVx2 into
+# u_cfg_fabric.g_stage[3].wdata[6] 233 to 363 ps, and the scan link from cfg_rdata[1] to
+# cfg_rdata[22] 202 to 339 ps, against 320 ps; the ECO, which swaps Vt alone, cannot mend a wire.
+# Routed again alone with every other wire held, the three read under the limit, but the corner
+# spacing markers beside them did not clear in three DRC rounds (5, 10 and 8), so the ECO kept its
+# input. Here, in the first session, every net over 60% of its slew limit on the global route's
+# parasitics is repaired before the hold buffers go in (route_slew_margin, percent): on that database
+# it sized 26 cells and put 224 buffers on 148 nets, and the three read 77, 174 and 77 ps.
+if {$mode eq "shift"} {
+  repair_design -slew_margin $route_slew_margin -cap_margin $slew_margin
+  detailed_placement
+  global_route -congestion_iterations 50 -congestion_report_file $build_dir/global_route/congestion.rpt
+  estimate_parasitics -global_routing
 }
 if {$mode eq "shift" || $mode eq "capture"} {
   repair_timing -hold -hold_margin $hold_margin
