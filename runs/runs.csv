@@ -62,3 +62,5 @@ closure_clean,mbd_top,final,5.2,0,1.2,,0,2714,make signoff from a clean clone; l
 mbd_part_port_reach,mbd_part,final,4.7,0,3.3,,0,,trial from closure_capture's cts database: output port buffers within 10 um of their pins; view 0.5 ps off the routed netlist (10.7 before); clocks fail at TT (60.8 ps against 60); not kept
 closure_port_buffers,mbd_part,final,4.8,0,3.1,,0,6111,trial: output port buffers within 10 um of their pins and an ECO reroute of clock nets over 50 ps at TT; view 0.5 ps off the routed netlist (10.7 before); clock pin slew 37.0 ps; SIGNOFF PASS; not kept
 closure_port_buffers,mbd_top,final,7.9,0,3.8,,0,2686,trial: top on the new partition views with the capture hold allowance reaching its endpoints; SIGNOFF OPEN on the ir and drc tool rows; flat capture setup -23.1 ps at SS and hold -8.5 ps at FF and p0 shift spread 117.9 ps at FF; not kept
+closure_trunk_spacing,mbd_part,final,4.8,0,3.1,,0,6111,clean clone of d2f6e4d: output port buffers within 10 um of their pins and the ECO's clock net reroute; the same layout as trial closure_port_buffers; SIGNOFF PASS
+closure_trunk_spacing,mbd_top,final,2.4,0,4.0,,0,2770,second top at 53db16c: clock trunk spacing and reset hold buffers off the path to the partitions and a 40% slew margin at global route; SIGNOFF OPEN on the ir and drc tool rows; flat func setup -0.4 ps at SS and p0 shift spread 112.0 ps at FF

@@ -10,70 +10,69 @@ distribution, record merge and scan phase control. It is built in ASAP7 for 1.06
 
 ![mbd_part, routed](doc/images/mbd_part_routed.png)
 
-*mbd_part routed (runs `closure_vt_eco`, `closure_capture` and `closure_clean`, whose partition
+*mbd_part routed (trial `closure_port_buffers` and run `closure_trunk_spacing`, whose partition
 layouts are the same; drawn from its GDS by `flow/lib/layout_picture.py`): 159.4 x 88.6 um, descriptor
 pins on the west edge, the four sketch macros upright along the south edge and the ring macro upright
-at the east end. The top of runs `closure_capture` and `closure_clean` is
-`runs/images/closure_capture_mbd_top.png`.*
+at the east end. The top of run `closure_trunk_spacing` is
+`runs/images/closure_trunk_spacing_mbd_top.png`.*
 
 ## Status
 
-**Not signed off.** Run `closure_clean`, `make signoff SIGNOFF_RECORD=1` from a clean clone (record
-`runs/closure_clean.rst`), gave SIGNOFF FAIL at both levels: the partition on its mutant score alone,
-because the proof of an equivalent mutant stopped at its CPU limit, and the top on levels, which reads
-that verdict, besides its two open tool rows. Its layouts are byte for byte those of run
-`closure_capture`, where sign-off runs on the same databases, after the make run, gave SIGNOFF PASS for
-the partition and SIGNOFF OPEN for the top on its two tool rows alone. Trial `closure_port_buffers`
-(record `runs/closure_port_buffers.rst`) rebuilt both levels with port buffers beside the partition's
-pins: the partition passed sign-off with its view within 0.5 ps and the top read SIGNOFF OPEN on its
-tool rows, but the top failed flat capture timing and phase 0's shift spread, so the flow is still
-run `closure_clean`'s. Release 1.0 (commit 75e1937, run `release_1_0`) stands as stated in its
-record; these runs are later and are not a release.
+**Not signed off.** Run `closure_trunk_spacing` (record `runs/closure_trunk_spacing.rst`) gave
+SIGNOFF PASS for the partition and SIGNOFF OPEN for the top on its two tool rows alone, but it is not
+one `make signoff` run: `make signoff SIGNOFF_RECORD=1` from a clean clone at commit d2f6e4d built
+both levels and signed the partition off; its first top had three nets over the slew limit after
+routing, so the clone was advanced to commit 53db16c (a slew margin at the top's global route, no
+input of the partition), the top was built again from its global route with the command that `make
+signoff` uses, and the top's sign-off run and the other groups of `scripts/signoff.sh` ran by hand.
+Two own checks fail: flat func setup at SS misses by 0.4 ps on two endpoints from `tlm_tready`, and
+phase 0's shift spread at FF is 112.0 ps against 100 ps. Release 1.0 (commit 75e1937, run
+`release_1_0`) stands as stated in its record; these runs are later and are not a release.
 
 | run | `mbd_part` | `mbd_top` |
 |---|---|---|
-| `make signoff`, run `closure_clean` | SIGNOFF FAIL: 27 checks pass; mutants 25 of 30 (85% needed), mutant 16's equivalence proof stopped at 20 s of CPU | SIGNOFF FAIL: 26 checks pass; levels fails on the partition's FAIL; ir and drc open (tool rows) |
-| `signoff run` on the same layouts, run `closure_capture` | **SIGNOFF PASS**: 29 checks pass; mutants 26 of 30, mutant 16 proved equivalent | **SIGNOFF OPEN**: 28 checks pass; ir and drc open (tool rows) |
+| run `closure_trunk_spacing` | **SIGNOFF PASS**: 28 checks pass; mutants 26 of 30, mutant 16 proved equivalent | **SIGNOFF OPEN**: 27 checks pass; ir and drc open (tool rows) |
+| `make signoff`, run `closure_clean` | SIGNOFF FAIL: 27 checks pass; mutants 25 of 30, mutant 16's equivalence proof stopped at 20 s of CPU | SIGNOFF FAIL: 26 checks pass; levels fails on the partition's FAIL; ir and drc open (tool rows) |
 
 Both levels are routed with no router violation and pass lvs, drc (the partition), equiv, rtl,
-gatesim, bench, coverage, crossings, slack, clocks and electrical; the top passes mutants, and the
-partition did in run `closure_capture`'s follow-up. Flat timing passes in every mode at SS and FF. The
-own checks of run `closure_clean` ended 31 passed, 3 failed: the two sign-off verdicts and the
-partition's FF view. The RTL is frozen at commit b190118; the later RTL change (thirteen chains and
+gatesim, bench, coverage, mutants, crossings, slack, clocks and electrical. The own checks of run
+`closure_trunk_spacing` ended 31 passed, 4 failed: the top's SIGNOFF OPEN verdict (its tool rows),
+flat func setup at SS, and phase 0's spread at FF, which fails the shift FF session as well (its setup
+and hold are met). The RTL is frozen at commit b190118; the later RTL change (thirteen chains and
 group B's scan clock select) gives its reason in its commit.
 
 ## Targets and results
 
-All from run `closure_clean`, whose figures equal run `closure_capture`'s, unless named otherwise.
+All from run `closure_trunk_spacing` unless named otherwise.
 
 | target | specification | measured | check |
 |---|---|---|---|
 | descriptors accepted per 1,000 offered cycles | 1000 | 1000 at both levels | sign-off bench, `test=workload` |
 | partition cells | about 25,000 | 35,791 at `TABLE_ENTRIES` = 4 | sign-off size |
-| top's own cells | about 14,000 | 10,926 | sign-off size |
+| top's own cells | about 14,000 | 10,926 at synthesis | sign-off size |
 | partition strip | 4:1, pins at the ends only | 1.8:1 (159.408 x 88.56 um), pins at the ends only | sign-off placement; runs `mbd_part_upright_place` |
 | die area | 14,120 and 142,100 um2 | 14,117 and 142,074 um2 | sign-off goals |
 | partition utilization at RTL freeze | 53% | 53.0% on the frozen netlist in its outline (53.7% on the placement, 59.0% routed) | `scripts/check_targets.tcl` |
 | routing | no violation | 0 router violations at both levels | sign-off routing |
 | setup of `mbd_part` | 0 | +4.8 ps at SS in func; shift and capture met | sign-off slack |
-| hold of `mbd_part` | 0 | +3.4 ps (capture FF), met in every mode and corner | sign-off slack |
-| partition clock pin slew | 60 ps at TT | 40.2 ps | sign-off clocks |
-| partition group trees | within 15 ps | medians 0.4 and 2.0 ps apart in func, 10.8 and 3.3 ps in capture | `scripts/check_clock_groups.tcl` |
-| setup of `mbd_top` | 0 | +5.2 ps at SS in func; shift and capture met | sign-off slack |
-| hold of `mbd_top` | 0 | func +5.0 ps, shift +7.2 ps, capture +1.2 ps at FF (request registers into the cfg registers); capture removal +62.8 ps at FF | sign-off slack |
+| hold of `mbd_part` | 0 | +3.1 ps (func, shift and capture at FF), met in every mode and corner | sign-off slack |
+| partition clock pin slew | 60 ps at TT | 37.0 ps | sign-off clocks |
+| partition group trees | within 15 ps | medians 0.3 and 2.1 ps apart in func, 11.1 and 3.5 ps in capture (SS, FF) | `scripts/check_clock_groups.tcl` |
+| setup of `mbd_top` | 0 | +2.4 ps at SS in func (`tlm_tready` to `u_merge.spare_valid`); shift and capture met | sign-off slack |
+| hold of `mbd_top` | 0 | func +11.4 ps, shift +4.0 ps, capture +11.4 ps at FF | sign-off slack |
 | top slew | 0.32 ns | no pin over | sign-off electrical |
 | scan chains | within 5%, at most 800 | 109 chains of 570 to 585 registers, 2.6% apart | `scripts/check_chains.tcl` |
-| shift skew within a phase, flat | 100 ps | SS p0 91.3, p1 90.6, p2 70.9, p3 69.9 ps; FF p0 85.5, p1 83.2, p2 51.8, p3 56.3 ps | `scripts/flat_timing.tcl` |
-| flat timing | 0 | met in func, shift and capture at SS and FF: setup +1.9 ps (func SS), hold +1.2 ps (capture FF), +5.5 ps (shift FF), +7.6 ps (func FF) | `scripts/flat_timing.tcl` |
-| hold buffers | under 8% of cell area | partition 2.94%, top 6.54% | `scripts/check_targets.tcl` |
-| SLVT share of instances | at most 35% | partition 8.2%, top 1.9% | `scripts/check_targets.tcl` |
+| shift skew within a phase, flat | 100 ps | SS p0 97.8, p1 92.2, p2 73.9, p3 75.5 ps; FF **p0 112.0**, p1 77.2, p2 54.4, p3 48.7 ps (earliest `u_apb.scratch[16]`, latest inside `u_part0`) | `scripts/flat_timing.tcl` |
+| flat timing | 0 | met in func, shift and capture at FF and in shift and capture at SS; **func SS setup -0.4 ps** (2 endpoints from `tlm_tready`); hold +7.7 ps (capture FF), +3.1 ps (shift FF), +9.1 ps (func FF); capture SS setup +10.2 ps | `scripts/flat_timing.tcl` |
+| hold buffers | under 8% of cell area | partition 2.92%, top 6.86% | `scripts/check_targets.tcl` |
+| SLVT share of instances | at most 35% | partition 8.1%, top 2.7% | `scripts/check_targets.tcl` |
 | static IR, partition's share | 0.5% | 0.20% VDD, 0.22% VSS | sign-off ir |
 | static IR, top's share | 1.9% | 0.79% VDD, 0.90% VSS with each partition's power spread along its pins; sign-off's solver reads 2.34% and 2.27% (a tool item) | `scripts/ir_spread.tcl`, sign-off ir |
-| power, func | estimates | partition 48.68 mW, top 396.4 mW | sign-off power |
+| power, func | estimates | partition 48.67 mW, top 396.2 mW | sign-off power |
 | coverage, lines and branches | 90% | partition 100% and 99.2%, top 98.8% and 97.2% | sign-off coverage |
-| mutants caught | 85% and 70% | partition 25 of 30 and 20 of 20 (26 of 30 in run `closure_capture`'s follow-up, where mutant 16's proof finished), top 28 of 30 and 16 of 20 | sign-off mutants |
+| mutants caught | 85% and 70% | partition 26 of 30 (mutant 16 proved equivalent) and 20 of 20, top 28 of 30 and 16 of 20 | sign-off mutants |
 | scan shift simulation, four-state reset | pass | pass at both levels on the final netlists (all 109 chains) | `scripts/scan_shift.sh`, `scripts/four_state.sh` |
-| partition views against the routed partition | within 10 ps | 990 port slacks, largest difference 9.9 ps at SS and 10.7 ps at FF (scan_out[7]) | `scripts/check_liberty.tcl` |
+| partition views against the routed partition | within 10 ps | 990 port slacks, largest difference 0.5 ps at SS and at FF (`rec_tdata[3]`) | `scripts/check_liberty.tcl` |
 
 Figures that rest on the typical-only SRAM views or on estimated power are estimates. The figures of
 the shift variants, the coverage and the mutants are those of this run's sign-off runs. The IR maps
@@ -86,12 +85,15 @@ Each open item stands in `signoff/pending` with its figure, cause and run.
 
 * Tool items: the sign-off IR solver at the top (our `scripts/ir_spread.tcl` stands in) and the
   `fakeregfile_128x64` LEF's M4 bars in the top's drc (Serin-MBD flow and own checks, Tool items).
-  Both were tried again on run `closure_clean`'s layouts and on trial `closure_port_buffers`, and read
-  as before.
-* The partition's FF view is 10.7 ps off its routed netlist at one scan output (10 ps allowed). Eight
-  scan outputs have no port buffer: each is driven by a placement buffer 121 to 133 um from its pin,
-  and the view lumps that wire into the output arc. With buffers at the pins the view reads 0.5 ps
-  and the partition signs off (trial `closure_port_buffers`), but no top built on it has closed yet.
+  Both were tried again on run `closure_trunk_spacing`'s layouts and read as before.
+* Flat func setup at SS: -0.4 ps at `u_merge.spare_valid` and -0.1 ps at `u_merge.head`, both from
+  `tlm_tready`. The top alone reads +2.4 ps on the first; flat timing puts the input's reference clock
+  pin inside a partition, 2.8 ps later. The ECO's functional session had left +10.4 ps on its
+  estimate, and its later sessions and the final extraction took 8 ps of it.
+* Phase 0's shift spread at FF, 112.0 ps against 100 ps: the top's APB registers arrive earliest
+  (`u_apb.scratch[16]`, 381.0 ps) and registers inside `u_part0` latest (493.0 ps). At SS the phase
+  reads 97.8 ps. The top's phase trees are balanced against the partitions' views at SS, and the
+  ECO's balance by Vt works at SS alone, so what the two corners scale differently is left at FF.
 * The strip aspect (1.8:1 against 4:1).
 
 Weaknesses, not pending rows:
@@ -114,15 +116,9 @@ Weaknesses, not pending rows:
     total's, on the RTL with the totals preloaded through the hierarchy, and fails on mutant 30's
     change; sign-off's mutant build is a flat netlist without those names, so it cannot use that
     bench and the mutant still survives there.
-* Margins left by runs `closure_capture` and `closure_clean`: top capture hold +1.2 ps at FF
-  (request registers into the cfg registers) and flat func setup +1.9 ps at SS.
-* The top's capture hold allowance at global route (`flow/lib/top_route_hold.tcl`, 45 ps at the
-  reset endpoints and 40 ps at the APB crossings) reaches 6 of its 53 endpoints, since the names go to
-  OpenSTA with the database's escapes and the misses are only warnings (STA-0363). Every top since run
-  `closure_capture_trees` was built so, and its sign-off and flat timing are as recorded. With the
-  names fixed (trial `closure_port_buffers`), a hold buffer at the `rst_n` port cost flat capture
-  setup 23.1 ps on the path to `desc7_tready`, so the fix waits for those buffers to go beside the
-  reset pins.
+* Margins left by run `closure_trunk_spacing`: top setup +2.4 ps at SS in func, top shift hold
+  +4.0 ps at FF, partition hold +3.1 ps at FF, and phase 0's shift spread 97.8 ps at SS against
+  100 ps.
 * The top's flow and sign-off read the partition's functional views, so the top's own timing has no
   path across a partition's edge in shift and capture; flat timing judges those paths.
 * The benches check the interface's clock stop around mode changes in every run. Around a `scan_en`
