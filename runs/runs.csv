@@ -64,3 +64,4 @@ closure_port_buffers,mbd_part,final,4.8,0,3.1,,0,6111,trial: output port buffers
 closure_port_buffers,mbd_top,final,7.9,0,3.8,,0,2686,trial: top on the new partition views with the capture hold allowance reaching its endpoints; SIGNOFF OPEN on the ir and drc tool rows; flat capture setup -23.1 ps at SS and hold -8.5 ps at FF and p0 shift spread 117.9 ps at FF; not kept
 closure_trunk_spacing,mbd_part,final,4.8,0,3.1,,0,6111,clean clone of d2f6e4d: output port buffers within 10 um of their pins and the ECO's clock net reroute; the same layout as trial closure_port_buffers; SIGNOFF PASS
 closure_trunk_spacing,mbd_top,final,2.4,0,4.0,,0,2770,second top at 53db16c: clock trunk spacing and reset hold buffers off the path to the partitions and a 40% slew margin at global route; SIGNOFF OPEN on the ir and drc tool rows; flat func setup -0.4 ps at SS and p0 shift spread 112.0 ps at FF
+eco_phase0_through,mbd_top,eco,,,,,,,trial on a copy of closure_trunk_spacing's top: Vt balance of phase 0's partition pins (view's latest clock tree path) against the top's registers in the ECO's shift session; flat p0 spread 112.0 to 109.1 ps at FF and 97.8 to 94.0 ps at SS; not kept

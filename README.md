@@ -93,7 +93,9 @@ Each open item stands in `signoff/pending` with its figure, cause and run.
 * Phase 0's shift spread at FF, 112.0 ps against 100 ps: the top's APB registers arrive earliest
   (`u_apb.scratch[16]`, 381.0 ps) and registers inside `u_part0` latest (493.0 ps). At SS the phase
   reads 97.8 ps. The top's phase trees are balanced against the partitions' views at SS, and the
-  ECO's balance by Vt works at SS alone, so what the two corners scale differently is left at FF.
+  ECO's balance by Vt works at SS alone, so what the two corners scale differently is left at FF;
+  a balance of phase 0's pins against the top's registers in the ECO took it only to 109.1 ps (trial
+  `eco_phase0_through`, not kept).
 * The strip aspect (1.8:1 against 4:1).
 
 Weaknesses, not pending rows:
