@@ -94,21 +94,38 @@ TOP_NETLIST=${FLAT_TOP_NETLIST:-build/signoff/mbd_top/layout/final.v}
 PART_NETLIST=${FLAT_PART_NETLIST:-build/signoff/mbd_part/layout/final.v}
 TOP_SPEF=${FLAT_TOP_SPEF:-"build/signoff/mbd_top/parasitics/{CORNER}.spef"}
 PART_SPEF=${FLAT_PART_SPEF:-"build/signoff/mbd_part/parasitics/{CORNER}.spef"}
+# The six sessions run FLAT_JOBS at a time, each with its exit status beside its log, and are judged in
+# order once all have ended.
+FLAT_JOBS=${FLAT_JOBS:-3}
 if wanted flat_timing; then
   for mode in func shift capture; do
     for corner in slow fast; do
       tag=$([ $corner = slow ] && echo SS || echo FF)
       folder=$OUT/flat/${mode}_$tag
       mkdir -p "$folder"
-      SIGNOFF_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$folder \
-        FLAT_TOP_NETLIST=$TOP_NETLIST FLAT_PART_NETLIST=$PART_NETLIST \
-        FLAT_TOP_SPEF=$(echo "$TOP_SPEF" | sed "s/{CORNER}/$tag/g; s/{corner}/$corner/g") \
-        FLAT_PART_SPEF=$(echo "$PART_SPEF" | sed "s/{CORNER}/$tag/g; s/{corner}/$corner/g") \
-        timeout 3h sta -no_init -no_splash -exit -threads "$STA_THREADS" scripts/flat_timing.tcl > "$folder/flat.log" 2>&1
-      status=$?
+      rm -f "$folder/status"
+      while [ "$(jobs -rp | wc -l)" -ge "$FLAT_JOBS" ]; do
+        wait -n
+      done
+      (
+        SIGNOFF_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$folder \
+          FLAT_TOP_NETLIST=$TOP_NETLIST FLAT_PART_NETLIST=$PART_NETLIST \
+          FLAT_TOP_SPEF=$(echo "$TOP_SPEF" | sed "s/{CORNER}/$tag/g; s/{corner}/$corner/g") \
+          FLAT_PART_SPEF=$(echo "$PART_SPEF" | sed "s/{CORNER}/$tag/g; s/{corner}/$corner/g") \
+          timeout 3h sta -no_init -no_splash -exit -threads "$STA_THREADS" scripts/flat_timing.tcl > "$folder/flat.log" 2>&1
+        echo $? > "$folder/status"
+      ) &
+    done
+  done
+  wait
+  for mode in func shift capture; do
+    for corner in slow fast; do
+      tag=$([ $corner = slow ] && echo SS || echo FF)
+      folder=$OUT/flat/${mode}_$tag
+      status=$(cat "$folder/status" 2>/dev/null || echo "no status")
       misses=$(grep -c "^FAIL flat_timing:" "$folder/flat.log")
       summary=$(grep -E "^(ok  |FAIL) flat_timing: $mode $tag (setup|hold):" "$folder/flat.log" | sed 's/^.*flat_timing: [a-z]* [A-Z]* //' | paste -sd';' - | sed 's/;/; /g')
-      if [ $status -eq 0 ] && [ "$misses" -eq 0 ] && grep -q "^flat_timing $mode $tag: all checks passed" "$folder/flat.log"; then
+      if [ "$status" = 0 ] && [ "$misses" -eq 0 ] && grep -q "^flat_timing $mode $tag: all checks passed" "$folder/flat.log"; then
         result PASS "flat_timing $mode $tag: $summary"
       elif ! grep -q "^flat_timing $mode $tag:" "$folder/flat.log"; then
         result FAIL "flat_timing $mode $tag: did not finish (exit $status, $folder/flat.log)"

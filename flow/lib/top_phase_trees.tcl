@@ -55,8 +55,11 @@ foreach tree $phase_trees {
   set insertion [expr {[tcl::mathfunc::max {*}$offsets] / 2 + [tcl::mathfunc::min {*}$offsets] / 2}]
   lappend loads [list $branches $pins $insertion]
 }
-lappend loads [list [list $core_clock_mux/B1] [register_pins [mux_output $core_clock_mux]] 0.0]
-lappend loads [list [list $apb_clock_mux/B1] [register_pins [mux_output $apb_clock_mux]] 0.0]
+# The top's registers are taken phase_register_delay early, so that they end that much after the
+# target (flow/mbd_top/clock.tcl).
+set register_offset [expr {-$phase_register_delay}]
+lappend loads [list [list $core_clock_mux/B1] [register_pins [mux_output $core_clock_mux]] $register_offset]
+lappend loads [list [list $apb_clock_mux/B1] [register_pins [mux_output $apb_clock_mux]] $register_offset]
 balance_loads phase_trees $loads
 set balance_arrival arrival_max_rise
 set balance_range 0

@@ -28,3 +28,13 @@ set trunk_rule_length 40.0
 set partition_balance_arrival arrival_middle_rise
 set phase_balance_arrival arrival_max_rise
 set partition_clock_advance -20.0
+
+# Phase 0 also clocks the top's registers, through the core and APB muxes' scan inputs. The partitions'
+# views carry clk's clock tree paths alone, whose middle lies between the two group trees, and phase 0
+# reaches group A, the later one: on run closure_trunk_spacing the top's registers sat flat at
+# 381.0 to 421.7 ps at FF and the partitions' phase 0 registers at 411.3 to 493.0 ps (676.2 to 698.8
+# and 680.4 to 774.1 ps at SS), 112.0 ps through the hierarchy at FF. The top's registers are therefore
+# balanced phase_register_delay ps (SS) later than the phase trees, which puts them in the partitions'
+# window at both corners. The delay stands in front of the muxes' scan inputs, so it reaches shift and
+# capture, and the functional clocks do not pass it.
+set phase_register_delay 40.0

@@ -6,6 +6,13 @@
 # With eco_vt_only set, sizing takes swaps of Vt alone, hold goes to a higher Vt on the path's cells
 # instead of buffers, and no wire changes: setup to 10 ps above zero at SS, hold to the block's margin at
 # FF while every endpoint that a swapped cell reaches keeps 20 ps of setup at SS and 100 ps at FF.
+# Setup is repaired to eco_setup_margin ps at SS. On run closure_trunk_spacing the functional session left
+# +10.4 ps on its estimate, the later sessions and the extraction took 8 ps of it, and flat timing put
+# the input ports' reference clock pin inside a partition, 2.8 ps later than at the top alone, so flat
+# timing missed by 0.4 ps at u_merge.spare_valid from tlm_tready; at 5 ps, and at 10 ps on a copy of
+# that build, no session found an endpoint under the target.
+# Five endpoints lay under 20 ps on that ECO's input, all at the telemetry port.
+set eco_setup_margin 20
 # The trees come first, at the slow corner: the top's core registers in the functional session, the
 # scan_clk_a pins of phases 0 and 1 and those two phases' trunks in the capture session, and the
 # partitions' scan clock pins of each phase in the shift session (flow/lib/eco_clock.tcl).
@@ -66,7 +73,7 @@ if {$eco_vt_only} {
   }
   repair_electrical BUFx4_ASAP7_75t_R 0
   if {$corner eq "slow"} {
-    size_for_setup 5 4 0.34
+    size_for_setup $eco_setup_margin 4 0.34
   } else {
     swap_for_hold $eco_hold_margin 20 100 2.5 3
   }
@@ -74,6 +81,6 @@ if {$eco_vt_only} {
 }
 repair_electrical BUFx4_ASAP7_75t_R 0
 if {$corner eq "slow"} {
-  size_for_setup 5 4 0.34
+  size_for_setup $eco_setup_margin 4 0.34
 }
 buffer_for_hold BUFx2_ASAP7_75t_R $eco_hold_margin 10 2 3 10000 26
