@@ -9,7 +9,9 @@ revised floorplan, in which every partition macro stands upright, and row N10 fr
 with the spine registers. Rows C1 to C7 come from a review of the changed clock structure and scan
 chains (group muxes on the strip's middle with latency matching, group B capturing on
 ``scan_clk_a``, thirteen chains a partition and five at the top), given only the requirements and
-the specification. The fixes are part of the Serin-MBD specification. Bench runs are named as ``mbd_part +test=NAME`` or ``mbd_top +test=NAME``. Runs marked "not
+the specification. Rows D1 to D8 come from a review, given only the requirements and the
+specification, of the top's phase 0 register offset (the top's registers balanced 40 ps at SS after
+the phase trees, in front of the core and APB muxes' scan inputs). The fixes are part of the Serin-MBD specification. Bench runs are named as ``mbd_part +test=NAME`` or ``mbd_top +test=NAME``. Runs marked "not
 yet run" have no result yet.
 
 .. list-table::
@@ -253,3 +255,66 @@ yet run" have no result yet.
      - The capture constraints disable the select's ``scan_clk_b`` arc, as shift disables its
        ``scan_clk_a`` arc, in the partition's constraints and in flat timing.
      - partition sign-off in capture; flat timing in capture
+   * - D1
+     - The merge's valid flags and head pointer sit behind the core mux and take the offset in capture
+       and shift, while ``tlm_tready`` keeps its budget against the mean arrival, so its hold at FF
+       needs more delay, which the same endpoints' func setup at SS cannot give up.
+     - high
+     - None beyond the ECO's 20 ps setup target: the delay is not on the functional clock, so func
+       setup keeps its margin, and the hold repairs after the tree see the offset.
+     - flat capture and shift hold at FF and flat func setup at SS (trial ``closure_register_offset``:
+       +7.7, +3.1 and +4.5 ps, the telemetry endpoints +20.0 ps at the top)
+   * - D2
+     - Capture hold from the partitions into the top's registers (skid buffers, the fabric's return
+       stage) loses the offset at FF, about 21 ps, and the odd strips share only the ``scan_clk_p0``
+       port with the top.
+     - high
+     - None. Flat timing out of every partition in capture at FF is the measure, and the tree step and
+       global route repair capture hold with the offset in place.
+     - flat capture hold at FF, out of each partition (trial ``closure_register_offset``)
+   * - D3
+     - The reset synchronizers and pair copies behind the core mux move later in capture, so their
+       removal from ``rst_n`` and ``presetn`` tightens, and a repair on ``rst_n`` would lengthen its
+       1 ns path to ``descK_tready``.
+     - medium
+     - None. The reset nets to the partitions and outputs stay out of the hold repair (Serin-MBD flow
+       and own checks, Flow).
+     - flat capture removal at FF and capture setup from ``rst_n`` at SS (trial
+       ``closure_register_offset``: +7.7 and +13.6 ps)
+   * - D4
+     - The delay cells keep about half their SS delay at FF, so 40 ps at SS is about 21 ps at FF,
+       where the top needed 30 ps to enter the partitions' window.
+     - medium
+     - None. The tree step balances at SS, and routing added its own offset; the figure stands on the
+       routed flat spread at both corners.
+     - flat shift skew within each phase at SS and FF (trial ``closure_register_offset``: phase 0 90.6
+       and 78.0 ps)
+   * - D5
+     - The 40 ps is fitted to one partition build, the gap between group A's registers and the middle
+       of ``clk``'s clock tree paths in the view, and a partition rebuild can move it without notice.
+     - medium
+     - Open: views with clock tree paths of their own on ``scan_clk_a`` and ``scan_clk_b`` would let
+       the balance take each group's window, and are not written yet. Listed as a weakness.
+     - flat shift skew within each phase at SS and FF in every ``make signoff`` run
+   * - D6
+     - The ECO's shift session balances the top's registers by Vt and may swap the delay cells in front
+       of the muxes' scan inputs, which changes the offset after the capture session has balanced.
+     - medium
+     - None. On the trial the session swapped one repair buffer (two steps), and the flat figures are
+       taken after the ECO.
+     - flat shift skew and capture hold at FF after the ECO (trial ``closure_register_offset``)
+   * - D7
+     - Shift hold across phase pairs and partition boundaries, the top's scan ports and the functional
+       clocks.
+     - low
+     - None. Cross-phase paths keep at least 1.25 ns, the scan inputs need about 21 ps more hold at FF,
+       and the functional clocks enter the muxes on their other input.
+     - flat shift hold at FF per phase pair and partition boundary, flat func timing (trial
+       ``closure_register_offset``)
+   * - D8
+     - The skew budget gave the top 20 ps against the partitions' mean, while the offset puts the top
+       inside the partitions' phase 0 window, which alone spans 93.7 ps at SS, leaving about 6 ps.
+     - medium
+     - The specification's skew budget now states that phase 0's spread is the partitions' own once
+       the top sits inside their window. Narrowing group A's spread is a partition change, not made.
+     - flat shift skew within a phase at SS and FF

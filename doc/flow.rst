@@ -142,6 +142,21 @@ Run ``closure_trunk_spacing`` brought in four changes, each from a record:
   ports that lead on to a partition pin or an output port are now held out of that repair, and a
   reset pin on such a net would first get a buffer of its own beside it.
 
+Trial ``closure_register_offset`` brought in two more:
+
+* Phase 0's top registers after the phase trees. The partitions' views carry ``clk``'s clock tree
+  paths alone, whose middle lies between the partition's two group trees, and phase 0 reaches group
+  A, the later one, so the top's registers came early in phase 0: flat at FF they sat at 381.0 to
+  421.7 ps and the partitions' phase 0 registers at 411.3 to 493.0 ps (112.0 ps through the
+  hierarchy, run ``closure_trunk_spacing``). The phase trees' balance now takes the core and APB
+  registers ``phase_register_delay`` (40 ps at SS) early, so they end that much after its target.
+  The delay stands in front of the core and APB clock muxes' scan inputs, which only shift and
+  capture use. Phase 0 then spread 78.0 ps at FF and 90.6 ps at SS.
+* The top's ECO repairs setup to ``eco_setup_margin`` (20 ps at SS). At 5 ps no session found an
+  endpoint, while its later sessions and the final extraction took 8 ps from the functional session's
+  estimate and flat timing missed by 0.4 ps at the telemetry input; at 20 ps the functional session
+  swapped three cells on those paths, and flat func setup at SS read +4.5 ps, inside a partition.
+
 The test command is ``make test``. It runs ``scripts/ci.sh``: the lock, design, bench, mutant and
 coverage checks of both levels, the hash package against its generator, the partition flow through
 global placement with the floorplan and scan check and that check's fault test, and ``signoff run
@@ -166,7 +181,8 @@ fails on a bad input kept under ``tests/faults`` (``make own-faults``).
    * - ``scripts/flat_timing.tcl``
      - flat timing of the top with both netlists and every partition copy's parasitics in sta, every
        mode at SS and FF, shift hold per phase pair and per partition boundary, skew within each shift
-       phase
+       phase; the six sessions run ``FLAT_JOBS`` (3) at a time, about 5.4 GB and six minutes each
+       (trial ``closure_register_offset``)
      - ``flat_timing``
    * - ``scripts/check_liberty.tcl``
      - the partition's Liberty views against its routed netlist and SPEF, port by port at SS and FF

@@ -558,6 +558,16 @@ router takes the north and south halves of a tree differently. On phase 0 the to
 spread 27 ps at placement, and the balance centres them on the partitions' registers, taking each
 load at the middle of its earliest and latest register.
 
+The view's clock tree paths are ``clk``'s, from group B's earliest register to group A's latest, and
+phase 0 reaches group A alone, so a partition's phase 0 registers sit later than the middle of
+those paths. Centred on that middle, the top's registers came early in phase 0: flat at FF they
+reached 381.0 ps and the partitions' phase 0 registers 493.0 ps, 112.0 ps through the hierarchy
+(run ``closure_trunk_spacing``). The balance therefore takes the top's registers
+``phase_register_delay`` (40 ps at SS) early, so that they end that much after the phase trees,
+inside the partitions' window at both corners. The delay stands in front of the core and APB clock
+muxes' scan inputs, which the functional clocks do not pass. Phase 0 then spread 78.0 ps at FF and
+90.6 ps at SS, set by the partitions' own registers (trial ``closure_register_offset``).
+
 The table gives flat timing of both levels with the top's parasitics from global route and the
 partition's extraction of run ``mbd_part_tracks``, before and after. The same method on the earlier
 trees read up to 38 ps below their routed figures, mostly because routing pulled their partition
