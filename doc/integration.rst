@@ -209,6 +209,8 @@ Shift skew within one phase, through the hierarchy, is 111.4 ps on ``scan_clk_p0
 ``scan_clk_p1`` at SS against 100 ps, 97.5 ps and 83.4 ps on ``scan_clk_p2`` and ``scan_clk_p3``, and
 114.2 ps and 113.8 ps on ``scan_clk_p0`` and ``scan_clk_p1`` at FF (flat timing on run
 ``release_1_0``).
+Run ``closure_accept``, later than the release and not a release, reads 90.6, 92.3, 75.4 and 74.4 ps
+on the four phases at SS and 78.0, 81.3, 55.7 and 49.0 ps at FF, within the limit.
 
 
 Scan

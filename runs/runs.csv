@@ -66,3 +66,5 @@ closure_trunk_spacing,mbd_part,final,4.8,0,3.1,,0,6111,clean clone of d2f6e4d: o
 closure_trunk_spacing,mbd_top,final,2.4,0,4.0,,0,2770,second top at 53db16c: clock trunk spacing and reset hold buffers off the path to the partitions and a 40% slew margin at global route; SIGNOFF OPEN on the ir and drc tool rows; flat func setup -0.4 ps at SS and p0 shift spread 112.0 ps at FF
 eco_phase0_through,mbd_top,eco,,,,,,,trial on a copy of closure_trunk_spacing's top: Vt balance of phase 0's partition pins (view's latest clock tree path) against the top's registers in the ECO's shift session; flat p0 spread 112.0 to 109.1 ps at FF and 97.8 to 94.0 ps at SS; not kept
 closure_register_offset,mbd_top,final,20.0,0,6.6,,,,trial on closure_trunk_spacing's partition: top registers 40 ps (SS) after the phase trees in front of the muxes' scan inputs and a 20 ps ECO setup target; flat p0 spread 78.0 ps at FF and 90.6 ps at SS; flat func setup +4.5 ps at SS; kept
+closure_accept,mbd_part,final,4.8,0,3.1,,0,6111,make signoff SIGNOFF_RECORD=1 from a clean clone at f77570c; the same layout as run closure_trunk_spacing; SIGNOFF PASS
+closure_accept,mbd_top,final,20.0,0,6.6,,0,2799,same make signoff: top registers 40 ps (SS) after the phase trees and a 20 ps ECO setup target; SIGNOFF OPEN on the ir and drc tool rows; every flat timing session and the shift spread pass; own checks 33 passed and 2 failed (the top's OPEN and the partition's PASS misread by the summary script)

@@ -22,16 +22,16 @@ mbd_top,bench_cycles,6732
 mbd_top,bench_desc_per_kcycle,1000
 mbd_top,bench_shift_from_ns,5
 mbd_top,bench_shift_to_ns,1506
-mbd_top,cell_area_um2,2770.11
+mbd_top,cell_area_um2,2799.02
 mbd_top,core_area_um2,140071
 mbd_top,die_area_um2,142074
 mbd_top,excepted_endpoints,510
 mbd_top,exceptions,21
-mbd_top,hold_slack_ns,0.003968
+mbd_top,hold_slack_ns,0.006632
 mbd_top,max_delays_ns,2.941
 mbd_top,period_ns,0.941
-mbd_top,power_mw,396.169
-mbd_top,setup_slack_ns,0.002415
+mbd_top,power_mw,396.264
+mbd_top,setup_slack_ns,0.019979
 mbd_top,synth_cells,10926
 mbd_top,timed_endpoints,10941
-mbd_top,wire_length_um,448241
+mbd_top,wire_length_um,449034

@@ -33,6 +33,11 @@ result() {
 }
 rm -f "$OUT/summary.txt"
 
+# The verdict line names the design after the verdict (SIGNOFF PASS mbd_part: 28 passed; ...).
+verdict_passes() {
+  [[ "$1" =~ ^SIGNOFF\ PASS(\ |$) ]]
+}
+
 # run_signoff NAME ARGUMENTS...: one sign-off run, judged by its last line alone
 run_signoff() {
   local name=$1
@@ -41,7 +46,7 @@ run_signoff() {
   local status=$?
   local verdict
   verdict=$(tail -1 "$OUT/signoff_$name.log")
-  if [ $status -eq 0 ] && [ "$verdict" = "SIGNOFF PASS" ]; then
+  if [ $status -eq 0 ] && verdict_passes "$verdict"; then
     result PASS "signoff $name: $verdict"
   else
     result FAIL "signoff $name: ${verdict:-no verdict} (exit $status, $OUT/signoff_$name.log)"
@@ -287,6 +292,15 @@ fi
 # FAULT INPUTS
 # Not part of a sign-off run: each own check must fail on its damaged input under tests/faults.
 if wanted faults; then
+  # On run closure_accept the partition's SIGNOFF PASS line was read as a miss.
+  if verdict_passes "SIGNOFF PASS mbd_part: 28 passed; not applicable: levels" && verdict_passes "SIGNOFF PASS" && \
+     ! verdict_passes "SIGNOFF OPEN mbd_top (not signed off): 27 passed; open: ir, drc" && \
+     ! verdict_passes "SIGNOFF PARTIAL mbd_top (not signed off): 3 passed" && ! verdict_passes "SIGNOFF PASSED"; then
+    result PASS "fault signoff verdict: OPEN, PARTIAL and a malformed line fail, PASS lines pass"
+  else
+    result FAIL "fault signoff verdict: the verdict line is misread"
+  fi
+
   log=$OUT/targets_fault.log
   FLOW_BLOCK=mbd_part FLOW_BUILD=$OUT FLOW_THREADS=1 TARGET_DB=$PART_DB \
     openroad -no_init -no_splash -exit -threads 1 tests/faults/check_targets_fault.tcl > "$OUT/targets_fault_build.log" 2>&1

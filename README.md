@@ -10,40 +10,42 @@ distribution, record merge and scan phase control. It is built in ASAP7 for 1.06
 
 ![mbd_part, routed](doc/images/mbd_part_routed.png)
 
-*mbd_part routed (trial `closure_port_buffers` and run `closure_trunk_spacing`, whose partition
-layouts are the same; drawn from its GDS by `flow/lib/layout_picture.py`): 159.4 x 88.6 um, descriptor
-pins on the west edge, the four sketch macros upright along the south edge and the ring macro upright
-at the east end. The top of run `closure_trunk_spacing` is
-`runs/images/closure_trunk_spacing_mbd_top.png`.*
+*mbd_part routed in run `closure_accept` (drawn from its GDS by `flow/lib/layout_picture.py`; the
+same layout as run `closure_trunk_spacing`): 159.4 x 88.6 um, descriptor pins on the west edge, the
+four sketch macros upright along the south edge and the ring macro upright at the east end.*
+
+![mbd_top, routed](doc/images/mbd_top_routed.png)
+
+*mbd_top routed in run `closure_accept` (drawn the same way): 192.9 x 736.6 um, the eight partition
+strips stacked north to south and the spine with the top's registers and clock trunks along the east
+side.*
 
 ## Status
 
-**Not signed off.** Run `closure_trunk_spacing` (record `runs/closure_trunk_spacing.rst`) gave
-SIGNOFF PASS for the partition and SIGNOFF OPEN for the top on its two tool rows alone, but it is not
-one `make signoff` run: `make signoff SIGNOFF_RECORD=1` from a clean clone at commit d2f6e4d built
-both levels and signed the partition off; its first top had three nets over the slew limit after
-routing, so the clone was advanced to commit 53db16c (a slew margin at the top's global route, no
-input of the partition), the top was built again from its global route with the command that `make
-signoff` uses, and the top's sign-off run and the other groups of `scripts/signoff.sh` ran by hand.
-Two own checks fail: flat func setup at SS misses by 0.4 ps on two endpoints from `tlm_tready`, and
-phase 0's shift spread at FF is 112.0 ps against 100 ps. Release 1.0 (commit 75e1937, run
-`release_1_0`) stands as stated in its record; these runs are later and are not a release.
+**Not signed off.** Run `closure_accept` (record `runs/closure_accept.rst`) is one `make signoff
+SIGNOFF_RECORD=1` from a clean clone at commit f77570c into an empty build folder. It gave SIGNOFF PASS
+for the partition and SIGNOFF OPEN for the top, whose open items are its two tool rows alone.
+Its own checks ended 33 passed, 2 failed. One miss is the top's SIGNOFF OPEN verdict; the other
+is the partition's SIGNOFF PASS, which `scripts/signoff.sh` misread as a miss, since it compared the
+whole verdict line (`SIGNOFF PASS mbd_part: 28 passed; ...`) with `SIGNOFF PASS`. The script now
+reads the verdict word alone, with a fault case of its own in `make own-faults`; the run was not
+repeated, so with the verdict read right the tally is 34 passed and 1 failed. Every flat timing
+session, the shift spread at both corners and every other own check passed. Release 1.0 (commit 75e1937, run `release_1_0`) stands as stated in its record; this run is
+later and is not a release.
 
 | run | `mbd_part` | `mbd_top` |
 |---|---|---|
+| `make signoff`, run `closure_accept` | **SIGNOFF PASS**: 28 checks pass; mutants 26 of 30, mutant 16 proved equivalent; control 20 of 20 | **SIGNOFF OPEN**: 27 checks pass; ir and drc open (tool rows); mutants 28 of 30, control 16 of 20 |
 | run `closure_trunk_spacing` | **SIGNOFF PASS**: 28 checks pass; mutants 26 of 30, mutant 16 proved equivalent | **SIGNOFF OPEN**: 27 checks pass; ir and drc open (tool rows) |
-| `make signoff`, run `closure_clean` | SIGNOFF FAIL: 27 checks pass; mutants 25 of 30, mutant 16's equivalence proof stopped at 20 s of CPU | SIGNOFF FAIL: 26 checks pass; levels fails on the partition's FAIL; ir and drc open (tool rows) |
 
 Both levels are routed with no router violation and pass lvs, drc (the partition), equiv, rtl,
-gatesim, bench, coverage, mutants, crossings, slack, clocks and electrical. The own checks of run
-`closure_trunk_spacing` ended 31 passed, 4 failed: the top's SIGNOFF OPEN verdict (its tool rows),
-flat func setup at SS, and phase 0's spread at FF, which fails the shift FF session as well (its setup
-and hold are met). The RTL is frozen at commit b190118; the later RTL change (thirteen chains and
-group B's scan clock select) gives its reason in its commit.
+gatesim, bench, coverage, mutants, crossings, slack, clocks and electrical. The RTL is frozen at
+commit b190118; the later RTL change (thirteen chains and group B's scan clock select) gives its
+reason in its commit.
 
 ## Targets and results
 
-All from run `closure_trunk_spacing` unless named otherwise.
+All from run `closure_accept` unless named otherwise.
 
 | target | specification | measured | check |
 |---|---|---|---|
@@ -58,17 +60,17 @@ All from run `closure_trunk_spacing` unless named otherwise.
 | hold of `mbd_part` | 0 | +3.1 ps (func, shift and capture at FF), met in every mode and corner | sign-off slack |
 | partition clock pin slew | 60 ps at TT | 37.0 ps | sign-off clocks |
 | partition group trees | within 15 ps | medians 0.3 and 2.1 ps apart in func, 11.1 and 3.5 ps in capture (SS, FF) | `scripts/check_clock_groups.tcl` |
-| setup of `mbd_top` | 0 | +2.4 ps at SS in func (`tlm_tready` to `u_merge.spare_valid`); shift and capture met | sign-off slack |
-| hold of `mbd_top` | 0 | func +11.4 ps, shift +4.0 ps, capture +11.4 ps at FF | sign-off slack |
+| setup of `mbd_top` | 0 | +20.0 ps at SS in func; shift and capture met | sign-off slack |
+| hold of `mbd_top` | 0 | func +11.5 ps, shift +6.6 ps, capture +11.5 ps at FF | sign-off slack |
 | top slew | 0.32 ns | no pin over | sign-off electrical |
 | scan chains | within 5%, at most 800 | 109 chains of 570 to 585 registers, 2.6% apart | `scripts/check_chains.tcl` |
-| shift skew within a phase, flat | 100 ps | SS p0 97.8, p1 92.2, p2 73.9, p3 75.5 ps; FF **p0 112.0**, p1 77.2, p2 54.4, p3 48.7 ps (earliest `u_apb.scratch[16]`, latest inside `u_part0`) | `scripts/flat_timing.tcl` |
-| flat timing | 0 | met in func, shift and capture at FF and in shift and capture at SS; **func SS setup -0.4 ps** (2 endpoints from `tlm_tready`); hold +7.7 ps (capture FF), +3.1 ps (shift FF), +9.1 ps (func FF); capture SS setup +10.2 ps | `scripts/flat_timing.tcl` |
-| hold buffers | under 8% of cell area | partition 2.92%, top 6.86% | `scripts/check_targets.tcl` |
-| SLVT share of instances | at most 35% | partition 8.1%, top 2.7% | `scripts/check_targets.tcl` |
+| shift skew within a phase, flat | 100 ps | SS p0 90.6, p1 92.3, p2 75.4, p3 74.4 ps; FF p0 78.0, p1 81.3, p2 55.7, p3 49.0 ps | `scripts/flat_timing.tcl` |
+| flat timing | 0 | met in func, shift and capture at SS and FF; setup +4.5 ps (func SS), +13.6 ps (capture SS); hold +7.7 ps (capture FF), +3.1 ps (shift FF), +9.0 ps (func FF) | `scripts/flat_timing.tcl` |
+| hold buffers | under 8% of cell area | partition 2.92%, top 7.51% | `scripts/check_targets.tcl` |
+| SLVT share of instances | at most 35% | partition 8.1%, top 3.5% | `scripts/check_targets.tcl` |
 | static IR, partition's share | 0.5% | 0.20% VDD, 0.22% VSS | sign-off ir |
 | static IR, top's share | 1.9% | 0.79% VDD, 0.90% VSS with each partition's power spread along its pins; sign-off's solver reads 2.34% and 2.27% (a tool item) | `scripts/ir_spread.tcl`, sign-off ir |
-| power, func | estimates | partition 48.67 mW, top 396.2 mW | sign-off power |
+| power, func | estimates | partition 48.67 mW, top 396.3 mW | sign-off power |
 | coverage, lines and branches | 90% | partition 100% and 99.2%, top 98.8% and 97.2% | sign-off coverage |
 | mutants caught | 85% and 70% | partition 26 of 30 (mutant 16 proved equivalent) and 20 of 20, top 28 of 30 and 16 of 20 | sign-off mutants |
 | scan shift simulation, four-state reset | pass | pass at both levels on the final netlists (all 109 chains) | `scripts/scan_shift.sh`, `scripts/four_state.sh` |
@@ -85,25 +87,15 @@ Each open item stands in `signoff/pending` with its figure, cause and run.
 
 * Tool items: the sign-off IR solver at the top (our `scripts/ir_spread.tcl` stands in) and the
   `fakeregfile_128x64` LEF's M4 bars in the top's drc (Serin-MBD flow and own checks, Tool items).
-  Both were tried again on run `closure_trunk_spacing`'s layouts and read as before.
-* Flat func setup at SS: -0.4 ps at `u_merge.spare_valid` and -0.1 ps at `u_merge.head`, both from
-  `tlm_tready`. The top alone reads +2.4 ps on the first; flat timing puts the input's reference clock
-  pin inside a partition, 2.8 ps later. The ECO's functional session had left +10.4 ps on its
-  estimate, and its later sessions and the final extraction took 8 ps of it.
-* Phase 0's shift spread at FF, 112.0 ps against 100 ps: the top's APB registers arrive earliest
-  (`u_apb.scratch[16]`, 381.0 ps) and registers inside `u_part0` latest (493.0 ps). At SS the phase
-  reads 97.8 ps. The top's phase trees are balanced against the partitions' views at SS, and the
-  ECO's balance by Vt works at SS alone, so what the two corners scale differently is left at FF;
-  a balance of phase 0's pins against the top's registers in the ECO took it only to 109.1 ps (trial
-  `eco_phase0_through`, not kept).
+  Both were tried again on run `closure_accept`'s layouts and read as before.
 * The strip aspect (1.8:1 against 4:1).
 
 Weaknesses, not pending rows:
 
 * The partition's mutant score reaches its 85% bar only when the equivalence proof of mutant 16 (a
   countdown in `mbd_record`) finishes within its CPU limit of 20 s, which `patience` does not change.
-  The proof's netlist differs from run to run. It finished in run `closure_capture`'s follow-up and
-  stopped in the make runs of `closure_capture` and `closure_clean`; on one draw's netlist, timed by hand with the proof's own command, it
+  The proof's netlist differs from run to run. It finished in run `closure_capture`'s follow-up and in runs `closure_trunk_spacing` and
+  `closure_accept`, and stopped in the make runs of `closure_capture` and `closure_clean`; on one draw's netlist, timed by hand with the proof's own command, it
   took 20.5 s of CPU with 8 of the 15 cores busy and 25 to 29 s with all busy. CI failed on this once,
   so CI and `make signoff` now run the partition's function checks on two jobs. The other four
   survivors change no output, so no test can catch them (checked with the mutants' own runs and with
@@ -118,9 +110,15 @@ Weaknesses, not pending rows:
     total's, on the RTL with the totals preloaded through the hierarchy, and fails on mutant 30's
     change; sign-off's mutant build is a flat netlist without those names, so it cannot use that
     bench and the mutant still survives there.
-* Margins left by run `closure_trunk_spacing`: top setup +2.4 ps at SS in func, top shift hold
-  +4.0 ps at FF, partition hold +3.1 ps at FF, and phase 0's shift spread 97.8 ps at SS against
-  100 ps.
+* Margins left by run `closure_accept`: partition hold +3.1 ps at FF, flat shift hold +3.1 ps at
+  FF, flat func setup +4.5 ps at SS inside a partition, top shift hold +6.6 ps at FF,
+  flat capture hold +7.7 ps at FF, phase 1's shift spread 92.3 ps at SS against 100 ps, and the
+  top's hold buffers at 7.51% of its cell area against 8% (6.86% on run `closure_trunk_spacing`).
+* The top's phase 0 registers are balanced a fixed 40 ps (SS) after the phase trees
+  (`phase_register_delay`), a figure taken from the flat spread of one partition build, since the
+  partition's views carry clock tree paths on `clk` alone and not on each scan clock. A partition
+  built again can move its group A registers without the balance seeing it; the flat shift spread of
+  every `make signoff` run is the check (review D5).
 * The top's flow and sign-off read the partition's functional views, so the top's own timing has no
   path across a partition's edge in shift and capture; flat timing judges those paths.
 * The benches check the interface's clock stop around mode changes in every run. Around a `scan_en`
@@ -152,7 +150,7 @@ test of the burst totals with its fault, and ends with `N passed, N failed`.
 
 ## Build and sign-off
 
-    make signoff        # both levels to GDS, every sign-off run and the own checks; 5.0 hours (run closure_clean)
+    make signoff        # both levels to GDS, every sign-off run and the own checks; 3.2 hours (run closure_accept)
     make views          # GDS, LEF, Liberty, netlist, SPEF, SDC, chain and phase maps, IR maps
     make own-faults     # each own check on its bad input, which it must fail
 
