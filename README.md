@@ -22,16 +22,17 @@ side.*
 
 ## Status
 
-**Not signed off.** Run `closure_accept` (record `runs/closure_accept.rst`) is one `make signoff
-SIGNOFF_RECORD=1` from a clean clone at commit f77570c into an empty build folder. It gave SIGNOFF PASS
-for the partition and SIGNOFF OPEN for the top, whose open items are its two tool rows alone.
+**The partition is signed off; the top is not, on its two tool rows alone.** Run `closure_accept`
+(record `runs/closure_accept.rst`) is one `make signoff SIGNOFF_RECORD=1` from a clean clone at
+commit f77570c into an empty build folder. It gave SIGNOFF PASS for the partition and SIGNOFF OPEN
+for the top.
 Its own checks ended 33 passed, 2 failed. One miss is the top's SIGNOFF OPEN verdict; the other
 is the partition's SIGNOFF PASS, which `scripts/signoff.sh` misread as a miss, since it compared the
 whole verdict line (`SIGNOFF PASS mbd_part: 28 passed; ...`) with `SIGNOFF PASS`. The script now
 reads the verdict word alone, with a fault case of its own in `make own-faults`; the run was not
 repeated, so with the verdict read right the tally is 34 passed and 1 failed. Every flat timing
-session, the shift spread at both corners and every other own check passed. Release 1.0 (commit 75e1937, run `release_1_0`) stands as stated in its record; this run is
-later and is not a release.
+session, the shift spread at both corners and every other own check passed. Release 1.0 (commit
+75e1937, run `release_1_0`) stands as stated in its record; this run is later and is not a release.
 
 | run | `mbd_part` | `mbd_top` |
 |---|---|---|
