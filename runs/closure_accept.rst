@@ -134,6 +134,21 @@ went from +10.2 to +13.6 ps, and flat hold is unchanged at +7.7 ps (capture FF) 
 FF). The top's hold buffers went from 6.86% to 7.51% of its cell area, and its SLVT share from 2.7%
 to 3.5%.
 
+Fault inputs after the run
+--------------------------
+
+The faults group of ``scripts/signoff.sh`` (``CHECKS_OUT=build/faults_s7 bash scripts/signoff.sh
+faults``, at commit 449a1c6, on this run's build) ended 3 passed and 1 failed. The verdict case,
+the targets' and the clock groups' faults passed. The flat timing fault did not: its constraints put
+300 ps on the clock wire of the first register that ``all_registers -clock scan_clk_p1`` lists, and
+on this netlist that register (``u_part1/burst_open[0]``) is one that group B's clock select also
+reaches, so the skew went over the limit in phase 3 (329.4 ps) and not in phase 1, which the case
+expects. The fault's constraints now take the first register that phase 1 alone reaches. Run again
+by hand with the fixed constraints (the case's own ``sta`` command, four threads), the session
+failed hold (``FAIL flat_timing: shift FF hold``) and phase 1's skew (``FAIL shift_skew:
+scan_clk_p1 FF: ... spread 341.4 ps``), as the case requires. The group as a whole was not run
+again.
+
 Layouts
 -------
 

@@ -4,7 +4,15 @@
 source flow/sdc/mbd_top.sdc
 set_clock_uncertainty -hold 2000 [all_clocks]
 if {$mode eq "shift"} {
-  set pin [lindex [all_registers -clock [get_clocks scan_clk_p1] -clock_pins] 0]
+  # The register must be on phase 1 alone: group B's clock select also passes scan_clk_p1 in the clock
+  # network, and on run closure_accept the first register listed sat on phase 3.
+  set pin {}
+  foreach candidate [all_registers -clock [get_clocks scan_clk_p1] -clock_pins] {
+    if {[lmap clock [get_property $candidate clocks] {get_name $clock}] eq {scan_clk_p1}} {
+      set pin $candidate
+      break
+    }
+  }
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   set_assigned_delay -net -from $driver -to $pin 300
 }
