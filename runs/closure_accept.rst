@@ -146,8 +146,9 @@ reaches, so the skew went over the limit in phase 3 (329.4 ps) and not in phase 
 expects. The fault's constraints now take the first register that phase 1 alone reaches. Run again
 by hand with the fixed constraints (the case's own ``sta`` command, four threads), the session
 failed hold (``FAIL flat_timing: shift FF hold``) and phase 1's skew (``FAIL shift_skew:
-scan_clk_p1 FF: ... spread 341.4 ps``), as the case requires. The group as a whole was not run
-again.
+scan_clk_p1 FF: ... spread 341.4 ps``), as the case requires. The whole group, run again at commit
+82f2814 (``build/faults_s7c``), ended 4 passed and 0 failed: ``PASS fault flat_timing: hold and
+phase 1 skew fail on tests/faults/flat_timing_fault.sdc``.
 
 Layouts
 -------
