@@ -56,21 +56,21 @@ four-state:
 # Each own check must fail on its bad input. The constraint check reads the views of make views.
 own-faults:
 	mkdir -p build/faults
-	sed -f tests/faults/check_chains_fault.sed scan/mbd_top.chains.txt > build/faults/chains.txt
+	sed -f tests/cases/check_chains_fault.sed scan/mbd_top.chains.txt > build/faults/chains.txt
 	! tclsh scripts/check_chains.tcl build/faults/chains.txt > build/faults/check_chains.log
 	grep "^FAIL" build/faults/check_chains.log
-	sed -f tests/faults/four_state_reset_cut.sed build/mbd_part/synth/mbd_part.v > build/faults/reset_cut.v
+	sed -f tests/cases/four_state_reset_cut.sed build/mbd_part/synth/mbd_part.v > build/faults/reset_cut.v
 	! FOUR_STATE_BUILD=build/faults/four_state bash scripts/four_state.sh mbd_part build/faults/reset_cut.v > build/faults/four_state.log
 	grep "FOUR STATE FAIL" build/faults/four_state.log
 	SHIFT_DB=$(PART_DB) SHIFT_MAP=scan/mbd_part.chains.txt FAULT_DB=build/faults/skip_register.odb \
-	  $(OPENROAD_SCRIPT) tests/faults/scan_shift_skip_register.tcl > build/faults/skip_register_build.log
+	  $(OPENROAD_SCRIPT) tests/cases/scan_shift_skip_register.tcl > build/faults/skip_register_build.log
 	! SHIFT_BUILD=build/faults/scan_shift bash scripts/scan_shift.sh mbd_part build/faults/skip_register.odb > build/faults/scan_shift.log
 	grep "^FAIL chain" build/faults/scan_shift.log
-	bash tests/faults/ir_spread_power.sh
-	bash tests/faults/scan_control_fault.sh
-	bash tests/faults/saturation_fault.sh
-	bash tests/faults/check_liberty_cts_view.sh
-	sed -f tests/faults/check_sdc_reference.sed build/views/mbd_part/mbd_part_func.sdc > build/faults/reference.sdc
+	bash tests/cases/ir_spread_power.sh
+	bash tests/cases/scan_control_fault.sh
+	bash tests/cases/saturation_fault.sh
+	bash tests/cases/check_liberty_cts_view.sh
+	sed -f tests/cases/check_sdc_reference.sed build/views/mbd_part/mbd_part_func.sdc > build/faults/reference.sdc
 	! SDC_CORNER=SS SDC_DESIGN=mbd_part SDC_FILE=build/faults/reference.sdc SDC_VIEWS= \
 	  SDC_NETLIST=build/views/mbd_part/mbd_part.v sta -no_init -no_splash -exit scripts/check_sdc.tcl > build/faults/check_sdc.log
 	grep "^FAIL check_sdc: reference.sdc" build/faults/check_sdc.log

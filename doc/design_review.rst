@@ -247,7 +247,7 @@ yet run" have no result yet.
      - ``mbd_part`` and ``mbd_top`` benches, scan control check, in every run (pass). Fault runs
        ``test_mode_clk``, ``clk_test_mode``, ``test_mode_after_clk`` and ``test_mode_before_clk``
        at both levels, ``test_mode_pclk``, ``pclk_test_mode``, ``test_mode_after_pclk`` and
-       ``test_mode_before_pclk`` at the top, are caught (``tests/faults/scan_control_fault.sh``)
+       ``test_mode_before_pclk`` at the top, are caught (``tests/cases/scan_control_fault.sh``)
    * - C7
      - In capture, ``capture_clk`` on ``scan_clk_b`` still reaches group B's registers through the
        scan clock select, since OpenSTA's clock network ignores case analysis inside the AO22.

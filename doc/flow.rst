@@ -36,7 +36,7 @@ Repository
      - generators and the project's own checks
    * - ``scan``
      - the chain and phase maps of both levels, generated from the final databases
-   * - ``tests/faults``
+   * - ``tests/cases``
      - the bad inputs on which each own check must fail
    * - ``doc``
      - the specification, the interface, the integration notes, the design review table and these
@@ -170,7 +170,7 @@ Own checks
 ``signoff`` is the project's sign-off, and the project writes no copy or wrapper of its checks. The
 targets that it does not measure are covered by short scripts of our own, which ``make signoff`` runs
 after the sign-off runs of both levels and of their shift variants (``scripts/signoff.sh``). Each one
-fails on a bad input kept under ``tests/faults`` (``make own-faults``).
+fails on a bad input kept under ``tests/cases`` (``make own-faults``).
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +196,7 @@ fails on a bad input kept under ``tests/faults`` (``make own-faults``).
      - ``targets``
    * - ``scripts/check_clock_groups.tcl``
      - the partition's two group trees on the routed database and its SPEF, group medians within
-       15 ps at SS and FF in func and capture. Its fault (``tests/faults/clock_groups_fault.tcl``)
+       15 ps at SS and FF in func and capture. Its fault (``tests/cases/clock_groups_fault.tcl``)
        puts four delay buffers after one group mux.
      - ``targets``
    * - ``scripts/scan_maps.tcl``, ``scripts/check_chains.tcl``
@@ -212,7 +212,7 @@ fails on a bad input kept under ``tests/faults`` (``make own-faults``).
    * - ``scripts/saturation.sh``
      - the burst totals' saturation at 2^32 - 1 packets and 2^48 - 1 bytes, on the RTL, with the totals
        preloaded through the design's hierarchy (no run through the ports reaches them), so it runs
-       outside sign-off. Its fault (``tests/faults/saturation_fault.sh``) saturates the packet total
+       outside sign-off. Its fault (``tests/cases/saturation_fault.sh``) saturates the packet total
        eight counts early.
      - ``simulation``
    * - ``scripts/ir_spread.tcl``
@@ -222,7 +222,7 @@ fails on a bad input kept under ``tests/faults`` (``make own-faults``).
    * - ``scripts/check_sdc.tcl``
      - each hand-off SDC read in a fresh sta session with the netlist and the views of one corner,
        failing on any warning or error. Its fault moves one reference register
-       (``tests/faults/check_sdc_reference.sed``).
+       (``tests/cases/check_sdc_reference.sed``).
      - run by ``make views``
 
 Liberty views against the layout
@@ -261,7 +261,7 @@ driving cells on 8, at ``rst_n`` and ``rec_tready``, by up to 34.6 ps.
 
 The check runs on all six hand-off views in ``make views``, and on the func views that the top is
 built with (``build/mbd_part/abstract``) in the ``flat_timing`` group of ``scripts/signoff.sh``. Its
-fault, ``tests/faults/check_liberty_cts_view.sh``, writes a view from the clock tree database in the
+fault, ``tests/cases/check_liberty_cts_view.sh``, writes a view from the clock tree database in the
 flow's own way and must fail against the routed netlist.
 
 
@@ -277,7 +277,7 @@ with a reason that starts with 'tool:', and the smallest own check stands in for
   ``scripts/ir_spread.tcl`` solves the same layout, power and bump points with each partition's current
   spread evenly over its stripes cut every 2.16 um, and reads 0.80% on VDD and 0.90% on VSS against
   1.9% (run ``mbd_top_telemetry_buffer``). It fails on four times the partition power
-  (``tests/faults/ir_spread_power.sh``).
+  (``tests/cases/ir_spread_power.sh``).
 * DRC. The command draws the ``fakeregfile_128x64`` LEF for the black-box macros inside the
   partitions, and its 0.096 um M4 supply bars break M4.W.3 (2,887 markers). Our GDS holds no shape
   there. The partition's own sign-off drc, with the same macros, passes, and stands in.

@@ -158,7 +158,7 @@ check: $(OUT)/$(CHECK_STAGE)/$(BLOCK).odb
 # east edge and a cut chain.
 check-fault: $(OUT)/$(CHECK_STAGE)/$(BLOCK).odb
 	mkdir -p $(OUT)/check
-	cd $(ROOT) && CHECK_DB=$(BUILD)/$(CHECK_STAGE)/$(BLOCK).odb $(OPENROAD) tests/faults/check_floorplan_fault.tcl \
+	cd $(ROOT) && CHECK_DB=$(BUILD)/$(CHECK_STAGE)/$(BLOCK).odb $(OPENROAD) tests/cases/check_floorplan_fault.tcl \
 	  > $(BUILD)/check/fault_build.log 2>&1 || (tail -20 $(BUILD)/check/fault_build.log; exit 1)
 	cd $(ROOT) && ! CHECK_DB=$(BUILD)/faults/check_floorplan_fault.odb $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(BUILD)/check/fault.log 2>&1
@@ -166,7 +166,7 @@ check-fault: $(OUT)/$(CHECK_STAGE)/$(BLOCK).odb
 	grep -q "^FAIL ring macro" $(OUT)/check/fault.log
 	grep -q "^FAIL 1 pins off their edge" $(OUT)/check/fault.log
 	grep -q "^FAIL chain 3 " $(OUT)/check/fault.log
-	cd $(ROOT) && ! FLOW_SDC=tests/faults/unmatched_port.sdc CHECK_PART=constraints CHECK_DB=$(BUILD)/$(CHECK_STAGE)/$(BLOCK).odb \
+	cd $(ROOT) && ! FLOW_SDC=tests/cases/unmatched_port.sdc CHECK_PART=constraints CHECK_DB=$(BUILD)/$(CHECK_STAGE)/$(BLOCK).odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check/fault_sdc.log 2>&1
 	grep "^FAIL" $(OUT)/check/fault_sdc.log
 	grep -q "^FAIL 1 constraint queries match nothing" $(OUT)/check/fault_sdc.log

@@ -47,7 +47,7 @@ step top_bench partial ci_top_bench signoff/mbd_top.toml --only lock,design,benc
 (
   step hash_package make hash-check
   step saturation bash scripts/saturation.sh
-  step saturation_fault bash tests/faults/saturation_fault.sh
+  step saturation_fault bash tests/cases/saturation_fault.sh
   step part_flow make -f flow/Makefile BLOCK=mbd_part THREADS=4 ci
   step part_early partial ci_part_early signoff/mbd_part.toml --early build/mbd_part/ci/global_place/mbd_part.odb -j 4
   step top_synth make -f flow/Makefile BLOCK=mbd_top THREADS=4 BUILD=build/mbd_top/ci synth

@@ -290,7 +290,7 @@ if wanted simulation; then
 fi
 
 # FAULT INPUTS
-# Not part of a sign-off run: each own check must fail on its damaged input under tests/faults.
+# Not part of a sign-off run: each own check must fail on its damaged input under tests/cases.
 if wanted faults; then
   # On run closure_accept the partition's SIGNOFF PASS line was read as a miss.
   if verdict_passes "SIGNOFF PASS mbd_part: 28 passed; not applicable: levels" && verdict_passes "SIGNOFF PASS" && \
@@ -303,36 +303,36 @@ if wanted faults; then
 
   log=$OUT/targets_fault.log
   FLOW_BLOCK=mbd_part FLOW_BUILD=$OUT FLOW_THREADS=1 TARGET_DB=$PART_DB \
-    openroad -no_init -no_splash -exit -threads 1 tests/faults/check_targets_fault.tcl > "$OUT/targets_fault_build.log" 2>&1
+    openroad -no_init -no_splash -exit -threads 1 tests/cases/check_targets_fault.tcl > "$OUT/targets_fault_build.log" 2>&1
   FLOW_BLOCK=mbd_part FLOW_BUILD=build/mbd_part FLOW_THREADS=1 TARGET_DB=$OUT/faults/check_targets_fault.odb TARGET_STAGE=frozen \
-    TARGET_SDC=tests/faults/clock_path_slew.sdc openroad -no_init -no_splash -exit -threads 1 scripts/check_targets.tcl > "$log" 2>&1
+    TARGET_SDC=tests/cases/clock_path_slew.sdc openroad -no_init -no_splash -exit -threads 1 scripts/check_targets.tcl > "$log" 2>&1
   status=$?
   missed=
   for check in utilization slvt_share hold_buffer_share clock_path_slew; do
     grep -q "^FAIL $check:" "$log" || missed="$missed $check"
   done
   if [ $status -ne 0 ] && [ -z "$missed" ]; then
-    result PASS "fault check_targets: $(grep -c "^FAIL" "$log") FAIL lines on tests/faults/check_targets_fault.tcl and tests/faults/clock_path_slew.sdc"
+    result PASS "fault check_targets: $(grep -c "^FAIL" "$log") FAIL lines on tests/cases/check_targets_fault.tcl and tests/cases/clock_path_slew.sdc"
   else
     result FAIL "fault check_targets: exit $status, no FAIL line for:${missed:- (none)} ($log)"
   fi
 
   log=$OUT/clock_groups_fault.log
   FLOW_BLOCK=mbd_part FLOW_BUILD=$OUT FLOW_THREADS=1 TARGET_DB=$PART_DB \
-    openroad -no_init -no_splash -exit -threads 1 tests/faults/clock_groups_fault.tcl > "$OUT/clock_groups_fault_build.log" 2>&1
+    openroad -no_init -no_splash -exit -threads 1 tests/cases/clock_groups_fault.tcl > "$OUT/clock_groups_fault_build.log" 2>&1
   SIGNOFF_MODE=func GROUP_BUDGET_PS=$GROUP_BUDGET_PS TARGET_DB=$OUT/faults/clock_groups_fault.odb FLOW_BLOCK=mbd_part \
     TARGET_SPEF=${TARGET_SPEF_mbd_part:-build/mbd_part/final/mbd_part.spef} \
     openroad -no_init -no_splash -exit -threads 1 scripts/check_clock_groups.tcl > "$log" 2>&1
   status=$?
   if [ $status -ne 0 ] && grep -q "^FAIL clock_groups func SS: group medians" "$log"; then
-    result PASS "fault clock_groups: $(grep -m1 "^FAIL clock_groups func SS" "$log" | cut -c6-) on tests/faults/clock_groups_fault.tcl"
+    result PASS "fault clock_groups: $(grep -m1 "^FAIL clock_groups func SS" "$log" | cut -c6-) on tests/cases/clock_groups_fault.tcl"
   else
-    result FAIL "fault clock_groups: exit $status, no FAIL line on tests/faults/clock_groups_fault.tcl ($log)"
+    result FAIL "fault clock_groups: exit $status, no FAIL line on tests/cases/clock_groups_fault.tcl ($log)"
   fi
 
   folder=$OUT/flat/fault_shift_FF
   mkdir -p "$folder"
-  SIGNOFF_MODE=shift FLAT_CORNER=fast FLAT_OUT=$folder FLAT_SDC=tests/faults/flat_timing_fault.sdc \
+  SIGNOFF_MODE=shift FLAT_CORNER=fast FLAT_OUT=$folder FLAT_SDC=tests/cases/flat_timing_fault.sdc \
     FLAT_TOP_NETLIST=$TOP_NETLIST FLAT_PART_NETLIST=$PART_NETLIST \
     FLAT_TOP_SPEF=$(echo "$TOP_SPEF" | sed "s/{CORNER}/FF/g; s/{corner}/fast/g") \
     FLAT_PART_SPEF=$(echo "$PART_SPEF" | sed "s/{CORNER}/FF/g; s/{corner}/fast/g") \
@@ -340,7 +340,7 @@ if wanted faults; then
   status=$?
   if [ $status -ne 0 ] && grep -q "^FAIL flat_timing: shift FF hold:" "$folder/flat.log" && \
      grep -q "^FAIL shift_skew: scan_clk_p1 FF:" "$folder/flat.log"; then
-    result PASS "fault flat_timing: hold and phase 1 skew fail on tests/faults/flat_timing_fault.sdc"
+    result PASS "fault flat_timing: hold and phase 1 skew fail on tests/cases/flat_timing_fault.sdc"
   else
     result FAIL "fault flat_timing: exit $status, hold or phase 1 skew did not fail ($folder/flat.log)"
   fi

@@ -770,7 +770,7 @@ module mbd_part_tb;
   // changes only under the same condition on clk, which is held low while test_mode is high. The
   // fault runs (+fault=scan_en, test_mode, test_mode_clk, clk_test_mode, scan_en_after_fall,
   // scan_en_before_rise, test_mode_after_clk, test_mode_before_clk) break the rule once, and
-  // tests/faults/scan_control_fault.sh holds them.
+  // tests/cases/scan_control_fault.sh holds them.
 
   localparam real CONTROL_GAP = 2.5;         // clocks low on each side of a scan_en or test_mode change
   localparam real TIME_TOLERANCE = 0.001;

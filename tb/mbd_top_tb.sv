@@ -1633,7 +1633,7 @@ module mbd_top_tb;
   // pclk_test_mode, +test=workload with +fault=test_mode_clk or test_mode_pclk, +test=shift with
   // +fault=scan_en_after_fall, scan_en_before_rise, test_mode_after_clk, test_mode_before_clk,
   // test_mode_after_pclk or test_mode_before_pclk) break the rule once, and
-  // tests/faults/scan_control_fault.sh holds them.
+  // tests/cases/scan_control_fault.sh holds them.
   localparam real CONTROL_GAP = 2.5;       // clocks low on each side of a scan_en or test_mode change
   localparam real TIME_TOLERANCE = 0.001;
 

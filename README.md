@@ -126,7 +126,7 @@ Weaknesses, not pending rows:
   or `test_mode` change every scan clock must have been low for 2.5 ns and stay low for 2.5 ns more,
   and so must `clk` and `pclk` around a `test_mode` change (review C6). The benches' own shift and
   capture sequences keep that spacing, and each of the 20 fault runs of
-  `tests/faults/scan_control_fault.sh` (8 at the partition, 12 at the top) is caught by the part of
+  `tests/cases/scan_control_fault.sh` (8 at the partition, 12 at the top) is caught by the part of
   the check that it breaks. With the check, every bench and gate-level run of both levels passed in
   runs `bench_spacing_part` and `bench_spacing_top`, and the partition's shift run passed on RTL and
   on both netlists. Those runs gave the same coverage as the table and mutant scores of 26 of 30 and
