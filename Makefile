@@ -15,6 +15,7 @@ test:
 	bash scripts/ci.sh
 
 bench:
+	python3 scripts/macro_power_libs.py
 	signoff run signoff/mbd_part.toml --only lock,design,bench --out build/signoff/bench_part
 	signoff run signoff/mbd_top.toml --only lock,design,bench --out build/signoff/bench_top
 

@@ -233,7 +233,7 @@ $(OUT)/ir/%.txt: $(OUT)/$(IR_STAGE)/$(BLOCK).odb $(ROOT)/flow/lib/ir.tcl $(ROOT)
 
 # The sign-off command's early checks on the placed database (constraints in every mode, taps).
 early: $(OUT)/$(CHECK_STAGE)/$(BLOCK).odb
-	cd $(ROOT) && signoff run signoff/$(BLOCK).toml --early $(BUILD)/$(CHECK_STAGE)/$(BLOCK).odb
+	cd $(ROOT) && python3 scripts/macro_power_libs.py && signoff run signoff/$(BLOCK).toml --early $(BUILD)/$(CHECK_STAGE)/$(BLOCK).odb
 
 # GDS of a block's final layout from its DEF: the kit's cell layouts and, at the top, the partition's own
 # GDS. The SRAM models have no layout, as in a stock ASAP7 block (make gds).

@@ -30,6 +30,10 @@ partial() {
   [ $status -eq 0 ] && tail -1 $LOGS/$out.out | grep -q "^SIGNOFF PARTIAL"
 }
 
+# THE MACROS' SIGN-OFF LIBERTY VIEWS
+# The sign-off configurations name the kit's macro views without power groups, written here.
+step macro_libs python3 scripts/macro_power_libs.py build/macro_libs
+
 # FUNCTION OF THE PARTITION
 # It runs alone, on two jobs. One equivalent mutant's proof has a CPU limit of 20 s, and on the
 # netlist of one draw it needed 20.5 s with 8 busy cores and 25 to 29 s with all 15 busy, so that
@@ -58,7 +62,7 @@ wait
 
 passed=0
 failed=0
-for name in part_bench top_bench hash_package saturation saturation_fault part_flow part_early top_synth top_early; do
+for name in macro_libs part_bench top_bench hash_package saturation saturation_fault part_flow part_early top_synth top_early; do
   if [ -f $LOGS/$name.status ]; then
     cat $LOGS/$name.status
   else

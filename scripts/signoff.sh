@@ -33,6 +33,11 @@ result() {
 }
 rm -f "$OUT/summary.txt"
 
+# The macros' sign-off Liberty views, without power groups (the configurations name them).
+if ! python3 scripts/macro_power_libs.py build/macro_libs > "$OUT/macro_power_libs.log" 2>&1; then
+  result FAIL "macro_power_libs: the macros' sign-off views were not written ($OUT/macro_power_libs.log)"
+fi
+
 # The verdict line names the design after the verdict (SIGNOFF PASS mbd_part: 28 passed; ...).
 verdict_passes() {
   [[ "$1" =~ ^SIGNOFF\ PASS(\ |$) ]]

@@ -45,10 +45,14 @@ reason = "the descriptor's reserved bits and timestamp (time comes from tod), th
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
+# The kit's view without power groups (scripts/macro_power_libs.py): the macro's power is macro_mw alone.
+lib = { slow = "build/macro_libs/fakeram_256x128.lib", typical = "build/macro_libs/fakeram_256x128.lib", fast = "build/macro_libs/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
+# The kit's view without power groups (scripts/macro_power_libs.py): the macro's power is macro_mw alone.
+lib = { slow = "build/macro_libs/fakeregfile_128x64.lib", typical = "build/macro_libs/fakeregfile_128x64.lib", fast = "build/macro_libs/fakeregfile_128x64.lib" }
 
 [[mode]]
 name = "func"
