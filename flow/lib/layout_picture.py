@@ -8,6 +8,10 @@ gds, image, width, height = sys.argv[1:5]
 
 view = lay.LayoutView()
 view.set_config("grid-visible", "false")
+
+# Layout alone: no pin labels and no names of the memory cells, which have no shapes of their own
+view.set_config("text-visible", "false")
+view.set_config("ghost-cells-visible", "false")
 view.load_layout(gds, True)
 view.max_hier()
 view.zoom_fit()
