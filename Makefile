@@ -8,7 +8,7 @@ SIGNOFF_RECORD ?= 0
 FLOW := $(MAKE) -f flow/Makefile THREADS=$(THREADS)
 
 .PHONY: test bench hash hash-check synth floorplan place cts route eco final gds check signoff clean \
-  scan-maps check-chains scan-shift four-state own-checks own-faults views
+  scan-maps check-chains scan-shift four-state own-checks own-faults views release
 
 # CONTINUOUS INTEGRATION
 test:
@@ -95,6 +95,20 @@ own-checks:
 # Liberty checked against its routed netlist. make signoff builds every input first.
 views:
 	THREADS=$(THREADS) bash scripts/views.sh
+
+# RELEASE BARS OF BOTH LEVELS
+# After make signoff and make views, on the same checkout. Each level's run has a folder of its own, so
+# that the top's levels check still reads the partition's make signoff report, and both run at once. The
+# partition runs on two jobs, as in make signoff, for its equivalent mutant's proof.
+release:
+	python3 scripts/macro_power_libs.py
+	mkdir -p build/signoff
+	signoff run signoff/mbd_part.toml --release --out build/signoff/release_mbd_part -j 2 > build/signoff/release_mbd_part.log 2>&1 & \
+	signoff run signoff/mbd_top.toml --release --out build/signoff/release_mbd_top -j $(SIGNOFF_JOBS) > build/signoff/release_mbd_top.log 2>&1; \
+	wait
+	tail -1 build/signoff/release_mbd_part.log build/signoff/release_mbd_top.log
+	tail -1 build/signoff/release_mbd_part.log | grep -q "^SIGNOFF PASS"
+	tail -1 build/signoff/release_mbd_top.log | grep -q "^SIGNOFF PASS"
 
 clean:
 	rm -rf build/*
