@@ -1,0 +1,128 @@
+============================
+Serin-MBD verification notes
+============================
+
+Each level has a self-checking testbench written from the Serin-MBD specification, which compares
+the design's outputs with the reference model in ``model``. The sign-off command runs the
+benches on the RTL and on the netlists, with coverage and mutants, and the project's own scripts add
+the scan shift through every chain, the four-state reset and flat timing through the hierarchy
+(Serin-MBD flow and own checks). Results are those of the run of record, run ``closure_accept``,
+unless another run is named.
+
+
+Mutants
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutants caught (bar 85%)
+     - control mutants caught (bar 70%)
+     - run
+   * - ``mbd_part``
+     - 26 of 30 (2 proved equivalent, mutant 16 among them, 1 set aside)
+     - 20 of 20
+     - ``closure_accept``
+   * - ``mbd_top``
+     - 28 of 30
+     - 16 of 20
+     - ``closure_accept``
+
+The partition reaches its bar only when the equivalence proof of mutant 16, a countdown in
+``mbd_record``, finishes within its CPU limit of 20 s, which ``patience`` does not change. The
+netlist of the proof differs from run to run. The proof finished in runs ``closure_trunk_spacing``
+and ``closure_accept`` and in the follow-up of run ``closure_capture``, and stopped at the limit in
+the make runs of ``closure_capture`` and ``closure_clean``. On one draw's netlist, timed with the
+proof's own command, it took 20.5 s of CPU with 8 of the 15 cores busy and 25 to 29 s with all of
+them busy. ``make signoff`` therefore runs the partition's sign-off on two jobs, and CI runs its
+function checks alone on two jobs.
+
+The other four survivors of the partition change no output, so no test can catch them. We checked
+this with the mutants' own runs and with hand-made variants of the hash.
+
+* Mutant 3 inverts one index bit of row 0 for every port alike. That only moves the row's counters
+  to other words of its macro, all of which the clear after reset zeroes.
+* Mutants 12 and 25 make bit 2 of the registered start and end decisions toggle in every cycle
+  without a decision. A decision is always applied six edges after it is registered, and the five
+  toggles in between restore it.
+* Mutant 30 moves the saturation value of a burst's 32-bit packet total, which only a burst of
+  4,294,967,288 packets reaches. ``scripts/saturation.sh`` tests that saturation, and the byte
+  total's, on the RTL with the totals preloaded through the hierarchy, and fails on mutant 30's
+  change. Sign-off builds its mutants as a flat netlist without those names, so it cannot use that
+  bench, and the mutant still survives there.
+
+
+Clock stop around mode changes
+==============================
+
+The clock muxes are not glitch-free, so the tester may change ``scan_en`` and ``test_mode`` only
+with the clocks stopped low (Serin-MBD interface, Test modes). Around a ``scan_en`` or
+``test_mode`` change every scan clock must have been low for 2.5 ns and must stay low for 2.5 ns
+more, and so must ``clk`` and ``pclk`` around a ``test_mode`` change. ``clk`` and ``pclk`` must not
+rise while ``test_mode`` is high (Serin-MBD design review, C6).
+
+Both benches check these rules at the design's pins in every run, on the RTL and on the netlists.
+
+* The benches' own shift and capture sequences keep the spacing, so every bench and gate-level run
+  passes the check, those of run ``closure_accept`` among them.
+* ``tests/cases/scan_control_fault.sh`` (``make own-faults``) makes 20 fault runs, 8 at the
+  partition and 12 at the top. Each breaks one part of the rule once, and each is caught by the part
+  of the check that it breaks.
+
+The check judges the benches' own sequences at the design's pins. A tester's patterns, and the
+chip's wiring to the pins, are not seen by it.
+
+
+Margins
+=======
+
+The smallest margins that run ``closure_accept`` left are listed below. Each is met, and each is
+judged again by every ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - limit
+   * - hold of ``mbd_part`` at FF, sign-off
+     - +3.1 ps
+     - 0
+   * - flat hold in shift at FF
+     - +3.1 ps
+     - 0
+   * - flat setup in func at SS, inside a partition
+     - +4.5 ps
+     - 0
+   * - setup of ``mbd_part`` at SS, sign-off
+     - +4.8 ps
+     - 0
+   * - hold of ``mbd_top`` in shift at FF, sign-off
+     - +6.6 ps
+     - 0
+   * - flat hold in capture at FF
+     - +7.7 ps
+     - 0
+   * - shift skew of phase 1 at SS, flat
+     - 92.3 ps
+     - 100 ps
+   * - hold buffers of ``mbd_top``
+     - 7.51% of cell area (6.86% on run ``closure_trunk_spacing``)
+     - 8%
+
+The specification keeps 6 ps of hold in a partition for flat timing, which read hold inside a block
+4 to 6 ps worse than the block alone on earlier builds. The partition's +3.1 ps is under that
+margin, and flat timing's worst hold, +3.1 ps in shift at FF, is no worse.
+
+
+Limits of the checks
+====================
+
+* The top's phase 0 registers are balanced a fixed ``phase_register_delay`` (40 ps at SS) after the
+  phase trees. The figure was taken from the flat spread of one partition build, because the
+  partition's views carry clock tree paths on ``clk`` alone and none on each scan clock. A partition
+  built again can move its group A registers without the balance seeing it. The flat shift spread of
+  every ``make signoff`` run is the check (Serin-MBD design review, D5).
+* The top's flow and sign-off read the partition's functional views in every mode, so the top's own
+  timing has no path across a partition's edge in shift and capture. Flat timing judges those paths.
