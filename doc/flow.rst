@@ -39,8 +39,8 @@ Repository
    * - ``tests/cases``
      - the bad inputs on which each own check must fail
    * - ``doc``
-     - the specification, the interface, the integration notes, the design review table and these
-       notes
+     - the specification, the interface, the integration notes, the design review table, the
+       verification notes and these notes
    * - ``runs``
      - the table of runs and a record of each run that decided something
 
@@ -244,20 +244,21 @@ setup and hold values at the inputs, the clock-to-output arcs and the combinatio
   flat timing.
 * The view carries one delay for each arc to an output, the late one, and the top reads an early
   arrival there as late as the latest. The early side of every output is therefore listed and not
-  judged (up to 63.6 ps later in the view than in the netlist, on ``rec_tvalid`` at SS), and flat
-  timing judges hold across the boundary. An input with a combinational arc (``rst_n``) has its early
-  side judged on its paths into the block alone.
+  judged (up to 63.6 ps later in the view than in the netlist, on ``rec_tvalid`` at SS, run
+  ``handoff_views``), and flat timing judges hold across the boundary. An input with a
+  combinational arc (``rst_n``) has its early side judged on its paths into the block alone.
 * Clock ports and the supply pins, which the view lists as inputs, are left out.
 
 The tolerance is 10 ps either way. That is the hold uncertainty that every mode carries at the
 boundary, so an error of the view within it is covered by margin that the top already holds. On the
-views of run ``mbd_part_tracks`` the largest difference is 5.8 ps at SS and 6.5 ps at FF in every
-mode, on ``scan_out[4]`` (6.4 ps and 6.9 ps on run ``mbd_part_clock_groups``, 8.7 ps and 9.1 ps on
-``scan_out[5]`` on run ``release_1_0``), whose port wire the view's lumped output capacitance does
-not fully carry. The faults that the check is for are larger. Against the same netlist (run
-``mbd_part_tracks``), a view of the clock tree database fails on 962 port slacks, by up to 124.8 ps,
-the FF view checked at SS on 976, by up to 412.1 ps, and an SS view written with the constraints'
-driving cells on 8, at ``rst_n`` and ``rec_tready``, by up to 34.6 ps.
+func views of run ``closure_accept`` the largest difference is 0.5 ps at SS and at FF, on
+``rec_tdata[3]``, over 990 port slacks. The view lumps the wire from an output's last cell to its pin
+into the output arc and does not fully carry it, so before the output port buffers were placed beside
+the pins the views read up to 10.7 ps off at FF, on ``scan_out[7]`` (run ``closure_clean``). The
+faults that the check is for are larger. Against the netlist of run ``mbd_part_tracks``, a view of
+the clock tree database fails on 962 port slacks, by up to 124.8 ps, the FF view checked at SS on
+976, by up to 412.1 ps, and an SS view written with the constraints' driving cells on 8, at
+``rst_n`` and ``rec_tready``, by up to 34.6 ps.
 
 The check runs on all six hand-off views in ``make views``, and on the func views that the top is
 built with (``build/mbd_part/abstract``) in the ``flat_timing`` group of ``scripts/signoff.sh``. Its
