@@ -10,12 +10,19 @@ block's abstract obstructs M1 to M9 over its whole outline, so no chip wiring cr
 ports, registers and the outcome of every collision are specified in the Serin-MBD interface, and
 the design behind them in the Serin-MBD specification.
 
-The block is released as 1.0 and is not signed off. The views below are written from the databases
-of run ``release_1_0``, whose sign-off runs leave checks open, and every miss stands in the sign-off
-pending list. Figures below name the run that made them; those
-that name runs ``mbd_part_tracks`` or ``mbd_top_telemetry_buffer`` are of the earlier structure with
-12 chains a partition and have not been measured again. Figures resting on the typical-only SRAM views or on
-the specification's macro powers are estimates.
+.. figure:: images/mbd_top_routed.png
+   :width: 240px
+
+   ``mbd_top`` routed in run ``closure_accept``, north at the top, the spine along the east edge.
+
+The block is released as 1.1, and its views are written by ``make views`` in run ``release_1_1``.
+The partition is signed off. The top is not signed off: its sign-off reads SIGNOFF OPEN on two rows
+of the pending list that come from the sign-off command itself, the IR drop and the DRC (Serin-MBD
+flow and own checks, Tool items). Figures below are those of run ``closure_accept``, the run of
+record, unless another run is named. Those that name runs ``mbd_part_tracks`` or
+``mbd_top_telemetry_buffer`` are of the earlier structure with 12 chains a partition and have not
+been measured again. Figures resting on the typical-only SRAM views or on the specification's macro
+powers are estimates.
 
 
 Hand-off views
@@ -63,8 +70,8 @@ the same mode and corner.
 the views of one corner, at SS and at FF, and any warning or error fails the build
 (``scripts/check_sdc.tcl``). Each partition view is compared with the routed netlist and SPEF, port by
 port, at its mode and corner (``scripts/check_liberty.tcl``, described in the Serin-MBD flow and own
-checks). On run ``mbd_part_tracks`` every setup and hold value at the inputs and every late arc to an
-output agrees within 5.8 ps at SS and 6.5 ps at FF, against a tolerance of 10 ps.
+checks). On the func views of run ``closure_accept`` every setup and hold value at the inputs and
+every late arc to an output agrees within 0.5 ps at SS and at FF, against a tolerance of 10 ps.
 
 Two properties of the timing models matter at the chip.
 
@@ -73,8 +80,8 @@ Two properties of the timing models matter at the chip.
   block at its inputs is seen only by flat timing.
 * They carry one delay for each arc to an output, the late one. Hold from an output of the block,
   timed with the model, is therefore optimistic by the spread between the earliest and the latest
-  arrival there, up to 63.6 ps at SS on ``rec_tvalid`` of the partition. Flat timing with the
-  netlists and SPEF is the reference for hold across a block boundary.
+  arrival there, up to 63.6 ps at SS on ``rec_tvalid`` of the partition (run ``handoff_views``).
+  Flat timing with the netlists and SPEF is the reference for hold across a block boundary.
 
 
 Pins
@@ -205,12 +212,27 @@ The tester follows these rules.
 * ``clk`` and ``pclk`` are held low while ``test_mode`` is high, and ``rst_n`` and ``presetn`` are held
   high while the chains shift.
 
-Shift skew within one phase, through the hierarchy, is 111.4 ps on ``scan_clk_p0`` and 142.9 ps on
-``scan_clk_p1`` at SS against 100 ps, 97.5 ps and 83.4 ps on ``scan_clk_p2`` and ``scan_clk_p3``, and
-114.2 ps and 113.8 ps on ``scan_clk_p0`` and ``scan_clk_p1`` at FF (flat timing on run
-``release_1_0``).
-Run ``closure_accept``, later than the release and not a release, reads 90.6, 92.3, 75.4 and 74.4 ps
-on the four phases at SS and 78.0, 81.3, 55.7 and 49.0 ps at FF, within the limit.
+Shift skew within one phase, through the hierarchy, is at most 100 ps. Flat timing of run
+``closure_accept`` reads the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``scan_clk_p0``
+     - ``scan_clk_p1``
+     - ``scan_clk_p2``
+     - ``scan_clk_p3``
+   * - SS
+     - 90.6 ps
+     - 92.3 ps
+     - 75.4 ps
+     - 74.4 ps
+   * - FF
+     - 78.0 ps
+     - 81.3 ps
+     - 55.7 ps
+     - 49.0 ps
 
 
 Scan
@@ -234,7 +256,7 @@ chains of a level are listed in its chain map, and the phase map gives each grou
        chains)
 
 The maps are generated from the final databases by ``scripts/scan_maps.tcl``, kept in ``scan/`` and
-written again by ``make views`` and ``make scan-maps``. On run ``release_1_0`` a partition's chains
+written again by ``make views`` and ``make scan-maps``. On run ``closure_accept`` a partition's chains
 hold 570 and 571 registers, six in group A and seven
 in group B, and the top's own five hold 584 and 585, so the 109 chains lie within 2.6% of each other
 and the longest holds 585.
@@ -266,7 +288,7 @@ partition holds no lockup latch. Group A and group B of a strip shift 2.5 ns apa
 and the top's phase muxes keep each group on its phase, so no chain crosses a phase anywhere in the
 design. The top's own registers all shift on ``scan_clk_p0`` but hang from two trees, behind the
 core-domain and the APB-domain clock muxes. A top chain crosses between the two at most once,
-through a ``DLLx1`` lockup latch clocked by the launching side. In run ``release_1_0`` one latch
+through a ``DLLx1`` lockup latch clocked by the launching side. In run ``closure_accept`` one latch
 sits in chain 108 at position 435, on the core-domain tree.
 
 
@@ -354,8 +376,8 @@ Serin-MBD specification, Budgets.
      - 40% of the 5 ns tester cycle
 
 In capture, the path from ``rst_n`` through the pair copies' bypass to the partitions' ``descK_tready``
-meets its output budget, since the gates on that bypass stand at the ``rst_n`` pin (run
-``release_1_0``; it missed by 199.4 ps on run ``mbd_top_spine_routed``).
+meets its output budget, since the gates on that bypass stand at the ``rst_n`` pin (sign-off and flat
+timing of run ``closure_accept``; it missed by 199.4 ps on run ``mbd_top_spine_routed``).
 
 In shift, the top holds no register of its own on ``scan_clk_p1`` to ``scan_clk_p3`` and sees the
 partitions only through their views, so the written shift SDC counts the budgets of the scan ports on
