@@ -11,8 +11,8 @@ chains (group muxes on the strip's middle with latency matching, group B capturi
 ``scan_clk_a``, thirteen chains a partition and five at the top), given only the requirements and
 the specification. Rows D1 to D8 come from a review, given only the requirements and the
 specification, of the top's phase 0 register offset (the top's registers balanced 40 ps at SS after
-the phase trees, in front of the core and APB muxes' scan inputs). The fixes are part of the Serin-MBD specification. Bench runs are named as ``mbd_part +test=NAME`` or ``mbd_top +test=NAME``. Runs marked "not
-yet run" have no result yet.
+the phase trees, in front of the core and APB muxes' scan inputs). The fixes are part of the
+Serin-MBD specification. Bench runs are named as ``mbd_part +test=NAME`` or ``mbd_top +test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,9 @@ yet run" have no result yet.
      - high
      - Pairwise order matrix per port, updated in parallel, with a forward path to the next pick
      - ``mbd_part +test=evict`` (passes); table paths met at placement at SS within 6 ps (run
-       ``mbd_part_entries4_place``); routed timing not yet run
+       ``mbd_part_entries4_place``); routed, the partition's sign-off meets setup at SS on every
+       path, the table loop among them, by +4.8 ps at worst, and flat func setup at SS reads
+       +4.5 ps (run ``closure_accept``)
    * - R5
      - Four rotated sketch macros are 134.4 um long against a 102 um western half, and R90 turned
        their pins into the die edge.
@@ -92,7 +94,9 @@ yet run" have no result yet.
      - medium
      - Twelve chains per partition, six per group, group boundary set by register count
      - floorplan check of the placed partition: 12 chains of 617 to 620 registers, groups of 3,716 and
-       3,706 (run ``mbd_part_reset_bound_place``)
+       3,706 (run ``mbd_part_reset_bound_place``). With thirteen chains (rows C1 to C7), the chain
+       check of the routed design: 109 chains of 570 to 585 registers, 2.6% apart (run
+       ``closure_accept``)
    * - R11
      - The macros draw 88 mW over 0.1 mm2, and alternating bumps halve each rail's density. One source
        point a bump leaves the top's 1.9% little room.
@@ -113,7 +117,10 @@ yet run" have no result yet.
        only correct if they arrive without skew.
      - high
      - Phase muxes in ``mbd_test`` selected by ``scan_en``. Capture runs from ``scan_clk_p0`` alone.
-     - ``mbd_top +test=capture`` (passes) for the function. Capture-mode timing at the top is not yet run
+     - ``mbd_top +test=capture`` (passes) for the function. Capture-mode timing: the top's sign-off
+       times capture at SS and FF and passes, and flat timing, which alone sees the paths across a
+       partition's edge, reads capture setup +13.6 ps at SS and hold +7.7 ps at FF (run
+       ``closure_accept``)
    * - N3
      - Port 0 ends a second burst while its first record still waits behind ``rec_tready`` low. The
        second header had no storage.
@@ -207,7 +214,8 @@ yet run" have no result yet.
        route to 1.8 ps routed at SS (run ``mbd_part_group_muxes``), so no matching runs on the routed
        database.
      - ``scripts/check_clock_groups.tcl`` on the routed partition (runs ``mbd_part_group_muxes`` and
-       ``mbd_part_clock_groups``)
+       ``mbd_part_clock_groups``; run ``closure_accept``: medians 0.3 and 2.1 ps apart in func and
+       11.1 and 3.5 ps in capture, at SS and FF)
    * - C3
      - The top's own registers pass one clock mux in every mode, while a partition's registers pass
        the top's phase mux only in test modes, and group B the scan clock select as well. A top tree
@@ -231,7 +239,7 @@ yet run" have no result yet.
      - medium
      - None. On global-route parasitics the row's read path keeps +0.4 ps against +5.4 ps for rows 0
        and 1 (run ``mbd_part_group_muxes``), and sign-off's setup check covers it.
-     - sign-off slack on the routed partition
+     - sign-off slack on the routed partition (run ``closure_accept``: setup +4.8 ps at SS at worst)
    * - C6
      - A ``test_mode`` change while ``clk`` or ``pclk`` is high sends a runt pulse to every register.
      - low
@@ -262,8 +270,9 @@ yet run" have no result yet.
      - high
      - None beyond the ECO's 20 ps setup target: the delay is not on the functional clock, so func
        setup keeps its margin, and the hold repairs after the tree see the offset.
-     - flat capture and shift hold at FF and flat func setup at SS (trial ``closure_register_offset``:
-       +7.7, +3.1 and +4.5 ps, the telemetry endpoints +20.0 ps at the top)
+     - flat capture and shift hold at FF and flat func setup at SS (run ``closure_accept``: +7.7,
+       +3.1 and +4.5 ps); the telemetry endpoints +20.0 ps at the top (trial
+       ``closure_register_offset``, whose routed top run ``closure_accept`` repeats byte for byte)
    * - D2
      - Capture hold from the partitions into the top's registers (skid buffers, the fabric's return
        stage) loses the offset at FF, about 21 ps, and the odd strips share only the ``scan_clk_p0``
@@ -271,7 +280,8 @@ yet run" have no result yet.
      - high
      - None. Flat timing out of every partition in capture at FF is the measure, and the tree step and
        global route repair capture hold with the offset in place.
-     - flat capture hold at FF, out of each partition (trial ``closure_register_offset``)
+     - flat capture hold at FF, every path out of the partitions among them (run ``closure_accept``:
+       +7.7 ps at worst)
    * - D3
      - The reset synchronizers and pair copies behind the core mux move later in capture, so their
        removal from ``rst_n`` and ``presetn`` tightens, and a repair on ``rst_n`` would lengthen its
@@ -279,22 +289,23 @@ yet run" have no result yet.
      - medium
      - None. The reset nets to the partitions and outputs stay out of the hold repair (Serin-MBD flow
        and own checks, Flow).
-     - flat capture removal at FF and capture setup from ``rst_n`` at SS (trial
-       ``closure_register_offset``: +7.7 and +13.6 ps)
+     - flat capture removal at FF and capture setup from ``rst_n`` at SS (run ``closure_accept``:
+       +7.7 and +13.6 ps)
    * - D4
      - The delay cells keep about half their SS delay at FF, so 40 ps at SS is about 21 ps at FF,
        where the top needed 30 ps to enter the partitions' window.
      - medium
      - None. The tree step balances at SS, and routing added its own offset; the figure stands on the
        routed flat spread at both corners.
-     - flat shift skew within each phase at SS and FF (trial ``closure_register_offset``: phase 0 90.6
-       and 78.0 ps)
+     - flat shift skew within each phase at SS and FF (run ``closure_accept``: phase 0 90.6 and
+       78.0 ps)
    * - D5
      - The 40 ps is fitted to one partition build, the gap between group A's registers and the middle
        of ``clk``'s clock tree paths in the view, and a partition rebuild can move it without notice.
      - medium
      - Open: views with clock tree paths of their own on ``scan_clk_a`` and ``scan_clk_b`` would let
-       the balance take each group's window, and are not written yet. Listed as a weakness.
+       the balance take each group's window, and are not written yet. Listed in the Serin-MBD
+       verification notes, Limits of the checks.
      - flat shift skew within each phase at SS and FF in every ``make signoff`` run
    * - D6
      - The ECO's shift session balances the top's registers by Vt and may swap the delay cells in front
@@ -302,19 +313,20 @@ yet run" have no result yet.
      - medium
      - None. On the trial the session swapped one repair buffer (two steps), and the flat figures are
        taken after the ECO.
-     - flat shift skew and capture hold at FF after the ECO (trial ``closure_register_offset``)
+     - flat shift skew and capture hold at FF after the ECO (trial ``closure_register_offset``, and
+       run ``closure_accept`` on the same routed top)
    * - D7
      - Shift hold across phase pairs and partition boundaries, the top's scan ports and the functional
        clocks.
      - low
      - None. Cross-phase paths keep at least 1.25 ns, the scan inputs need about 21 ps more hold at FF,
        and the functional clocks enter the muxes on their other input.
-     - flat shift hold at FF per phase pair and partition boundary, flat func timing (trial
-       ``closure_register_offset``)
+     - flat shift hold at FF per phase pair and partition boundary, flat func timing (run
+       ``closure_accept``: shift hold +3.1 ps at FF, func setup +4.5 ps at SS and hold +9.0 ps at FF)
    * - D8
      - The skew budget gave the top 20 ps against the partitions' mean, while the offset puts the top
        inside the partitions' phase 0 window, which alone spans 93.7 ps at SS, leaving about 6 ps.
      - medium
      - The specification's skew budget now states that phase 0's spread is the partitions' own once
        the top sits inside their window. Narrowing group A's spread is a partition change, not made.
-     - flat shift skew within a phase at SS and FF
+     - flat shift skew within a phase at SS and FF (run ``closure_accept``: phase 0 90.6 and 78.0 ps)
