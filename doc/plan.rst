@@ -20,13 +20,12 @@ comes from a simulation of the netlist yet.
 =========  ============  ==========================  =====================================  ==================================================
 level      module        instances                   cells                                  macros
 =========  ============  ==========================  =====================================  ==================================================
-partition  ``mbd_part``  ``u_part0`` to ``u_part7``  35,603 (estimate 25,000)               1 ``fakeram_256x128``, 4 ``fakeregfile_128x64``
-top        ``mbd_top``   1                           10,932 of its own (estimate 14,000)    the eight partitions
+partition  ``mbd_part``  ``u_part0`` to ``u_part7``  35,791 (estimate 25,000)               1 ``fakeram_256x128``, 4 ``fakeregfile_128x64``
+top        ``mbd_top``   1                           10,926 of its own (estimate 14,000)    the eight partitions
 =========  ============  ==========================  =====================================  ==================================================
 
 Cell counts are from the flow's synthesis on the SS Liberty with the delay-driven ABC script,
-before scan insertion, with ``TABLE_ENTRIES`` at 4 (run ``mbd_part_entries4_place`` and the top's
-synthesis of run ``mbd_top_telemetry_buffer``).
+before scan insertion, with ``TABLE_ENTRIES`` at 4 (sign-off size check of run ``closure_accept``).
 
 Both levels have the modes ``func``, ``shift`` and ``capture``. The ports, the record format and
 the registers are specified in the Serin-MBD interface.
@@ -305,9 +304,9 @@ clock-domain crossing is in the top, and a partition holds only the core domain.
 Top size
 --------
 
-The top synthesizes to 10,932 cells of its own, against the estimate of 14,000 (top synthesis of run
-``mbd_top_telemetry_buffer``, with the spine registers of review N6, the reset copies of review N10
-and the telemetry output multiplexer). It holds every function listed above, and nothing was added
+The top synthesizes to 10,926 cells of its own, against the estimate of 14,000 (run
+``closure_accept``, with the spine registers of review N6, the reset copies of review N10 and the
+telemetry output multiplexer). It holds every function listed above, and nothing was added
 to reach the estimate. Its 2,930 registers are spread as follows.
 
 .. list-table::
@@ -340,8 +339,8 @@ to reach the estimate. Its 2,930 registers are spread as follows.
 The rest is mostly multiplexers in front of these registers: the skid buffers' load selects, the
 merge's 8:1 grant select of a 64-bit beat, the packing and output buffer, the fabric's AND-OR read
 merge and the top registers' read mux. Since the kit's flops have only ``QN``, most registers also
-drive an inverter (1,459 in all). The only arithmetic is the 32-bit ``ERRORS`` counter. Five things
-keep the count low.
+drive an inverter (1,459 in all on the top's synthesis of run ``mbd_top_telemetry_buffer``). The
+only arithmetic is the 32-bit ``ERRORS`` counter. Five things keep the count low.
 
 * ``tod`` is copied only as far as the spine needs: two copies in the second stage and four in the
   third, not one per strip. The copies are equal registers, which synthesis would merge, so their
@@ -475,10 +474,12 @@ database and its SPEF.
 The budget is 15 ps between the groups' medians, at SS and at FF, in func and capture. One matching
 buffer (``BUFx4`` LVT) adds about 20 ps at SS, so matching stops within about 11 ps, and 4 ps are
 left for the change from global-route to extracted parasitics. With the muxes on the middle that
-change was 0.8 ps (2.6 ps at global route, 1.8 ps routed, run ``mbd_part_group_muxes``). A gap of *g* moves one group's port registers
-by about *g*/2 from the mean arrival that the port budgets count from, and the registers at each end
-already spread about 30 ps within their group, which leaves the sign-off port skew bar of 47 ps
-about 10 ps at 15 ps.
+change was 0.8 ps (2.6 ps at global route, 1.8 ps routed, run ``mbd_part_group_muxes``). On the
+routed partition of run ``closure_accept`` the medians lie 0.3 ps (SS) and 2.1 ps (FF) apart in func
+and 11.1 ps and 3.5 ps in capture. A gap of *g* moves one group's port registers by about *g*/2
+from the mean arrival that the port budgets count from, and the registers at each end already
+spread about 30 ps within their group, which leaves the sign-off port skew bar of 47 ps about 10 ps
+at 15 ps.
 
 Insertion at SS was about 550 ps for group A and 610 ps for group B with RVT clock buffers and
 the muxes at the pins. LVT clock buffers and the shorter trunk bring both near 465 ps on
@@ -566,12 +567,15 @@ reached 381.0 ps and the partitions' phase 0 registers 493.0 ps, 112.0 ps throug
 ``phase_register_delay`` (40 ps at SS) early, so that they end that much after the phase trees,
 inside the partitions' window at both corners. The delay stands in front of the core and APB clock
 muxes' scan inputs, which the functional clocks do not pass. Phase 0 then spread 78.0 ps at FF and
-90.6 ps at SS, set by the partitions' own registers (trial ``closure_register_offset``).
+90.6 ps at SS, set by the partitions' own registers (trial ``closure_register_offset`` and run
+``closure_accept``).
 
 The table gives flat timing of both levels with the top's parasitics from global route and the
 partition's extraction of run ``mbd_part_tracks``, before and after. The same method on the earlier
 trees read up to 38 ps below their routed figures, mostly because routing pulled their partition
-pins 42 ps apart, so the routed shift skew has to be measured again.
+pins 42 ps apart, so the routed shift skew is measured by flat timing in every ``make signoff``. On
+run ``closure_accept`` it reads 90.6, 92.3, 75.4 and 74.4 ps on phases 0 to 3 at SS and 78.0, 81.3,
+55.7 and 49.0 ps at FF.
 
 .. list-table:: Shift skew within a phase, SS / FF (ps), run ``mbd_top_telemetry_buffer`` before and run ``mbd_top_pin_trees`` after
    :header-rows: 1
@@ -630,6 +634,9 @@ removal.
    * - removal at the synchronizer and the pair copies, SS / FF
      - -9.9 / +1.8
      - +72.7 / +12.1
+
+Routed, flat timing in capture reads setup +13.6 ps at SS and hold +7.7 ps at FF at worst, these
+paths among them (run ``closure_accept``).
 
 
 Resets
@@ -760,7 +767,8 @@ chains of 570.8 and 571.0, and stitches chains of 570 and 571 registers (run
 eight record slots of 199 registers and the sixteen table entries of 88, each behind one clock gate,
 spread along the strip and have their centres near the middle. In that run one record slot, centred
 at x = 69.1 um, went to group B, and 100 single registers between it and the boundary went to group
-A. At 8 entries the partition held 8,943 registers in chains of 745 and 746 (run
+A. The routed partition of run ``closure_accept`` has the same groups and chains (its chain and
+phase maps). At 8 entries the partition held 8,943 registers in chains of 745 and 746 (run
 ``mbd_part_first_cts``).
 
 .. list-table::
@@ -789,12 +797,13 @@ Top chains
 ``[13K+5:13K]`` and group B on ``[13K+12:13K+6]``. The top's own registers form ``[108:104]``, five
 chains on ``scan_clk_p0``. Its 2,922 scan registers give chains of 584 and 585, and the 109 chains of
 the design run from 570 to 585 registers, 2.6% apart (global placement of run
-``mbd_top_thirteen_chains``, on the views of run ``mbd_part_thirteen_chains``). With four chains the
+``mbd_top_thirteen_chains``, on the views of run ``mbd_part_thirteen_chains``, and the routed design
+of run ``closure_accept``). With four chains the
 top's were 730 and 731, 19.6% longer than the shortest partition chain of that time. The spine
 registers of review N6 had raised the count from 2,134. The core-domain and the APB-domain registers
 are both on ``scan_clk_p0`` in test mode, but through different muxes and trees. Each top chain
 crosses between them at most once, through a lockup latch (``DLLx1``) clocked by the launching side,
-and the placed top has one such latch. The APB tree is the smaller and comes last, so the last top
+and the routed top of run ``closure_accept`` has one such latch, in chain 108. The APB tree is the smaller and comes last, so the last top
 chain ends on an APB-domain register.
 
 Timing of the phases
@@ -828,9 +837,10 @@ taps in the outline, before timing repair and before clock and hold buffers. The
 holds exactly that netlist (35,791 cells, as synthesized), and the project's own check judges it
 within half a point. Timing-driven global placement is already repair. On run closure_capture it
 took out 1,091 synthesized cells (77 um2) and inserted 1,554 buffers of its own (147 um2), which
-takes the figure from 53.0% to 53.7%. The check reports the placement's and the routed figures beside the judged one,
-since the placer, the tree, hold buffers and repair add to the cells after freeze. The figures below
-are for 4 entries (run ``mbd_part_upright_place``).
+takes the figure from 53.0% to 53.7%. The check reports the placement's and the routed figures
+beside the judged one, since the placer, the tree, hold buffers and repair add to the cells after
+freeze. Run ``closure_accept`` reads 53.0% on the frozen netlist, 53.7% on the placement and 59.0%
+routed. The figures below are for 4 entries (run ``mbd_part_upright_place``).
 
 ====================================  ====================================  ==========
 item                                  derivation                            area (um2)
@@ -1258,7 +1268,8 @@ every corner, which takes about five buffers an input, or 7.4% of cell area, whe
 clocked like the registers. Clocking them up to 50 ps early should cut that to about one buffer an
 input, 1.5%. The ASAP7 reference figure for shift hold at the fast corner is 800 buffers for 2,900
 scan registers, about 0.28 a register, which is about 4.9% here with chains stitched by placement.
-The total of about 6.4% (estimate) is under the 8% limit.
+The total of about 6.4% (estimate) is under the 8% limit. Routed, hold buffers take 2.92% of the
+partition's cell area (2,480 buffers) and 7.51% of the top's (3,212 buffers), run ``closure_accept``.
 
 At the top, shift hold is repaired once more on the global route's parasitics, after the stage's
 functional repairs. Repaired only at the tree, a chain link in the spine read +2.9 ps at global route
