@@ -30,8 +30,8 @@ RELEASE_VERDICTS
 | partition cells, top's own cells | about 25,000 and 14,000 | 35,791 (4 table entries) and 10,926 | `closure_accept` |
 | partition strip | 4:1 | 1.8:1, 159.408 x 88.56 um (open) | `closure_accept` |
 | partition utilization at RTL freeze | 53% | 53.0% | `closure_accept` |
-| setup, partition and top | 0 ps slack | +4.8 and +20.0 ps (func, SS) | `closure_accept` |
-| hold, partition and top | 0 ps slack | +3.1 and +6.6 ps (FF) | `closure_accept` |
+| setup and hold, partition | 0 ps slack | +4.8 ps (SS), +3.1 ps (FF) | `closure_accept` |
+| setup and hold, top | 0 ps slack | +20.0 ps (SS), +6.6 ps (FF) | `closure_accept` |
 | flat timing, every mode at SS and FF | 0 ps slack | setup +4.5 ps (func, SS), hold +3.1 ps (shift, FF) | `closure_accept` |
 | shift skew within a phase, flat | 100 ps | 92.3 ps at most (phase 1, SS) | `closure_accept` |
 | scan chains | within 5%, at most 800 | 109 chains of 570 to 585, 2.6% apart | `closure_accept` |
@@ -40,45 +40,42 @@ RELEASE_VERDICTS
 | static IR, partition's share | 0.5% | func 0.22%, shift 0.07% (worse rail) | `closure_capture`, `release_1_0` |
 | static IR, top's share | 1.9% | func 0.90% by `scripts/ir_spread.tcl`, shift 0.75% (worse rail) | `closure_trunk_spacing`, `release_1_0` |
 
-Figures resting on the typical-only SRAM views or on estimated power are estimates. The sign-off
-solver reads the top's drop as 2.34% on VDD and 2.27% on VSS (run `closure_accept`), a tool item.
+Figures resting on the typical-only SRAM views or on estimated power are estimates.
 
 ## Open items
 
 These stand in `signoff/pending` with their figures and causes.
 
-* `mbd_top:ir` (tool). The solver sinks each partition's current at one node a supply stripe.
-  `scripts/ir_spread.tcl` stands in.
+* `mbd_top:ir` (tool). The solver reads 2.34% on VDD and 2.27% on VSS (run `closure_accept`), as it
+  sinks each partition's current at one node a supply stripe. `scripts/ir_spread.tcl` stands in.
 * `mbd_top:drc` (tool). 3,079 M4.W.3 markers over the `fakeregfile_128x64` supply bars inside the
   partitions, on the sample of 296 windows of run `closure_accept`.
 * `strip_aspect`. Both macro types are reachable only upright, so the 84 um ring sets the height.
 
 ## Tools
 
-`signoff`, the machine's sign-off command, is the project's sign-off, and only SIGNOFF PASS signs a
-level off. The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog,
-KLayout, Python 3 and GNU make, with the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME/platforms/asap7`.
+`signoff`, the machine's sign-off command, is the project's sign-off. Only SIGNOFF PASS signs a level
+off. The flow needs Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout,
+Python 3, GNU make and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`).
 
 ## Test
 
     make test
 
-This is what CI runs: the function checks of both levels, the partition's flow through global
-placement with its floorplan and scan check, the early sign-off of both levels and the saturation
-test. It ends with `N passed, N failed`.
+CI runs this: the function checks and early sign-off of both levels, the partition's flow through
+global placement with its floorplan check, and the saturation test. It ends with `N passed, N failed`.
 
 ## Build, sign-off and views
 
-    make signoff SIGNOFF_RECORD=1                  # both levels to GDS, every sign-off run, the own checks
+    make signoff                                   # both levels to GDS, every sign-off run, the own checks
     make views                                     # hand-off views into build/views
-    signoff run signoff/mbd_part.toml --release
-    signoff run signoff/mbd_top.toml --release
+    signoff run signoff/mbd_part.toml --release -j 2
+    signoff run signoff/mbd_top.toml --release -j 8
 
-With 14 flow threads and 8 sign-off jobs, `make signoff` took 11,352 s in run `closure_accept` and
-19,266 s from a clean checkout of ac6839f, where `make views` took 816 s. It exits with an error
-while the top is OPEN. The flow and own checks, the verification and integration notes, the
-specification and the interface are in `doc`.
+With 14 flow threads and 8 sign-off jobs (2 for the partition, whose mutant proofs have a CPU limit),
+`make signoff` took 11,352 s in run `closure_accept` and 19,266 s from a clean checkout of ac6839f,
+where `make views` took 816 s. It exits with an error while the top is OPEN. `SIGNOFF_RECORD=1`
+writes both levels' figures to `runs/signoff.csv`. The documents are in `doc`.
 
 ## Releases
 
