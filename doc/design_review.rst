@@ -117,8 +117,8 @@ Serin-MBD specification. Bench runs are named as ``mbd_part +test=NAME`` or ``mb
        only correct if they arrive without skew.
      - high
      - Phase muxes in ``mbd_test`` selected by ``scan_en``. Capture runs from ``scan_clk_p0`` alone.
-     - ``mbd_top +test=capture`` (passes) for the function. Capture-mode timing: the top's sign-off
-       times capture at SS and FF and passes, and flat timing, which alone sees the paths across a
+     - ``mbd_top +test=capture`` (passes) for the function. Capture-mode timing: the slack check of
+       the top's sign-off times capture at SS and FF and passes, and flat timing, which alone sees the paths across a
        partition's edge, reads capture setup +13.6 ps at SS and hold +7.7 ps at FF (run
        ``closure_accept``)
    * - N3
