@@ -32,8 +32,8 @@ Mutants
 The partition reaches its bar only when the equivalence proof of mutant 16, a countdown in
 ``mbd_record``, finishes within its CPU limit of 20 s, which ``patience`` does not change. The
 netlist of the proof differs from run to run. The proof finished in runs ``closure_trunk_spacing``
-and ``closure_accept`` and in the follow-up of run ``closure_capture``, and stopped at the limit in
-the make runs of ``closure_capture`` and ``closure_clean``. On one draw's netlist, timed with the
+and ``closure_accept`` and in the follow-up of run ``closure_capture``, and did not finish in the
+make runs of ``closure_capture`` and ``closure_clean``. On one draw's netlist, timed with the
 proof's own command, it took 20.5 s of CPU with 8 of the 15 cores busy and 25 to 29 s with all of
 them busy. ``make signoff`` therefore runs the partition's sign-off on two jobs, and CI runs its
 function checks alone on two jobs.
