@@ -38,8 +38,8 @@ proof's own command, it took 20.5 s of CPU with 8 of the 15 cores busy and 25 to
 them busy. ``make signoff`` therefore runs the partition's sign-off on two jobs, and CI runs its
 function checks alone on two jobs.
 
-The other four survivors of the partition change no output, so no test can catch them. We checked
-this with the mutants' own runs and with hand-made variants of the hash.
+Four mutants of the partition survive, and none of them changes an output, so no test can catch
+them. We checked this with the mutants' own runs and with hand-made variants of the hash.
 
 * Mutant 3 inverts one index bit of row 0 for every port alike. That only moves the row's counters
   to other words of its macro, all of which the clear after reset zeroes.
@@ -111,9 +111,9 @@ judged again by every ``make signoff``.
      - 7.51% of cell area (6.86% on run ``closure_trunk_spacing``)
      - 8%
 
-The specification keeps 6 ps of hold in a partition for flat timing, which read hold inside a block
-4 to 6 ps worse than the block alone on earlier builds. The partition's +3.1 ps is under that
-margin, and flat timing's worst hold, +3.1 ps in shift at FF, is no worse.
+The specification keeps 6 ps of hold in a partition for flat timing, where hold inside a block can
+read 4 to 6 ps worse than in the block alone. The partition's +3.1 ps is under that margin, but flat
+timing's worst hold, +3.1 ps in shift at FF, is no worse.
 
 
 Limits of the checks
