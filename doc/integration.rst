@@ -87,9 +87,9 @@ Two properties of the timing models matter at the chip.
 Pins
 ====
 
-The positions below are those of the final LEFs of runs ``mbd_part_tracks`` and
-``mbd_top_telemetry_buffer``. Every pin is a small rectangle on the outline, and no pin sits on
-another edge.
+The positions below are pin centres as the floorplans of run ``closure_accept`` place them, which
+the final LEFs keep. Every pin is a small rectangle on the outline, and no pin sits on another
+edge.
 
 .. list-table:: ``mbd_top``
    :header-rows: 1
@@ -106,7 +106,7 @@ another edge.
      - ``tod[63:0]``, ``tlm_tdata[127:0]``, ``tlm_tvalid``, ``tlm_tlast``, ``tlm_tready``, ``pclk``,
        ``presetn``, ``apb_*``, 282 pins
      - M5, M7
-     - x = 89.6 to 192.2 um, within 104 um of the east end
+     - x = 89.4 to 173.1 um, within 104 um of the east end
    * - east
      - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_clk_p0`` to ``scan_clk_p3``
      - M4, M6
@@ -142,11 +142,11 @@ another edge.
    * - east
      - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_clk_a``, ``scan_clk_b``, ``scan_out``
      - M6
-     - y = 31.4 to 33.6 um
+     - y = 31.3 to 33.6 um
    * - east
      - ``scan_in``
      - M4
-     - y = 24.8 to 25.9 um
+     - y = 24.8 to 26.0 um
    * - east
      - ``rec_tdata[63:0]``, ``rec_tvalid``, ``rec_tlast``, ``rec_tready``
      - M4, M6
@@ -157,8 +157,7 @@ another edge.
      - 16 straps of 0.288 um each along the whole length, a VDD and VSS pair every 5.4 um
 
 With 13 chains a partition and 5 of the top's own (Scan), each partition has 26 scan pins and the top
-218 on the east edge. The pin positions above that name earlier runs changed with run
-``mbd_top_spine_routed``, whose LEF gives them.
+218 on the east edge.
 
 
 Clocks and modes
