@@ -128,7 +128,8 @@ load_ff = 4
 mode = "shift"
 workload = "test=shift"
 # The partition's shift run is a variant with --only power,ir, so its figure is not taken by itself:
-# each partition counts with the 15.65 mW of that run (build/signoff/mbd_part_shift).
-macro_mw.mbd_part = 15.65
+# each partition counts with the 10.21 mW of that run (build/signoff/mbd_part_shift, run macro_power,
+# with every macro at 0.2 mW).
+macro_mw.mbd_part = 10.21
 from_ns = "shift_from_ns"
 to_ns = "shift_to_ns"
