@@ -278,9 +278,12 @@ with a reason that starts with 'tool:', and the smallest own check stands in for
   spread evenly over its stripes cut every 2.16 um, and reads 0.80% on VDD and 0.90% on VSS against
   1.9% (run ``mbd_top_telemetry_buffer``). It fails on four times the partition power
   (``tests/cases/ir_spread_power.sh``).
-* DRC. The command draws the ``fakeregfile_128x64`` LEF for the black-box macros inside the
-  partitions, and its 0.096 um M4 supply bars break M4.W.3 (2,887 markers). Our GDS holds no shape
-  there. The partition's own sign-off drc, with the same macros, passes, and stands in.
+* DRC. The command marks M4.W.3 on the partition's V4 landings, the 0.216 x 0.096 um M4 where the
+  sketch grid's M5 straps meet the 0.096 um supply bars of each ``fakeregfile_128x64`` (3,079
+  markers, run ``drc_m4w3``). At the partition the command draws the macros' LEF pins, each landing
+  merges into its bar and the deck finds nothing. At the top the macros sit inside the partition's
+  cell and no pins are drawn for them, so each landing stands alone. The partition's own sign-off
+  drc passes, and stands in.
 
 
 Partition shape
