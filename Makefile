@@ -67,7 +67,6 @@ own-faults:
 	  $(OPENROAD_SCRIPT) tests/cases/scan_shift_skip_register.tcl > build/faults/skip_register_build.log
 	! SHIFT_BUILD=build/faults/scan_shift bash scripts/scan_shift.sh mbd_part build/faults/skip_register.odb > build/faults/scan_shift.log
 	grep "^FAIL chain" build/faults/scan_shift.log
-	bash tests/cases/ir_spread_power.sh
 	bash tests/cases/scan_control_fault.sh
 	bash tests/cases/saturation_fault.sh
 	bash tests/cases/check_liberty_cts_view.sh

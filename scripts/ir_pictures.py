@@ -1,5 +1,5 @@
 """IR maps of both levels in both modes for the run records, drawn by flow/lib/ir_map.py from the
-voltage files of the sign-off runs and of scripts/ir_spread.tcl. Each map shows the rail with the
+voltage files of the sign-off runs and their shift variants. Each map shows the rail with the
 larger drop. Run from the repository root with $PYTHON_EXE, which has the klayout module."""
 
 import csv
@@ -19,7 +19,7 @@ STRIP_PITCH = 90.72
 MAPS = [
     ("mbd_part", "func", "build/signoff/mbd_part/ir", PARTITION, False),
     ("mbd_part", "shift", "build/signoff/mbd_part_shift/ir", PARTITION, False),
-    ("mbd_top", "func", "build/checks/ir_spread", TOP, False),
+    ("mbd_top", "func", "build/signoff/mbd_top/ir", TOP, True),
     ("mbd_top", "shift", "build/signoff/mbd_top_shift/ir", TOP, True),
 ]
 

@@ -263,7 +263,6 @@ simulations=(
   "scan_shift_simulation mbd_top env SHIFT_SIMULATOR=verilator bash scripts/scan_shift.sh mbd_top $TOP_DB $PART_DB"
   "four_state_reset mbd_part bash scripts/four_state.sh mbd_part $PART_DB"
   "four_state_reset mbd_top bash scripts/four_state.sh mbd_top $TOP_DB $PART_DB"
-  "ir_spread mbd_top env IR_DB=$TOP_DB openroad -no_init -no_splash -exit -threads 3 scripts/ir_spread.tcl"
   "saturation mbd_part bash scripts/saturation.sh"
 )
 if wanted simulation; then

@@ -87,12 +87,11 @@ step scan_maps_mbd_top env SCAN_DB=build/mbd_top/final/mbd_top.odb SCAN_OUT=$VIE
 
 # IR MAPS AND DATA
 # The maps are those of the run records, from the sign-off runs of each level and its shift variant.
-# The top's func map is that of scripts/ir_spread.tcl, which stands in for the sign-off solver there.
 step ir_pictures env IR_PICTURES_OUT=$WORK/ir ${PYTHON_EXE:-python3} scripts/ir_pictures.py
 ir_data=(
   "mbd_part func build/signoff/mbd_part/ir"
   "mbd_part shift build/signoff/mbd_part_shift/ir"
-  "mbd_top func build/checks/ir_spread"
+  "mbd_top func build/signoff/mbd_top/ir"
   "mbd_top shift build/signoff/mbd_top_shift/ir"
 )
 for entry in "${ir_data[@]}"; do
