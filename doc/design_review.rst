@@ -11,7 +11,8 @@ chains (group muxes on the strip's middle with latency matching, group B capturi
 ``scan_clk_a``, thirteen chains a partition and five at the top), given only the requirements and
 the specification. Rows D1 to D8 come from a review, given only the requirements and the
 specification, of the top's phase 0 register offset (the top's registers balanced 40 ps at SS after
-the phase trees, in front of the core and APB muxes' scan inputs). The fixes are part of the
+the phase trees, in front of the core and APB muxes' scan inputs). Row P1 comes from a reading of
+the sign-off power figures against the specification's macro powers. The fixes are part of the
 Serin-MBD specification. Bench runs are named as ``mbd_part +test=NAME`` or ``mbd_top +test=NAME``.
 
 .. list-table::
@@ -104,7 +105,9 @@ Serin-MBD specification. Bench runs are named as ``mbd_part +test=NAME`` or ``mb
      - Wide M8 and M9 straps and several source points under each pad. The split stays 0.5% and
        1.9%.
      - IR run on the first top floorplan, both modes: the top's share is missed, func 3.8% and 4.5%, shift
-       1.9% and 2.3% (run record on the top's IR). Still open
+       1.9% and 2.3% (run record on the top's IR). On the routed top with each macro at the
+       specification's power, sign-off reads 1.074% and 1.040% in func and 0.493% and 0.477% in shift
+       (run ``macro_power``)
    * - N1
      - A flow evicted from a full table loses its count. Returning, it starts again from its packet
        length and can be evicted again, so the largest contributor can be missing.
@@ -168,7 +171,8 @@ Serin-MBD specification. Bench runs are named as ``mbd_part +test=NAME`` or ``mb
      - medium
      - Bumps redone for the new outline from its own dimensions (``flow/mbd_top/setup.tcl``), with the
        source points regenerated in ``signoff/mbd_top.bumps.toml``.
-     - IR of the top on the new outline, both modes (run ``mbd_top_route``)
+     - IR of the top on the new outline, both modes (run ``mbd_top_route``), and sign-off's IR of the
+       routed top (run ``macro_power``)
    * - N8
      - Figures quoted from the rotated floorplan (chain lengths, group split at x = 129 um, hold
        buffers, hold and capture results) cannot hold on the new outline, where everything east of
@@ -330,3 +334,17 @@ Serin-MBD specification. Bench runs are named as ``mbd_part +test=NAME`` or ``mb
      - The specification's skew budget now states that phase 0's spread is the partitions' own once
        the top sits inside their window. Narrowing group A's spread is a partition change, not made.
      - flat shift skew within a phase at SS and FF (run ``closure_accept``: phase 0 90.6 and 78.0 ps)
+   * - P1
+     - Sign-off adds ``macro_mw`` to each macro's own Liberty power, and the kit's memory views carry
+       internal and leakage power of their own. The partition's macros came to 37.38 mW where the
+       specification gives 11 mW (each ``fakeregfile_128x64`` at 5.85 mW, the ring at 2.99 mW from
+       its view alone), the partition to 48.67 mW and the top to 396 mW, which put the top's IR at
+       2.34% against 1.9%. The shift variants added 0.2 mW to each macro's leakage the same way.
+     - high
+     - Both levels' sign-off configurations and their shift variants name the kit's memory views
+       without power groups, generated at build time by ``scripts/macro_power_libs.py`` with every
+       other line unchanged, and keep ``macro_mw``. The top's shift variant takes each partition at
+       its new shift figure.
+     - sign-off of both levels and their shift variants (run ``macro_power``): macros 11.01 mW of the
+       partition's 22.29 mW, top 185.28 mW and IR 1.074%; every timing item of every mode and corner
+       as on the kit's views

@@ -215,10 +215,6 @@ fails on a bad input kept under ``tests/cases`` (``make own-faults``).
        outside sign-off. Its fault (``tests/cases/saturation_fault.sh``) saturates the packet total
        eight counts early.
      - ``simulation``
-   * - ``scripts/ir_spread.tcl``
-     - static drop of the top with each partition's current spread evenly along its supply pins, in
-       place of the sign-off IR check at the top (Tool items below)
-     - ``simulation``
    * - ``scripts/check_sdc.tcl``
      - each hand-off SDC read in a fresh sta session with the netlist and the views of one corner,
        failing on any warning or error. Its fault moves one reference register
@@ -269,22 +265,25 @@ flow's own way and must fail against the routed netlist.
 Tool items
 ==========
 
-Two of the top's open items come from the sign-off command itself. Each stands in ``signoff/pending``
+One of the top's open items comes from the sign-off command itself. It stands in ``signoff/pending``
 with a reason that starts with 'tool:', and the smallest own check stands in for it.
 
-* IR drop. The command's solver sinks each hardened partition's whole current through one node tied
-  to the centre of each of its 16 M6 supply pin stripes, so 77 mA runs along the stripes to the strip's
-  centre line and the drop reads 2.75% there, while the top's own cells see at most 1.1%.
-  ``scripts/ir_spread.tcl`` solves the same layout, power and bump points with each partition's current
-  spread evenly over its stripes cut every 2.16 um, and reads 0.80% on VDD and 0.90% on VSS against
-  1.9% (run ``mbd_top_telemetry_buffer``). It fails on four times the partition power
-  (``tests/cases/ir_spread_power.sh``).
 * DRC. The command marks M4.W.3 on the partition's V4 landings, the 0.216 x 0.096 um M4 where the
   sketch grid's M5 straps meet the 0.096 um supply bars of each ``fakeregfile_128x64`` (3,079
   markers, run ``drc_m4w3``). At the partition the command draws the macros' LEF pins, each landing
   merges into its bar and the deck finds nothing. At the top the macros sit inside the partition's
   cell and no pins are drawn for them, so each landing stands alone. The partition's own sign-off
   drc passes, and stands in.
+
+
+The IR drop at the top was a tool item until run ``macro_power``. The command's solver sinks each
+hardened partition's whole current through one node at the centre of its M6 supply pin stripes, and
+with the kit's memory views adding their own 3 to 6 mW a macro to the specification's figures, the
+partition drew 48.7 mW and the top read 2.34% against 1.9%. The sign-off configurations now name
+the memory views without power groups (``scripts/macro_power_libs.py``), so each macro draws the
+specification's figure alone. The partition then draws 22.3 mW, the top 185.3 mW, and the command
+reads 1.074% on VDD and 1.040% on VSS at the top. The spread model that stood in for it,
+``scripts/ir_spread.tcl``, was removed with the row.
 
 
 Partition shape
@@ -305,7 +304,6 @@ IR maps
 =======
 
 The IR maps of both levels in both modes are ``runs/images/ir_mbd_part_func.png``,
-``ir_mbd_part_shift.png``, ``ir_mbd_top_func.png`` (the spread model of ``scripts/ir_spread.tcl``)
-and ``ir_mbd_top_shift.png``, drawn by ``scripts/ir_pictures.py`` from the runs
-``mbd_part_tracks`` and ``mbd_top_telemetry_buffer``. ``make views`` draws the same maps into the
+``ir_mbd_part_shift.png``, ``ir_mbd_top_func.png`` and ``ir_mbd_top_shift.png``, drawn by
+``scripts/ir_pictures.py`` from the sign-off runs of run ``macro_power``. ``make views`` draws the same maps into the
 hand-off views together with their voltage data.

@@ -16,9 +16,9 @@ the design behind them in the Serin-MBD specification.
    ``mbd_top`` routed in run ``closure_accept``, north at the top, the spine along the east edge.
 
 The block is released as 1.1, and its views are written by ``make views`` in run ``release_1_1``.
-The partition is signed off. The top is not signed off: its sign-off reads SIGNOFF OPEN on two rows
-of the pending list that come from the sign-off command itself, the IR drop and the DRC (Serin-MBD
-flow and own checks, Tool items). Figures below are those of run ``closure_accept``, the run of
+The partition is signed off. The top is not signed off: its sign-off reads SIGNOFF OPEN on one row
+of the pending list that comes from the sign-off command itself, the DRC (Serin-MBD flow and own
+checks, Tool items). Figures below are those of run ``closure_accept``, the run of
 record, unless another run is named. Those that name runs ``mbd_part_tracks`` or
 ``mbd_top_telemetry_buffer`` are of the earlier structure with 12 chains a partition and have not
 been measured again. Figures resting on the typical-only SRAM views or on the specification's macro
@@ -412,24 +412,24 @@ top from the bumps to those pins, 2.4% at the workload's power, which is 3.0% at
      - run
    * - ``mbd_part``
      - 0.5%
-     - 0.20% / 0.22%
-     - 0.07% / 0.07%
-     - sign-off of ``release_1_0`` and its shift variant
+     - 0.205% / 0.218%
+     - 0.107% / 0.077%
+     - sign-off of ``macro_power`` and its shift variant
    * - ``mbd_top``
      - 1.9%
-     - 0.79% / 0.90%
-     - 0.75% / 0.73%
-     - ``release_1_0``: func by ``scripts/ir_spread.tcl``, shift by sign-off's shift variant
+     - 1.074% / 1.040%
+     - 0.493% / 0.477%
+     - sign-off of ``macro_power`` and its shift variant
    * - sum
      - 2.4%
-     - 0.99% / 1.12%
-     - 0.82% / 0.80%
+     - 1.28% / 1.26%
+     - 0.60% / 0.55%
      -
 
-The top's func figure is that of ``scripts/ir_spread.tcl``, which spreads each partition's current
-along its supply pins. The sign-off solver sinks that current at one node for each pin stripe and
-reads 2.34% on VDD and 2.27% on VSS on run ``release_1_0``, a tool item in the pending list. The maps in the hand-off views
-show the rail with the larger drop of each level and mode.
+The sign-off solver sinks each partition's current at one node for each of its supply pin stripes,
+so the top's worst node lies in a strip (``u_part3`` on VDD, ``u_part1`` on VSS) and the sum is an
+upper bound. The maps in the hand-off views show the rail with the larger drop of each level and
+mode.
 
 
 Power
@@ -448,23 +448,30 @@ views are typical-only.
      - shift (mW)
      - run
    * - ``mbd_part``, one copy
-     - 48.67
-     - 15.71
-     - ``release_1_0`` and its shift variant
+     - 22.29
+     - 10.21
+     - ``macro_power`` and its shift variant
+   * - of which its five macros
+     - 11.01
+     - 1.00
+     -
    * - ``mbd_top``, in all
-     - 396.31
-     - 131.13
-     - ``release_1_0`` and its shift variant
+     - 185.28
+     - 87.81
+     - ``macro_power`` and its shift variant
    * - of which the eight partitions and their macros
-     - 389.36
-     - 125.20
+     - 178.34
+     - 81.68
      -
    * - of which the top's own cells
-     - 6.96
-     - 5.93
+     - 6.94
+     - 6.13
      -
 
-At 396.31 mW over the block's 0.142 mm2 the density is 2.8 W/mm2.
+At 185.28 mW over the block's 0.142 mm2 the density is 1.3 W/mm2. Each macro's power is the
+specification's figure alone. Sign-off reads the kit's memory views without their power groups
+(``scripts/macro_power_libs.py``), so the macro figures above hold only the given power and the
+switching of the nets that the macros drive (7 uW in all).
 
 
 What the chip provides

@@ -14,8 +14,8 @@ workload run counts accepted descriptors per 1,000 cycles, and the figure must b
 
 Sizes, timing and drops below come from the flow's runs, each named by its row in the run table.
 Sizes that name no run are estimates. The SRAM views are typical-only abstracts, so every figure
-that rests on macro timing or power is an estimate as well, and so is every power figure, since none
-comes from a simulation of the netlist yet.
+that rests on macro timing or power is an estimate as well. Power comes from sign-off's simulation
+of the routed netlist with the specification's macro powers.
 
 =========  ============  ==========================  =====================================  ==================================================
 level      module        instances                   cells                                  macros
@@ -1136,13 +1136,16 @@ Budgets
 Power and IR drop
 -----------------
 
-The power estimate is 35.3 mW a partition in func, 11 mW of it in the macros (3 mW for the ring
-and 2 mW for each sketch macro at full rate), and 4.0 mW in the top. In shift it is 22.1 mW a
-partition, with each macro at 0.2 mW, and 2.6 mW in the top. Both come from the placements with
-vectorless activity, the partition's at 8 entries (run ``mbd_top_ir``). That is 286 mW in func over
-0.1375 mm2, or 2.1 W/mm2. The partition's placement at 4 entries reads 22.1 mW in func by the same
-method, mostly through a drop in its sequential power that we have not explained, so the larger
-figures are kept.
+Each macro draws the specification's figure: 3 mW for the ring and 2 mW for each sketch macro at
+full rate, 0.2 mW each in shift. Sign-off gives the macros these figures alone, with the kit's
+memory views stripped of their power groups. On the routed design with the workload's activity at
+SS, a partition draws 22.29 mW in func, 11.01 mW of it in the macros, and 10.21 mW in shift. The
+top draws 185.28 mW in func and 87.81 mW in shift, 6.94 mW and 6.13 mW of it in its own cells (run
+``macro_power``). That is 1.3 W/mm2 over the top's 0.142 mm2.
+
+The plan was first sized on estimates from the placements with vectorless activity (run
+``mbd_top_ir``): 35.3 mW a partition in func, 22.1 mW in shift and 286 mW at the top, or 2.1
+W/mm2. The grid and bump figures below were set against those.
 
 Static drop is at most 3% per rail at 1.25 times the functional peak, which is all ports bursting
 at minimum frame size as in the sustained workload. It is also at most 3% in shift with the shift
@@ -1173,9 +1176,9 @@ four edges a period, so each edge draws about a quarter of an unstaggered shift'
 run sees only the mean current. Alternating bumps give each rail half the bump density, which is why
 each bump is fed at several points.
 
-The top misses its share on the first floorplan in both modes (run ``mbd_top_ir``, OpenROAD's
-power grid analysis from the bump source points, on the placement at 4 entries). This is open
-(Serin-MBD design review, R11).
+The top missed its share on the first floorplan in both modes (run ``mbd_top_ir``, OpenROAD's
+power grid analysis from the bump source points, on the placement at 4 entries, Serin-MBD design
+review R11). The table keeps that run.
 
 ==============  ==========  ===============  ===============  ================
 mode            power (mW)  VDD drop         VSS drop         top's share
@@ -1193,7 +1196,21 @@ mV. With the bump pitch fixed at 50 um, the split of 0.5% and 1.9% does not hold
 at 358 mW. The figures rest on estimated power. The run also models each partition as one current
 source at the M6 straps in its strip's middle, which concentrates the current at that node, and the
 sign-off command judges the drop at the same node. The run was made before the clock tree,
-repair and routing, and the partition's own drop has not been run.
+repair and routing.
+
+On the routed design at the power above, sign-off reads these drops (run ``macro_power``).
+
+================  ==========  =========  =========  ==========
+level, mode       power (mW)  VDD drop   VSS drop   share
+================  ==========  =========  =========  ==========
+partition func    22.29       0.205%     0.218%     0.5%, met
+partition shift   10.21       0.107%     0.077%     0.5%, met
+top func          185.28      1.074%     1.040%     1.9%, met
+top shift         87.81       0.493%     0.477%     1.9%, met
+================  ==========  =========  =========  ==========
+
+With both levels' drops added on each rail, func reaches 1.28% (VDD), which is 1.6% at 1.25 times the power,
+within the 3% limit.
 
 Ports
 -----

@@ -11,7 +11,7 @@ mbd_part,exceptions,15
 mbd_part,hold_slack_ns,0.003085
 mbd_part,max_delays_ns,2
 mbd_part,period_ns,0.941
-mbd_part,power_mw,48.6654
+mbd_part,power_mw,22.2923
 mbd_part,setup_slack_ns,0.004776
 mbd_part,synth_cells,35791
 mbd_part,timed_endpoints,39711
@@ -30,7 +30,7 @@ mbd_top,exceptions,21
 mbd_top,hold_slack_ns,0.006632
 mbd_top,max_delays_ns,2.941
 mbd_top,period_ns,0.941
-mbd_top,power_mw,396.264
+mbd_top,power_mw,185.279
 mbd_top,setup_slack_ns,0.019979
 mbd_top,synth_cells,10926
 mbd_top,timed_endpoints,10941

@@ -16,9 +16,8 @@ four sketch macros along the south edge and the ring macro at the east end.*
 Release 1.1: commit RELEASE_COMMIT (run release_1_1).
 
 The partition is signed off (SIGNOFF PASS, run `closure_accept`). The top is not: it reads SIGNOFF
-OPEN, with every check passed except ir and drc, its two tool rows in `signoff/pending`. The run's
-own checks stand at 34 passed and 1 failed, the top's verdict (its summary misread the partition's
-PASS as a miss). Verdicts of `signoff run --release` on the release commit:
+OPEN, with every check passed except drc, its tool row in `signoff/pending`. Verdicts of
+`signoff run --release` on the release commit:
 
 RELEASE_VERDICTS
 
@@ -37,8 +36,9 @@ RELEASE_VERDICTS
 | scan chains | within 5%, at most 800 | 109 chains of 570 to 585, 2.6% apart | `closure_accept` |
 | hold buffers, partition and top | under 8% of cell area | 2.92% and 7.51% | `closure_accept` |
 | SLVT share, partition and top | at most 35% | 8.1% and 3.5% | `closure_accept` |
-| static IR, partition's share | 0.5% | func 0.22%, shift 0.07% (worse rail) | `closure_capture`, `release_1_0` |
-| static IR, top's share | 1.9% | func 0.90% by `scripts/ir_spread.tcl`, shift 0.75% (worse rail) | `closure_trunk_spacing`, `release_1_0` |
+| power, partition and top | 3 mW and 2 mW a macro at full rate | 22.29 and 185.28 mW (func), 10.21 and 87.81 mW (shift) | `macro_power` |
+| static IR, partition's share | 0.5% | func 0.218%, shift 0.107% (worse rail) | `macro_power` |
+| static IR, top's share | 1.9% | func 1.074%, shift 0.493% (worse rail) | `macro_power` |
 
 Figures resting on the typical-only SRAM views or on estimated power are estimates.
 
@@ -46,10 +46,10 @@ Figures resting on the typical-only SRAM views or on estimated power are estimat
 
 These stand in `signoff/pending` with their figures and causes.
 
-* `mbd_top:ir` (tool). The solver reads 2.34% on VDD and 2.27% on VSS (run `closure_accept`), as it
-  sinks each partition's current at one node a supply stripe. `scripts/ir_spread.tcl` stands in.
-* `mbd_top:drc` (tool). 3,079 M4.W.3 markers over the `fakeregfile_128x64` supply bars inside the
-  partitions, on the sample of 296 windows of run `closure_accept`.
+* `mbd_top:drc` (tool). 3,079 M4.W.3 markers on the partition's V4 landings over the
+  `fakeregfile_128x64` supply bars. The partition's sign-off draws the macros' LEF pins, so the
+  landings merge into the bars there, while the top draws no pins for macros inside the partition
+  (run `drc_m4w3`). The partition's own drc passes and stands in.
 * `strip_aspect`. Both macro types are reachable only upright, so the 84 um ring sets the height.
 
 ## Tools
@@ -69,12 +69,11 @@ global placement with its floorplan check, and the saturation test. It ends with
 
     make signoff                                   # both levels to GDS, every sign-off run, the own checks
     make views                                     # hand-off views into build/views
-    signoff run signoff/mbd_part.toml --release -j 2
-    signoff run signoff/mbd_top.toml --release -j 8
+    make release                                   # signoff run --release of both levels
 
-With 14 flow threads and 8 sign-off jobs (2 for the partition, whose mutant proofs have a CPU limit),
-`make signoff` took 11,352 s in run `closure_accept` and 19,266 s from a clean checkout of ac6839f,
-where `make views` took 816 s. It exits with an error while the top is OPEN. `SIGNOFF_RECORD=1`
+With 14 flow threads and 8 sign-off jobs (2 for the partition, whose mutant proofs have a CPU limit)
+on a 15-core machine, `make signoff` took 11,352 s in run `closure_accept`. It exits with an error
+while the top is OPEN. `SIGNOFF_RECORD=1`
 writes both levels' figures to `runs/signoff.csv`. The documents are in `doc`.
 
 ## Releases
