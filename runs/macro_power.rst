@@ -18,8 +18,9 @@ How it was run
 --------------
 
 Commit ac6839f was built from a clean clone into an empty build folder with ``make signoff`` on 14
-flow threads, with the kit's views in sign-off. Its partition record items matched run
-``closure_accept``'s in every figure, so these are the same layouts. On the same databases the
+flow threads, with the kit's views in sign-off. Its record check found every figure of run
+``closure_accept`` within 2% at both levels (19 of 19 and 21 of 21, setup, hold, cell area and wire
+length among them), so these are taken as that run's layouts. On the same databases the
 configurations of this change were then run: the partition whole (two jobs), its shift variant,
 the top with ``--only timing,power,ir`` and the top's shift variant.
 
@@ -36,26 +37,29 @@ the top with ``--only timing,power,ir`` and the top's shift variant.
      - 37.38 mW
      - 11.01 mW
    * - partition power, shift
-     - 15.65 mW
+     - 15.71 mW (macros 6.50 mW)
      - 10.21 mW (macros 1.00 mW)
    * - top power, func
      - 396.26 mW
      - 185.28 mW
    * - top power, shift
-     - 131.13 mW
+     - 131.33 mW
      - 87.81 mW
    * - partition IR, func, VDD / VSS
-     - 0.20% / 0.22%
+     - 0.205% / 0.218%
      - 0.205% / 0.218%
    * - top IR, func, VDD / VSS
      - 2.343% / 2.267% (fail, tool row)
      - 1.074% / 1.040% (pass, limit 1.9%)
+   * - partition IR, shift, VDD / VSS
+     - 0.107% / 0.077%
+     - 0.107% / 0.077%
    * - top IR, shift, VDD / VSS
-     - 0.75% / 0.73%
+     - 0.754% / 0.730%
      - 0.493% / 0.477%
 
 The macro figures hold the given power and the switching of the nets that the macros drive, 6.8 uW
-in the five macros of a partition in func. The partition's IR hardly moves, because its worst node
+in the five macros of a partition in func. The partition's IR does not move, because its worst node
 is a clock leaf buffer (``clkbuf_leaf_10_clk_a``) far from the macros.
 
 Timing
@@ -66,7 +70,7 @@ items of the checks slack, clocks, electrical, corners, sdc, constrained, except
 were compared by name and text between the two reports of each level:
 
 * ``mbd_part``: 166 items, all identical (setup +4.776 ps at SS, hold +3.085 ps).
-* ``mbd_top``: TOP_COMPARISON
+* ``mbd_top``: 167 items, all identical (setup +19.979 ps at SS, hold +6.632 ps).
 
 Result
 ------
