@@ -68,3 +68,6 @@ eco_phase0_through,mbd_top,eco,,,,,,,trial on a copy of closure_trunk_spacing's 
 closure_register_offset,mbd_top,final,20.0,0,6.6,,,,trial on closure_trunk_spacing's partition: top registers 40 ps (SS) after the phase trees in front of the muxes' scan inputs and a 20 ps ECO setup target; flat p0 spread 78.0 ps at FF and 90.6 ps at SS; flat func setup +4.5 ps at SS; kept
 closure_accept,mbd_part,final,4.8,0,3.1,,0,6111,make signoff SIGNOFF_RECORD=1 from a clean clone at f77570c; the same layout as run closure_trunk_spacing; SIGNOFF PASS
 closure_accept,mbd_top,final,20.0,0,6.6,,0,2799,same make signoff: top registers 40 ps (SS) after the phase trees and a 20 ps ECO setup target; SIGNOFF OPEN on the ir and drc tool rows; every flat timing session and the shift spread pass; own checks 33 passed and 2 failed (the top's OPEN and the partition's PASS misread by the summary script)
+macro_power,mbd_part,final,4.8,0,3.1,,,6111,rebuild of ac6839f (closure_accept's layouts); sign-off with the kit memory views stripped of power groups so each macro draws only the specification's macro_mw; 22.29 mW (was 48.67); every timing item unchanged
+macro_power,mbd_top,final,20.0,0,6.6,,,2799,same databases; 185.28 mW (was 396.26); sign-off IR 1.074% / 1.040% against 1.9% (was 2.343% / 2.267%); mbd_top:ir tool row removed
+drc_m4w3,mbd_top,final,,,,,3079,,the 3079 M4.W.3 markers lie on the partition's V4 landings over the fakeregfile supply bars; the partition's drc merges them with the drawn LEF bars (7 draws clean); tool row kept with the shapes named
