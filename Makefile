@@ -53,7 +53,7 @@ four-state:
 	bash scripts/four_state.sh mbd_top rtl
 	bash scripts/four_state.sh mbd_top $(TOP_DB) $(PART_DB)
 
-# Each own check must fail on its bad input. The constraint check reads the views of make views.
+# Each own check must fail on its bad input. The constraint checks read the views of make views.
 own-faults:
 	mkdir -p build/faults
 	sed -f tests/cases/check_chains_fault.sed scan/mbd_top.chains.txt > build/faults/chains.txt
@@ -74,6 +74,11 @@ own-faults:
 	! SDC_CORNER=SS SDC_DESIGN=mbd_part SDC_FILE=build/faults/reference.sdc SDC_VIEWS= \
 	  SDC_NETLIST=build/views/mbd_part/mbd_part.v sta -no_init -no_splash -exit scripts/check_sdc.tcl > build/faults/check_sdc.log
 	grep "^FAIL check_sdc: reference.sdc" build/faults/check_sdc.log
+	sed -f tests/cases/scan_window_edge.sed build/views/mbd_top/mbd_top_shift.sdc > build/faults/scan_window_edge.sdc
+	! SDC_CORNER=SS SDC_DESIGN=mbd_top SDC_FILE=build/faults/scan_window_edge.sdc \
+	  SDC_VIEWS=build/views/mbd_part/mbd_part_shift_SS.lib SDC_NETLIST=build/views/mbd_top/mbd_top.v \
+	  SDC_SPEF=build/views/mbd_top/mbd_top_SS.spef sta -no_init -no_splash -exit scripts/check_sdc.tcl > build/faults/scan_window_edge.log
+	grep "^FAIL check_sdc: scan_window_edge.sdc SS hold: scan_in" build/faults/scan_window_edge.log
 	CHECKS_OUT=build/faults bash scripts/signoff.sh faults
 
 # SIGN-OFF OF BOTH LEVELS, PARTITION FIRST

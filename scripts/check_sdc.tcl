@@ -53,8 +53,46 @@ if {!$failures} {
   report_worst_slack -min -digits 1
 }
 
+# TIMING WITH PARASITICS
+# With SDC_SPEF the level is timed as an integrator would time it, with its parasitics and the views,
+# and every endpoint that misses setup or hold fails, named with the start of its worst path.
+if {!$failures && [info exists ::env(SDC_SPEF)] && $::env(SDC_SPEF) ne ""} {
+  sta::redirect_string_begin
+  set status [catch {read_spef $::env(SDC_SPEF)} message]
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if {$status} {
+    fail "[file tail $::env(SDC_SPEF)]: $message"
+  }
+  foreach line [split $messages "\n"] {
+    if {[regexp {^(Warning|Error)} $line]} {
+      fail "[file tail $::env(SDC_SPEF)]: $line"
+    }
+  }
+  foreach {check side} {setup max hold min} {
+    set ends [find_timing_paths -path_delay $side -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+    set misses [lsort -real -index 0 [lmap end $ends {
+      list [sta::time_sta_ui [$end slack]] [get_full_name [lindex [[$end path] pins] end]] [get_full_name [$end pin]]
+    }]]
+    foreach miss $misses {
+      lassign $miss slack start end
+      if {$slack < 0} {
+        fail [format "%s %s %s: %s to %s, slack %.1f ps" [file tail $sdc] $tag $check $start $end $slack]
+      }
+    }
+    puts [format "check_sdc %s %s %s: worst slack %.1f ps with %s" [file tail $sdc] $tag $check \
+      [sta::time_sta_ui [sta::worst_slack_cmd $side]] [file tail $::env(SDC_SPEF)]]
+  }
+  report_checks -path_delay min -group_path_count 5 -digits 1
+  report_checks -path_delay max -group_path_count 5 -digits 1
+}
+
 if {$failures} {
   puts "check_sdc $design [file tail $sdc] $tag: $failures failures"
   exit 1
 }
-puts "check_sdc $design [file tail $sdc] $tag: read with no warning"
+if {[info exists ::env(SDC_SPEF)] && $::env(SDC_SPEF) ne ""} {
+  puts "check_sdc $design [file tail $sdc] $tag: read with no warning, timed clean with [file tail $::env(SDC_SPEF)]"
+} else {
+  puts "check_sdc $design [file tail $sdc] $tag: read with no warning"
+}

@@ -220,6 +220,94 @@ if {$mode eq "shift"} {
   }
 }
 
+# SCAN WINDOWS AT THE PINS
+# The scan port budgets count from the clock arrival at a reference register, which here may sit in a
+# partition. The top's hand-off SDC, timed with the partitions' views, has no such register on phases
+# 1 to 3, so the same budgets are written out against the phase clock's edge at the pin: an input's
+# reference latency plus its delay, and an output's delay less its reference latency. Every port of one
+# phase must give the same figure, or the budgets did not share a reference.
+if {$mode eq "shift"} {
+  # port_budget PORT SIDE: clock, delay against the edge at the pin, reference latency and slack of the
+  # port's worst path, read from its report
+  proc port_budget {port side} {
+    set input [expr {[get_property $port direction] eq "input"}]
+    sta::redirect_string_begin
+    if {$input} {
+      report_checks -from $port -path_delay $side -format full -digits 3
+    } else {
+      report_checks -to $port -path_delay $side -format full -digits 3
+    }
+    set text [sta::redirect_string_end]
+    set clock {}
+    set latencies {}
+    set delay {}
+    set slack {}
+    set number {(-?[0-9]+\.[0-9]+)}
+    foreach line [split $text "\n"] {
+      regexp {^(?:Startpoint|Endpoint): \S+ \((?:input|output) port clocked by (\S+)\)} $line -> clock
+      if {[regexp "^\\s*$number\\s+$number\\s+clock network delay" $line -> latency]} {
+        lappend latencies $latency
+      }
+      regexp "^\\s*$number\\s+$number\\s+(?:\[v^\]\\s+)?(?:input|output) external delay" $line -> delay
+      regexp "^\\s*$number\\s+slack" $line -> slack
+    }
+    if {$clock eq "" || $delay eq "" || $slack eq "" || [llength $latencies] != 2} {
+      return {}
+    }
+    # The report gives an output delay with its sign turned, as it takes it from the required time.
+    if {$input} {
+      set latency [lindex $latencies 0]
+      set at_pin [expr {$latency + $delay}]
+    } else {
+      set latency [lindex $latencies 1]
+      set at_pin [expr {-$delay - $latency}]
+    }
+    return [list $clock $at_pin $latency $slack]
+  }
+
+  set windows {}
+  foreach port [concat [get_ports {scan_in[*]}] [get_ports {scan_out[*]}]] {
+    set direction [get_property $port direction]
+    foreach side {min max} {
+      set budget [port_budget $port $side]
+      if {![llength $budget]} {
+        fail scan_window "$mode $tag: no $side path at [get_full_name $port], or its report was not read"
+        continue
+      }
+      lassign $budget clock at_pin latency slack
+      dict lappend windows [list $clock $direction $side] [list $at_pin $latency $slack [get_full_name $port]]
+    }
+  }
+
+  set window_file [open $out/scan_windows.txt w]
+  puts $window_file "# clock corner direction side delay_at_pin_ps reference_latency_ps ports worst_slack_ps worst_port"
+  foreach clock {scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3} {
+    foreach direction {input output} {
+      foreach side {min max} {
+        set key [list $clock $direction $side]
+        if {![dict exists $windows $key]} {
+          fail scan_window "$mode $tag: no $side path from a scan port $direction on $clock"
+          continue
+        }
+        set ports [lsort -real -index 2 [dict get $windows $key]]
+        set values [lsort -real [lmap entry $ports {lindex $entry 0}]]
+        lassign [lindex $ports 0] at_pin latency slack worst_port
+        if {[lindex $values end] - [lindex $values 0] > 0.01} {
+          fail scan_window "$mode $tag $clock $direction $side: delays at the pin from [lindex $values 0] to [lindex $values end] ps, not one reference"
+        }
+        puts $window_file [format "%s %s %s %s %.3f %.3f %d %.3f %s" $clock $tag $direction $side $at_pin $latency \
+          [llength $ports] $slack $worst_port]
+      }
+    }
+    if {[dict exists $windows [list $clock input min]] && [dict exists $windows [list $clock input max]]} {
+      set earliest [lindex [dict get $windows [list $clock input min]] 0 0]
+      set latest [lindex [dict get $windows [list $clock input max]] 0 0]
+      pass scan_window [format "%s %s: scan_in may change %.1f to %.1f ps after the edge at the pin" $clock $tag $earliest $latest]
+    }
+  }
+  close $window_file
+}
+
 # SHIFT SKEW
 # The spread of each phase's rising-edge arrival over the clock pins of every register it reaches, top
 # and partitions alike. It is measured without the OCV derates, which the slack above already carries.

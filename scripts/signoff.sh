@@ -339,10 +339,11 @@ if wanted faults; then
     timeout 3h sta -no_init -no_splash -exit -threads "$STA_THREADS" scripts/flat_timing.tcl > "$folder/flat.log" 2>&1
   status=$?
   if [ $status -ne 0 ] && grep -q "^FAIL flat_timing: shift FF hold:" "$folder/flat.log" && \
-     grep -q "^FAIL shift_skew: scan_clk_p1 FF:" "$folder/flat.log"; then
-    result PASS "fault flat_timing: hold and phase 1 skew fail on tests/cases/flat_timing_fault.sdc"
+     grep -q "^FAIL shift_skew: scan_clk_p1 FF:" "$folder/flat.log" && \
+     grep -q "^FAIL scan_window: shift FF scan_clk_p1 output max:" "$folder/flat.log"; then
+    result PASS "fault flat_timing: hold, phase 1 skew and phase 1 scan_out window fail on tests/cases/flat_timing_fault.sdc"
   else
-    result FAIL "fault flat_timing: exit $status, hold or phase 1 skew did not fail ($folder/flat.log)"
+    result FAIL "fault flat_timing: exit $status, hold, phase 1 skew or phase 1 scan_out window did not fail ($folder/flat.log)"
   fi
 fi
 

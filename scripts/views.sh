@@ -38,6 +38,21 @@ for block in mbd_part mbd_top; do
   done
 done
 
+# SCAN WINDOWS OF FLAT TIMING
+# The top's shift SDC takes its scan port budgets at the pins from flat timing in shift at both corners
+# (scripts/signoff.sh, group flat_timing), which must have timed these databases.
+SCAN_WINDOWS=${VIEWS_SCAN_WINDOWS:-"build/checks/flat/shift_SS/scan_windows.txt build/checks/flat/shift_FF/scan_windows.txt"}
+for table in $SCAN_WINDOWS; do
+  if [ ! -f "$table" ]; then
+    echo "FAIL views: $table is missing (flat timing in shift, scripts/signoff.sh flat_timing)"
+    exit 1
+  fi
+  if [ "$table" -ot build/mbd_top/final/mbd_top.odb ] || [ "$table" -ot build/mbd_part/final/mbd_part.odb ]; then
+    echo "FAIL views: $table is older than the final databases (flat timing in shift, scripts/signoff.sh flat_timing)"
+    exit 1
+  fi
+done
+
 for block in mbd_part mbd_top; do
   out=$VIEWS/$block
   mkdir -p "$out" "$WORK/$block"
@@ -63,17 +78,28 @@ for block in mbd_part mbd_top; do
 
   # NETLIST AND CONSTRAINTS BY MODE
   # Each SDC is checked in a fresh sta session with the netlist and the views of each corner.
+  # The top's shift SDC is also timed with its SPEF and the partitions' views at each corner, and must
+  # time clean.
   for mode in func shift capture; do
-    step ${block}_sdc_$mode env SIGNOFF_MODE=$mode FLOW_VIEWS_OUT=$out $OPENROAD flow/lib/views.tcl
+    windows=()
+    if [ $block = mbd_top ] && [ $mode = shift ]; then
+      windows=(FLOW_SCAN_WINDOWS="$SCAN_WINDOWS")
+    fi
+    step ${block}_sdc_$mode env SIGNOFF_MODE=$mode FLOW_VIEWS_OUT=$out "${windows[@]}" $OPENROAD flow/lib/views.tcl
   done
   for mode in func shift capture; do
     for tag in SS FF; do
       partition_view=
+      spef=
       if [ $block = mbd_top ]; then
         partition_view=$VIEWS/mbd_part/mbd_part_${mode}_$tag.lib
+        if [ $mode = shift ]; then
+          spef=$out/${block}_$tag.spef
+        fi
       fi
       step ${block}_sdc_read_${mode}_$tag env SDC_CORNER=$tag SDC_DESIGN=$block SDC_FILE=$out/${block}_$mode.sdc \
-        SDC_VIEWS="$partition_view" SDC_NETLIST=$out/$block.v $STA scripts/check_sdc.tcl
+        SDC_VIEWS="$partition_view" SDC_NETLIST=$out/$block.v SDC_SPEF="$spef" $STA scripts/check_sdc.tcl
+      grep "^check_sdc .*worst slack" "$WORK/${block}_sdc_read_${mode}_$tag.log" | tee -a "$WORK/summary.txt"
     done
   done
 done
