@@ -69,8 +69,9 @@ abstract from its floorplan on.
 then runs ``scripts/signoff.sh``: the sign-off run of each level and of its shift variant, flat
 timing, the targets that ``signoff`` does not measure, and the scan and reset simulations. ``make
 views`` writes the hand-off views of both levels from the final databases as they stand (Serin-MBD
-integration notes, Hand-off views), and ``make own-faults`` reads them for the constraint check's
-fault.
+integration notes, Hand-off views), with the top's scan windows from the shift sessions of flat
+timing, so it follows ``make signoff`` (or ``make own-checks``) on the same databases. ``make
+own-faults`` reads the views for the constraint check's faults.
 
 The flow runs on 14 threads (``THREADS``) and the sign-off runs on 8 jobs (``SIGNOFF_JOBS``), and a
 run repeats exactly only at the same thread count.
@@ -181,8 +182,9 @@ fails on a bad input kept under ``tests/cases`` (``make own-faults``).
    * - ``scripts/flat_timing.tcl``
      - flat timing of the top with both netlists and every partition copy's parasitics in sta, every
        mode at SS and FF, shift hold per phase pair and per partition boundary, skew within each shift
-       phase; the six sessions run ``FLAT_JOBS`` (3) at a time, about 5.4 GB and six minutes each
-       (trial ``closure_register_offset``)
+       phase, and in shift each phase's scan port budgets as times after the clock edge at the pin
+       (``scan_windows.txt``, which the top's hand-off SDC takes); the six sessions run ``FLAT_JOBS``
+       (3) at a time, about 5.4 GB and six minutes each (trial ``closure_register_offset``)
      - ``flat_timing``
    * - ``scripts/check_liberty.tcl``
      - the partition's Liberty views against its routed netlist and SPEF, port by port at SS and FF
@@ -221,8 +223,10 @@ fails on a bad input kept under ``tests/cases`` (``make own-faults``).
      - ``simulation``
    * - ``scripts/check_sdc.tcl``
      - each hand-off SDC read in a fresh sta session with the netlist and the views of one corner,
-       failing on any warning or error. Its fault moves one reference register
-       (``tests/cases/check_sdc_reference.sed``).
+       failing on any warning or error, and the top's shift SDC also timed with the top's SPEF and the
+       partitions' shift views, failing on any setup or hold miss. Its faults move one reference
+       register (``tests/cases/check_sdc_reference.sed``) and let every ``scan_in`` change from the
+       clock edge at the pin again (``tests/cases/scan_window_edge.sed``).
      - run by ``make views``
 
 Liberty views against the layout

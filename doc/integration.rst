@@ -56,13 +56,16 @@ the same mode and corner.
        corners
    * - ``<block>.chains.txt``, ``<block>.phases.txt``
      - chain and phase maps (Scan)
+   * - ``mbd_top.scan_windows.txt``
+     - the tester's scan timing at the top's pins for each phase, at SS, at FF and at both (Scan)
    * - ``ir/<mode>_VDD.voltage.csv``, ``ir/<mode>_VSS.voltage.csv``, ``ir/ir_<block>_<mode>.png``
      - static IR data and maps in ``func`` and ``shift`` (Supply)
 
 ``make views`` checks what it writes. Each SDC is read in a fresh sta session with the netlist and
 the views of one corner, at SS and at FF, and any warning or error fails the build
-(``scripts/check_sdc.tcl``). Each partition view is compared with the routed netlist and SPEF, port by
-port, at its mode and corner (``scripts/check_liberty.tcl``, described in the Serin-MBD flow and own
+(``scripts/check_sdc.tcl``). The top's shift SDC is also timed there with the top's SPEF and the
+partitions' shift views, and any setup or hold miss fails the build. Each partition view is compared
+with the routed netlist and SPEF, port by port, at its mode and corner (``scripts/check_liberty.tcl``, described in the Serin-MBD flow and own
 checks). On run ``mbd_part_tracks`` every setup and hold value at the inputs and every late arc to an
 output agrees within 5.8 ps at SS and 6.5 ps at FF, against a tolerance of 10 ps.
 
@@ -258,6 +261,83 @@ and the longest holds 585.
 ``scan_in[108:0]`` and ``scan_out[108:0]`` use the same numbering. Every chain holds at most 800
 registers, and all 109 are balanced within 5%, since the tester shifts them together.
 
+Scan timing at the pins
+-----------------------
+
+The tester drives each ``scan_in`` and strobes each ``scan_out`` against the phase clock of its
+chain, and its timing is given here in ps after that clock's rising edge at the top's pin. The
+budgets of 2.0 ns in and out count from the clock arrival at a register near the phase's mean
+arrival, which usually sits in a partition. Flat timing in shift measures that arrival at each corner
+and writes each budget against the edge at the pin (``scan_windows.txt`` of each shift session of
+``scripts/flat_timing.tcl``). The tester has one timing for every corner, so the rows "both" take the
+latest start and the earliest end of each window. The chip's pads and wiring between the tester and
+these pins come on top.
+
+.. list-table:: Tester scan timing in ps after the phase clock's edge at the pin, run ``handoff_scan_windows``
+   :header-rows: 1
+
+   * - phase
+     - corner
+     - ``scan_in`` may change
+     - ``scan_out`` valid, after the edge that launched it
+   * - ``scan_clk_p0``
+     - SS
+     - 674.8 to 2774.6
+     - 3774.7 to 5674.7
+   * - ``scan_clk_p0``
+     - FF
+     - 407.4 to 2466.3
+     - 3466.4 to 5407.3
+   * - ``scan_clk_p0``
+     - both
+     - 674.8 to 2466.3
+     - 3774.7 to 5407.3
+   * - ``scan_clk_p1``
+     - SS
+     - 627.2 to 2721.4
+     - 3721.5 to 5627.1
+   * - ``scan_clk_p1``
+     - FF
+     - 392.2 to 2448.2
+     - 3448.3 to 5392.1
+   * - ``scan_clk_p1``
+     - both
+     - 627.2 to 2448.2
+     - 3721.5 to 5392.1
+   * - ``scan_clk_p2``
+     - SS
+     - 608.0 to 2700.6
+     - 3700.7 to 5607.9
+   * - ``scan_clk_p2``
+     - FF
+     - 374.3 to 2429.4
+     - 3429.5 to 5374.2
+   * - ``scan_clk_p2``
+     - both
+     - 608.0 to 2429.4
+     - 3700.7 to 5374.2
+   * - ``scan_clk_p3``
+     - SS
+     - 621.7 to 2716.0
+     - 3716.1 to 5621.6
+   * - ``scan_clk_p3``
+     - FF
+     - 383.3 to 2439.8
+     - 3439.9 to 5383.2
+   * - ``scan_clk_p3``
+     - both
+     - 621.7 to 2439.8
+     - 3716.1 to 5383.2
+
+A ``scan_out`` value stays valid past the next edge of its phase, 5,000 ps after the one that
+launched it, by at least 374.2 ps. The top's shift SDC in the hand-off views carries the rows "both"
+as delays against the phase clock with no reference register: ``set_input_delay`` with the ends of
+the ``scan_in`` window as ``-min`` and ``-max``, and ``set_output_delay`` with 5,000 ps less the ends
+of the ``scan_out`` window. ``make views`` writes the table again from the flat timing of the same
+databases (``mbd_top.scan_windows.txt``). Timed with the top's SPEF and the partitions' shift views,
+that SDC meets setup by 1564.1 ps and hold by 23.5 ps at SS, and setup by 1607.1 ps and hold by
+6.6 ps at FF.
+
 Lockup latches
 --------------
 
@@ -357,14 +437,12 @@ In capture, the path from ``rst_n`` through the pair copies' bypass to the parti
 meets its output budget, since the gates on that bypass stand at the ``rst_n`` pin (run
 ``release_1_0``; it missed by 199.4 ps on run ``mbd_top_spine_routed``).
 
-In shift, the top holds no register of its own on ``scan_clk_p1`` to ``scan_clk_p3`` and sees the
-partitions only through their views, so the written shift SDC counts the budgets of the scan ports on
-those phases from the clock edge at the pin, and those on ``scan_clk_p0`` from a top register. Flat
-timing counts them from the partitions' chain heads. Read with the partitions' shift views, the chain
-heads of ``u_part7`` miss hold by 808.8 ps at SS (runs ``mbd_part_tracks`` and
-``mbd_top_telemetry_buffer``), while flat timing meets shift hold at SS and misses it by 11.0 ps at FF
-on 16 endpoints inside the partitions (run ``release_1_0``). The tester's scan
-timing is therefore taken from flat timing.
+In shift, the scan ports' budgets count from a register near each phase's mean arrival in flat
+timing, which is usually inside a partition. The top alone holds no register on ``scan_clk_p1`` to
+``scan_clk_p3``, so its hand-off SDC gives the scan ports their windows against the clock edge at the
+pin instead (Scan, Scan timing at the pins). Counted from the edge at the pin with the budgets as
+written, the chain heads on those phases missed hold by up to 364.8 ps at SS on 40 endpoints (run
+``handoff_scan_windows``).
 
 
 Supply
