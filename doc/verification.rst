@@ -36,7 +36,12 @@ and ``closure_accept`` and in the follow-up of run ``closure_capture``, and did 
 make runs of ``closure_capture`` and ``closure_clean``. On one draw's netlist, timed with the
 proof's own command, it took 20.5 s of CPU with 8 of the 15 cores busy and 25 to 29 s with all of
 them busy. ``make signoff`` therefore runs the partition's sign-off on two jobs, and CI runs its
-function checks alone on two jobs.
+function checks alone on two jobs. In run ``macro_power`` the proof ended undecided in three
+partition runs (the whole runs with and without the kit's power views, while other runs shared the
+machine, and one CI run) and finished in a mutants-only run. On that draw's netlist the proof's own
+command took 16.4 s of CPU with about eight cores busy. The sign-off command keeps its 20 s limit
+whatever ``patience`` says, and no test can catch the mutant, so the partition's mutant score
+stays a matter of chance.
 
 Four mutants of the partition survive, and none of them changes an output, so no test can catch
 them. We checked this with the mutants' own runs and with hand-made variants of the hash.
