@@ -15,10 +15,11 @@ the design behind them in the Serin-MBD specification.
 
    ``mbd_top`` routed in run ``closure_accept``, north at the top, the spine along the east edge.
 
-The block is released as 1.1, and its views are written by ``make views`` in run ``release_1_1``.
-The partition is signed off. The top is not signed off: its sign-off reads SIGNOFF OPEN on one row
-of the pending list that comes from the sign-off command itself, the DRC (Serin-MBD flow and own
-checks, Tool items). Figures below are those of run ``closure_accept``, the run of
+The views are written by ``make views``. Release 1.1, whose views will come from one clean run of
+``make signoff``, ``make views`` and ``make release``, is not cut yet, so these notes describe the
+design as it stands. The partition is signed off. The top is not signed off: its sign-off reads
+SIGNOFF OPEN on the DRC, a row of the pending list that comes from the sign-off command itself
+(Serin-MBD flow and own checks, Tool items). Figures below are those of run ``closure_accept``, the run of
 record, unless another run is named. Those that name runs ``mbd_part_tracks`` or
 ``mbd_top_telemetry_buffer`` are of the earlier structure with 12 chains a partition and have not
 been measured again. Figures resting on the typical-only SRAM views or on the specification's macro

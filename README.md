@@ -13,13 +13,14 @@ four sketch macros along the south edge and the ring macro at the east end.*
 
 ## Status
 
-Release 1.1: commit RELEASE_COMMIT (run release_1_1).
+The current release is 1.0 (commit 75e1937, run `release_1_0`). Release 1.1 is not cut yet. Its run,
+`make signoff SIGNOFF_RECORD=1`, `make views` and `make release` in one clean checkout, has not been
+made, so no `signoff run --release` verdict stands for it.
 
-The partition is signed off (SIGNOFF PASS, run `closure_accept`). The top is not: it reads SIGNOFF
-OPEN, with every check passed except drc, its tool row in `signoff/pending`. Verdicts of
-`signoff run --release` on the release commit:
-
-RELEASE_VERDICTS
+The partition is signed off (SIGNOFF PASS, run `closure_accept`). The top is not. It read SIGNOFF
+OPEN on ir and drc in that run. With each macro at the specification's power, sign-off's ir passes
+at the top (run `macro_power`), so drc, a tool row in `signoff/pending`, is its only open check. No
+whole top run has been made since that change.
 
 ## Targets
 
@@ -79,4 +80,3 @@ writes both levels' figures to `runs/signoff.csv`. The documents are in `doc`.
 ## Releases
 
 * 1.0: commit 75e1937, run `release_1_0`, SIGNOFF FAIL at both levels.
-* 1.1: run `release_1_1`, the partition signed off.
