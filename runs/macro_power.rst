@@ -81,6 +81,39 @@ func IR map now comes from the sign-off run. ``runs/signoff.csv`` holds the new 
 IR maps in ``runs/images`` are redrawn, and the specification, the integration notes and the design
 review (row P1) quote this run.
 
+Databases of the rebuild
+------------------------
+
+The rebuild of ac6839f on 14 flow threads gave these MD5 digests. A later clean build of a commit
+that changes nothing in the flow can be compared with them byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - MD5
+   * - ``mbd_part/route/mbd_part.odb``
+     - ``53d7f6632ce3220cb96bf688334c72e1``
+   * - ``mbd_part/final/mbd_part.odb``
+     - ``45f694e8badbdbc04e5fe233ff60bf94``
+   * - ``mbd_part/final/mbd_part.def``
+     - ``4a257d917d9f924f86b5c1e5d2587dca``
+   * - ``mbd_part/final/mbd_part.gds``
+     - ``f5ddb041fd3a937df1c0e9fb8e378f98``
+   * - ``mbd_top/route/mbd_top.odb``
+     - ``4e51a18ad2e757272c3785a4cd28e982``
+   * - ``mbd_top/final/mbd_top.odb``
+     - ``a297e03e557d68d069031b199c70f85f``
+   * - ``mbd_top/final/mbd_top.def``
+     - ``1bf1ffd270a06163c76a51ffe8399a87``
+   * - ``mbd_top/final/mbd_top.gds``
+     - ``2e23ded678a094b8effd19e267451b0a``
+
+``make views`` on these databases with this change's scripts (6 threads) wrote every view of both
+levels in 796 s. Each partition view agreed with the routed netlist within 0.5 ps, and the top's
+shift SDC timed clean with the views (hold +23.5 ps at SS, +6.6 ps at FF).
+
+
 Not checked
 -----------
 
