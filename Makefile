@@ -102,14 +102,14 @@ views:
 
 # RELEASE BARS OF BOTH LEVELS
 # After make signoff and make views, on the same checkout. Each level's run has a folder of its own, so
-# that the top's levels check still reads the partition's make signoff report, and both run at once. The
-# partition runs on two jobs, as in make signoff, for its equivalent mutant's proof.
+# that the top's levels check still reads the partition's make signoff report. The partition runs
+# first, alone and on two jobs as in make signoff, since the equivalence proof of its mutant 16 has a
+# fixed CPU limit of 20 s: beside the top's run it ended undecided in run release_1_1.
 release:
 	python3 scripts/macro_power_libs.py
 	mkdir -p build/signoff
-	signoff run signoff/mbd_part.toml --release --out build/signoff/release_mbd_part -j 2 > build/signoff/release_mbd_part.log 2>&1 & \
-	signoff run signoff/mbd_top.toml --release --out build/signoff/release_mbd_top -j $(SIGNOFF_JOBS) > build/signoff/release_mbd_top.log 2>&1; \
-	wait
+	-signoff run signoff/mbd_part.toml --release --out build/signoff/release_mbd_part -j 2 > build/signoff/release_mbd_part.log 2>&1
+	-signoff run signoff/mbd_top.toml --release --out build/signoff/release_mbd_top -j $(SIGNOFF_JOBS) > build/signoff/release_mbd_top.log 2>&1
 	tail -1 build/signoff/release_mbd_part.log build/signoff/release_mbd_top.log
 	tail -1 build/signoff/release_mbd_part.log | grep -q "^SIGNOFF PASS"
 	tail -1 build/signoff/release_mbd_top.log | grep -q "^SIGNOFF PASS"

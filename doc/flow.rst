@@ -251,7 +251,7 @@ setup and hold values at the inputs, the clock-to-output arcs and the combinatio
 
 The tolerance is 10 ps either way. That is the hold uncertainty that every mode carries at the
 boundary, so an error of the view within it is covered by margin that the top already holds. On the
-func views of run ``closure_accept`` the largest difference is 0.5 ps at SS and at FF, on
+func views of run ``release_1_1`` the largest difference is 0.5 ps at SS and at FF, on
 ``rec_tdata[3]``, over 990 port slacks. The view lumps the wire from an output's last cell to its pin
 into the output arc and does not fully carry it, so before the output port buffers were placed beside
 the pins the views read up to 10.7 ps off at FF, on ``scan_out[7]`` (run ``closure_clean``). The
@@ -278,6 +278,8 @@ with a reason that starts with 'tool:', and the smallest own check stands in for
   merges into its bar and the deck finds nothing. At the top the macros sit inside the partition's
   cell and no pins are drawn for them, so each landing stands alone. The partition's own sign-off
   drc passes, and stands in.
+  The release run ``release_1_1`` tried the row again with signoff 1.6d: the same 3,079 markers
+  and nothing else at the top, and a clean drc at the partition.
 
 
 The IR drop at the top was a tool item until run ``macro_power``. The command's solver sinks each
@@ -309,5 +311,5 @@ IR maps
 
 The IR maps of both levels in both modes are ``runs/images/ir_mbd_part_func.png``,
 ``ir_mbd_part_shift.png``, ``ir_mbd_top_func.png`` and ``ir_mbd_top_shift.png``, drawn by
-``scripts/ir_pictures.py`` from the sign-off runs of run ``macro_power``. ``make views`` draws the same maps into the
+``scripts/ir_pictures.py`` from the sign-off runs of run ``macro_power``, whose voltage data run ``release_1_1`` gave again byte for byte. ``make views`` draws the same maps into the
 hand-off views together with their voltage data.

@@ -13,17 +13,16 @@ the design behind them in the Serin-MBD specification.
 .. figure:: images/mbd_top_routed.png
    :width: 240px
 
-   ``mbd_top`` routed in run ``closure_accept``, north at the top, the spine along the east edge.
+   ``mbd_top`` routed in run ``release_1_1``, north at the top, the spine along the east edge.
 
-The views are written by ``make views``. Release 1.1, whose views will come from one clean run of
-``make signoff``, ``make views`` and ``make release``, is not cut yet, so these notes describe the
-design as it stands. The partition is signed off. The top is not signed off: its sign-off reads
-SIGNOFF OPEN on the DRC, a row of the pending list that comes from the sign-off command itself
-(Serin-MBD flow and own checks, Tool items). Figures below are those of run ``closure_accept``, the run of
-record, unless another run is named. Those that name runs ``mbd_part_tracks`` or
-``mbd_top_telemetry_buffer`` are of the earlier structure with 12 chains a partition and have not
-been measured again. Figures resting on the typical-only SRAM views or on the specification's macro
-powers are estimates.
+The views are written by ``make views``. These notes are those of release 1.1, commit 382db71,
+whose views come from run ``release_1_1``: one clean run of ``make signoff``, ``make views`` and
+``make release`` in one checkout. The partition is signed off. The top is not signed off: its
+sign-off reads SIGNOFF OPEN on the DRC alone, a row of the pending list that comes from the sign-off
+command itself (Serin-MBD flow and own checks, Tool items). Figures below are those of run
+``release_1_1``, the run of record, unless another run is named. Its routed databases are those of
+run ``macro_power`` byte for byte, a rebuild of run ``closure_accept``'s commit. Figures resting on
+the typical-only SRAM views or on the specification's macro powers are estimates.
 
 
 Hand-off views
@@ -74,7 +73,7 @@ the views of one corner, at SS and at FF, and any warning or error fails the bui
 (``scripts/check_sdc.tcl``). The top's shift SDC is also timed there with the top's SPEF and the
 partitions' shift views, and any setup or hold miss fails the build. Each partition view is compared
 with the routed netlist and SPEF, port by port, at its mode and corner (``scripts/check_liberty.tcl``,
-described in the Serin-MBD flow and own checks). On the func views of run ``closure_accept`` every
+described in the Serin-MBD flow and own checks). On the func views of run ``release_1_1`` every
 setup and hold value at the inputs and every late arc to an output agrees within 0.5 ps at SS and at
 FF, against a tolerance of 10 ps.
 
@@ -92,7 +91,7 @@ Two properties of the timing models matter at the chip.
 Pins
 ====
 
-The positions below are pin centres as the floorplans of run ``closure_accept`` place them, which
+The positions below are pin centres as the floorplans of run ``release_1_1`` place them, which
 the final LEFs keep. Every pin is a small rectangle on the outline, and no pin sits on another
 edge.
 
@@ -217,7 +216,7 @@ The tester follows these rules.
   high while the chains shift.
 
 Shift skew within one phase, through the hierarchy, is at most 100 ps. Flat timing of run
-``closure_accept`` reads the following.
+``release_1_1`` reads the following.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +259,7 @@ chains of a level are listed in its chain map, and the phase map gives each grou
        chains)
 
 The maps are generated from the final databases by ``scripts/scan_maps.tcl``, kept in ``scan/`` and
-written again by ``make views`` and ``make scan-maps``. On run ``closure_accept`` a partition's chains
+written again by ``make views`` and ``make scan-maps``. On run ``release_1_1`` a partition's chains
 hold 570 and 571 registers, six in group A and seven
 in group B, and the top's own five hold 584 and 585, so the 109 chains lie within 2.6% of each other
 and the longest holds 585.
@@ -296,7 +295,7 @@ and writes each budget against the edge at the pin (``scan_windows.txt`` of each
 latest start and the earliest end of each window. The chip's pads and wiring between the tester and
 these pins come on top.
 
-.. list-table:: Tester scan timing in ps after the phase clock's edge at the pin, run ``handoff_scan_windows``
+.. list-table:: Tester scan timing in ps after the phase clock's edge at the pin, run ``release_1_1``
    :header-rows: 1
 
    * - phase
@@ -369,7 +368,7 @@ partition holds no lockup latch. Group A and group B of a strip shift 2.5 ns apa
 and the top's phase muxes keep each group on its phase, so no chain crosses a phase anywhere in the
 design. The top's own registers all shift on ``scan_clk_p0`` but hang from two trees, behind the
 core-domain and the APB-domain clock muxes. A top chain crosses between the two at most once,
-through a ``DLLx1`` lockup latch clocked by the launching side. In run ``closure_accept`` one latch
+through a ``DLLx1`` lockup latch clocked by the launching side. In run ``release_1_1`` one latch
 sits in chain 108 at position 435, on the core-domain tree.
 
 
@@ -458,7 +457,7 @@ Serin-MBD specification, Budgets.
 
 In capture, the path from ``rst_n`` through the pair copies' bypass to the partitions' ``descK_tready``
 meets its output budget, since the gates on that bypass stand at the ``rst_n`` pin (sign-off and flat
-timing of run ``closure_accept``; it missed by 199.4 ps on run ``mbd_top_spine_routed``).
+timing of run ``release_1_1``; it missed by 199.4 ps on run ``mbd_top_spine_routed``).
 
 In shift, the scan ports' budgets count from a register near each phase's mean arrival in flat
 timing, which is usually inside a partition. The top alone holds no register on ``scan_clk_p1`` to
@@ -494,12 +493,12 @@ top from the bumps to those pins, 2.4% at the workload's power, which is 3.0% at
      - 0.5%
      - 0.205% / 0.218%
      - 0.107% / 0.077%
-     - sign-off of ``macro_power`` and its shift variant
+     - sign-off of ``release_1_1`` and its shift variant
    * - ``mbd_top``
      - 1.9%
      - 1.074% / 1.040%
      - 0.493% / 0.477%
-     - sign-off of ``macro_power`` and its shift variant
+     - sign-off of ``release_1_1`` and its shift variant
    * - sum
      - 2.4%
      - 1.28% / 1.26%
@@ -530,7 +529,7 @@ views are typical-only.
    * - ``mbd_part``, one copy
      - 22.29
      - 10.21
-     - ``macro_power`` and its shift variant
+     - ``release_1_1`` and its shift variant
    * - of which its five macros
      - 11.01
      - 1.00
@@ -538,7 +537,7 @@ views are typical-only.
    * - ``mbd_top``, in all
      - 185.28
      - 87.81
-     - ``macro_power`` and its shift variant
+     - ``release_1_1`` and its shift variant
    * - of which the eight partitions and their macros
      - 178.34
      - 81.68

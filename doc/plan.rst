@@ -25,7 +25,7 @@ top        ``mbd_top``   1                           10,926 of its own (estimate
 =========  ============  ==========================  =====================================  ==================================================
 
 Cell counts are from the flow's synthesis on the SS Liberty with the delay-driven ABC script,
-before scan insertion, with ``TABLE_ENTRIES`` at 4 (sign-off size check of run ``closure_accept``).
+before scan insertion, with ``TABLE_ENTRIES`` at 4 (sign-off size check of run ``release_1_1``).
 
 Both levels have the modes ``func``, ``shift`` and ``capture``. The ports, the record format and
 the registers are specified in the Serin-MBD interface.
@@ -305,7 +305,7 @@ Top size
 --------
 
 The top synthesizes to 10,926 cells of its own, against the estimate of 14,000 (run
-``closure_accept``, with the spine registers of review N6, the reset copies of review N10 and the
+``release_1_1``, with the spine registers of review N6, the reset copies of review N10 and the
 telemetry output multiplexer). It holds every function listed above, and nothing was added
 to reach the estimate. Its 2,930 registers are spread as follows.
 
@@ -475,7 +475,7 @@ The budget is 15 ps between the groups' medians, at SS and at FF, in func and ca
 buffer (``BUFx4`` LVT) adds about 20 ps at SS, so matching stops within about 11 ps, and 4 ps are
 left for the change from global-route to extracted parasitics. With the muxes on the middle that
 change was 0.8 ps (2.6 ps at global route, 1.8 ps routed, run ``mbd_part_group_muxes``). On the
-routed partition of run ``closure_accept`` the medians lie 0.3 ps (SS) and 2.1 ps (FF) apart in func
+routed partition of run ``release_1_1`` the medians lie 0.3 ps (SS) and 2.1 ps (FF) apart in func
 and 11.1 ps and 3.5 ps in capture. A gap of *g* moves one group's port registers by about *g*/2
 from the mean arrival that the port budgets count from, and the registers at each end already
 spread about 30 ps within their group, which leaves the sign-off port skew bar of 47 ps about 10 ps
@@ -568,13 +568,13 @@ reached 381.0 ps and the partitions' phase 0 registers 493.0 ps, 112.0 ps throug
 inside the partitions' window at both corners. The delay stands in front of the core and APB clock
 muxes' scan inputs, which the functional clocks do not pass. Phase 0 then spread 78.0 ps at FF and
 90.6 ps at SS, set by the partitions' own registers (trial ``closure_register_offset`` and run
-``closure_accept``).
+``release_1_1``).
 
 The table gives flat timing of both levels with the top's parasitics from global route and the
 partition's extraction of run ``mbd_part_tracks``, before and after. The same method on the earlier
 trees read up to 38 ps below their routed figures, mostly because routing pulled their partition
 pins 42 ps apart, so the routed shift skew is measured by flat timing in every ``make signoff``. On
-run ``closure_accept`` it reads 90.6, 92.3, 75.4 and 74.4 ps on phases 0 to 3 at SS and 78.0, 81.3,
+run ``release_1_1`` it reads 90.6, 92.3, 75.4 and 74.4 ps on phases 0 to 3 at SS and 78.0, 81.3,
 55.7 and 49.0 ps at FF.
 
 .. list-table:: Shift skew within a phase, SS / FF (ps), run ``mbd_top_telemetry_buffer`` before and run ``mbd_top_pin_trees`` after
@@ -636,7 +636,7 @@ removal.
      - +72.7 / +12.1
 
 Routed, flat timing in capture reads setup +13.6 ps at SS and hold +7.7 ps at FF at worst, these
-paths among them (run ``closure_accept``).
+paths among them (run ``release_1_1``).
 
 
 Resets
@@ -767,7 +767,7 @@ chains of 570.8 and 571.0, and stitches chains of 570 and 571 registers (run
 eight record slots of 199 registers and the sixteen table entries of 88, each behind one clock gate,
 spread along the strip and have their centres near the middle. In that run one record slot, centred
 at x = 69.1 um, went to group B, and 100 single registers between it and the boundary went to group
-A. The routed partition of run ``closure_accept`` has the same groups and chains (its chain and
+A. The routed partition of run ``release_1_1`` has the same groups and chains (its chain and
 phase maps). At 8 entries the partition held 8,943 registers in chains of 745 and 746 (run
 ``mbd_part_first_cts``).
 
@@ -798,12 +798,12 @@ Top chains
 chains on ``scan_clk_p0``. Its 2,922 scan registers give chains of 584 and 585, and the 109 chains of
 the design run from 570 to 585 registers, 2.6% apart (global placement of run
 ``mbd_top_thirteen_chains``, on the views of run ``mbd_part_thirteen_chains``, and the routed design
-of run ``closure_accept``). With four chains the
+of run ``release_1_1``). With four chains the
 top's were 730 and 731, 19.6% longer than the shortest partition chain of that time. The spine
 registers of review N6 had raised the count from 2,134. The core-domain and the APB-domain registers
 are both on ``scan_clk_p0`` in test mode, but through different muxes and trees. Each top chain
 crosses between them at most once, through a lockup latch (``DLLx1``) clocked by the launching side,
-and the routed top of run ``closure_accept`` has one such latch, in chain 108. The APB tree is the smaller and comes last, so the last top
+and the routed top of run ``release_1_1`` has one such latch, in chain 108. The APB tree is the smaller and comes last, so the last top
 chain ends on an APB-domain register.
 
 Timing of the phases
@@ -839,7 +839,7 @@ within half a point. Timing-driven global placement is already repair. On run cl
 took out 1,091 synthesized cells (77 um2) and inserted 1,554 buffers of its own (147 um2), which
 takes the figure from 53.0% to 53.7%. The check reports the placement's and the routed figures
 beside the judged one, since the placer, the tree, hold buffers and repair add to the cells after
-freeze. Run ``closure_accept`` reads 53.0% on the frozen netlist, 53.7% on the placement and 59.0%
+freeze. Run ``release_1_1`` reads 53.0% on the frozen netlist, 53.7% on the placement and 59.0%
 routed. The figures below are for 4 entries (run ``mbd_part_upright_place``).
 
 ====================================  ====================================  ==========
@@ -1141,7 +1141,7 @@ full rate, 0.2 mW each in shift. Sign-off gives the macros these figures alone, 
 memory views stripped of their power groups. On the routed design with the workload's activity at
 SS, a partition draws 22.29 mW in func, 11.01 mW of it in the macros, and 10.21 mW in shift. The
 top draws 185.28 mW in func and 87.81 mW in shift, 6.94 mW and 6.13 mW of it in its own cells (run
-``macro_power``). That is 1.3 W/mm2 over the top's 0.142 mm2.
+``release_1_1``). That is 1.3 W/mm2 over the top's 0.142 mm2.
 
 The plan was first sized on estimates from the placements with vectorless activity (run
 ``mbd_top_ir``): 35.3 mW a partition in func, 22.1 mW in shift and 286 mW at the top, or 2.1
@@ -1198,7 +1198,7 @@ source at the M6 straps in its strip's middle, which concentrates the current at
 sign-off command judges the drop at the same node. The run was made before the clock tree,
 repair and routing.
 
-On the routed design at the power above, sign-off reads these drops (run ``macro_power``).
+On the routed design at the power above, sign-off reads these drops (run ``release_1_1``).
 
 ================  ==========  =========  =========  ==========
 level, mode       power (mW)  VDD drop   VSS drop   share
@@ -1286,7 +1286,7 @@ clocked like the registers. Clocking them up to 50 ps early should cut that to a
 input, 1.5%. The ASAP7 reference figure for shift hold at the fast corner is 800 buffers for 2,900
 scan registers, about 0.28 a register, which is about 4.9% here with chains stitched by placement.
 The total of about 6.4% (estimate) is under the 8% limit. Routed, hold buffers take 2.92% of the
-partition's cell area (2,480 buffers) and 7.51% of the top's (3,212 buffers), run ``closure_accept``.
+partition's cell area (2,480 buffers) and 7.51% of the top's (3,212 buffers), run ``release_1_1``.
 
 At the top, shift hold is repaired once more on the global route's parasitics, after the stage's
 functional repairs. Repaired only at the tree, a chain link in the spine read +2.9 ps at global route

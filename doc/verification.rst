@@ -6,7 +6,7 @@ Each level has a self-checking testbench written from the Serin-MBD specificatio
 the design's outputs with the reference model in ``model``. The sign-off command runs the
 benches on the RTL and on the netlists, with coverage and mutants, and the project's own scripts add
 the scan shift through every chain, the four-state reset and flat timing through the hierarchy
-(Serin-MBD flow and own checks). Results are those of the run of record, run ``closure_accept``,
+(Serin-MBD flow and own checks). Results are those of the run of record, run ``release_1_1``,
 unless another run is named.
 
 
@@ -23,11 +23,11 @@ Mutants
    * - ``mbd_part``
      - 26 of 30 (2 proved equivalent, mutant 16 among them, 1 set aside)
      - 20 of 20
-     - ``closure_accept``
+     - ``release_1_1``
    * - ``mbd_top``
      - 28 of 30
      - 16 of 20
-     - ``closure_accept``
+     - ``release_1_1``
 
 The partition reaches its bar only when the equivalence proof of mutant 16, a countdown in
 ``mbd_record``, finishes within its CPU limit of 20 s, which ``patience`` does not change. The
@@ -41,10 +41,13 @@ partition runs (the whole runs with and without the kit's power views, while oth
 machine, and one CI run) and finished in a mutants-only run. On that draw's netlist the proof's own
 command took 16.4 s of CPU with about eight cores busy. The sign-off command keeps its 20 s limit
 whatever ``patience`` says, and no test can catch the mutant, so the partition's mutant score
-stays a matter of chance.
+stays a matter of chance. In run ``release_1_1`` the proof finished in the partition's run of
+``make signoff``, which had the machine to itself, and ended undecided in the partition's
+``signoff run --release``, which ran beside the top's (25 of 30, one short of the bar). ``make
+release`` therefore runs the two levels one after the other.
 
 Four mutants of the partition survive, and none of them changes an output, so no test can catch
-them. We checked this with the mutants' own runs and with hand-made variants of the hash.
+them. The mutants' own runs and hand-made variants of the hash show this.
 
 * Mutant 3 inverts one index bit of row 0 for every port alike. That only moves the row's counters
   to other words of its macro, all of which the clear after reset zeroes.
@@ -70,7 +73,7 @@ rise while ``test_mode`` is high (Serin-MBD design review, C6).
 Both benches check these rules at the design's pins in every run, on the RTL and on the netlists.
 
 * The benches' own shift and capture sequences keep the spacing, so every bench and gate-level run
-  passes the check, those of run ``closure_accept`` among them.
+  passes the check, those of run ``release_1_1`` among them.
 * ``tests/cases/scan_control_fault.sh`` (``make own-faults``) makes 20 fault runs, 8 at the
   partition and 12 at the top. Each breaks one part of the rule once, and each is caught by the part
   of the check that it breaks.
@@ -82,7 +85,7 @@ chip's wiring to the pins, are not seen by it.
 Margins
 =======
 
-The smallest margins that run ``closure_accept`` left are listed below. Each is met, and each is
+The smallest margins that run ``release_1_1`` left are listed below. Each is met, and each is
 judged again by every ``make signoff``.
 
 .. list-table::

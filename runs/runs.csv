@@ -71,3 +71,5 @@ closure_accept,mbd_top,final,20.0,0,6.6,,0,2799,same make signoff: top registers
 macro_power,mbd_part,final,4.8,0,3.1,,,6111,rebuild of ac6839f (closure_accept's layouts); sign-off with the kit memory views stripped of power groups so each macro draws only the specification's macro_mw; 22.29 mW (was 48.67); every timing item unchanged
 macro_power,mbd_top,final,20.0,0,6.6,,,2799,same databases; 185.28 mW (was 396.26); sign-off IR 1.074% / 1.040% against 1.9% (was 2.343% / 2.267%); mbd_top:ir tool row removed
 drc_m4w3,mbd_top,final,,,,,3079,,the 3079 M4.W.3 markers lie on the partition's V4 landings over the fakeregfile supply bars; the partition's drc merges them with the drawn LEF bars (7 draws clean); tool row kept with the shapes named
+release_1_1,mbd_part,final,4.8,0,3.1,,0,6111,release 1.1 from a clean checkout of 382db71: make signoff SIGNOFF PASS; databases byte for byte those of macro_power (GDS and SPEF apart from write dates)
+release_1_1,mbd_top,final,20.0,0,6.6,,3079,2799,same run: make signoff SIGNOFF OPEN on drc alone (tool row); make views every view in 693 s

@@ -8,38 +8,44 @@ distribution, the record merge to telemetry and the scan phase control.
 
 <img src="doc/images/mbd_part_routed.png" width="480" alt="mbd_part, routed">
 
-*`mbd_part` routed in run `closure_accept`: 159.4 x 88.6 um, descriptor pins on the west edge, the
+*`mbd_part` routed in run `release_1_1`: 159.4 x 88.6 um, descriptor pins on the west edge, the
 four sketch macros along the south edge and the ring macro at the east end.*
 
 ## Status
 
-The current release is 1.0 (commit 75e1937, run `release_1_0`). Release 1.1 is not cut yet. Its run,
-`make signoff SIGNOFF_RECORD=1`, `make views` and `make release` in one clean checkout, has not been
-made, so no `signoff run --release` verdict stands for it.
+Release 1.1 is commit 382db71, built, signed off and judged from a clean checkout in run `release_1_1`
+(its record is in `runs`).
 
-The partition is signed off (SIGNOFF PASS, run `closure_accept`). The top is not. It read SIGNOFF
-OPEN on ir and drc in that run. With each macro at the specification's power, sign-off's ir passes
-at the top (run `macro_power`), so drc, a tool row in `signoff/pending`, is its only open check. No
-whole top run has been made since that change.
+| level | `make signoff` at 382db71 | `signoff run --release` at 382db71 |
+|---|---|---|
+| `mbd_part` | SIGNOFF PASS, 28 checks | SIGNOFF FAIL: 28 checks pass; mutants 25 of 30 against 26, mutant 16's proof past its CPU limit |
+| `mbd_top` | SIGNOFF OPEN, 28 checks pass, drc open (pending, tool) | SIGNOFF FAIL: 29 checks pass; drc fails (its pending row) |
+
+The partition is signed off by its `make signoff` run. Under the release bars, run beside the top's,
+its mutant score fell one short, because the equivalence proof of mutant 16 ran past the command's
+fixed 20 s CPU limit (Serin-MBD verification notes, Mutants). The top is not signed off: its drc, a tool row in
+`signoff/pending`, is its only open check, and the release bars count every pending row as a
+failure. `make release` now runs the two levels one after the other, and it was run again on the
+commit that brings these notes; the record of run `release_1_1` gives both runs' verdicts.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| descriptors accepted per 1,000 cycles | 1,000 | 1,000 at both levels | `closure_accept` |
-| partition cells, top's own cells | about 25,000 and 14,000 | 35,791 (4 table entries) and 10,926 | `closure_accept` |
-| partition strip | 4:1 | 1.8:1, 159.408 x 88.56 um (open) | `closure_accept` |
-| partition utilization at RTL freeze | 53% | 53.0% | `closure_accept` |
-| setup and hold, partition | 0 ps slack | +4.8 ps (SS), +3.1 ps (FF) | `closure_accept` |
-| setup and hold, top | 0 ps slack | +20.0 ps (SS), +6.6 ps (FF) | `closure_accept` |
-| flat timing, every mode at SS and FF | 0 ps slack | setup +4.5 ps (func, SS), hold +3.1 ps (shift, FF) | `closure_accept` |
-| shift skew within a phase, flat | 100 ps | 92.3 ps at most (phase 1, SS) | `closure_accept` |
-| scan chains | within 5%, at most 800 | 109 chains of 570 to 585, 2.6% apart | `closure_accept` |
-| hold buffers, partition and top | under 8% of cell area | 2.92% and 7.51% | `closure_accept` |
-| SLVT share, partition and top | at most 35% | 8.1% and 3.5% | `closure_accept` |
-| power, partition and top | 3 mW and 2 mW a macro at full rate | 22.29 and 185.28 mW (func), 10.21 and 87.81 mW (shift) | `macro_power` |
-| static IR, partition's share | 0.5% | func 0.218%, shift 0.107% (worse rail) | `macro_power` |
-| static IR, top's share | 1.9% | func 1.074%, shift 0.493% (worse rail) | `macro_power` |
+| descriptors accepted per 1,000 cycles | 1,000 | 1,000 at both levels | `release_1_1` |
+| partition cells, top's own cells | about 25,000 and 14,000 | 35,791 (4 table entries) and 10,926 | `release_1_1` |
+| partition strip | 4:1 | 1.8:1, 159.408 x 88.56 um (open) | `release_1_1` |
+| partition utilization at RTL freeze | 53% | 53.0% | `release_1_1` |
+| setup and hold, partition | 0 ps slack | +4.8 ps (SS), +3.1 ps (FF) | `release_1_1` |
+| setup and hold, top | 0 ps slack | +20.0 ps (SS), +6.6 ps (FF) | `release_1_1` |
+| flat timing, every mode at SS and FF | 0 ps slack | setup +4.5 ps (func, SS), hold +3.1 ps (shift, FF) | `release_1_1` |
+| shift skew within a phase, flat | 100 ps | 92.3 ps at most (phase 1, SS) | `release_1_1` |
+| scan chains | within 5%, at most 800 | 109 chains of 570 to 585, 2.6% apart | `release_1_1` |
+| hold buffers, partition and top | under 8% of cell area | 2.92% and 7.51% | `release_1_1` |
+| SLVT share, partition and top | at most 35% | 8.1% and 3.5% | `release_1_1` |
+| power, partition and top | 3 mW and 2 mW a macro at full rate | 22.29 and 185.28 mW (func), 10.21 and 87.81 mW (shift) | `release_1_1` |
+| static IR, partition's share | 0.5% | func 0.218%, shift 0.107% (worse rail) | `release_1_1` |
+| static IR, top's share | 1.9% | func 1.074%, shift 0.493% (worse rail) | `release_1_1` |
 
 Figures resting on the typical-only SRAM views or on estimated power are estimates.
 
@@ -73,10 +79,12 @@ global placement with its floorplan check, and the saturation test. It ends with
     make release                                   # signoff run --release of both levels
 
 With 14 flow threads and 8 sign-off jobs (2 for the partition, whose mutant proofs have a CPU limit)
-on a 15-core machine, `make signoff` took 11,352 s in run `closure_accept`. It exits with an error
-while the top is OPEN. `SIGNOFF_RECORD=1`
+on a 15-core machine with nothing else running, run `release_1_1` took 15,130 s for `make signoff`,
+693 s for `make views` and 2,549 s for `make release` (the two levels then side by side). `make signoff` exits with an error
+while the top is OPEN, and `make release` while either level is short of PASS. `SIGNOFF_RECORD=1`
 writes both levels' figures to `runs/signoff.csv`. The documents are in `doc`.
 
 ## Releases
 
 * 1.0: commit 75e1937, run `release_1_0`, SIGNOFF FAIL at both levels.
+* 1.1: commit 382db71, run `release_1_1`, partition SIGNOFF PASS and top SIGNOFF OPEN (drc, tool row) in `make signoff`; `--release` FAIL at both levels.
