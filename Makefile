@@ -104,7 +104,8 @@ views:
 # After make signoff and make views, on the same checkout. Each level's run has a folder of its own, so
 # that the top's levels check still reads the partition's make signoff report. The partition runs
 # first, alone and on two jobs as in make signoff, since the equivalence proof of its mutant 16 has a
-# fixed CPU limit of 20 s: beside the top's run it ended undecided in run release_1_1.
+# fixed CPU limit of 20 s: beside the top's run it ended undecided in run release_1_1. This order has
+# not yet been run to its end.
 release:
 	python3 scripts/macro_power_libs.py
 	mkdir -p build/signoff

@@ -60,8 +60,10 @@ equivalent mutant (Serin-MBD verification notes).
 
 The commit after this run (the notes of release 1.1) changes ``make release`` to run the two
 levels one after the other, partition first, and brings the README, the notes, the pending list's
-drc row (its run names) and this record to this run. ``--release`` was run again on that commit;
-its verdicts follow.
+drc row (its run names) and this record to this run. ``make release`` was started again on that
+commit, in the same checkout and build folder, and stopped during the partition's run for want of
+time, so no ``--release`` verdict stands for that commit, and the sequential ``make release`` has
+not yet been run to its end. That run is still to be made.
 
 
 Own checks

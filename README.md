@@ -25,8 +25,9 @@ The partition is signed off by its `make signoff` run. Under the release bars, r
 its mutant score fell one short, because the equivalence proof of mutant 16 ran past the command's
 fixed 20 s CPU limit (Serin-MBD verification notes, Mutants). The top is not signed off: its drc, a tool row in
 `signoff/pending`, is its only open check, and the release bars count every pending row as a
-failure. `make release` now runs the two levels one after the other, and it was run again on the
-commit that brings these notes; the record of run `release_1_1` gives both runs' verdicts.
+failure. `make release` now runs the two levels one after the other, partition first. It has not
+yet been run again on the commit that brings these notes: that run was started and stopped before
+it finished, for want of time, so no `--release` verdict stands for this commit.
 
 ## Targets
 
