@@ -45,8 +45,11 @@ module mbd_window (
   //   3-6    read data, masked by the fill counter into the leaving register
   //   4-7    sum update, one window per cycle for all four ports
   //   5-8    threshold compares, OVER complete in phase 9
-  //   9      burst decision registered, start suppression and counters
-  //   15     decision applied, so it is effective for the descriptor accepted at edge n+16
+  //   9      burst decision registered, start suppression
+  //   15     decision applied and counted, so it is effective for the descriptor accepted at edge n+16
+  // A change of tod[63:7] at edge n+1 to n+15 is a restart whatever its value. It starts the sequence
+  // again, so the decision of the change at n is never applied nor counted, and the restart clears the
+  // sums and the fill counter that the cut sequence left part-way.
   localparam logic [4:0] APPLY_PHASE = 5'(EFFECT_DELAY - 1);
   localparam logic [4:0] DECISION_PHASE = 5'd9;
   localparam logic [3:0] SKETCH_CLEAR_DELAY = 4'd5;    // clear_start sampled at e+5
@@ -74,6 +77,8 @@ module mbd_window (
   logic        previous_valid;
   logic        bucket_change;
   logic        bucket_rollover;
+  logic        change_close;                     // change inside the sequence of the last change
+  logic        change_rollover;                  // rollover that gets its full sequence
 
   always_ff @(posedge clk) begin
     bucket <= tod[63:7];
@@ -96,6 +101,9 @@ module mbd_window (
 
   // EVENT SEQUENCE
   logic [4:0]  phase;
+
+  assign change_close = (phase != '0);
+  assign change_rollover = bucket_rollover && !change_close;
   logic        event_rollover;
   logic [7:0]  event_finished;                   // f mod 256
   logic [3:0]  end_allowed_previous;
@@ -109,7 +117,7 @@ module mbd_window (
       event_rollover <= 1'b0;
     end else if (bucket_change) begin
       phase <= 5'd1;
-      event_rollover <= bucket_rollover;
+      event_rollover <= change_rollover;
     end else if (phase == APPLY_PHASE) begin
       phase <= '0;
     end else if (phase != '0) begin
@@ -134,8 +142,7 @@ module mbd_window (
     end
   end
 
-  assign restart_event = bucket_change && !bucket_rollover;
-  assign saturation_event = bucket_rollover && half_range_previous;
+  assign restart_event = bucket_change && !change_rollover;
   assign threshold_freeze = event_rollover && (phase != '0) && (phase < DECISION_PHASE);
 
   // DESCRIPTOR DELAY FOR THE ACCUMULATORS
@@ -363,6 +370,7 @@ module mbd_window (
   logic [3:0] decided_start;
   logic [3:0] decided_end;
   logic [3:0] decided_held;
+  logic [3:0] decided_held_first;                // ends held for the first time
   logic       decided_restart;
   logic       decided_saturate;
 
@@ -376,32 +384,36 @@ module mbd_window (
     end
   end
 
-  assign start_counted = decide ? start_try : 4'd0;
-  assign held_counted = decide ? (end_try & ~end_allowed_sample & ~end_pending) : 4'd0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      end_pending <= '0;
-    end else if (decide) begin
-      end_pending <= end_try & ~end_allowed_sample;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (decide) begin
       decided_start <= start_try;
       decided_end <= end_try & end_allowed_sample;
       decided_held <= end_try & ~end_allowed_sample;
+      decided_held_first <= end_try & ~end_allowed_sample & ~end_pending;
       decided_restart <= !event_rollover;
       decided_saturate <= event_rollover && half_range_sample;
     end
   end
 
   // DECISION APPLIED
+  // A change at the applying edge cuts the sequence like any other close change. The pending ends and the
+  // counters change only here, so a decision that is cut leaves no trace.
   logic apply;
 
-  assign apply = (phase == APPLY_PHASE);
+  assign apply = (phase == APPLY_PHASE) && !bucket_change;
   assign clear_busy = (busy_count != 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_pending <= '0;
+    end else if (apply) begin
+      end_pending <= decided_held;
+    end
+  end
+
+  assign start_counted = burst_start;
+  assign held_counted = apply ? decided_held_first : 4'd0;
+  assign saturation_event = apply && decided_saturate;
 
   always_comb begin
     burst_start = '0;

@@ -35,6 +35,7 @@ module mbd_apb (
 
   state_t      state;
   logic        in_transfer;             // taken, not yet answered
+  logic        ready;                   // response registered
   logic        setup;
   logic        top_setup;
   logic        partition_setup;
@@ -70,7 +71,7 @@ module mbd_apb (
       in_transfer <= 1'b0;
     end else if (setup) begin
       in_transfer <= 1'b1;
-    end else if (apb_pready) begin
+    end else if (ready) begin
       in_transfer <= 1'b0;
     end
   end
@@ -118,11 +119,11 @@ module mbd_apb (
   // The response is registered at the end of the setup phase, so top registers answer with no wait state.
   always_ff @(posedge pclk) begin
     if (!presetn) begin
-      apb_pready <= 1'b0;
+      ready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= 32'd0;
     end else begin
-      apb_pready <= top_setup || fail || finish;
+      ready <= top_setup || fail || finish;
       apb_pslverr <= fail;
 
       if (top_setup && !apb_pwrite) begin
@@ -134,5 +135,9 @@ module mbd_apb (
       end
     end
   end
+
+  // apb_pready is anded with presetn, so that no transfer completes at an edge that samples the reset: the
+  // synchronizer asserts presetn asynchronously, while the register clears only at the next edge.
+  assign apb_pready = ready && presetn;
 
 endmodule

@@ -45,6 +45,7 @@ module mbd_merge (
   logic [1:0][127:0] entry_data;
   logic [1:0]       entry_last;
   logic             tlm_pop;
+  logic             out_valid;           // head entry holds a word
 
   // SKID BUFFERS
   // Two entries per partition, so rec_tready comes from a register and a full stream still moves one beat
@@ -171,8 +172,8 @@ module mbd_merge (
     winner = grant;
     found = 1'b0;
     for (int i = 1; i <= 8; i++) begin
-      if (!found && head_valid[3'(int'(grant) + i)]) begin
-        winner = 3'(int'(grant) + i);
+      if (!found && head_valid[grant + 3'(i)]) begin
+        winner = grant + 3'(i);
         found = 1'b1;
       end
     end
@@ -227,18 +228,18 @@ module mbd_merge (
   // OUTPUT BUFFER
   // Two entries shown through a multiplexer, so tlm_tready, which arrives late from the distant
   // receiver, loads only the valid flags and the head pointer and never the 128 data registers.
-  assign tlm_pop = tlm_tvalid && tlm_tready;
+  assign tlm_pop = out_valid && tlm_tready;
   assign space = !spare_valid;
-  assign fill = head ^ tlm_tvalid;
+  assign fill = head ^ out_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tlm_tvalid <= 1'b0;
+      out_valid <= 1'b0;
       spare_valid <= 1'b0;
       head <= 1'b0;
     end else begin
-      tlm_tvalid <= word_push || (tlm_tvalid && (!tlm_pop || spare_valid));
-      spare_valid <= (spare_valid && !tlm_pop) || (word_push && tlm_tvalid && !tlm_pop);
+      out_valid <= word_push || (out_valid && (!tlm_pop || spare_valid));
+      spare_valid <= (spare_valid && !tlm_pop) || (word_push && out_valid && !tlm_pop);
       head <= head ^ tlm_pop;
     end
   end
@@ -251,8 +252,11 @@ module mbd_merge (
     end
   end
 
+  // tlm_tvalid and tlm_tlast are anded with rst_n, so that no beat is offered at an edge that samples the
+  // reset: the synchronizer asserts rst_n asynchronously, while the registers clear only at the next edge.
+  // tlm_tlast is low while tlm_tvalid is, so that no control output is unknown after reset.
   assign tlm_tdata = entry_data[head];
-  // tlm_tlast is low while tlm_tvalid is, so that no control output is unknown after reset
+  assign tlm_tvalid = out_valid && rst_n;
   assign tlm_tlast = tlm_tvalid && entry_last[head];
 
 endmodule
