@@ -152,14 +152,17 @@ over 8, 32, 128 and 256 buckets (1.024, 4.096, 16.384 and 32.768 us). A bucket f
 descriptor accepted at edge *n* counts in bucket ``b(n)`` of its port. The descriptor's own
 timestamp and reserved bits are not used.
 
-``tod`` advances at real time, so a bucket lasts 136 or 137 cycles. Two changes of ``tod[63:7]``
-must be at least 16 edges apart, which real time always gives. Closer changes, which only a
-stepped ``tod`` can produce, are outside this specification. At edge 0 after reset the previous
-bucket is ``b(0)``, the fill counter and the sums are zero and every port is idle.
+``tod`` advances at real time, so a bucket lasts 136 or 137 cycles. At edge 0 after reset the
+previous bucket is ``b(0)``, the fill counter and the sums are zero and every port is idle.
 
-* A rollover happens at edge *n* when ``b(n) = b(n-1) + 1``.
+* A rollover happens at edge *n* when ``b(n) = b(n-1) + 1`` modulo 2^57 and the last change of
+  ``tod[63:7]`` was at *n* - 16 or earlier.
 * A restart happens at edge *n* when ``b(n)`` differs from ``b(n-1)`` in any other way, a step
-  forward of more than one bucket or any step back.
+  forward of more than one bucket or any step back, and at every change of ``tod[63:7]`` at
+  *n* + 1 to *n* + 15 after a change at *n*, whatever its value. Only a stepped ``tod`` brings two
+  changes that close. The burst decision of the earlier change is then dropped: no burst starts or
+  ends for it, and ``BURSTS``, ``HELD`` and ``SATURATIONS`` do not count it. The restart ends the
+  open bursts as below.
 
 The ring is one ``fakeram_256x128`` holding 256 buckets. Word ``bucket mod 256`` holds, for port
 *p*, the bucket's bytes in bits [32p+15:32p] and its packets in bits [32p+31:32p+16], both 16-bit
