@@ -429,7 +429,8 @@ Serin-MBD specification, Budgets.
    * - ``tlm_*``
      - 510 ps in and out
      - ``core_clk``
-     - The telemetry receiver is distant. ``tlm_`` leaves from registers beside the north pins.
+     - The telemetry receiver is distant. ``tlm_`` leaves from registers beside the north pins,
+       ``tlm_tvalid`` and ``tlm_tlast`` through an AND with the synchronized core reset.
    * - ``apb_*``
      - 4.0 ns in and out
      - ``apb_clk``
@@ -442,6 +443,14 @@ Serin-MBD specification, Budgets.
      - 0 ps, the path to the synchronizer bounded at 941 ps, no hold check
      - ``core_clk``, ``apb_clk``
      - asserted asynchronously into their synchronizers
+   * - reset synchronizers to ``tlm_tvalid``, ``tlm_tlast`` and ``apb_pready``
+     - 2 ns, no hold check
+     - ``core_clk``, ``apb_clk``
+     - The gating keeps a transfer from being taken at an edge that samples the reset. A
+       synchronizer's release never reaches these ports, because their registers still hold zero in
+       that cycle, and the testbench checks all three low while the reset is asserted and in the
+       cycle it releases. Its assertion is asynchronous, so the path gets a bound in place of the
+       cycle.
    * - scan ports in shift
      - 2.0 ns in and out
      - the chain's phase clock

@@ -198,3 +198,17 @@ if {$mode eq "func"} {
   set_max_delay 2000 -ignore_clock_latency -through $partition_resets -through $reset_gated
   set_false_path -hold -through $partition_resets -through $reset_gated
 }
+
+# RESET TO THE HANDSHAKE OUTPUTS
+# tlm_tvalid, tlm_tlast and apb_pready are their registers anded with the synchronized reset of their
+# domain, so that no transfer is taken at an edge that samples the reset. The rising edge of a
+# synchronizer's output never reaches these ports, because the registers are still held at zero by the
+# reset in that cycle (the bench checks all three low while the reset is asserted and in the cycle it
+# releases). The falling edge is the synchronizer's asynchronous assertion. These paths therefore get
+# the partition's 2 ns bound in place of the cycle, far inside the 40 ns minimum reset.
+if {$mode eq "func"} {
+  set reset_gated [get_ports {tlm_tvalid tlm_tlast apb_pready}]
+  set reset_synchronizers [get_cells {u_core_reset_sync.stage2* u_apb_reset_sync.stage2*}]
+  set_max_delay 2000 -ignore_clock_latency -from $reset_synchronizers -to $reset_gated
+  set_false_path -hold -from $reset_synchronizers -to $reset_gated
+}
