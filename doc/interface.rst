@@ -85,7 +85,7 @@ Partition ports
    * - ``rst_n``
      - in
      - east
-     - core reset, active low, sampled synchronously
+     - core reset, active low, sampled synchronously, low for at least one edge
    * - ``scan_clk_a``, ``scan_clk_b``
      - in
      - east
@@ -292,8 +292,9 @@ Telemetry stream
 128-bit beat packs two record beats, the earlier in [63:0]. A record of an odd number of beats ends
 with [127:64] zero, so a record with *e* entries takes ``ceil((4 + e) / 2)`` beats. ``tlm_tlast``
 marks its last 128-bit beat. Beat 0 carries the partition number in bits [4:2]. Records of one
-partition leave in their own order, and records never interleave. ``tlm_`` is driven from
-registers.
+partition leave in their own order, and records never interleave. ``tlm_tdata`` is driven from
+registers, and ``tlm_tvalid`` and ``tlm_tlast`` from registers anded with the synchronized core
+reset.
 
 
 Configuration bus
@@ -305,7 +306,8 @@ The ``cfg_`` bus is the partition's register port, in the core domain.
   cycle.
 * The partition answers with ``cfg_ack`` high for one cycle, 1 to 32 cycles after the edge that
   sampled ``cfg_req``. ``cfg_rdata`` is valid with the acknowledge of a read.
-* The master issues no new request before the acknowledge of the last one.
+* The master issues no new request before the acknowledge of the last one. A request may be
+  sampled at the edge that samples the acknowledge.
 * A write takes effect at the edge that samples ``cfg_ack`` high, at the latest. A read returns the
   register's value at some edge between the request and the acknowledge.
 * A request sampled while ``rst_n`` is low is never acknowledged.
@@ -375,7 +377,7 @@ Partition registers
 
 Window *w* = 0, 1, 2 and 3 is the sum over 8, 32, 128 and 256 buckets. ``STATUS[8]`` is 1 from edge 0
 to edge 135, during the clear that follows reset. ``STATUS[19:16]`` counts records from their
-effective edge until their last beat is accepted.
+effective edge up to the edge that accepts their last beat, that edge included.
 
 
 APB
@@ -533,7 +535,8 @@ Records waiting
   and it ends at the first later rollover or restart with fewer than two records waiting.
 * A start whose table is still FROZEN is unattributed until the table is freed. At edge *t* + 8 after
   the last beat of the freezing record, the table becomes ACTIVE if the burst is still open, and
-  the record carries PARTIAL.
+  the record carries PARTIAL. ``STATUS[4 + p]`` shows the table FROZEN until *t* + 8. An end that
+  takes effect at *t* + 8 leaves the table FREE, and its record has a header only.
 * A start effective at *t* + 8 or later finds the table FREE. One effective earlier does not.
 * A clear while a held burst's table is ACTIVE empties that table. The burst's record carries
   PARTIAL.
@@ -562,7 +565,8 @@ Counter reads
 -------------
 
 A read of a counter or of ``STATUS`` in the cycle that it changes returns either the old or the new
-value, never a mix of bits. ``ERRORS`` is in the APB domain and counts every earlier error response
+value, never a mix of bits. A counter counts an event decided at edge *n* at an edge from *n* + 1 to
+*n* + 16. ``ERRORS`` is in the APB domain and counts every earlier error response
 exactly.
 
 APB against core activity and core reset
@@ -617,4 +621,6 @@ Merge
 ``mbd_merge`` grants partitions round robin, starting from the partition after the last grant, and
 only between records. Beyond that rule the order of records from different partitions is free,
 since it depends on when each record arrives. Each partition's records keep their order, and a
-partition with a record ready never waits behind more than seven records of others.
+partition with a record ready never waits behind more than seven records of others. A record is
+ready once its first beat is at the head of its skid buffer, or of its spine buffer for partitions
+4 to 7.

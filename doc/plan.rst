@@ -179,11 +179,12 @@ The 256-bucket window leaves from the very word that is written, so the four rea
 write. Four reads and one write in a bucket of at least 136 cycles fit the single-port macro
 easily. The fill counter means the ring is never cleared.
 
-Sums are 24 bits for bytes and 24 bits for packets, and they are exact. A bucket holds at most
-65,535 bytes and 137 packets, so 256 of them cannot overflow 24 bits. A port is OVER at a rollover
-if, for some window, the byte sum exceeds that window's 24-bit byte threshold or the packet sum
-exceeds its 16-bit packet threshold. Thresholds reset to all ones, which no sum can exceed. A
-rollover at edge *n* uses every threshold write whose ``cfg_ack`` is sampled at an edge up to *n*.
+Sums are 24 bits for bytes and 24 bits for packets, and they are exact. While ``tod`` runs at real
+time, a bucket holds at most 65,535 bytes and 137 packets, so 256 of them cannot overflow 24 bits. A
+port is OVER at a rollover if, for some window, the byte sum exceeds that window's 24-bit byte
+threshold or the packet sum exceeds its 16-bit packet threshold. Thresholds reset to all ones, which
+no sum can exceed while ``tod`` runs at real time. A rollover at edge *n* uses every threshold write
+whose ``cfg_ack`` is sampled at an edge up to *n*.
 
 A restart clears the sums and the fill counter, restarts the bucket accumulators with the
 descriptors of edge *n*, ends the open bursts (below) and counts the event in ``RESTARTS``. There is
@@ -211,19 +212,20 @@ A restart at edge *n* tries to end every open burst in the same way, with flag R
 time ``{b(n), 7'b0}``.
 
 For these rules a record is waiting from the edge that decides its end until the edge that accepts
-its last beat on ``rec_``. Records decided at earlier edges count, whether or not their effective
-edge has come.
+its last beat on ``rec_``, that edge included. Records decided at earlier edges count, whether or
+not their effective edge has come.
 
 Half range
 ----------
 
 A long burst could saturate the sketch counters. A rollover at edge *n* is a half-range rollover
 when a descriptor accepted at an edge up to *n* - 5 has made some sketch counter at least 2^31 since
-the last clear. The sketch sets its sticky half-range flag at edge *m* + 4 for a descriptor
-accepted at *m*, and the control samples the flag at the rollover edge. At a half-range rollover
-every open burst tries to end with flag SATURATED under the same waiting rule, no burst starts, the
-sketch is cleared and ``SATURATIONS`` counts the event. The flag clears with the sketch. Even with
-a 65,535-byte descriptor in every cycle, a counter needs 32,768 descriptors to climb from 2^31 to
+the last clear. The sketch sets its sticky half-range flag at edge *m* + 4 for a descriptor accepted
+at *m*, and the control samples the flag at the rollover edge. A rollover up to five edges after a
+clear window starts still sees a flag set before the clear. At a half-range rollover every open
+burst tries to end with flag SATURATED under the same waiting rule, no burst starts, the sketch is
+cleared and ``SATURATIONS`` counts the event. The flag clears with the sketch. Even with a
+65,535-byte descriptor in every cycle, a counter needs 32,768 descriptors to climb from 2^31 to
 saturation, far more than the cycles left before the clear.
 
 A flag RESTART or SATURATED is set only in the record of a burst that the event ends. A held burst
@@ -1243,7 +1245,7 @@ beside its strip. ``tod`` comes from the copy of the last ``tod`` stage beside e
      - the spine register's clock-to-output and up to 110 um of spine wire, which leaves the
        partition 581 ps
    * - ``rst_n`` to ``desc_tready``, ``rec_tvalid`` and ``cfg_ack``
-     - 1.5 ns, no hold check
+     - 2 ns, no hold check
      - The gating keeps a transfer from being taken at an edge that samples the reset. The rising
        edge of ``rst_n`` never reaches these ports, because their registers still hold zero in that
        cycle, and the testbench checks all three low while ``rst_n`` is low and in the cycle it
@@ -1343,7 +1345,7 @@ smaller one shortens the pick path.
 RTL freeze
 ==========
 
-The RTL is frozen at commit b190118, the telemetry output buffer, which followed the core reset
-copies of design review N10 (commit d612adf). Both came from the routed top's sign-off runs. Any
-later change to the RTL needs a reason from a report, a review or a failing test, given in its
-commit.
+The RTL is frozen at commit 3a6225f, which mends three faults that simulation against this
+specification found: the merge arbiter's signed index, the reset gating of ``tlm_tvalid``,
+``tlm_tlast`` and ``apb_pready``, and close changes of ``tod[63:7]``. Any later change to the RTL
+needs a reason from a report, a review or a failing test, given in its commit.
