@@ -11,6 +11,10 @@ package mbd_model_pkg;
   // it takes as the last beat's, since that edge frees the table. Every record also stays in the
   // records queue until the next reset. reg_value(addr) is what a cfg read returns after the last
   // step().
+  // The burst decision of a rollover or restart at edge n is made from the state at n and held in
+  // `decision` until edge n + 16, where it is applied before that edge's effects. A change of
+  // tod[63:7] at n + 1 to n + 15 drops it and is a restart itself. open_next(p) and
+  // end_pending_next(p) give a port's burst state with the held decision applied.
 
   localparam int PORTS            = 4;
   localparam int WINDOWS          = 4;
@@ -196,6 +200,16 @@ package mbd_model_pkg;
       mbd_record rec;
     } effect_t;
 
+    typedef struct {
+      longint    at;
+      bit [56:0] bucket;             // b(at), the start or end time
+      bit        rollover;
+      bit        saturated;
+      bit        start_free;         // the effective edge is outside every clear window
+      bit        over [PORTS];
+      bit        allowed [PORTS];    // fewer than two records of the port waiting
+    } decision_t;
+
     int entries_per_table;
 
     // time and window engine
@@ -211,6 +225,9 @@ package mbd_model_pkg;
     bit [23:0] byte_threshold [PORTS][WINDOWS];
     bit [15:0] packet_threshold [PORTS][WINDOWS];
     bit        over [PORTS];
+    longint    last_change;       // edge of the last change of tod[63:7]
+    decision_t decision;
+    bit        decision_valid;    // decision held, not yet applied
 
     // burst state
     bit        open_decided [PORTS];
@@ -255,6 +272,8 @@ package mbd_model_pkg;
       clock_edge = 0;
       fill = 0;
       previous_bucket = '0;
+      last_change = -EFFECT_DELAY;
+      decision_valid = 0;
       foreach (acc_bytes[p]) begin
         acc_bytes[p] = '0;
         acc_packets[p] = '0;
@@ -479,19 +498,19 @@ package mbd_model_pkg;
 
     // BURST DECISIONS
 
-    function void try_end(int port, int reason);
+    function void try_end(int port, int reason, decision_t d);
       mbd_record r;
       r = burst[port];
-      if (records_waiting(port) < RECORDS_PER_PORT) begin
+      if (d.allowed[port]) begin
         if (reason >= 0)
           r.flags[reason] = 1;
-        r.end_tod = {previous_bucket, 7'd0};
-        r.end_edge = clock_edge;
-        r.ended_over = over[port];
+        r.end_tod = {d.bucket, 7'd0};
+        r.end_edge = d.at;
+        r.ended_over = d.over[port];
         open_decided[port] = 0;
         end_pending[port] = 0;
         waiting.push_back(r);
-        effects.push_back('{clock_edge + EFFECT_DELAY, 1, port, r});
+        effects.push_back('{d.at + EFFECT_DELAY, 1, port, r});
       end
       else begin
         if (!r.flags[FLAG_HELD])
@@ -501,29 +520,91 @@ package mbd_model_pkg;
       end
     endfunction
 
-    function void start(int port);
+    function void start(int port, decision_t d);
       mbd_record r;
       r = new();
       r.port = port;
-      r.start_tod = {previous_bucket, 7'd0};
-      r.start_edge = clock_edge;
+      r.start_tod = {d.bucket, 7'd0};
+      r.start_edge = d.at;
       burst[port] = r;
       open_decided[port] = 1;
       bursts[port]++;
-      effects.push_back('{clock_edge + EFFECT_DELAY, 0, port, r});
+      effects.push_back('{d.at + EFFECT_DELAY, 0, port, r});
     endfunction
 
-    function void schedule_clear();
-      clear_edges.push_back(clock_edge + EFFECT_DELAY);
-      effects.push_back('{clock_edge + EFFECT_DELAY, 2, 0, null});
+    function void schedule_clear(longint at);
+      clear_edges.push_back(at + EFFECT_DELAY);
+      effects.push_back('{at + EFFECT_DELAY, 2, 0, null});
+    endfunction
+
+    // The decision's inputs as they stand at the event edge.
+    function void hold_decision(bit [56:0] bucket, bit is_rollover);
+      decision.at = clock_edge;
+      decision.bucket = bucket;
+      decision.rollover = is_rollover;
+      decision.saturated = is_rollover && half_edge <= clock_edge;
+      decision.start_free = !clear_busy(clock_edge + EFFECT_DELAY);
+      for (int p = 0; p < PORTS; p++) begin
+        decision.over[p] = is_rollover && over[p];
+        decision.allowed[p] = records_waiting(p) < RECORDS_PER_PORT;
+      end
+      decision_valid = 1;
+    endfunction
+
+    function bit ends(int port, decision_t d);
+      return !d.rollover || d.saturated || end_pending[port] || !d.over[port];
+    endfunction
+
+    function bit open_next(int port);
+      if (!decision_valid)
+        return open_decided[port];
+      if (open_decided[port])
+        return !(ends(port, decision) && decision.allowed[port]);
+      return decision.rollover && !decision.saturated && decision.over[port] && decision.start_free;
+    endfunction
+
+    function bit end_pending_next(int port);
+      if (!decision_valid || !open_decided[port] || !ends(port, decision))
+        return end_pending[port];
+      return !decision.allowed[port];
+    endfunction
+
+    // The held decision starts, ends and clears nothing.
+    function bit decision_idle();
+      if (!decision_valid)
+        return 1;
+      if (decision.saturated)
+        return 0;
+      for (int p = 0; p < PORTS; p++)
+        if (open_next(p) != open_decided[p])
+          return 0;
+      return 1;
+    endfunction
+
+    function void apply_decision();
+      decision_t d;
+      bit        was_open;
+      d = decision;
+      decision_valid = 0;
+      was_open = any_open_decided();
+      if (d.saturated)
+        saturations++;
+      for (int p = 0; p < PORTS; p++) begin
+        if (open_decided[p]) begin
+          if (ends(p, d))
+            try_end(p, d.saturated ? FLAG_SATURATED : d.rollover ? -1 : FLAG_RESTART, d);
+        end
+        else if (d.rollover && !d.saturated && d.over[p] && d.start_free)
+          start(p, d);
+      end
+      if (d.saturated || (was_open && !any_open_decided()))
+        schedule_clear(d.at);
     endfunction
 
     function void rollover(bit [56:0] bucket);
       bit [7:0]  slot;
       bit [15:0] leave_bytes [PORTS][WINDOWS];
       bit [15:0] leave_packets [PORTS][WINDOWS];
-      bit        was_open;
-      bit        saturated;
 
       // window sums, reading the leaving buckets before the write
       for (int w = 0; w < WINDOWS; w++) begin
@@ -549,32 +630,12 @@ package mbd_model_pkg;
       if (fill < 256)
         fill++;
       previous_bucket = bucket;
-
-      // burst decisions
-      was_open = any_open_decided();
-      saturated = half_edge <= clock_edge;
-      if (saturated) begin
-        saturations++;
-        for (int p = 0; p < PORTS; p++)
-          if (open_decided[p])
-            try_end(p, FLAG_SATURATED);
-        schedule_clear();
-        return;
-      end
-      for (int p = 0; p < PORTS; p++) begin
-        if (open_decided[p]) begin
-          if (end_pending[p] || !over[p])
-            try_end(p, -1);
-        end
-        else if (over[p] && !clear_busy(clock_edge + EFFECT_DELAY))
-          start(p);
-      end
-      if (was_open && !any_open_decided())
-        schedule_clear();
+      hold_decision(bucket, 1);
     endfunction
 
+    // With the fill counter at zero every ring word reads as zero, so a rollover cut by this restart
+    // leaves nothing behind in the ring.
     function void restart(bit [56:0] bucket);
-      bit was_open;
       restarts++;
       fill = 0;
       previous_bucket = bucket;
@@ -586,12 +647,7 @@ package mbd_model_pkg;
           sum_packets[p][w] = '0;
         end
       end
-      was_open = any_open_decided();
-      for (int p = 0; p < PORTS; p++)
-        if (open_decided[p])
-          try_end(p, FLAG_RESTART);
-      if (was_open && !any_open_decided())
-        schedule_clear();
+      hold_decision(bucket, 0);
     endfunction
 
     // EFFECTS AT THIS EDGE
@@ -651,7 +707,9 @@ package mbd_model_pkg;
       length = desc_tdata[79:64];
       port = desc_tdata[81:80];
 
-      // table frees, then scheduled burst changes, then attribution of waiting bursts
+      // the held decision, table frees, then scheduled burst changes, then attribution of waiting bursts
+      if (decision_valid && clock_edge >= decision.at + EFFECT_DELAY)
+        apply_decision();
       for (int p = 0; p < PORTS; p++)
         if (free_edge[p] <= clock_edge) begin
           free_edge[p] = NEVER;
@@ -665,13 +723,20 @@ package mbd_model_pkg;
       while (waiting.size() > 0 && waiting[0].finished < clock_edge)
         void'(waiting.pop_front());
 
-      // time
+      // time, where a change inside the sequence of the last one drops its decision and restarts
       if (clock_edge == 0)
         previous_bucket = bucket;
-      else if (bucket == previous_bucket + 57'd1)
-        rollover(bucket);
-      else if (bucket != previous_bucket)
-        restart(bucket);
+      else if (bucket != previous_bucket) begin
+        if (clock_edge - last_change < EFFECT_DELAY) begin
+          decision_valid = 0;
+          restart(bucket);
+        end
+        else if (bucket == previous_bucket + 57'd1)
+          rollover(bucket);
+        else
+          restart(bucket);
+        last_change = clock_edge;
+      end
 
       // descriptor
       if (desc_valid) begin

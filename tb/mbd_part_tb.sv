@@ -687,7 +687,7 @@ module mbd_part_tb;
     for (int p = 0; p < 4; p++)
       if (model.open_decided[p] || model.open_effective[p])
         return 1;
-    return model.effects.size() > 0;
+    return model.effects.size() > 0 || !model.decision_idle();
   endfunction
 
   // Ends every burst, lets every record leave and waits out the clear.
@@ -1276,7 +1276,7 @@ module mbd_part_tb;
       force_over(starting);
       at = next_bucket_edge();
       wait_until_edge(at + k);
-      scenario(model.open_decided[starting] && !model.open_decided[ending] && model.effects.size() > 0,
+      scenario(model.open_next(starting) && !model.open_next(ending) && model.decision_valid,
                $sformatf("start and end decided before the reset at %0d", k));
 
       // One port is quiet through the reset and the bucket after it, which must end with no bytes
@@ -1946,7 +1946,8 @@ module mbd_part_tb;
         ready_mode = READY_ALWAYS;
       end
       else if (held_step == 0 && model.output_queue.size() == 0 && !model.open_decided[1]
-               && !model.open_decided[2] && !model.open_decided[3] && model.effects.size() == 0) begin
+               && !model.open_decided[2] && !model.open_decided[3] && model.effects.size() == 0
+               && model.decision_idle()) begin
         force_over(1);
         held_step = 1;
         step_rollover = rollovers;
@@ -1962,7 +1963,7 @@ module mbd_part_tb;
         step_rollover = rollovers;
       end
       else if (held_step == 6 && rollovers > step_rollover) begin
-        scenario(model.end_pending[1] && model.records_waiting(1) == 2, "port 1 held before the half range");
+        scenario(model.end_pending_next(1) && model.records_waiting(1) == 2, "port 1 held before the half range");
         held_step = 7;
       end
 
@@ -2043,9 +2044,9 @@ module mbd_part_tb;
       if (k % 200 == 100)
         check_counters();
       wait_rollovers(1);
-      if (model.saturations > 0 && model.saturations <= 4)
-        if (saturated[model.saturations - 1] == 0)
-          saturated[model.saturations - 1] = last_event_cycle;
+      if (model.decision_valid && model.decision.saturated && model.saturations < 4)
+        if (saturated[model.saturations] == 0)
+          saturated[model.saturations] = last_event_cycle;
     end
     wait_rollovers(2);
 

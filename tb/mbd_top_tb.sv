@@ -301,7 +301,8 @@ module mbd_top_tb;
 
   // No record in the model that has not reached the bench, and none decided.
   function automatic bit reference_idle(int k);
-    if (part_model[k].records.size() != 0 || part_model[k].output_queue.size() != 0)
+    if (part_model[k].records.size() != 0 || part_model[k].output_queue.size() != 0
+        || !part_model[k].decision_idle())
       return 1'b0;
     foreach (part_model[k].effects[i])
       if (part_model[k].effects[i].kind == 1)
