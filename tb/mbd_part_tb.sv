@@ -2066,12 +2066,111 @@ module mbd_part_tb;
     scenario(late_decisions >= 10, "window decisions after the ring wrapped");
   endtask
 
+  // Two changes of tod[63:7] `gap` edges apart. tod steps at edge n, 95 edges (89 ns) into the bucket
+  // that started at the last change, to `gap` edges before the end of the bucket `buckets` ahead, so
+  // that real time brings the second change. A step of one bucket is a rollover, and the second change
+  // is then a rollover too from a gap of 16 on and a restart below it. The step is set at once, so
+  // that no threshold write issued from here on straddles it. Returns two edges after the second.
+  task automatic close_changes(int gap, int buckets, output bit [56:0] second);
+    longint at;
+    longint n;
+    longint boundary;
+    at = last_event_cycle + 95 > cycle + 6 ? last_event_cycle : next_bucket_edge();
+    n = at + 95;
+    if (tod_at(n + gap) == tod_at(n + gap - 1))
+      n++;
+    boundary = ((tod_at(at) >> 7) + buckets + 1) << 7;
+    second = 57'(boundary >> 7);
+    tod_offset_next = tod_offset + (boundary - longint'(tod_at(n + gap)));
+    tod_switch_cycle = n;
+    wait_until_edge(n + gap + 3);
+  endtask
+
+  // Port 0's burst is to end at the rollover that finishes bucket B, and tod reaches B + 1 by a step at
+  // that rollover and B + 2 three edges later. The second change is a restart, so the end is dropped
+  // and the restart ends the burst. A cut rollover that leaves the sums wrong starts a burst on every
+  // port eight buckets on.
+  task automatic restart_after_step();
+    longint    at;
+    bit [56:0] second;
+    int        first_record;
+    mbd_record last;
+    while (edge_number < CLEAR_WINDOW + 10)
+      @(posedge clk);
+    byte_threshold(0, 0, 4_999);
+    at = next_bucket_edge();
+    wait_until_edge(at + 10);
+    for (int i = 0; i < 5; i++)
+      send(flow_key(160, i), 1_000, 0);
+    wait_rollovers(1);
+    cycles(20);
+    scenario(model.open_decided[0] && model.bursts[0] == 1, "port 0 in a burst from bucket X");
+    wait_rollovers(7);
+    first_record = record_count(-1);
+    close_changes(3, 1, second);
+    cycles(40);
+    scenario(model.restarts == 1 && !model.open_decided[0], "step and restart end the burst");
+    check_counters();
+    wait_rollovers(12);
+    check_counters();
+    scenario(record_count(-1) == first_record + 1, "one record from the restart");
+    if (record_count(-1) == first_record + 1) begin
+      last = model.records[first_record];
+      scenario(last.port == 0 && last.flags == 4'b0100 && last.end_tod == {second, 7'd0},
+               $sformatf("record ended by the restart at %h: %s", {second, 7'd0}, last.image()));
+    end
+    scenario(model.bursts[0] == 1 && model.bursts[1] == 0 && model.bursts[2] == 0 && model.bursts[3] == 0
+             && model.restarts == 1 && !any_burst(), "no burst after the restart");
+    byte_threshold(0, 0, 24'hFF_FFFF);
+  endtask
+
+  // Gaps of 1 to 20 edges between two changes, under random traffic with thresholds at the sums, so that
+  // every later decision turns on exact sums. Every third gap starts with a step of four buckets, a
+  // restart, in place of one bucket.
+  task automatic close_change_sweep();
+    bit [56:0] second;
+    int        restarts_before;
+    int        open_at_step;
+    open_at_step = 0;
+    fork
+      adapt_thresholds();
+    join_none
+    for (int p = 0; p < 4; p++)
+      traffic(p, 120 + 40 * p, 200 + p, 6, 64, 1500);
+    traffic_on = 1;
+    adapt_ports = 4'b1111;
+    for (int gap = 1; gap <= 20; gap++) begin
+      ready_mode = gap % 5 == 2 ? READY_NEVER : READY_RANDOM;
+      ready_percent = 60;
+      wait_rollovers(1 + gap % 2);
+      while (cfg_busy)
+        @(posedge clk);
+      restarts_before = model.restarts;
+      for (int p = 0; p < 4; p++)
+        if (model.open_decided[p]) begin
+          open_at_step++;
+          break;
+        end
+      close_changes(gap, gap % 3 == 0 ? 4 : 1, second);
+      scenario(model.restarts - restarts_before == (gap % 3 == 0 ? 1 : 0) + (gap < EFFECT_DELAY ? 1 : 0),
+               $sformatf("restarts from the changes %0d edges apart", gap));
+      if (gap % 4 == 0)
+        check_counters();
+    end
+    adapt_ports = '0;
+    ready_mode = READY_RANDOM;
+    wait_rollovers(2);
+    check_counters();
+    scenario(open_at_step >= 8, $sformatf("bursts open at the steps (%0d of 20)", open_at_step));
+  endtask
+
   task automatic test_todstep();
     longint at;
     longint step;
     int distance;
     int starting;
     int ending;
+    restart_after_step();
     for (int p = 0; p < 4; p++)
       traffic(p, 100, 170 + p, 8, 64, 1500);
     traffic_on = 1;
@@ -2121,6 +2220,7 @@ module mbd_part_tb;
     cycles(50);
     check_counters();
     scenario(model.restarts >= 4, "restarts counted");
+    close_change_sweep();
   endtask
 
   task automatic test_cfgtiming();
