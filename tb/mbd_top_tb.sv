@@ -210,18 +210,28 @@ module mbd_top_tb;
 
   // APB RESET
   int presetn_low_edges;
+  int presetn_high_edges;
+  bit presetn_seen;
   realtime presetn_rise_time;
   realtime pclk_edge_time;
 
+  // No transfer completes at an edge that samples presetn low, the first one included, nor at the edges up
+  // to the one after the synchronized reset releases (the second edge after the pin, or the pin itself in
+  // test mode). The constraints' bound on the paths from the reset synchronizer to apb_pready rests on this.
   always @(posedge pclk) begin
     pclk_edge_time = $realtime;
     if (presetn === 1'b0) begin
       presetn_low_edges++;
-      if (presetn_low_edges >= 2 && apb_pready !== 1'b0)
-        fail("apb_pready high in APB reset");
+      presetn_high_edges = 0;
+      presetn_seen = 1'b1;
     end else begin
       presetn_low_edges = 0;
+      presetn_high_edges++;
     end
+    if (presetn_seen && (presetn_low_edges != 0 || presetn_high_edges <= (capture_mode ? 1 : 3))
+        && apb_pready !== 1'b0)
+      fail($sformatf("apb_pready %b at an APB edge in reset (presetn low for %0d edges, high for %0d)", apb_pready,
+                     presetn_low_edges, presetn_high_edges));
   end
 
   // RANDOM NUMBERS
@@ -515,10 +525,15 @@ module mbd_top_tb;
   endtask
 
   task automatic telemetry_edge();
+    // No beat is offered at an edge that samples rst_n low, the first one included, nor at the edges up to
+    // the one after the synchronized core reset releases. The constraints' bound on the paths from the reset
+    // synchronizer to tlm_tvalid and tlm_tlast rests on this.
+    if (core_reset_seen && (rst_low_edges != 0 || rst_high_edges <= (capture_mode ? 1 : 3))
+        && (tlm_tvalid !== 1'b0 || tlm_tlast !== 1'b0))
+      fail($sformatf("tlm_tvalid %b tlm_tlast %b at a core edge in reset (rst_n low for %0d edges, high for %0d)",
+                     tlm_tvalid, tlm_tlast, rst_low_edges, rst_high_edges));
     if (!core_reset_seen || rst_low_edges != 0 || rst_high_edges < 2) begin
       tlm_hold = 1'b0;
-      if (core_reset_seen && rst_low_edges >= 3 && (tlm_tvalid !== 1'b0 || tlm_tlast !== 1'b0))
-        fail("tlm_tvalid or tlm_tlast high in reset");
       return;
     end
 
@@ -689,8 +704,8 @@ module mbd_top_tb;
   endtask
 
   // Resets are asserted and released away from the clock edges.
-  task automatic pulse_rst_n(real length_ns);
-    #(0.13);
+  task automatic pulse_rst_n(real length_ns, real delay = 0.13);
+    #(delay);
     rst_n = 1'b0;
     rst_change_time = $realtime;
     rst_fall_time = $realtime;
@@ -1982,10 +1997,17 @@ module mbd_top_tb;
     tlm_ready_pct = 20;
     set_packet_thresholds({PARTS * PORTS / 2{2'b01}}, 16'd12);
     wait_core(600);
+    tlm_ready_pct = 0;
     jump_tod();
     wait_core(30);
+    for (int i = 0; i < 200 && tlm_tvalid !== 1'b1; i++)
+      @(posedge clk);
+    if (tlm_tvalid !== 1'b1)
+      fail("no telemetry beat waiting before the core reset");
+    // rst_n falls 674 ps before an edge, with a beat waiting on tlm_
+    @(posedge clk);
     fork
-      pulse_rst_n(40.0);
+      pulse_rst_n(40.0, period_ns - 0.674);
       begin
         @(posedge rst_n);
         // an access in the first cycle after the reset ends
@@ -2019,6 +2041,27 @@ module mbd_top_tb;
     join
     part_read(k, register);
     end_bursts_and_drain(4000);
+
+    // presetn falls between the edge that samples a SCRATCH read's setup phase and the edge of its answer
+    top_write(16'h0004, rnd());
+    fork
+      apb_top(1'b0, 16'h0004, 32'd0, rdata, aborted);
+      begin
+        wait (apb_psel === 1'b1);
+        @(posedge pclk);
+        #(4.0);
+        presetn = 1'b0;
+        apb_error_count = 0;
+        scratch = 32'd0;
+        wait_pclk(3);
+        #(1.7);
+        presetn = 1'b1;
+        presetn_rise_time = $realtime;
+      end
+    join
+    if (!aborted)
+      fail("SCRATCH read completed across a presetn reset");
+    top_read(16'h0004);
 
     // both together in mid-traffic
     wait_core(500);
@@ -2136,6 +2179,8 @@ module mbd_top_tb;
     errors = 0;
     cycle = 0;
     presetn_low_edges = 0;
+    presetn_high_edges = 0;
+    presetn_seen = 1'b0;
     last_grant = -1;
     presetn_rise_time = 0.0;
     pclk_edge_time = 0.0;
