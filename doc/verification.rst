@@ -10,6 +10,43 @@ the scan shift through every chain, the four-state reset and flat timing through
 unless another run is named.
 
 
+Tests of mended faults
+======================
+
+Three faults that the benches missed were mended in commit 3a6225f. Each has a test that failed on
+the RTL of the commit before and passes on the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - fault
+     - test
+     - on the RTL before the mend
+   * - The merge arbiter indexed its heads with a signed 3-bit sum, so a four-state simulator never
+       granted partitions 4 to 7 after the wrap. Verilator wraps the index, which hid it.
+     - ``tb/mbd_merge_tb.sv`` on Icarus Verilog (``scripts/merge_four_state.sh``, a CI step):
+       records from every partition, each of 4 to 7 alone, every pair of last grant and next
+       partition, all eight behind a stalled ``tlm_``, random traffic and a reset in mid-record.
+       ``tests/cases/merge_fault.sh`` puts each fault back in a copy and must see it caught.
+     - partition 4's record never reaches ``tlm_``, ``MERGE FOUR STATE FAIL``
+   * - ``tlm_tvalid``, ``tlm_tlast`` and ``apb_pready`` came from registers with a synchronous
+       reset, so they stayed high at the first edge after the reset asserted.
+     - the top bench, in every run: all three low from the first edge that samples the reset to the
+       edge after the synchronized reset releases, with a beat waiting as ``rst_n`` falls 674 ps
+       before an edge and a SCRATCH read cut by ``presetn``
+     - ``tlm_tvalid`` high and ``apb_pready`` high at an edge in reset, ``BENCH FAIL``
+   * - A change of ``tod[63:7]`` within 15 edges of a rollover cut its ring write, fill count and
+       decision short and left the sums wrong.
+     - the partition bench's ``todstep`` run: a step to a rollover followed three edges later by a
+       second change, which must end the open burst by a restart, and a sweep of the gap between two
+       changes from 1 to 20 edges under random traffic with thresholds at the sums
+     - wrong record flags and ``RESTARTS``, and in the sweep wrong records, ``BENCH FAIL``
+
+The whole-design four-state bench writes no threshold, so it makes no record and does not exercise
+the merge arbiter. The merge bench stands in for it there.
+
+
 Mutants
 =======
 
