@@ -444,7 +444,7 @@ Serin-MBD specification, Budgets.
      - ``core_clk``, ``apb_clk``
      - asserted asynchronously into their synchronizers
    * - reset synchronizers to ``tlm_tvalid``, ``tlm_tlast`` and ``apb_pready``
-     - 2 ns, no hold check
+     - 2 ns with the port budget, 6 ns for ``apb_pready``, no hold check
      - ``core_clk``, ``apb_clk``
      - The gating keeps a transfer from being taken at an edge that samples the reset. A
        synchronizer's release never reaches these ports, because their registers still hold zero in

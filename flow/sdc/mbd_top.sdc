@@ -205,10 +205,13 @@ if {$mode eq "func"} {
 # synchronizer's output never reaches these ports, because the registers are still held at zero by the
 # reset in that cycle (the bench checks all three low while the reset is asserted and in the cycle it
 # releases). The falling edge is the synchronizer's asynchronous assertion. These paths therefore get
-# the partition's 2 ns bound in place of the cycle, far inside the 40 ns minimum reset.
+# a bound in place of the cycle: the partition's 2 ns, which includes the port's output budget, and
+# for apb_pready 2 ns beyond its 4 ns budget. Both are far inside the minimum resets.
 if {$mode eq "func"} {
-  set reset_gated [get_ports {tlm_tvalid tlm_tlast apb_pready}]
-  set reset_synchronizers [get_cells {u_core_reset_sync.stage2* u_apb_reset_sync.stage2*}]
-  set_max_delay 2000 -ignore_clock_latency -from $reset_synchronizers -to $reset_gated
-  set_false_path -hold -from $reset_synchronizers -to $reset_gated
+  set core_reset_sync [get_cells u_core_reset_sync.stage2*]
+  set apb_reset_sync [get_cells u_apb_reset_sync.stage2*]
+  set_max_delay 2000 -ignore_clock_latency -from $core_reset_sync -to [get_ports {tlm_tvalid tlm_tlast}]
+  set_max_delay 6000 -ignore_clock_latency -from $apb_reset_sync -to [get_ports apb_pready]
+  set_false_path -hold -from $core_reset_sync -to [get_ports {tlm_tvalid tlm_tlast}]
+  set_false_path -hold -from $apb_reset_sync -to [get_ports apb_pready]
 }
