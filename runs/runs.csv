@@ -73,3 +73,4 @@ macro_power,mbd_top,final,20.0,0,6.6,,,2799,same databases; 185.28 mW (was 396.2
 drc_m4w3,mbd_top,final,,,,,3079,,the 3079 M4.W.3 markers lie on the partition's V4 landings over the fakeregfile supply bars; the partition's drc merges them with the drawn LEF bars (7 draws clean); tool row kept with the shapes named
 release_1_1,mbd_part,final,4.8,0,3.1,,0,6111,release 1.1 from a clean checkout of 382db71: make signoff SIGNOFF PASS; databases byte for byte those of macro_power (GDS and SPEF apart from write dates)
 release_1_1,mbd_top,final,20.0,0,6.6,,3079,2799,same run: make signoff SIGNOFF OPEN on drc alone (tool row); make views every view in 693 s
+rtl_mends,mbd_part,final,-6.0,-31.3,1.0,,,6088,RTL 3a6225f: ECO refused (8 nets at DRC markers after the route of one clock net) so its 9 Vt swaps were lost; SIGNOFF FAIL on slack and mutants (25 of 30; mutant 16 undecided)

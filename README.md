@@ -13,6 +13,14 @@ four sketch macros along the south edge and the ring macro at the east end.*
 
 ## Status
 
+The RTL of this commit mends three faults of release 1.1: the merge arbiter's signed search index,
+`tlm_tvalid`, `tlm_tlast` and `apb_pready` high at the first edge after their reset asserts, and close
+changes of `tod[63:7]` that left the window sums wrong (Serin-MBD verification notes, Tests of mended
+faults). Its layout is not signed off. In run `rtl_mends` the partition's sign-off gave SIGNOFF FAIL on
+slack (-6.0 ps at SS, 23 endpoints, after its ECO was refused) and on mutants (25 of 30, mutant 16's
+proof undecided). The top was laid out again but not signed off, and the own checks, views and
+release bars were not run (`runs/rtl_mends.rst`). The figures below are those of release 1.1.
+
 Release 1.1 is commit 382db71, built, signed off and judged from a clean checkout in run `release_1_1`
 (its record is in `runs`).
 
@@ -59,6 +67,10 @@ These stand in `signoff/pending` with their figures and causes.
   landings merge into the bars there, while the top draws no pins for macros inside the partition
   (run `drc_m4w3`). The partition's own drc passes and stands in.
 * `strip_aspect`. Both macro types are reachable only upright, so the 84 um ring sets the height.
+* `mbd_part:mutants:all` (tool). Mutant 16, a countdown in `mbd_record`, is equivalent, but the
+  command's equivalence proof, with its fixed 20 s CPU limit, ended undecided in every run on the
+  RTL of this commit, so the partition's score is 25 of 30 against 26. No own check stands in yet:
+  a PDR proof of the `mbd_record` miter with the mutant did not finish in 15 minutes.
 
 ## Tools
 
@@ -70,8 +82,9 @@ Python 3, GNU make and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/
 
     make test
 
-CI runs this: the function checks and early sign-off of both levels, the partition's flow through
-global placement with its floorplan check, and the saturation test. It ends with `N passed, N failed`.
+CI runs this: the function checks and early sign-off of both levels, the four-state merge test and
+its fault case, the partition's flow through global placement with its floorplan check, and the
+saturation test. It ends with `N passed, N failed`.
 
 ## Build, sign-off and views
 
