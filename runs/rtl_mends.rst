@@ -58,8 +58,9 @@ of its own beside the top's flow) gave::
 
 The setup miss lies on the synchronous clear of the window sums, from ``rst_n`` through a buffer of
 fanout 104, and the first of the ECO's swaps (``wire900`` to SLVT) was on that path. The mutant
-survivors are the five that the Serin-MBD verification notes list; mutant 16's proof ended undecided
-as it does on a shared machine. The other 26 checks passed, the bench with the new tests among them.
+survivors are the five that the Serin-MBD verification notes list. Mutant 16's proof ended undecided
+here, in a mutants-only run with the machine otherwise idle, and in the local CI run, so it now
+stands as a tool row in ``signoff/pending``. The other 26 checks passed, the bench with the new tests among them.
 ``runs/signoff.csv`` keeps the figures of run ``release_1_1``, since this run has none for the top.
 
 Top
@@ -71,8 +72,9 @@ second stopped after global routing, which read -2,138 ps on ``apb_pready``: a m
 port counts the port's output delay, so the 2 ns bound from the APB reset synchronizer left -2 ns
 against the 4 ns APB budget. Commit 0467fe5 gives that path 6 ns, and the third start ran from the
 floorplan, with global routing at 0 ps of setup WNS and -1.21 ps of hold before routing. That run
-had not finished when these notes were written, and neither the top's sign-off nor the project's own
-checks, the views or the release bars were run on this layout.
+was stopped in detailed routing, to give the machine to the test runs, since the partition's layout
+had already failed. Neither the top's sign-off nor the project's own checks, the views or the release
+bars were run, so the top's drc tool row was not tried again.
 
 Next
 ----

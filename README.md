@@ -18,8 +18,8 @@ The RTL of this commit mends three faults of release 1.1: the merge arbiter's si
 changes of `tod[63:7]` that left the window sums wrong (Serin-MBD verification notes, Tests of mended
 faults). Its layout is not signed off. In run `rtl_mends` the partition's sign-off gave SIGNOFF FAIL on
 slack (-6.0 ps at SS, 23 endpoints, after its ECO was refused) and on mutants (25 of 30, mutant 16's
-proof undecided). The top was laid out again but not signed off, and the own checks, views and
-release bars were not run (`runs/rtl_mends.rst`). The figures below are those of release 1.1.
+proof undecided). The top's flow was stopped in detailed routing, so the top was not signed off, and the own checks,
+views and release bars were not run (`runs/rtl_mends.rst`). The figures below are those of release 1.1.
 
 Release 1.1 is commit 382db71, built, signed off and judged from a clean checkout in run `release_1_1`
 (its record is in `runs`).
