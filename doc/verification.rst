@@ -81,7 +81,9 @@ whatever ``patience`` says, and no test can catch the mutant, so the partition's
 stays a matter of chance. In run ``release_1_1`` the proof finished in the partition's run of
 ``make signoff``, which had the machine to itself, and ended undecided in the partition's
 ``signoff run --release``, which ran beside the top's (25 of 30, one short of the bar). ``make
-release`` therefore runs the two levels one after the other.
+release`` therefore runs the two levels one after the other. On the RTL of commit 3a6225f the
+proof ended undecided in every run of run ``rtl_mends``, the local CI run on an idle machine among
+them, so the item stands as a tool row in ``signoff/pending``.
 
 Four mutants of the partition survive, and none of them changes an output, so no test can catch
 them. The mutants' own runs and hand-made variants of the hash show this.
