@@ -85,6 +85,18 @@ release`` therefore runs the two levels one after the other. On the RTL of commi
 proof ended undecided in every run of run ``rtl_mends``, the local CI run on an idle machine among
 them, so the item stands as a tool row in ``signoff/pending``.
 
+An own proof stands in for the command's: ``scripts/countdown_proof.sh``, a CI step. Yosys reads
+``mbd_record`` and a copy with the mutant's edit, matches every named signal of the two except
+``push_delay`` (``equiv_make``), adds the relation between the counts (the mutant's count is the
+design's with bit 3 set where bit 0 is set, and the design's is at most 6, so that 6, 13, 4, 11,
+2, 9, 0 stands against 6 to 0) and proves by induction (``equiv_induct``) that an edge which starts
+with all of them alike, under any inputs, ends with all of them alike; the outputs are among them.
+The relation holds in reset, where both counts are 0. The proof tools take one clock, so both copies
+write the header slots' latch-based clock gate as the enable that the latch passes at the rising
+edge. The proof took 12 s of CPU on the RTL of commit 3a6225f. Its fault case,
+``tests/cases/countdown_proof_fault.sh``, also a CI step, inverts bit 2 instead of bit 3 (the count
+then runs 6, 1, 0), and the proof leaves two cells unproven and fails.
+
 Four mutants of the partition survive, and none of them changes an output, so no test can catch
 them. The mutants' own runs and hand-made variants of the hash show this.
 

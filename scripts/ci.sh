@@ -46,11 +46,13 @@ step part_bench partial ci_part_bench signoff/mbd_part.toml --only lock,design,b
 # FUNCTION OF THE TOP
 step top_bench partial ci_top_bench signoff/mbd_top.toml --only lock,design,bench,mutants,coverage -j 6 &
 
-# FOUR-STATE MERGE, GENERATED FILES, BURST TOTALS' SATURATION, PARTITION FLOW THROUGH GLOBAL PLACEMENT, CONSTRAINTS
+# FOUR-STATE MERGE, MUTANT 16'S PROOF, GENERATED FILES, BURST TOTALS' SATURATION, PARTITION FLOW THROUGH GLOBAL PLACEMENT, CONSTRAINTS
 # BEFORE ROUTING
 (
   step merge_four_state bash scripts/merge_four_state.sh
   step merge_fault bash tests/cases/merge_fault.sh
+  step countdown_proof bash scripts/countdown_proof.sh
+  step countdown_proof_fault bash tests/cases/countdown_proof_fault.sh
   step hash_package make hash-check
   step saturation bash scripts/saturation.sh
   step saturation_fault bash tests/cases/saturation_fault.sh
@@ -64,7 +66,7 @@ wait
 
 passed=0
 failed=0
-for name in macro_libs part_bench top_bench merge_four_state merge_fault hash_package saturation saturation_fault part_flow part_early top_synth top_early; do
+for name in macro_libs part_bench top_bench merge_four_state merge_fault countdown_proof countdown_proof_fault hash_package saturation saturation_fault part_flow part_early top_synth top_early; do
   if [ -f $LOGS/$name.status ]; then
     cat $LOGS/$name.status
   else

@@ -69,8 +69,10 @@ These stand in `signoff/pending` with their figures and causes.
 * `strip_aspect`. Both macro types are reachable only upright, so the 84 um ring sets the height.
 * `mbd_part:mutants:all` (tool). Mutant 16, a countdown in `mbd_record`, is equivalent, but the
   command's equivalence proof, with its fixed 20 s CPU limit, ended undecided in every run on the
-  RTL of this commit, so the partition's score is 25 of 30 against 26. No own check stands in yet:
-  a PDR proof of the `mbd_record` miter with the mutant did not finish in 15 minutes.
+  RTL of this commit, so the partition's score is 25 of 30 against 26. An own proof stands in,
+  `scripts/countdown_proof.sh`, a CI step with a fault case that it must refuse: Yosys proves by
+  induction that the design and the mutant keep every named signal alike, outputs included, while
+  the mutant's count runs 6, 13, 4, 11, 2, 9, 0 where the design's runs 6 to 0.
 
 ## Tools
 
@@ -83,7 +85,7 @@ Python 3, GNU make and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/
     make test
 
 CI runs this: the function checks and early sign-off of both levels, the four-state merge test and
-its fault case, the partition's flow through global placement with its floorplan check, and the
+its fault case, the proof of mutant 16 and its fault case, the partition's flow through global placement with its floorplan check, and the
 saturation test. It ends with `N passed, N failed`.
 
 ## Build, sign-off and views
