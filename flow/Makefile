@@ -112,6 +112,25 @@ define eco_round
 	fi
 endef
 
+# eco_without_clock_wires: when nets are still at DRC markers after three rounds and clock nets were
+# routed again, the clock nets keep their routed wires and the repairs are placed and routed again
+# without them, in up to three rounds of their own. The clock nets' reroute improves a slew that is
+# already within the specification's limit (clock_reroute_slew_ps lies under it), so the repairs do not
+# depend on it. The markers of the attempt stay in drc_nets_with_clock_wires.txt.
+define eco_without_clock_wires
+	cd $(ROOT) && if [ -s $(BUILD)/eco/drc_nets.txt ] && [ -n "$$(cat $(BUILD)/eco/clock_wires_*.txt 2>/dev/null)" ]; then \
+	  cp $(BUILD)/eco/drc_nets.txt $(BUILD)/eco/drc_nets_with_clock_wires.txt; \
+	  for step in eco_route eco_wire eco_drc eco_wire:2 eco_drc:2 eco_wire:3 eco_drc:3; do \
+	    script=$${step%%:*}; round=$${step#$$script}; log=$${script}_without_clock_wires$${round#:}; \
+	    if [ -n "$$round" ] && [ ! -s $(BUILD)/eco/drc_nets.txt ]; then continue; fi; \
+	    FLOW_ECO_CLOCK_WIRES=0 SIGNOFF_MODE=func FLOW_CORNER=slow /usr/bin/time -f "%e s %M KB" -o $(BUILD)/eco/$$log.time \
+	      $(OPENROAD) flow/lib/$$script.tcl > $(BUILD)/eco/$$log.log 2>&1 || { tail -20 $(BUILD)/eco/$$log.log; exit 1; }; \
+	  done; \
+	else \
+	  rm -f $(BUILD)/eco/drc_nets_with_clock_wires.txt; \
+	fi
+endef
+
 ECO_SCRIPTS := $(addprefix $(ROOT)/flow/lib/,eco_parasitics.tcl eco_mode.tcl eco_route.tcl eco_wire.tcl eco_drc.tcl \
   eco_check.tcl eco.tcl eco_edits.tcl eco_repair.tcl eco_clock.tcl eco_clock_wires.tcl)
 $(OUT)/eco/$(BLOCK).odb: $(OUT)/route/$(BLOCK).odb $(ECO_SCRIPTS) $(ROOT)/flow/$(BLOCK)/eco.tcl
@@ -130,6 +149,7 @@ $(OUT)/eco/$(BLOCK).odb: $(OUT)/route/$(BLOCK).odb $(ECO_SCRIPTS) $(ROOT)/flow/$
 	$(call run_eco,eco_drc)
 	$(call eco_round,2)
 	$(call eco_round,3)
+	$(eco_without_clock_wires)
 	$(call run_eco,eco_check,func,slow)
 	$(call run_eco,eco_check,func,fast)
 	$(call run_eco,eco_check,capture,slow)

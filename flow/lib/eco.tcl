@@ -41,6 +41,11 @@ if {[llength $befores]} {
   if {$left} {
     lappend worse "$left nets still at DRC markers after three rounds"
   }
+  set attempt $build_dir/eco/drc_nets_with_clock_wires.txt
+  if {[file exists $attempt]} {
+    set count [llength [split [string trim [read [open $attempt]]] \n]]
+    lappend lines "the clock nets' reroute left $count nets at DRC markers after three rounds: the clock nets keep their routed wires"
+  }
   set out [open $build_dir/eco/verdict.txt w]
   puts $out [join $lines \n]
   if {[llength $worse]} {

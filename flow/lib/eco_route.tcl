@@ -12,6 +12,8 @@ if {[info exists eco_repair] && !$eco_repair} {
   puts "eco: no repairs in this block"
   exit 0
 }
+# A second attempt starts from the input again, so the first attempt's placed database and route list go.
+file delete -force $build_dir/eco/placed.odb $build_dir/eco/rerouted.txt
 set ::clock_tree_built 1
 read_kit_corner slow
 read_db $build_dir/eco/input.odb
@@ -34,6 +36,11 @@ foreach file [glob -nocomplain $build_dir/eco/clock_wires_*.txt] {
   close $in
 }
 set clock_wires [lsort -unique $clock_wires]
+# Without them when their reroute left nets at DRC markers (eco_without_clock_wires in the flow's Makefile).
+if {[info exists ::env(FLOW_ECO_CLOCK_WIRES)] && !$::env(FLOW_ECO_CLOCK_WIRES)} {
+  puts "eco: the clock nets keep their wires: [join $clock_wires {, }]"
+  set clock_wires {}
+}
 lappend eco_rewired {*}$clock_wires
 puts "eco: [llength $eco_touched] cells new or changed, [llength [lsort -unique $eco_rewired]] nets to route again, [llength $clock_wires] of them clock nets"
 if {![llength $eco_touched] && ![llength $clock_wires]} {
