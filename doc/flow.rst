@@ -119,7 +119,12 @@ Run ``closure_trunk_spacing`` brought in four changes, each from a record:
 * Clock nets routed again in the ECO. With the buffers at the pins, the global router sent one clock
   leaf net of the partition round 88 um, and two clock pins read 60.8 ps of slew at TT. The ECO lists
   every clock net with a clock pin over ``clock_reroute_slew_ps`` (50 ps) at TT
-  (``eco_clock_wires.tcl``) and routes those nets again with every other wire held.
+  (``eco_clock_wires.tcl``) and routes those nets again with every other wire held. When nets are
+  still at DRC markers after three rounds, the clock nets keep their routed wires and the repairs
+  are placed and routed again without them (``eco_without_clock_wires`` in the flow's Makefile), so
+  that the swaps of Vt, which change no wire, do not depend on them: on run ``rtl_mends`` one clock
+  net's route grew from 1 marker to 6 over three rounds and its refusal took the swaps with it,
+  while its pins read 56.4 ps at TT, within the specification's 60 ps (run ``eco_keep_swaps``).
 * Slew repair at the top's global route with a wider margin. Detailed routing gave three nets of the
   first top of run ``closure_trunk_spacing`` about twice their slew on the global route's estimate
   (up to 414 ps at SS against 320 ps), which the ECO, swapping Vt alone, cannot mend. Routed again in
