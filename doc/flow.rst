@@ -86,6 +86,16 @@ the fast corner within the setup slack that the slow sessions measured, and no w
 ``eco_vt_only``). ``make signoff SIGNOFF_RECORD=1`` writes both levels' figures to
 ``runs/signoff.csv``.
 
+OpenSTA lists a path's pins from its endpoint back. The hold session read them in that order as if
+from the start, so it reached only each path's launching register and no cell of the path, and
+nothing on a path from an input port. With ``eco_hold_path_cells`` set, which the top's ECO sets,
+the pins are reversed, and the capturing register follows the path's cells as a last candidate (at
+RVT its hold time at FF is about 2 ps shorter than at LVT, and its own input counts among the
+endpoints whose setup budget the swap must keep). On run ``eco_keep_swaps`` the top's first ECO left
+capture hold at FF 1.4 ps short in sign-off at three endpoints behind input ports, two of whose paths
+had only RVT cells. The partition's ECO does not set it: its layout of that run was made without it
+and met hold at +6.1 ps, and the setting joins it with its next layout.
+
 The top's flow and sign-off read the partition's functional views in every mode. Those carry arcs
 from ``clk`` alone, which capture and shift hold low, so the top's own timing sees no path across a
 partition's edge in those modes, and flat timing judges them. A trial that gave the top's capture

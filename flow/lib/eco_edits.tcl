@@ -722,7 +722,7 @@ proc write_setup_budget {limit} {
 
 # HOLD BY VT
 # Where no wire may change, a hold miss is mended by a higher Vt on the cells of its path, the launching
-# register included. A swap stays if the endpoint gains, hold of the whole design at this corner gets no
+# register included, and with eco_hold_path_cells set, on the capturing register after them. A swap stays if the endpoint gains, hold of the whole design at this corner gets no
 # worse, its nets get no new slew or capacitance violation, every endpoint that the cell reaches keeps
 # fast_margin of setup slack at this corner, and none of them has less than setup_margin at the slow
 # corner in a mode that a slow session has measured (eco/setup_budget.txt, endpoints under 200 ps). A
@@ -747,10 +747,18 @@ proc swap_for_hold {margin setup_margin fast_margin slow_factor passes} {
     set work {}
     foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
       # The path's pins from its launching register or input port on: the clock network, whose nets
-      # are CLOCK nets in the database, and the clock gates stay as they are.
+      # are CLOCK nets in the database, and the clock gates stay as they are. OpenSTA lists a path's
+      # pins from its endpoint back, so they are reversed first where eco_hold_path_cells is set. Without
+      # it the list is read in OpenSTA's order, which finds the launching register and no cell of the
+      # path, and nothing on a path from an input port.
       set cells {}
       set started 0
-      foreach pin [[$end path] pins] {
+      set pins [[$end path] pins]
+      set path_cells [expr {[info exists ::eco_hold_path_cells] && $::eco_hold_path_cells}]
+      if {$path_cells} {
+        set pins [lreverse $pins]
+      }
+      foreach pin $pins {
         if {[$pin is_top_level_port]} {
           set started 1
           continue
@@ -766,6 +774,19 @@ proc swap_for_hold {margin setup_margin fast_margin slow_factor passes} {
         if {!$started && ![$master isSequential]} continue
         set started 1
         lappend cells [list [get_full_name [$pin instance]] [get_full_name $pin]]
+      }
+      # The capturing register last: at a higher Vt its hold time falls by about 2 ps at FF, and its
+      # own D counts among the endpoints whose setup the swap must keep.
+      if {$path_cells && ![[$end pin] is_top_level_port]} {
+        set capture [sta::sta_to_db_inst [[$end pin] instance]]
+        if {[[$capture getMaster] isSequential] && ![string match ICG* [[$capture getMaster] getName]]} {
+          foreach iterm [$capture getITerms] {
+            if {[$iterm isOutputSignal]} {
+              lappend cells [list [get_full_name [[$end pin] instance]] [get_full_name [[$end pin] instance]]/[[$iterm getMTerm] getName]]
+              break
+            }
+          }
+        }
       }
       lappend work [list [get_full_name [$end pin]] $cells]
     }
@@ -811,6 +832,14 @@ proc try_slower {name output end setup_margin fast_margin slow_factor tight_name
       return 0
     }
     lappend reached $reached_name
+  }
+  # A capturing register's own input
+  set end_name [get_full_name $end]
+  if {[string first "$name/" $end_name] == 0 && $end_name ni $reached} {
+    if {[dict exists $tight $end_name] && [dict get $tight $end_name] < $setup_margin} {
+      return 0
+    }
+    lappend reached $end_name
   }
   set original [$inst getMaster]
   set original_x [[$inst getBBox] xMin]

@@ -75,6 +75,11 @@ if {$eco_vt_only} {
   if {$corner eq "slow"} {
     size_for_setup $eco_setup_margin 4 0.34
   } else {
+    # Hold swaps on the cells of each failing path and on its capturing register. On run eco_keep_swaps
+    # the hold session read a path's pins in OpenSTA's order (endpoint first), found no cell on the
+    # paths from input ports, and sign-off missed capture hold at FF by up to 1.4 ps at three such
+    # endpoints (from tlm_tready, tod[42] and apb_pwdata[27]), two of which have only RVT cells.
+    set ::eco_hold_path_cells 1
     swap_for_hold $eco_hold_margin 20 100 2.5 3
   }
   return
