@@ -284,8 +284,9 @@ flow's own way and must fail against the routed netlist.
 Tool items
 ==========
 
-One of the top's open items comes from the sign-off command itself. It stands in ``signoff/pending``
-with a reason that starts with 'tool:', and the smallest own check stands in for it.
+Two open items come from the sign-off command itself, one at each level. Each stands in
+``signoff/pending`` with a reason that starts with 'tool:', and the smallest own check stands in for
+it.
 
 * DRC. The command marks M4.W.3 on the partition's V4 landings, the 0.216 x 0.096 um M4 where the
   sketch grid's M5 straps meet the 0.096 um supply bars of each ``fakeregfile_128x64`` (3,079
@@ -294,7 +295,13 @@ with a reason that starts with 'tool:', and the smallest own check stands in for
   cell and no pins are drawn for them, so each landing stands alone. The partition's own sign-off
   drc passes, and stands in.
   The release run ``release_1_1`` tried the row again with signoff 1.6d: the same 3,079 markers
-  and nothing else at the top, and a clean drc at the partition.
+  and nothing else at the top, and a clean drc at the partition. Run ``eco_keep_swaps``, a new
+  layout of both levels, tried it again: 2,991 markers of the same rule on its sample, nothing
+  else at the top, and a clean drc at the partition.
+* Mutants. The partition's mutant 16 is equivalent, but the command's proof of it keeps a fixed CPU
+  limit of 20 s and ended undecided in every run on the RTL of commit 3a6225f, so the partition's
+  score is 25 of 30 against 26 and its sign-off reads OPEN. ``scripts/countdown_proof.sh``, a CI
+  step, stands in (Serin-MBD verification notes, Mutants).
 
 
 The IR drop at the top was a tool item until run ``macro_power``. The command's solver sinks each

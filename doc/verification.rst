@@ -83,7 +83,8 @@ stays a matter of chance. In run ``release_1_1`` the proof finished in the parti
 ``signoff run --release``, which ran beside the top's (25 of 30, one short of the bar). ``make
 release`` therefore runs the two levels one after the other. On the RTL of commit 3a6225f the
 proof ended undecided in every run of run ``rtl_mends``, the local CI run on an idle machine among
-them, so the item stands as a tool row in ``signoff/pending``.
+them, and again in the partition's sign-off of run ``eco_keep_swaps``, so the item stands as a tool
+row in ``signoff/pending``.
 
 An own proof stands in for the command's: ``scripts/countdown_proof.sh``, a CI step. Yosys reads
 ``mbd_record`` and a copy with the mutant's edit, matches every named signal of the two except
@@ -173,6 +174,11 @@ judged again by every ``make signoff``.
 The specification keeps 6 ps of hold in a partition for flat timing, where hold inside a block can
 read 4 to 6 ps worse than in the block alone. The partition's +3.1 ps is under that margin, but flat
 timing's worst hold, +3.1 ps in shift at FF, is no worse.
+
+On the layout of the mended RTL (run ``eco_keep_swaps``) the thinnest margins are the top's
+capture hold at FF in sign-off, +0.7 ps, and flat setup in func at SS, +10.0 ps; flat capture hold at
+SS is unmet, -3.0 ps at ``u_apb.scratch[27]`` and -0.3 ps at ``u_apb.scratch[25]``, two capturing
+registers that the top's ECO moved to RVT for hold at FF (the run's record gives the cause).
 
 
 Limits of the checks

@@ -74,3 +74,5 @@ drc_m4w3,mbd_top,final,,,,,3079,,the 3079 M4.W.3 markers lie on the partition's 
 release_1_1,mbd_part,final,4.8,0,3.1,,0,6111,release 1.1 from a clean checkout of 382db71: make signoff SIGNOFF PASS; databases byte for byte those of macro_power (GDS and SPEF apart from write dates)
 release_1_1,mbd_top,final,20.0,0,6.6,,3079,2799,same run: make signoff SIGNOFF OPEN on drc alone (tool row); make views every view in 693 s
 rtl_mends,mbd_part,final,-6.0,-31.3,1.0,,,6088,RTL 3a6225f: ECO refused (8 nets at DRC markers after the route of one clock net) so its 9 Vt swaps were lost; SIGNOFF FAIL on slack and mutants (25 of 30; mutant 16 undecided)
+eco_keep_swaps,mbd_part,final,8.7,0,6.1,,0,6088,RTL 3a6225f from rtl_mends's routed partition: ECO accepted with 127 Vt swaps once the clock net's reroute was dropped; SIGNOFF OPEN on the mutants tool row alone (mutant 16 undecided; own proof stands in)
+eco_keep_swaps,mbd_top,final,21.8,0,0.7,,2991,2711,top from its floorplan on that partition; second ECO (hold swaps on path cells and capturing registers) took capture FF hold from -1.4 to +0.7 ps; SIGNOFF OPEN on the drc tool row and levels
