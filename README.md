@@ -8,7 +8,7 @@ distribution, the record merge to telemetry and the scan phase control.
 
 <img src="doc/images/mbd_part_routed.png" width="480" alt="mbd_part, routed">
 
-*`mbd_part` routed in run `release_1_1`: 159.4 x 88.6 um, descriptor pins on the west edge, the
+*`mbd_part` routed in run `eco_keep_swaps` (drawn from its GDS by `flow/lib/layout_picture.py`): 159.4 x 88.6 um, descriptor pins on the west edge, the
 four sketch macros along the south edge and the ring macro at the east end.*
 
 ## Status
