@@ -145,7 +145,11 @@ drawn from this run's GDS by ``flow/lib/layout_picture.py``.
 Views and what was not run
 --------------------------
 
-``make views`` failed on its first start, before flat timing had written the scan windows that the
-top's shift SDC takes; it was started again with ``VIEWS_SCAN_WINDOWS`` naming flat timing's tables
-of this run. ``make release`` was not run on this layout: both levels are OPEN on
-tool rows, which the release bars count as failures.
+``scripts/views.sh``, which ``make views`` runs, stopped on its first start, before flat timing
+had written the scan windows that the top's shift SDC takes. Started again with
+``VIEWS_SCAN_WINDOWS`` naming flat timing's tables of this run, it wrote every view of both levels
+in 49 steps (1,276 s, beside the local CI run). ``make release`` was not run on this layout: both
+levels are OPEN on tool rows, which the release bars count as failures.
+
+The local CI run (``.ci/run`` on a clean clone of commit aaba6b8 with an empty HOME) ended
+``14 passed, 0 failed``.
