@@ -34,8 +34,8 @@ checks, Flow). That ECO also leaves the one unmet own check of this layout: flat
 capture hold at SS by 3.0 ps at `u_apb.scratch[27]` and 0.3 ps at `u_apb.scratch[25]`, two capturing
 registers that it moved from LVT to RVT for hold at FF, where the RVT register's hold time is
 longer at SS and the ECO weighs a swap only at the corner of its session (`runs/eco_keep_swaps.rst`).
-The other 31 own checks of `make signoff`'s groups pass. `make release` was not run on this layout, since its bars count every
-pending row as a failure.
+The other 31 own checks of `make signoff`'s groups pass. `make release` was not run on this layout,
+since its bars count every pending row as a failure.
 
 Release 1.1 is commit 382db71, built, signed off and judged from a clean checkout in run `release_1_1`:
 partition SIGNOFF PASS and top SIGNOFF OPEN (drc, tool row) in `make signoff`, `--release` FAIL at both
