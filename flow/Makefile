@@ -93,7 +93,8 @@ $(OUT)/route/$(BLOCK).odb: $(OUT)/global_route/$(BLOCK).odb $(ROOT)/flow/lib/rou
 # The ECO stage repairs the routed database in a session a mode and corner, each on the input's
 # extraction after the edits of the sessions before it, reroutes the changed nets, times every mode and
 # corner again, and keeps the repairs only where nothing got worse. The slow sessions come first, so
-# that hold repair at the fast corner knows the setup slack of every mode.
+# that hold repair at the fast corner knows the setup slack of every mode, and, where the block asks for
+# it, the hold slack of every mode at the slow corner after their edits (eco_budget.tcl).
 # run_eco SCRIPT [MODE CORNER]: one ECO session, its log, run time and peak memory
 define run_eco
 	cd $(ROOT) && SIGNOFF_MODE=$(or $(2),func) FLOW_CORNER=$(or $(3),slow) /usr/bin/time -f "%e s %M KB" \
@@ -101,18 +102,22 @@ define run_eco
 	  > $(BUILD)/eco/$(1)$(if $(2),_$(2)_$(3)).log 2>&1 || (tail -20 $(BUILD)/eco/$(1)$(if $(2),_$(2)_$(3)).log; exit 1)
 endef
 
-# eco_round N: the nets at the DRC markers of the round before are routed again and checked
+# eco_round N: the nets at the DRC markers of the round before are routed again and checked, up to
+# ECO_DRC_ROUNDS rounds: five at the top, where a rerouted net and a held clock net met at one marker
+# in the last three of five checks on run eco_slow_hold (eco_drc.tcl), and three in the partition.
+ECO_DRC_ROUNDS := $(if $(filter mbd_top,$(BLOCK)),5,3)
+export FLOW_ECO_DRC_ROUNDS := $(ECO_DRC_ROUNDS)
 define eco_round
-	cd $(ROOT) && if [ -s $(BUILD)/eco/drc_nets.txt ]; then \
+	cd $(ROOT) && if [ $(1) -le $(ECO_DRC_ROUNDS) ] && [ -s $(BUILD)/eco/drc_nets.txt ]; then \
 	  for script in eco_wire eco_drc; do \
-	    SIGNOFF_MODE=func FLOW_CORNER=slow /usr/bin/time -f "%e s %M KB" -o $(BUILD)/eco/$${script}_$(1).time \
+	    FLOW_ECO_ROUND=$(1) SIGNOFF_MODE=func FLOW_CORNER=slow /usr/bin/time -f "%e s %M KB" -o $(BUILD)/eco/$${script}_$(1).time \
 	      $(OPENROAD) flow/lib/$${script}.tcl > $(BUILD)/eco/$${script}_$(1).log 2>&1 || \
 	      { tail -20 $(BUILD)/eco/$${script}_$(1).log; exit 1; }; \
 	  done; \
 	fi
 endef
 
-# eco_without_clock_wires: when nets are still at DRC markers after three rounds and clock nets were
+# eco_without_clock_wires: when nets are still at DRC markers after the last round and clock nets were
 # routed again, the clock nets keep their routed wires and the repairs are placed and routed again
 # without them, in up to three rounds of their own. The clock nets' reroute improves a slew that is
 # already within the specification's limit (clock_reroute_slew_ps lies under it), so the repairs do not
@@ -131,13 +136,16 @@ define eco_without_clock_wires
 	fi
 endef
 
-ECO_SCRIPTS := $(addprefix $(ROOT)/flow/lib/,eco_parasitics.tcl eco_mode.tcl eco_route.tcl eco_wire.tcl eco_drc.tcl \
-  eco_check.tcl eco.tcl eco_edits.tcl eco_repair.tcl eco_clock.tcl eco_clock_wires.tcl)
+ECO_SCRIPTS := $(addprefix $(ROOT)/flow/lib/,eco_parasitics.tcl eco_mode.tcl eco_budget.tcl eco_route.tcl eco_wire.tcl \
+  eco_drc.tcl eco_check.tcl eco.tcl eco_edits.tcl eco_repair.tcl eco_clock.tcl eco_clock_wires.tcl)
 $(OUT)/eco/$(BLOCK).odb: $(OUT)/route/$(BLOCK).odb $(ECO_SCRIPTS) $(ROOT)/flow/$(BLOCK)/eco.tcl
 	$(call run,eco,eco_parasitics)
 	$(call run_eco,eco_mode,func,slow)
 	$(call run_eco,eco_mode,capture,slow)
 	$(call run_eco,eco_mode,shift,slow)
+	$(call run_eco,eco_budget,func,slow)
+	$(call run_eco,eco_budget,capture,slow)
+	$(call run_eco,eco_budget,shift,slow)
 	$(call run_eco,eco_mode,func,fast)
 	$(call run_eco,eco_mode,capture,fast)
 	$(call run_eco,eco_mode,shift,fast)
@@ -149,6 +157,8 @@ $(OUT)/eco/$(BLOCK).odb: $(OUT)/route/$(BLOCK).odb $(ECO_SCRIPTS) $(ROOT)/flow/$
 	$(call run_eco,eco_drc)
 	$(call eco_round,2)
 	$(call eco_round,3)
+	$(call eco_round,4)
+	$(call eco_round,5)
 	$(eco_without_clock_wires)
 	$(call run_eco,eco_check,func,slow)
 	$(call run_eco,eco_check,func,fast)

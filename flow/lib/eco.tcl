@@ -38,8 +38,9 @@ if {[llength $befores]} {
     error "eco: no DRC of the rerouted nets"
   }
   set left [llength [split [string trim [read [open $drc_nets]]] \n]]
+  set rounds [expr {[info exists ::env(FLOW_ECO_DRC_ROUNDS)] ? $::env(FLOW_ECO_DRC_ROUNDS) : 3}]
   if {$left} {
-    lappend worse "$left nets still at DRC markers after three rounds"
+    lappend worse "$left nets still at DRC markers after $rounds rounds"
   }
   set attempt $build_dir/eco/drc_nets_with_clock_wires.txt
   if {[file exists $attempt]} {

@@ -9,6 +9,13 @@ source flow/lib/eco_edits.tcl
 # checked, and the nets at each marker lose their wires for another round of eco_wire.tcl. A clock net
 # goes only where a marker has no signal net, since a rerouted clock net with its wider rule kept
 # meeting new neighbours (three rounds on run eco_local).
+# From the second round on, where the block sets eco_drc_held_clocks, a held clock net at a marker goes
+# with the signal nets there, which were at a marker in the round before: the router, which skips its
+# corner spacing rule against held wires, met the same clock wire again (run eco_slow_hold, the top:
+# tlm_tdata[72] and clknet_4_6_0_core_clk_spine_1111_1 at one M3 corner in the last three of five
+# checks). The round comes from FLOW_ECO_ROUND (eco_round in the flow's Makefile).
+set round [expr {[info exists ::env(FLOW_ECO_ROUND)] ? $::env(FLOW_ECO_ROUND) : 1}]
+set with_clocks [expr {[info exists eco_drc_held_clocks] && $eco_drc_held_clocks && $round >= 2}]
 set nets_file $build_dir/eco/drc_nets.txt
 close [open $nets_file w]
 if {![file exists $build_dir/eco/routed.odb] || ![file exists $build_dir/eco/rerouted.txt]} {
@@ -101,7 +108,11 @@ foreach box $boxes {
         lappend signals $name
       }
     }
-    foreach name [expr {[llength $signals] ? $signals : $clocks}] {
+    set release [expr {[llength $signals] ? $signals : $clocks}]
+    if {$with_clocks && [llength $signals]} {
+      set release [concat $signals $clocks]
+    }
+    foreach name $release {
       dict set released $name 1
     }
   }

@@ -702,6 +702,121 @@ proc buffer_for_hold {buffer_cell margin setup_margin setup_floor rounds reach s
   return $added
 }
 
+# Hold slack at the slow corner of the register pins under limit ps in this mode, each with whether its
+# worst hold path starts at an input port (eco/hold_budget.txt: mode, then pin, then {slack from_port}).
+# Each mode is timed after every slow session's edits, the clock trees' swaps among them.
+proc write_hold_budget {limit} {
+  global mode build_dir
+  set budget_file $build_dir/eco/hold_budget.txt
+  set budget [dict create]
+  if {[file exists $budget_file]} {
+    set budget [read_dict $budget_file]
+  }
+  # A path's pins run back through the clock network to the clock's source port, that of the input
+  # delay's reference pin included, so a path starts at an input port where it holds a port that is no
+  # clock's source.
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set slacks [dict create]
+  foreach end [find_timing_paths -path_delay min -slack_max $limit -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[[$end pin] is_top_level_port]} continue
+    set from_port 0
+    foreach pin [[$end path] pins] {
+      if {[$pin is_top_level_port] && [get_full_name $pin] ni $clock_ports} {
+        set from_port 1
+      }
+    }
+    dict set slacks [get_full_name [$end pin]] [list [sta::time_sta_ui [$end slack]] $from_port]
+  }
+  dict set budget $mode $slacks
+  set out [open $budget_file w]
+  puts $out $budget
+  close $out
+  set ports [llength [lsearch -all -index 1 [dict values $slacks] 1]]
+  puts "eco: hold budget, [dict size $slacks] register pins under $limit ps at SS in $mode, $ports of them from input ports"
+}
+
+# HOLD AT SS FROM INPUT PORTS
+# An endpoint whose worst hold path at SS starts at an input port, with under slow_margin of hold slack
+# there in any mode (eco/hold_budget.txt), gets a buffer in front of it, while it keeps setup_margin of
+# setup slack at the slow corner in every mode (eco/setup_budget.txt). A buffer counts at slow_delay in
+# both budgets, which are written back, so that a later session adds no second buffer for the same
+# shortfall.
+proc buffer_for_slow_hold {buffer_cell slow_margin setup_margin reach slow_delay} {
+  global mode corner build_dir
+  set hold_file $build_dir/eco/hold_budget.txt
+  if {![file exists $hold_file]} {
+    error "eco: $hold_file is missing, so hold at SS cannot be weighed"
+  }
+  set hold_budget [read_dict $hold_file]
+  set budget_file $build_dir/eco/setup_budget.txt
+  set budget [dict create]
+  if {[file exists $budget_file]} {
+    set budget [read_dict $budget_file]
+  }
+  set short [dict create]
+  dict for {other slacks} $hold_budget {
+    dict for {end_name entry} $slacks {
+      lassign $entry slack from_port
+      if {$from_port && $slack < $slow_margin && (![dict exists $short $end_name] || $slack < [dict get $short $end_name])} {
+        dict set short $end_name $slack
+      }
+    }
+  }
+  set width [[[ord::get_db] findMaster $buffer_cell] getWidth]
+  set added 0
+  dict for {end_name slack} $short {
+    set end [get_pins -quiet $end_name]
+    if {$end eq ""} {
+      error "eco: hold budget pin $end_name is not in the design"
+    }
+    set room 1e9
+    dict for {other slacks} $budget {
+      if {[dict exists $slacks $end_name]} {
+        set room [expr {min($room, [dict get $slacks $end_name])}]
+      }
+    }
+    if {$room - $slow_delay < $setup_margin} {
+      puts [format "eco: %s keeps %.1f ps of hold at SS (%.1f ps of setup slack)" $end_name $slack $room]
+      continue
+    }
+    lassign [center [sta::sta_to_db_inst [$end instance]]] x y
+    set site [free_site $x $y $width $reach]
+    if {$site eq ""} {
+      puts [format "eco: %s keeps %.1f ps of hold at SS (no free site)" $end_name $slack]
+      continue
+    }
+    set name eco_${mode}_${corner}_slow_hold_[llength $::eco_touched]
+    eco_buffer [list $end_name] $buffer_cell $name $site
+    record [list eco_buffer [list $end_name] $buffer_cell $name $site]
+    incr added
+    puts [format "eco: %s in front of %s, %.1f ps of hold at SS" $name $end_name $slack]
+    dict for {other slacks} $hold_budget {
+      if {[dict exists $slacks $end_name]} {
+        lassign [dict get $slacks $end_name] old from_port
+        dict set hold_budget $other $end_name [list [expr {$old + $slow_delay}] $from_port]
+      }
+    }
+    dict for {other slacks} $budget {
+      if {[dict exists $slacks $end_name]} {
+        dict set budget $other $end_name [expr {[dict get $slacks $end_name] - $slow_delay}]
+      }
+    }
+  }
+  estimate_pending
+  foreach {file values} [list $hold_file $hold_budget $budget_file $budget] {
+    set out [open $file w]
+    puts $out $values
+    close $out
+  }
+  puts "eco: hold at SS from input ports, [dict size $short] endpoints under $slow_margin ps, $added buffers"
+  return $added
+}
+
 # Setup slack of the endpoints within reach of a hold buffer, in this mode at the slow corner
 proc write_setup_budget {limit} {
   global mode build_dir

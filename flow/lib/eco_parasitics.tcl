@@ -16,7 +16,7 @@ foreach file [glob -nocomplain $build_dir/eco/before_*.txt $build_dir/eco/after_
   $build_dir/eco/rerouted.txt $build_dir/eco/drc_nets.txt $build_dir/eco/clock_wires_*.txt] {
   file delete $file
 }
-file delete -force $build_dir/eco/liberty $build_dir/eco/setup_budget.txt
+file delete -force $build_dir/eco/liberty $build_dir/eco/setup_budget.txt $build_dir/eco/hold_budget.txt
 close [open $build_dir/eco/changes.tcl w]
 write_db $build_dir/eco/input.odb
 

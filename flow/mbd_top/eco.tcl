@@ -3,9 +3,10 @@
 # repaired at the slow corner by sizing alone, with SLVT kept under 34% of the cells, and hold by
 # buffers in front of the failing endpoints, within 10 um, while the endpoint keeps 10 ps of setup slack
 # (2 ps where its hold would fail without the buffer).
-# With eco_vt_only set, sizing takes swaps of Vt alone, hold goes to a higher Vt on the path's cells
-# instead of buffers, and no wire changes: setup to 10 ps above zero at SS, hold to the block's margin at
-# FF while every endpoint that a swapped cell reaches keeps 20 ps of setup at SS and 100 ps at FF.
+# With eco_vt_only set, sizing takes swaps of Vt alone, and hold goes first to a higher Vt on the path's
+# cells: setup to 10 ps above zero at SS, hold to the block's margin at FF while every endpoint that a
+# swapped cell reaches keeps 20 ps of setup at SS and 100 ps at FF. The top then buffers the hold misses
+# that are left, as below.
 # Setup is repaired to eco_setup_margin ps at SS. On run closure_trunk_spacing the functional session left
 # +10.4 ps on its estimate, the later sessions and the extraction took 8 ps of it, and flat timing put
 # the input ports' reference clock pin inside a partition, 2.8 ps later than at the top alone, so flat
@@ -79,8 +80,13 @@ if {$eco_vt_only} {
     # the hold session read a path's pins in OpenSTA's order (endpoint first), found no cell on the
     # paths from input ports, and sign-off missed capture hold at FF by up to 1.4 ps at three such
     # endpoints (from tlm_tready, tod[42] and apb_pwdata[27]), two of which have only RVT cells.
+    # Endpoints from input ports under eco_slow_hold_margin of hold at SS (flow/mbd_top/setup.tcl) get a
+    # BUFx2 first, and the misses at FF that the swaps leave get one last. These buffers are the top's
+    # only new wires in its ECO besides the clock nets that eco_clock_wires.tcl routes again.
+    buffer_for_slow_hold BUFx2_ASAP7_75t_R $eco_slow_hold_margin 10 10000 26
     set ::eco_hold_path_cells 1
     swap_for_hold $eco_hold_margin 20 100 2.5 3
+    buffer_for_hold BUFx2_ASAP7_75t_R $eco_hold_margin 10 2 3 10000 26
   }
   return
 }

@@ -102,8 +102,20 @@ set setup_margin 40
 # eco
 # The partition's local repairs read -72.6 ps to -0.6 ps of func setup at SS on run mbd_top_pin_trees
 # after their reroute, but the 640 rerouted nets met held wires at 63 corner spacing markers (run
-# eco_local), so the top takes swaps of Vt alone, which change no wire, as the partition does. A full
+# eco_local), so the top repairs setup by swaps of Vt alone, which change no wire, as the partition does,
+# and hold by swaps first, with a buffer only where swaps leave a miss (flow/mbd_top/eco.tcl). A full
 # reroute had stopped with 1,885 nets of pins not visited (run mbd_top_spine_regions).
 set eco_repair 1
 set eco_vt_only 1
 set eco_hold_margin 5
+# Hold at SS from input ports. On run eco_keep_swaps the shift session's balance of the top's registers
+# delayed the APB tree by 29 ps at SS (wire8872 from SLVT to RVT), after the capture session had been
+# timed, and no later session times hold at SS. The top alone kept +16.7 ps of capture hold at SS at
+# u_apb.scratch[27] from apb_pwdata[27], and flat timing, whose input ports count from a reference clock
+# pin inside a partition that it reads 19.6 ps earlier (657.9 ps against 677.5), missed by 3.0 ps. So
+# every mode is timed at SS after the slow sessions (flow/lib/eco_budget.tcl), and an endpoint whose
+# worst hold path there starts at an input port gets a buffer below 25 ps.
+set eco_slow_hold_margin 25
+# A held clock net at a DRC marker is routed again with the signal nets there from the second round on
+# (flow/lib/eco_drc.tcl).
+set eco_drc_held_clocks 1
