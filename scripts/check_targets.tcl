@@ -72,13 +72,14 @@ foreach inst [$block getInsts] {
     incr slvt
   }
 
-  # repair_timing -hold names its buffers hold<N>, and the ECO's port hold repair port_hold_<N>. Other
+  # repair_timing -hold names its buffers hold<N>, the ECO's port hold repair port_hold_<N>, and the ECO
+  # stage's hold buffers eco_<mode>_<corner>_hold_<N> and eco_<mode>_<corner>_slow_hold_<N>. Other
   # flow-inserted buffers carry the prefixes below (clock_delay and *_centre* are the top's spine tree
   # and its balancing, scan_clk_*_buffer the partition's copies of its group balance on the scan clocks,
   # and u_clock_mux_*_u_and_or_* the partition's group drivers and latency matching),
   # and a buffer with a new prefix fails the check, since it could be a hold buffer under another name.
   set instance_name [$inst getName]
-  if {[regexp {^(hold[0-9]+|port_hold_[0-9]+)$} $instance_name]} {
+  if {[regexp {^(hold[0-9]+|port_hold_[0-9]+|eco_[a-z]+_[a-z]+_(slow_)?hold_[0-9]+)$} $instance_name]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
     dict incr hold_masters $name
