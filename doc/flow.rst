@@ -82,8 +82,8 @@ worse. Sizing with hold buffers beside their endpoints, with only the changed ne
 against held wires, did not converge in its DRC rounds, since the router does not apply its corner
 spacing rule against held wires (run ``eco_local``). Both levels therefore run it with
 ``eco_vt_only`` set: setup by swaps to a lower Vt at the slow corner, hold by swaps to a higher Vt at
-the fast corner within the setup slack that the slow sessions measured, and no wire changed (run
-``eco_vt_only``). ``make signoff SIGNOFF_RECORD=1`` writes both levels' figures to
+the fast corner within the setup slack that the slow sessions measured (run ``eco_vt_only``). In the
+partition no wire changes; the top adds a few hold buffers, as below. ``make signoff SIGNOFF_RECORD=1`` writes both levels' figures to
 ``runs/signoff.csv``.
 
 OpenSTA lists a path's pins from its endpoint back. The hold session read them in that order as if
@@ -95,6 +95,20 @@ endpoints whose setup budget the swap must keep). On run ``eco_keep_swaps`` the 
 capture hold at FF 1.4 ps short in sign-off at three endpoints behind input ports, two of whose paths
 had only RVT cells. The partition's ECO does not set it: its layout of that run was made without it
 and met hold at +6.1 ps, and the setting joins it with its next layout.
+
+The top's ECO also weighs hold at SS (``eco_slow_hold_margin``). Once the slow sessions are done,
+every mode is timed at SS again (``flow/lib/eco_budget.tcl``), and in the first fast session each
+endpoint whose worst hold path there starts at an input port gets a BUFx2 in front of it while it has
+under 17 ps; the hold misses at FF that the swaps leave get one too. On run ``eco_keep_swaps`` the
+shift session's balance of the top's registers delayed the APB tree by 29 ps at SS after the capture
+session had been timed, nothing timed hold at SS afterwards, and flat timing, which reads the input
+ports' reference clock pin inside a partition, missed capture hold at SS by 3.0 ps at
+``u_apb.scratch[27]``, 12.4 ps under the ECO's own estimate there. The buffers' reroute met the
+router's blind spot for corner spacing against fixed shapes once more (run ``eco_slow_hold``). So a
+new cell goes where no other net has M1 or M2 wire over it, where its reach has such a place, and no
+neighbour loses its wires (``eco_clear_sites``); from the second DRC round on, a held clock net at a
+marker is routed again with the signal nets there (``eco_drc_held_clocks``); and the top takes up to
+five rounds.
 
 The top's flow and sign-off read the partition's functional views in every mode. Those carry arcs
 from ``clk`` alone, which capture and shift hold low, so the top's own timing sees no path across a

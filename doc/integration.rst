@@ -13,7 +13,7 @@ the design behind them in the Serin-MBD specification.
 .. figure:: images/mbd_top_routed.png
    :width: 240px
 
-   ``mbd_top`` routed in run ``eco_keep_swaps`` (drawn from its GDS by ``flow/lib/layout_picture.py``),
+   ``mbd_top`` routed in run ``eco_slow_hold`` (drawn from its GDS by ``flow/lib/layout_picture.py``),
    north at the top, the spine along the east edge.
 
 The views are written by ``make views``. These notes are those of release 1.1, commit 382db71,

@@ -175,10 +175,10 @@ The specification keeps 6 ps of hold in a partition for flat timing, where hold 
 read 4 to 6 ps worse than in the block alone. The partition's +3.1 ps is under that margin, but flat
 timing's worst hold, +3.1 ps in shift at FF, is no worse.
 
-On the layout of the mended RTL (run ``eco_keep_swaps``) the thinnest margins are the top's
-capture hold at FF in sign-off, +0.7 ps, and flat setup in func at SS, +10.0 ps; flat capture hold at
-SS is unmet, -3.0 ps at ``u_apb.scratch[27]`` and -0.3 ps at ``u_apb.scratch[25]``, two capturing
-registers that the top's ECO moved to RVT for hold at FF (the run's record gives the cause).
+On the layout of the mended RTL (run ``eco_keep_swaps``, with the top's ECO of run
+``eco_slow_hold``) the thinnest margins are flat capture hold at SS, +4.3 ps at
+``u_cfg_cdc.request_address[0]`` from an input port, the top's capture hold at FF in sign-off,
++5.0 ps, and flat setup in func at SS, +10.0 ps.
 
 
 Limits of the checks

@@ -132,12 +132,14 @@ one sta session a mode and corner) failed in one of its six sessions::
     PASS check_liberty func FF: 990 port slacks compared, largest difference 0.6 ps
 
 The two failing endpoints, ``u_apb.scratch[27]`` (-3.0 ps from ``apb_pwdata[27]``) and
-``u_apb.scratch[25]`` (-0.3 ps from ``apb_pwdata[25]``), are capturing registers that the top's
-second ECO moved from LVT to RVT for capture hold at FF. At RVT the register's hold time is shorter
-at FF but longer at SS (4.1 ps there), and the ECO weighs a hold swap only at the corner of its
-session. The top's own sign-off passes capture hold at SS; flat timing reads the input ports'
-reference clock pin inside a partition, and there the margin is gone. This is a miss of this run:
-a capturing register's swap must also keep hold at SS, which the ECO does not check yet.
+``u_apb.scratch[25]`` (-0.3 ps from ``apb_pwdata[25]``), are APB registers behind input ports. This
+record first blamed their swap from LVT to RVT in the top's second ECO; run ``eco_slow_hold`` timed
+the swap at SS and found it worth under 0.1 ps of hold there. The cause is the ECO's shift session at
+SS, whose balance of the top's registers moved ``wire8872`` on the APB tree from SLVT to RVT after
+the capture session had been timed, which delayed the APB registers' clock by 29 ps at SS, and no
+later session timed hold at SS. The top's own sign-off kept +16.7 ps there; flat timing reads the
+input ports' reference clock pin inside a partition, 19.6 ps earlier, and there the margin is gone.
+Run ``eco_slow_hold`` mends it.
 
 The layout pictures ``doc/images/mbd_part_routed.png`` and ``doc/images/mbd_top_routed.png`` are
 drawn from this run's GDS by ``flow/lib/layout_picture.py``.

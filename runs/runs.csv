@@ -76,3 +76,4 @@ release_1_1,mbd_top,final,20.0,0,6.6,,3079,2799,same run: make signoff SIGNOFF O
 rtl_mends,mbd_part,final,-6.0,-31.3,1.0,,,6088,RTL 3a6225f: ECO refused (8 nets at DRC markers after the route of one clock net) so its 9 Vt swaps were lost; SIGNOFF FAIL on slack and mutants (25 of 30; mutant 16 undecided)
 eco_keep_swaps,mbd_part,final,8.7,0,6.1,,0,6088,RTL 3a6225f from rtl_mends's routed partition: ECO accepted with 127 Vt swaps once the clock net's reroute was dropped; SIGNOFF OPEN on the mutants tool row alone (mutant 16 undecided; own proof stands in)
 eco_keep_swaps,mbd_top,final,21.8,0,0.7,,2991,2711,top from its floorplan on that partition; second ECO (hold swaps on path cells and capturing registers) took capture FF hold from -1.4 to +0.7 ps; SIGNOFF OPEN on the drc tool row and levels
+eco_slow_hold,mbd_top,final,21.8,0,5.0,,2991,2711,top ECO again on the routed top of eco_keep_swaps: hold at SS timed after the slow sessions and 5 buffers for endpoints from input ports under 17 ps; 107 swaps and 9 buffers on places clear of other nets M1 and M2 wire; flat capture hold at SS +4.3 ps; SIGNOFF OPEN on the drc tool row and levels

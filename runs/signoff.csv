@@ -22,16 +22,16 @@ mbd_top,bench_cycles,6732
 mbd_top,bench_desc_per_kcycle,1000
 mbd_top,bench_shift_from_ns,5
 mbd_top,bench_shift_to_ns,1506
-mbd_top,cell_area_um2,2710.58
+mbd_top,cell_area_um2,2711.24
 mbd_top,core_area_um2,140071
 mbd_top,die_area_um2,142074
 mbd_top,excepted_endpoints,516
 mbd_top,exceptions,25
-mbd_top,hold_slack_ns,0.000667
+mbd_top,hold_slack_ns,0.005013
 mbd_top,max_delays_ns,8.941
 mbd_top,period_ns,0.941
 mbd_top,power_mw,184.796
 mbd_top,setup_slack_ns,0.021797
 mbd_top,synth_cells,10931
 mbd_top,timed_endpoints,10941
-mbd_top,wire_length_um,446412
+mbd_top,wire_length_um,446460

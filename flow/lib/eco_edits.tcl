@@ -238,6 +238,94 @@ proc free_site {px py width reach} {
   return $best
 }
 
+# With eco_clear_sites set, a new cell goes to the nearest free place within reach that no other net's M1
+# or M2 wire crosses, within 100 DBU, as eco_route.tcl measures it, and to the nearest free place where
+# there is none. The nets in skip lose their wires anyway.
+proc new_cell_site {px py width reach skip} {
+  if {[info exists ::eco_clear_sites] && $::eco_clear_sites} {
+    set site [free_clear_site $px $py $width $reach $skip]
+    if {$site ne ""} {
+      return $site
+    }
+    puts "eco: no place without M1 or M2 wires within reach of ($px, $py)"
+  }
+  return [free_site $px $py $width $reach]
+}
+
+# M1 and M2 wire boxes of each net, in 5 um bins of the die, read once a session
+proc load_low_wires {} {
+  if {[info exists ::eco_low_wires]} {
+    return
+  }
+  set ::eco_low_wires [dict create]
+  set ::eco_low_bin [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    foreach shape [wire_shapes $net] {
+      lassign $shape layer box
+      if {[llength $box] != 4 || [$layer getName] ni {M1 M2}} continue
+      lassign $box x0 y0 x1 y1
+      for {set i [expr {$x0 / $::eco_low_bin}]} {$i <= $x1 / $::eco_low_bin} {incr i} {
+        for {set j [expr {$y0 / $::eco_low_bin}]} {$j <= $y1 / $::eco_low_bin} {incr j} {
+          dict lappend ::eco_low_wires $i,$j [list $x0 $y0 $x1 $y1 $name]
+        }
+      }
+    }
+  }
+}
+
+proc low_wires_clear {x0 y0 x1 y1 skip} {
+  set margin 100
+  set x0 [expr {$x0 - $margin}]
+  set y0 [expr {$y0 - $margin}]
+  set x1 [expr {$x1 + $margin}]
+  set y1 [expr {$y1 + $margin}]
+  for {set i [expr {$x0 / $::eco_low_bin}]} {$i <= $x1 / $::eco_low_bin} {incr i} {
+    for {set j [expr {$y0 / $::eco_low_bin}]} {$j <= $y1 / $::eco_low_bin} {incr j} {
+      if {![dict exists $::eco_low_wires $i,$j]} continue
+      foreach wire [dict get $::eco_low_wires $i,$j] {
+        lassign $wire a b c d name
+        if {$a < $x1 && $c > $x0 && $b < $y1 && $d > $y0 && $name ni $skip} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
+proc free_clear_site {px py width reach skip} {
+  load_low_wires
+  set best {}
+  set best_distance [expr {2 * $reach}]
+  foreach y $::eco_row_ys {
+    if {abs($y - $py) > $reach} continue
+    set used [lsort -integer -index 0 [row_used $y]]
+    foreach segment [dict get $::eco_rows $y] {
+      lassign $segment row_low row_high orient
+      set gap_low $row_low
+      foreach interval [concat $used [list [list $row_high $row_high {}]]] {
+        lassign $interval used_low used_high
+        if {$used_high <= $gap_low} continue
+        set gap_high [expr {min($used_low, $row_high)}]
+        set x [expr {$row_low + ($gap_low - $row_low + $::eco_site - 1) / $::eco_site * $::eco_site}]
+        for {} {$x + $width <= $gap_high} {incr x $::eco_site} {
+          set distance [expr {abs($x + $width / 2 - $px) + abs($y - $py)}]
+          if {$distance >= $best_distance} continue
+          if {[low_wires_clear $x $y [expr {$x + $width}] [expr {$y + $::eco_row_height}] $skip]} {
+            set best [list $x $y $orient]
+            set best_distance $distance
+          }
+        }
+        set gap_low [expr {max($gap_low, $used_high)}]
+        if {$gap_low >= $row_high} break
+      }
+    }
+  }
+  return $best
+}
+
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -664,7 +752,7 @@ proc buffer_for_hold {buffer_cell margin setup_margin setup_floor rounds reach s
         continue
       }
       lassign [center [sta::sta_to_db_inst [$end instance]]] x y
-      set site [free_site $x $y $width $reach]
+      set site [new_cell_site $x $y $width $reach [list [get_full_name [get_nets -of_objects [get_pins $load]]]]]
       if {$site eq ""} {
         dict set reasons $end_name "no free site"
         continue
@@ -785,7 +873,7 @@ proc buffer_for_slow_hold {buffer_cell slow_margin setup_margin reach slow_delay
       continue
     }
     lassign [center [sta::sta_to_db_inst [$end instance]]] x y
-    set site [free_site $x $y $width $reach]
+    set site [new_cell_site $x $y $width $reach [list [get_full_name [get_nets -of_objects $end]]]]
     if {$site eq ""} {
       puts [format "eco: %s keeps %.1f ps of hold at SS (no free site)" $end_name $slack]
       continue

@@ -114,8 +114,16 @@ set eco_hold_margin 5
 # u_apb.scratch[27] from apb_pwdata[27], and flat timing, whose input ports count from a reference clock
 # pin inside a partition that it reads 19.6 ps earlier (657.9 ps against 677.5), missed by 3.0 ps. So
 # every mode is timed at SS after the slow sessions (flow/lib/eco_budget.tcl), and an endpoint whose
-# worst hold path there starts at an input port gets a buffer below 25 ps.
-set eco_slow_hold_margin 25
+# worst hold path there starts at an input port gets a buffer below 17 ps. On the same routed input the
+# ECO's estimate at SS read 9.4, 12.2, 13.1 and 15.6 ps at u_apb.scratch[27], [25], [8] and [16], where
+# flat timing had read -3.0, -0.3, 0.5 and 3.0 ps, 12.4 to 12.6 ps less, so 17 ps leaves about 4.5 ps
+# flat. A margin of 25 ps took 20 buffers into the APB registers' rows, whose reroute did not converge
+# (run eco_slow_hold).
+set eco_slow_hold_margin 17
 # A held clock net at a DRC marker is routed again with the signal nets there from the second round on
 # (flow/lib/eco_drc.tcl).
 set eco_drc_held_clocks 1
+# New cells go where no other net has M1 or M2 wire over them, where the reach has such a place, so that
+# no neighbour loses its wires (flow/lib/eco_route.tcl releases those). On run eco_slow_hold the nets at
+# the markers that stayed were such neighbours, among them net6273, an APB net of 98 pins.
+set eco_clear_sites 1

@@ -16,26 +16,25 @@ four sketch macros along the south edge and the ring macro at the east end.*
 The RTL of this commit mends three faults of release 1.1: the merge arbiter's signed search index,
 `tlm_tvalid`, `tlm_tlast` and `apb_pready` high at the first edge after their reset asserts, and close
 changes of `tod[63:7]` that left the window sums wrong (Serin-MBD verification notes, Tests of mended
-faults). Both levels were laid out again on it in run `eco_keep_swaps` (its record is in `runs`) and
-signed off with `signoff run ... --record`:
+faults). Both levels were laid out again on it in run `eco_keep_swaps`, and the top's ECO ran once
+more in run `eco_slow_hold` (their records are in `runs`). Each level was signed off with `signoff run
+... --record`:
 
-| level | sign-off, run `eco_keep_swaps` | open items |
+| level | sign-off | open items |
 |---|---|---|
-| `mbd_part` | SIGNOFF OPEN, 27 checks pass | mutants: 25 of 30 against 26, mutant 16's proof undecided (tool row) |
-| `mbd_top` | SIGNOFF OPEN, 27 checks pass | drc: M4.W.3 on the partition's V4 landings (tool row); levels: the partition is OPEN |
+| `mbd_part` | SIGNOFF OPEN, 27 checks pass (run `eco_keep_swaps`) | mutants: 25 of 30 against 26, mutant 16's proof undecided (tool row) |
+| `mbd_top` | SIGNOFF OPEN, 27 checks pass (run `eco_slow_hold`) | drc: M4.W.3 on the partition's V4 landings (tool row); levels: the partition is OPEN |
 
 Neither level is signed off, since only SIGNOFF PASS signs a level off. Each is open on rows of
 `signoff/pending` that come from the sign-off command itself, and an own check stands in for each:
-the partition's drc for the top's, and an induction proof for mutant 16 (Open items). Every other
-check passes at both levels, slack among them: setup +8.7 ps and hold +6.1 ps in the partition,
-setup +21.8 ps and hold +0.7 ps at the top. The top's hold margin is thin: it comes from an ECO that
-swaps Vt on the cells of each hold path and on its capturing register (Serin-MBD flow and own
-checks, Flow). That ECO also leaves the one unmet own check of this layout: flat timing misses
-capture hold at SS by 3.0 ps at `u_apb.scratch[27]` and 0.3 ps at `u_apb.scratch[25]`, two capturing
-registers that it moved from LVT to RVT for hold at FF, where the RVT register's hold time is
-longer at SS and the ECO weighs a swap only at the corner of its session (`runs/eco_keep_swaps.rst`).
-The other 31 own checks of `make signoff`'s groups pass. `make release` was not run on this layout,
-since its bars count every pending row as a failure.
+the partition's drc for the top's, and an induction proof for mutant 16 (Open items). Both rows were
+tried again in run `eco_slow_hold` and stand. Every other check passes at both levels, slack among
+them: setup +8.7 ps and hold +6.1 ps in the partition, setup +21.8 ps and hold +5.0 ps at the top.
+The top's ECO swaps Vt on the cells of each hold path and on its capturing register, and buffers the
+endpoints from input ports that keep under 17 ps of hold at SS once its slow sessions are done
+(Serin-MBD flow and own checks, Flow). All 32 own checks of `make signoff`'s groups pass, flat timing
+among them, whose thinnest margin is capture hold at SS, +4.3 ps. `make release` was not run on this
+layout, since its bars count every pending row as a failure.
 
 Release 1.1 is commit 382db71, built, signed off and judged from a clean checkout in run `release_1_1`:
 partition SIGNOFF PASS and top SIGNOFF OPEN (drc, tool row) in `make signoff`, `--release` FAIL at both
@@ -50,15 +49,15 @@ levels.
 | partition strip | 4:1 | 1.8:1, 159.408 x 88.56 um (open) | `eco_keep_swaps` |
 | partition utilization at RTL freeze | 53% | 52.8% | `eco_keep_swaps` |
 | setup and hold, partition | 0 ps slack | +8.7 ps (SS), +6.1 ps (FF) | `eco_keep_swaps` |
-| setup and hold, top | 0 ps slack | +21.8 ps (SS), +0.7 ps (FF) | `eco_keep_swaps` |
-| flat timing, every mode at SS and FF | 0 ps slack | setup +10.0 ps (func, SS); hold -3.0 ps (capture, SS, 2 endpoints, unmet), +3.3 ps elsewhere (capture, FF) | `eco_keep_swaps` |
-| shift skew within a phase, flat | 100 ps | 87.1 ps at most (phase 0, SS) | `eco_keep_swaps` |
-| scan chains | within 5%, at most 800 | 109 chains of 571 to 585, 2.5% apart | `eco_keep_swaps` |
-| hold buffers, partition and top | under 8% of cell area | 2.92% and 5.93% | `eco_keep_swaps` |
-| SLVT share, partition and top | at most 35% | 8.0% and 2.1% | `eco_keep_swaps` |
-| power, partition and top | 3 mW and 2 mW a macro at full rate | 22.27 and 184.8 mW (func), 10.12 and 87.63 mW (shift) | `eco_keep_swaps` |
+| setup and hold, top | 0 ps slack | +21.8 ps (SS), +5.0 ps (FF) | `eco_slow_hold` |
+| flat timing, every mode at SS and FF | 0 ps slack | setup +10.0 ps (func, SS); hold +4.3 ps (capture, SS) | `eco_slow_hold` |
+| shift skew within a phase, flat | 100 ps | 87.1 ps at most (phase 0, SS) | `eco_slow_hold` |
+| scan chains | within 5%, at most 800 | 109 chains of 571 to 585, 2.5% apart | `eco_slow_hold` |
+| hold buffers, partition and top | under 8% of cell area | 2.92% and 5.96% | `eco_keep_swaps`, top `eco_slow_hold` |
+| SLVT share, partition and top | at most 35% | 8.0% and 2.1% | `eco_keep_swaps`, top `eco_slow_hold` |
+| power, partition and top | 3 mW and 2 mW a macro at full rate | 22.27 and 184.8 mW (func), 10.12 and 87.63 mW (shift) | `eco_keep_swaps`, top `eco_slow_hold` |
 | static IR, partition's share | 0.5% | func 0.241%, shift 0.079% (worse rail) | `eco_keep_swaps` |
-| static IR, top's share | 1.9% | func 1.073%, shift 0.493% (worse rail) | `eco_keep_swaps` |
+| static IR, top's share | 1.9% | func 1.073%, shift 0.493% (worse rail) | `eco_slow_hold` |
 
 Figures resting on the typical-only SRAM views or on estimated power are estimates.
 
@@ -69,7 +68,7 @@ These stand in `signoff/pending` with their figures and causes.
 * `mbd_top:drc` (tool). 3,079 M4.W.3 markers on the partition's V4 landings over the
   `fakeregfile_128x64` supply bars. The partition's sign-off draws the macros' LEF pins, so the
   landings merge into the bars there, while the top draws no pins for macros inside the partition
-  (run `drc_m4w3`; tried again on run `eco_keep_swaps`, 2,991 on its sample). The partition's own
+  (run `drc_m4w3`; tried again on runs `eco_keep_swaps` and `eco_slow_hold`, 2,991 on their sample). The partition's own
   drc passes and stands in.
 * `strip_aspect`. Both macro types are reachable only upright, so the 84 um ring sets the height.
 * `mbd_part:mutants:all` (tool). Mutant 16, a countdown in `mbd_record`, is equivalent, but the
