@@ -146,3 +146,6 @@ of both levels in 1,424 s. The layout picture ``doc/images/mbd_top_routed.png``,
 this run's GDS by ``flow/lib/layout_picture.py``, came out byte for byte as before: nine BUFx2 do not
 show at 1600 x 900 pixels. ``make release`` was not run: both levels are OPEN on tool rows, which its
 bars count as failures.
+
+The local CI run (``.ci/run`` on a clean clone of commit 9eb8b4b with an empty HOME) ended
+``14 passed, 0 failed``.
